@@ -1,0 +1,217 @@
+==========================
+Gyongyos-FDC design review
+==========================
+
+The architecture plan was reviewed before design work, against the
+requirements, by working concrete cases through it. A second review of the
+revised plan found four more cases (S1 to S4). Every fix below is in the
+specification and the interface description.
+
+Bench runs are named by their testbench run names, model tests by their
+function in the model's self-test, and runs by the project's own scripts or
+the sign-off check that covers them.
+
+
+Serious findings
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - The PDK's model of the response SRAM ORs each write into an array that
+       starts at X, so a word written 0x0F0 and then 0x00F reads 0x0FF, and
+       its output is lost on the write cycle after a read.
+     - serious
+     - Own simulation models of both macros with plain overwrite, given to
+       sign-off. The lane registers the word read at the even slot.
+     - rsp_timing
+   * - R2
+     - rsp_ready, counted as 420 ps of insertion plus clock to output, misses
+       a 443 ps window by 47 ps.
+     - serious
+     - None, because port budgets are counted from the mean clock arrival of
+       the port registers, which sit at their pins on the ordinary tree.
+     - flat timing at SS and FF to rsp_ready, out_data and from spec_data,
+       sign-off clocks check (port register spread)
+   * - R3
+     - With a two-stage reset pipe, beat 0 sent in the first cycle after
+       rst_n rises is dropped, beat 1 is stored as beat 0 and every later bin
+       is wrong.
+     - serious
+     - spec\_ passes through as many registers as the reset pipe, and a beat
+       is accepted when rst_n is sampled 1 at the same edge.
+     - core_reset, core_reset_late
+   * - R4
+     - The cfg_clk toggle register never leaves X, so cfg_phase and every
+       axi\_ output stay unknown in a four-state run.
+     - serious
+     - The toggle is loaded with 0 at the release edge of the core reset, and
+       rst_n is released first at power-up.
+     - four-state simulation, core_reset
+   * - R5
+     - A response pointer in the cfg domain is held at 0 by a cfg reset while
+       rsp_ready stays high, so every word lands in word 0.
+     - serious
+     - One pointer on clk in the response router, cleared only by the core
+       reset and loaded over AXI with priority over a handshake in the same
+       cycle. The words lost at a core reset are stated.
+     - cfg_reset, core_reset
+   * - R6
+     - Partition flops at 180 to 230 ps and a response SRAM clocked 40 ps
+       early put sinks at 140 to 230 ps, 90 ps against the 80 ps limit.
+     - serious
+     - No clock advance inside fdc_rx, with hold repaired by one or two
+       buffers an input. The store SRAM clock pins may be up to 30 ps early.
+     - skew script, flat timing (FF hold into the SRAMs), hold-buffer area
+   * - R7
+     - The band between the north and south partitions is wider than a 12 um
+       channel.
+     - serious
+     - None as a change of floorplan, because the band is the top's placement
+       region and carries all east-west top wiring. The band is cut to about
+       50 um, derived from the SRAM row, and the real channels are held to
+       12 um.
+     - channel widths, global route of the top
+   * - S1
+     - A block start that falls between a COMMIT and the next LINK writes
+       copies a set that mixes two configurations, and software cannot tell
+       which one was used.
+     - serious
+     - Writes to LINK registers and to COMMIT get SLVERR and change nothing
+       while PENDING reads 1.
+     - commit_edge, axi_map
+   * - S2
+     - An RSP_ADDR write during a core reset returns OKAY, but the router is
+       in reset and the load is lost, so the next words go to address 0.
+     - serious
+     - The write response is held back until the router has loaded the
+       pointer after the reset.
+     - core_reset
+   * - S3
+     - The top IR analysis loads only the top's own cells and SRAMs, although
+       the top's M7 straps feed all four partitions, so it understates the
+       drop.
+     - serious
+     - Each partition instance is loaded with its full power, its four 4 mW
+       SRAMs plus its logic power from the sustained workload.
+     - top IR run
+   * - S4
+     - The lane needs the current-slot bit of link (*r*, *t*) to pick S_cur,
+       but no partition port carries it, so a snapshot can never be advanced.
+     - serious
+     - The xb_cur port carries the bit with each lane beat, through the same
+       stages as the weight.
+     - snapshot
+
+
+Minor findings
+==============
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - M1
+     - The double-buffer margin was given as zero, for the wrong reason.
+     - minor
+     - The margin is one cycle, shown with *d* = 252 on link (1, 1).
+     - offsets, test_double_buffer_margin
+   * - M2
+     - A snapshot rewrite spans about eight blocks, so a block can mix old and
+       new words under one weight.
+     - minor
+     - Current-slot bit per link, flipped by COMMIT with *w* = 0.
+     - snapshot
+   * - M3
+     - Full-scale inputs overflow a 27-bit sum and wrap at 16 bits.
+     - minor
+     - 28-bit accumulator, with rounding and saturation fixed in the
+       specification.
+     - full_scale, test_full_scale
+   * - M4
+     - A COMMIT flag on the core side is cleared wrongly by a cfg reset, and a
+       copy in the first read cycle leaves slots 0 and 1 on old offsets.
+     - minor
+     - PENDING lives in the cfg domain, and the copy is made at the block
+       start, before the first read address.
+     - commit_edge, cfg_reset
+   * - M5
+     - The outcome of a response write was stated at the SRAM and not at the
+       port.
+     - minor
+     - The outcome is stated from the rsp\_ handshake edge, also for words in
+       flight at a core reset.
+     - rsp_timing, core_reset
+   * - M6
+     - Setup and hold were each planned at one corner.
+     - minor
+     - Both are checked at SS and FF.
+     - flat timing, sign-off timing
+   * - M7
+     - With scan_en held at 1, the flow's timer passes no edge through the root
+       gate, so shift paths get no hold repair.
+     - minor
+     - The flow's constraints leave scan_en free, and sign-off holds it by case
+       analysis.
+     - sign-off timing in shift mode, scan shift simulation
+   * - M8
+     - cfg_phase taken near the root is far from the mean arrival of the port
+       registers.
+     - minor
+     - cfg_phase is driven by its own register on the ordinary tree.
+     - sign-off clocks check (port register spread)
+   * - M9
+     - The four-cycle bound had no starting edge.
+     - minor
+     - It is counted from the SRAM read edge E0 to the lane register E3.
+     - workload, flat timing
+   * - M10
+     - A partition outline sized from the synthesized area misses 54% after
+       taps and buffering.
+     - minor
+     - The outline is sized from the placed area.
+     - utilization
+   * - M11
+     - cfg_clk insertion had no budget against clk.
+     - minor
+     - cfg_clk flops are within 30 ps of the clk flops.
+     - skew script
+   * - M12
+     - rw_ready, the partition's rst_n and cfg_phase had no port budget.
+     - minor
+     - They are given in the budgets of the specification.
+     - sign-off constraint check
+   * - M13
+     - M7 straps were planned only over the partitions.
+     - minor
+     - M7 straps run over the whole die, band included.
+     - top IR run
+   * - M14
+     - SRAM clock to data was quoted at the typical corner.
+     - minor
+     - 240 ps with the 10% derate and 50 ps setup are used.
+     - flat timing (E0 to E1 at SS)
+   * - M15
+     - An odd bin offset alternates the sign of the shifted signal from block
+       to block under a 128-sample hop.
+     - minor
+     - None in hardware, because the required formula shifts bins only. The
+       specification states the property.
+     - test_odd_offset_sign
+   * - M16
+     - 512 x 941 ps was given as 481.9 ns instead of 481.8 ns.
+     - minor
+     - Corrected.
+     - none

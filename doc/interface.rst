@@ -1,0 +1,365 @@
+======================
+Gyongyos-FDC interface
+======================
+
+You drive the fabric through the ports of ``fdc_top``: a spectrum input and a
+response stream from the neighbouring blocks, a receiver output, and an
+AXI4-Lite slave for the link registers. Each of the four receiver partitions
+(``fdc_rx``) is reached only through the top. The function, the schedule and
+the data formats are in the specification, and the latencies that the RTL
+fixes are collected in `Latencies`_.
+
+
+Conventions
+===========
+
+An edge is a rising edge of clk, and every cfg_clk edge is also a clk edge. An
+input is sampled at edge *e* when its value just before *e* is used. An output
+is driven at edge *e* when its port register takes the new value at *e*.
+A handshake at edge *e* means that valid and ready are both sampled 1 at *e*.
+
+For the core reset, *e0* is the first edge at which rst_n is sampled 0, and
+*e1* is the first later edge at which it is sampled 1. For the cfg reset, *f0*
+and *f1* are the corresponding cfg_clk edges for cfg_rst_n. Block timing is
+counted from *a_m*, the edge that samples beat 511 of block *m*, and *S_m* =
+*a_m* + 2 is the block start (the specification, section Rates and schedule).
+
+
+Top-level ports
+===============
+
+=============  ======  =====  ========  ===========================================
+Port           Dir     Width  Clock     Use
+=============  ======  =====  ========  ===========================================
+clk            in      1      root      core clock, root of cfg_clk
+rst_n          in      1      clk       core reset, synchronous, active low
+cfg_rst_n      in      1      cfg_clk   configuration reset, synchronous, active
+                                        low
+spec_valid     in      1      clk       one spectrum beat
+spec_data      in      96     clk       four 24-bit samples
+out_valid      out     1      clk       one output beat
+out_data       out     128    clk       one bin of each receiver
+rsp_valid      in      1      clk       one response word
+rsp_data       in      96     clk       response word
+rsp_ready      out     1      clk       response word can be taken
+axi\_          in/out         cfg_clk   AXI4-Lite slave, see `Registers`_
+cfg_phase      out     1      clk       high in the clk cycle before each cfg_clk
+                                        rising edge
+scan_en        in      1      clk       shift enable, 0 in functional mode
+scan_in        in      20     clk       [4r+3:4r] chains of u_rxR, [19:16] top
+scan_out       out     20     clk       [4r+3:4r] chains of u_rxR, [19:16] top
+=============  ======  =====  ========  ===========================================
+
+The bit layouts of spec_data, rsp_data and out_data are in the specification,
+section Data formats. scan_out is 0 in the RTL until the chains are stitched.
+
+Every wide interface is on the west edge in the transform block's pin order.
+The first row is the southernmost.
+
+.. csv-table:: West edge pin order
+   :file: ../flow/pins/fdc_top.csv
+   :header-rows: 1
+
+
+Spectrum input
+==============
+
+A beat is spec_valid sampled 1 at an edge. It is accepted exactly when rst_n
+is sampled 1 at the same edge, and dropped otherwise. spec\_ has no ready, and
+gaps in spec_valid are allowed anywhere.
+
+After a core reset, the first accepted beat is beat 0 of block 0, which goes
+to buffer 0. This is the beat sampled at the first edge at or after *e1* at
+which spec_valid is 1. A beat sent in the same cycle as the rising rst_n is
+therefore counted. Beats 0 to 511 then make up each block, and block *m* uses
+buffer *m* mod 2.
+
+
+Output
+======
+
+The out beats of block *m* are the 256 bins in natural order. The beat of bin
+*k* = 4 *g* + *l* is driven at edge *a_m* + ``T_OUT`` + 8 *g* + *l*, so the
+beats of group *g* take four consecutive cycles and out_valid is 0 in the
+next four. out_data carries receiver *r* at [32 *r* + 31 : 32 *r*] and is
+defined only while out_valid is 1. With back-to-back input out_valid is high
+for 256 of every 512 cycles.
+
+
+Response stream
+===============
+
+Pointer
+-------
+
+A response word is accepted by a handshake of rsp_valid and rsp_ready. It is
+written to the address held by the response pointer, and the pointer then
+increments, wrapping from 4095 to 0. The address is {*r*, *p*, *k*} as in the
+specification, section Response storage. Words to one address are written in
+the order they were accepted.
+
+Outside a core reset rsp_ready is 0 only while a partition cannot take a word.
+While words arrive in address order this does not happen, and after a
+response-address load it lasts at most ``RSP_STALL`` edges.
+
+Outcome against the read
+------------------------
+
+Block *m* reads the word for (*r*, *p*, *k*) at read cycle
+
+.. math::
+
+   c_{read} = 8 \lfloor k / 4 \rfloor + 2 ((p - r) \ \mathrm{mod}\  4)
+
+and at bank read edge *R* = *a_m* + 8 + *c_read*. A word accepted at an edge
+*h* <= *R* - 4 is used by block *m*. A word accepted at *h* >= *R* - 3 is used
+from block *m* + 1 on, unless it is overwritten first.
+
+A word accepted at the load edge *L* (see `Response address load`_) may share a
+bank with the word accepted just before it. For that word only, the bound is
+*h* <= *R* - 4 - ``N_LOAD`` for block *m*, *h* >= *R* - 3 for block *m* + 1,
+and either outcome is correct in between.
+
+
+Registers
+=========
+
+The AXI4-Lite slave runs on cfg_clk, with a 12-bit address, 32-bit data and
+no prot signals. Its ports are axi_awvalid, axi_awready, axi_awaddr[11:0],
+axi_wvalid, axi_wready, axi_wdata[31:0], axi_wstrb[3:0], axi_bvalid,
+axi_bready, axi_bresp[1:0], axi_arvalid, axi_arready, axi_araddr[11:0],
+axi_rvalid, axi_rready, axi_rdata[31:0] and axi_rresp[1:0]. Addresses are word
+aligned, and the low two address bits are ignored.
+
+==========  ========  ======  ===================================================
+Address     Name      Access  Fields
+==========  ========  ======  ===================================================
+0x000       ID        RO      32'h4644_4301
+0x004       COMMIT    RW      write bit 0 = 1 requests a copy of the staging set
+                              at the next block start, and bit 0 = 0 has no
+                              effect. Read bit 0 is PENDING.
+0x008       RSP_ADDR  RW      [11:0] response pointer. A write loads it, and a
+                              read returns the address of the next accepted
+                              word.
+0x100+4i    LINK[i]   RW      [7:0] offset *d*, [13:8] weight *w*, [16] current
+                              slot *c* of the staging set, for *i* = 8 *r* + *t*
+                              from 0 to 31. Other bits read 0.
+==========  ========  ======  ===================================================
+
+======  ======  ===========================================================
+Code    Name    Returned for
+======  ======  ===========================================================
+2'b00   OKAY    every other access
+2'b10   SLVERR  a write to ID, a write with any wstrb bit 0 to a mapped
+                register, a write to LINK or COMMIT while PENDING reads 1
+2'b11   DECERR  an access to an unmapped address, with read data 0
+======  ======  ===========================================================
+
+rresp uses the same codes. A write that returns SLVERR or DECERR changes
+nothing.
+
+Handshakes
+----------
+
+* The slave waits until awvalid and wvalid are both 1 and no write response is
+  outstanding. It then raises awready and wready together for one cycle, so
+  both handshakes happen at one edge, and the write takes effect at that edge.
+* bvalid is driven 1 at the write handshake edge and stays 1 until bready,
+  except for RSP_ADDR (see `Response address load`_).
+* arready is raised for one cycle when arvalid is 1 and no read response is
+  outstanding. rvalid, rdata and rresp are driven at the read handshake edge
+  and stay until rready.
+* All AXI outputs come from registers.
+
+A read and a write of one address that are accepted at the same edge are
+ordered read first, so the read returns the value before the write. A read of
+RSP_ADDR returns the pointer as it stood just before edge *h* - ``T_PTR``,
+where *h* is the read handshake edge.
+
+COMMIT and the block start
+--------------------------
+
+A COMMIT write with bit 0 = 1 sets PENDING at its handshake edge *h*. At the
+block start *S_m* the active set is loaded from the staging set if PENDING is
+1 just before *S_m*, and PENDING is cleared at edge *S_m* + ``T_PEND``.
+Therefore:
+
+* a COMMIT with *h* <= *a_m* + 1 applies to block *m*,
+* a COMMIT with *h* >= *a_m* + 2 applies to the next block start after it,
+* every block is read entirely with one active set.
+
+While PENDING reads 1, every write to a LINK register or to COMMIT gets SLVERR
+and changes nothing. Writes to RSP_ADDR are not affected. A COMMIT stays
+pending until a block arrives.
+
+Response address load
+---------------------
+
+An RSP_ADDR write is passed to the response router, which loads the pointer
+at a clk edge *L*. Outside a core reset *L* = *h* + ``T_LOAD``, where *h* is the
+write handshake edge. A word accepted at *L* goes to the loaded address, and
+the pointer becomes the loaded value plus one. The load takes priority over the
+handshake in that cycle.
+
+bvalid of an RSP_ADDR write is held back until the pointer has been loaded. It
+rises at the first cfg_clk edge at or after *L* + ``T_LOAD_B``. If the write
+arrives during a core reset, *L* = *e1* + ``T_LOAD_RESET`` and the loaded value
+replaces the 0 that the reset left. Since no write is accepted while a write
+response is outstanding, every AXI write waits until then, while reads go on.
+
+If a cfg reset comes while an RSP_ADDR write waits for its load, the load may
+take place or be dropped. The pointer is then either the loaded value or the
+value it would have had without the write.
+
+
+Resets
+======
+
+Each reset can be asserted alone while the other domain runs. The table gives
+what a reset alone does to each part of the design.
+
+=========================  ========================================  ======================================
+Item                       Core reset alone (rst_n)                  cfg reset alone (cfg_rst_n)
+=========================  ========================================  ======================================
+spec\_ beats               dropped while rst_n is sampled 0, and a   not affected
+                           partial block is discarded
+Block count, buffer        cleared, next block is block 0            not affected
+Read sequencer, lanes      cleared, a block being read is cut off    not affected
+out\_ beats                see below                                 not affected
+Active link set            cleared to *d* = 0, *w* = 0, *c* = 0      kept, the core goes on computing
+Staging set                kept                                      cleared to 0
+PENDING                    kept, a pending COMMIT is applied at the  cleared, a pending COMMIT is dropped
+                           first block start after the reset
+Response pointer           cleared to 0                              kept
+Response words in flight   lost from *e0* - ``RSP_LOST`` on          none lost
+Store and response SRAMs   contents kept                             contents kept
+AXI slave                  not affected                              cleared, transfers under way are lost
+cfg_clk, cfg_phase         keep running, see below                   not affected
+=========================  ========================================  ======================================
+
+First accepted transfer
+-----------------------
+
+=========  ===========================================================
+Port       First edge that can accept after the reset ends
+=========  ===========================================================
+spec\_     *e1* (a beat sampled with rst_n = 1)
+rsp\_      *e1* + ``RSP_ON``
+axi\_      cfg_clk edge *f1* + ``T_AXI_ON``
+=========  ===========================================================
+
+Core reset
+----------
+
+rsp_ready is 0 at every edge from *e0* + ``RSP_OFF`` up to the edge before
+*e1* + ``RSP_ON``. Every word accepted at an edge *h* >= *e0* - ``RSP_LOST``
+is lost, and earlier words are written. After the reset the first word goes to
+address 0, unless a load has been made.
+
+Out beats of the interrupted block that are already in flight may still be
+driven at edges up to *e0* + ``OUT_TAIL``. Each of them is a correct bin of
+that block, in order. After that out_valid stays 0 until the first block after
+the reset, whose beats follow the rule of `Output`_.
+
+The toggle of the cfg_clk divider is loaded with 0 at the release edge *e1*.
+cfg_clk then rises at edges *e1* + 2, *e1* + 4 and so on, and the cfg_clk
+period that contains *e1* can last three clk cycles. cfg_phase follows the same
+rule, so a master that tracks cfg_phase needs no other notice of the reset.
+
+cfg reset
+---------
+
+The AXI logic, the staging set and PENDING are cleared at cfg_clk edge *f0* +
+``T_CFG_CLEAR``. Until then the slave can still complete transfers, and their
+effect is then cleared. awready, wready, arready, bvalid and rvalid are 0 from
+that edge until the slave accepts again. A COMMIT that is pending is applied
+to block *m* if the clearing edge is at or after *S_m*, and dropped otherwise.
+
+
+Partition ports
+===============
+
+``fdc_rx`` is placed as ``u_rx0`` to ``u_rx3`` and runs on clk only. Every
+input goes to a register and every output comes from a register.
+
+==========  ===  =====  ==========================================================
+Port        Dir  Width  Use
+==========  ===  =====  ==========================================================
+clk         in   1      core clock
+rst_n       in   1      piped core reset, registered once more inside
+xb_valid    in   1      one lane beat
+xb_slot     in   3      slot *s*
+xb_tx       in   3      transmitter *t* = 2 *p* + (*s* mod 2)
+xb_group    in   6      group *g*
+xb_weight   in   6      weight *w* of link (*r*, *t*)
+xb_cur      in   1      current slot *c* of link (*r*, *t*)
+xb_bin      in   96     lane *l* sample X_t[(4 *g* + *l* - *d*) mod 256] at
+                        [24 *l* + 23 : 24 *l*]
+rw_valid    in   1      one response word
+rw_addr     in   10     {lane *l* [9:8], pair *p* [7:6], group *g* [5:0]}
+rw_data     in   96     response word
+rw_ready    out  1      word can be taken, from a register
+bin_valid   out  1      one output bin
+bin_data    out  32     I [31:16], Q [15:0]
+scan_en     in   1      shift enable
+scan_in     in   4      four chains
+scan_out    out  4      four chains, 0 in the RTL until stitching
+==========  ===  =====  ==========================================================
+
+Lane beats
+----------
+
+The xb\_ port registers take the beat of read cycle *c* at edge E3 =
+*a_m* + 7 + *c*. For a beat of an even slot, the partition reads each lane's
+bank at the next edge (*a_m* + 8 + *c*), at address {xb_tx[2:1], xb_group},
+and keeps the word for the odd slot. A lane uses bits [47:0] of the word for an even *t* and [95:48]
+for an odd *t*, with S0 in the low and S1 in the high 24 bits of each half.
+The weight and current-slot bit are those of the beat.
+
+Response words
+--------------
+
+A word stays on rw\_ until rw_valid and rw_ready are both 1. The partition's
+rw\_ port register takes a word at edge *q*, which is *h* + 2 for a word
+accepted at the top at edge *h*. The word is written to its bank at the first
+edge at or after *q* + 1 at which the bank is neither read nor writing an
+earlier word. Bank reads only happen after beats of even slots, so a bank is
+never read at two consecutive edges. rw_ready is 0 while the partition's reset
+is in effect.
+
+Output bins
+-----------
+
+Lane *l* emits bin *k* = 4 *g* + *l* after slot 7 of group *g*. The
+serializer sends the four bins of a group in four consecutive cycles, lane 0
+first. Lane 0's bin is driven at ``T_RX`` edges after the E3 edge of slot 7 of
+group *g*.
+
+
+Latencies
+=========
+
+The RTL fixes the following constants. Each rule above uses them by name.
+
+================  ======================================================  ==========================
+Constant          Meaning                                                 Value
+================  ======================================================  ==========================
+``T_OUT``         out beat of bin 4 *g* + *l* at *a_m* + T_OUT + 8 *g*    to be filled from the RTL
+                  + *l*
+``T_RX``          E3 of slot 7 to the bin\_ port register of lane 0       to be filled from the RTL
+``RSP_OFF``       first edge after *e0* at which rsp_ready is 0           to be filled from the RTL
+``RSP_ON``        first edge after *e1* at which a word can be accepted   to be filled from the RTL
+``RSP_LOST``      earliest lost word, counted back from *e0*              to be filled from the RTL
+``RSP_STALL``     longest run of rsp_ready = 0 after a load               to be filled from the RTL
+``OUT_TAIL``      last edge after *e0* with an out beat of the            to be filled from the RTL
+                  interrupted block (at most 6)
+``T_PEND``        PENDING cleared after *S_m*                             to be filled from the RTL
+``T_LOAD``        pointer load after the RSP_ADDR write handshake         to be filled from the RTL
+``T_LOAD_RESET``  pointer load after *e1* for a write during a core       to be filled from the RTL
+                  reset
+``T_LOAD_B``      bvalid of RSP_ADDR after the load edge *L*              to be filled from the RTL
+``N_LOAD``        earlier outcome bound of the word accepted at *L*       to be filled from the RTL
+``T_PTR``         age of the pointer returned by an RSP_ADDR read         to be filled from the RTL
+``T_AXI_ON``      first AXI handshake after *f1*, in cfg_clk edges        to be filled from the RTL
+``T_CFG_CLEAR``   cfg reset clearing edge after *f0*, in cfg_clk edges    2
+================  ======================================================  ==========================

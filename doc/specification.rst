@@ -1,0 +1,563 @@
+==========================
+Gyongyos-FDC specification
+==========================
+
+Gyongyos-FDC is the frequency-domain link fabric of a networked-radio channel
+emulator. It takes the 256-bin overlap-save spectra of eight transmitters from
+the adjacent transform block and returns the spectra of four receivers. Every
+receiver bin is a sum over the eight transmitters of that link's channel
+response times the transmitter's bin, shifted by the link's integer bin offset
+(coarse Doppler). The fabric is built in ASAP7 and runs at 1.0625 GHz (941 ps).
+
+The top level (``fdc_top``) holds the spectrum store, the bin crossbar, the
+configuration registers and the stream logic. It places one receiver partition
+(``fdc_rx``) four times, as ``u_rx0`` to ``u_rx3``, and receiver *r* is
+``u_rxR``. The port-level behaviour is given in the interface description.
+
+
+Function
+========
+
+For every block, receiver *r* (0 to 3) computes each output bin *k* (0 to 255)
+as
+
+.. math::
+
+   Y_r[k] = \sum_{t=0}^{7} H_{rt}[k] \, X_t[(k - d_{rt}) \ \mathrm{mod}\  256]
+
+where :math:`X_t` is the spectrum of transmitter *t*, :math:`d_{rt}` is the
+8-bit bin offset of link (*r*, *t*) and :math:`H_{rt}[k]` is the link's
+response at output bin *k*. The response is interpolated between two stored
+snapshots by the link's 6-bit weight :math:`w_{rt}`. The 32 links are numbered
+*i* = 8 *r* + *t*.
+
+Each receiver has four lanes (``LANES`` = 4). Lane *l* owns the output bins
+with *k* mod 4 = *l* and does one complex multiply-accumulate per cycle. The
+requirements accept 2 to 4 lanes a receiver, and two lanes would halve the
+stream rate. This design builds 4, which the count of 32 SRAMs also needs.
+
+
+Rates and schedule
+==================
+
+Block rate
+----------
+
+A block carries 256 bins of eight transmitters, and a spectrum beat carries one
+bin of four transmitters, so a block is 512 beats. A receiver needs
+256 x 8 / 4 = 512 cycles to compute it, which equals the beat count. The input
+has no ready, so nothing in the processing path ever stalls. Response writes
+use the bank cycles that the processing leaves free.
+
+Read schedule
+-------------
+
+The read of a block takes exactly 512 cycles, *c* = 0 to 511. Each cycle is
+split into a group and a slot:
+
+* group *g* = *c* div 8 covers output bins 4 *g* to 4 *g* + 3,
+* slot *s* = *c* mod 8 selects the transmitter,
+* receiver *r* uses pair *p* = (*r* + *s* div 2) mod 4 and transmitter
+  *t* = 2 *p* + (*s* mod 2).
+
+The four receivers therefore use four different pairs in every cycle, and each
+receiver meets all eight transmitters once in every group.
+
+Lane *l* needs input bin *j* = (4 *g* + *l* - *d*) mod 256, with *d* the offset
+of link (*r*, *t*). The four bins of a cycle are consecutive, so they fall in
+four different banks. Bank *b* of pair *p* is read at row
+((4 *g* + ((*b* + *d*) mod 4) - *d*) mod 256) div 4, and the crossbar rotates
+its sample onto lane (*b* + *d*) mod 4. Every store SRAM is read exactly once
+in every cycle of a block.
+
+Block timing
+------------
+
+Let *a_m* be the clk edge that samples the last beat (beat 511) of block *m*.
+All later timing is counted from it:
+
+=========================================  ==========================
+Event                                      Edge
+=========================================  ==========================
+Active link set loaded (block start)       *S_m* = *a_m* + 2
+Beat 511 written to its SRAMs              *a_m* + 3
+Store read of cycle *c* (E0)               *a_m* + 4 + *c*
+=========================================  ==========================
+
+The read of a block starts in the cycle after its last beat is written, and
+nothing may delay it.
+
+Double buffer
+-------------
+
+Block *m* is stored in buffer *m* mod 2, counted from the last core reset. The
+block after next writes the same buffer. Under back-to-back input, beat *q* of
+block *m* + 2 is sampled at *a_m* + 513 + *q* and written at
+*a_m* + 516 + *q*, while cycle *c* of block *m* reads at *a_m* + 4 + *c*. The
+gap is 512 + *q* - *c* edges, and its minimum is one edge, for beat 0
+(bin 0, bank 0, row 0) against read cycle 511.
+
+For example, set *d* = 252 on link (1, 1). In cycle 511 receiver 1 uses pair 0,
+and bank 0 of pair 0 is read at row 0. Beat 0 of block *m* + 2 writes row 0 of
+SRAM (0, 0) one edge later. The margin is one cycle, which is why the start of
+a read can never be delayed.
+
+Output order
+------------
+
+Each lane accumulates its bin over the eight slots of a group and emits it
+after slot 7, so a receiver emits four bins every eight cycles. The top sends
+one bin of every receiver per out beat, in natural bin order, and out_valid is
+high for 256 of the 512 cycles of a block.
+
+
+Units
+=====
+
+================  ==========  ==================================================
+Module            Level       Job
+================  ==========  ==================================================
+fdc_clkrst        top         cfg_clk divider (a clock gate), cfg_phase, reset
+                              pipes for both domains and each partition
+fdc_cfg           top         AXI4-Lite slave on cfg_clk, staging set, COMMIT
+                              and PENDING, response address load, status
+fdc_store         top         input registers, digit-reversed write addressing,
+                              16 two-port SRAMs, double buffer
+fdc_xbar          top         read sequencer, read addresses from the offsets,
+                              tx half select, pair and bank rotation, active set
+fdc_rsp           top         rsp\_ stream, response pointer on clk, routing of
+                              each word to its partition
+fdc_out           top         merge of the four bin\_ streams into out_data
+fdc_rx            partition   four lanes, four response banks, output serializer
+fdc_lane          partition   interpolation, complex multiply, accumulation,
+                              rounding and saturation
+fdc_bank          partition   one 256x128 SRAM, its write buffer and the
+                              free-slot arbitration
+================  ==========  ==================================================
+
+SRAMs and the clock gate are only used through wrappers:
+``fdc_sram_2p_128x64`` on ``fakeregfile_128x64``, ``fdc_sram_1p_256x128`` on
+``fakeram_256x128`` and ``fdc_clock_gate`` on the PDK's integrated clock gate.
+The PDK's behavioural model of ``fakeregfile_128x64`` has the wrong ports, and
+its model of ``fakeram_256x128`` ORs every write into the old word and starts
+at X. The project keeps its own simulation models of both macros, with plain
+overwrite and read data X whenever a read is not enabled, and gives them to
+sign-off.
+
+
+Data formats
+============
+
+Samples and beats
+-----------------
+
+==================  =====  ===================================================
+Item                Bits   Layout
+==================  =====  ===================================================
+Complex sample      24     I [23:12], Q [11:0], two's complement
+spec_data beat      96     transmitter 4 *h* + *i* at [24 *i* + 23 : 24 *i*]
+Store word          64     transmitter 2 *p* [23:0], 2 *p* + 1 [47:24],
+                           [63:48] written 0
+Response word       96     S0 of 2 *p* [23:0], S1 of 2 *p* [47:24],
+                           S0 of 2 *p* + 1 [71:48], S1 of 2 *p* + 1 [95:72]
+Bank word           128    the response word, [127:96] written 0
+rsp_data beat       96     one response word
+out_data beat       128    receiver *r* at [32 *r* + 31 : 32 *r*],
+                           I [31:16], Q [15:0]
+==================  =====  ===================================================
+
+Beat 2 *n* of a block carries *h* = 0 (transmitters 0 to 3) of arrival index
+*n*, and beat 2 *n* + 1 carries *h* = 1 (transmitters 4 to 7).
+
+Arrival order
+-------------
+
+Bins arrive in base-4 digit-reversed order, as a 256-point radix-4
+decimation-in-frequency transform produces them (see the thesis *FPGA
+Implementation of 100Gbit 256 Point Radix-4 FFT*). Arrival index *n* with
+base-4 digits (*n3* *n2* *n1* *n0*) carries bin (*n0* *n1* *n2* *n3*), that is
+bin = 64 *n0* + 16 *n1* + 4 *n2* + *n3*. The bins are stored in natural order.
+The bin's bank is bin mod 4 (= *n3*), its row is bin div 4, and its store
+address is {buffer, row}, 7 bits.
+
+============  ==  ==  ===  ===  ===  ===  ===
+Arrival *n*   0   1   2    3    4    5    255
+Bin           0   64  128  192  16   80   255
+============  ==  ==  ===  ===  ===  ===  ===
+
+Response storage
+----------------
+
+The response word of receiver *r*, pair *p* and output bin *k* holds both
+snapshots of links (*r*, 2 *p*) and (*r*, 2 *p* + 1) at bin *k*. Its 12-bit
+stream address is {*r*, *p*, *k*}. It is stored in receiver *r*'s bank of lane
+*l* = *k* mod 4, at bank address {*p*, *g*} with *g* = *k* div 4. The word is
+written whole, because the macro has no write mask.
+
+A lane reads word {*p*, *g*} at the even slot of pair *p*, keeps it in a
+register and uses the register again at the odd slot. Half of every bank's
+cycles are therefore free for writes, and each word is read once a block. The
+macro's output changes on a write cycle, so the odd slot never uses the macro
+output.
+
+
+Lane arithmetic
+===============
+
+The lane is bit-exact to the reference model (``model/fdc_model.py``). All
+values are two's complement integers.
+
+===============  =====  ====================================================
+Value            Bits   Definition
+===============  =====  ====================================================
+S_cur, S_oth     12     S_c and S_(1-c) of the link, per component
+H                12     S_cur + floor(w (S_oth - S_cur) / 64)
+P                25     H X, complex: Pre = Hre Xre - Him Xim,
+                        Pim = Hre Xim + Him Xre
+acc              28     sum of P over the eight transmitters, exact
+Y                16     saturate(floor((acc + 1024) / 2048)), per component
+===============  =====  ====================================================
+
+Interpolation
+-------------
+
+The weight product w (S_oth - S_cur) has 19 bits, and the division by 64 is an
+arithmetic shift right by 6. H always lies between S_cur and S_oth, so it fits
+in 12 bits. With w = 0 the lane uses the current snapshot S_c unchanged.
+
+Rounding and saturation
+-----------------------
+
+The accumulator is divided by 2048 with rounding half up (add 1024, shift
+right by 11) and then saturated to [-32768, 32767]. For example, acc = 1024
+gives 1, acc = -1024 gives 0 and acc = -1025 gives -1.
+
+Saturation is reached in exactly one case. When every sample and every
+response is (-2048, -2048) with w = 0, each product is (0, 2^23), so
+acc.re = 0 and acc.im = 2^26, which rounds to 32768 and saturates to 32767.
+Any other input gives Y.re within +/-32760 and Y.im at most 32767 without
+saturation.
+
+Offsets and the block hop
+-------------------------
+
+The fabric implements the required formula, which shifts bins only. With the
+128-sample hop of the overlap-save blocks, a continuous frequency shift by *d*
+bins would multiply block *m* by exp(j pi *d* *m*). For an odd offset the
+fabric's output therefore matches a continuous shift in even blocks and is its
+negative in odd blocks. This is a property of the formula and is not corrected
+in hardware.
+
+
+Link registers
+==============
+
+Each link has an offset *d* (8 bits), a weight *w* (6 bits) and a current-slot
+bit *c*. Software writes them over AXI4-Lite into a staging set. A write to
+COMMIT sets the PENDING flag, and at the next block start the staging set is
+copied into the active set, before the block's first read address is formed.
+Every block is computed with one active set. The exact timing and the register
+map are in the interface description.
+
+To advance a snapshot, you raise *w* to 63, then commit *c* flipped with
+*w* = 0. The channel-model generator then rewrites the other slot of each word
+while keeping the current one. Old and new words give the same H while *w*
+stays 0, so a block never mixes snapshots under one weight.
+
+
+Pipeline across the boundary
+============================
+
+A store read must reach a partition lane register within four cycles, counted
+from the SRAM's read clock edge E0. The design uses three, and the fourth is
+kept spare for a repeater stage if placement needs one.
+
+=====  =====================================  ========================  ===============
+Stage  Register                               Place                     Edge
+=====  =====================================  ========================  ===============
+E-1    SRAM read address                      beside the SRAM pins      *a_m* + 3 + *c*
+E0     SRAM read                              band                      *a_m* + 4 + *c*
+E1     tx half select                         band, beside the SRAMs    *a_m* + 5 + *c*
+E2     pair and bank rotation, per receiver   band edge under the port  *a_m* + 6 + *c*
+E3     lane input register (xb\_ port)        inside fdc_rx port edge   *a_m* + 7 + *c*
+=====  =====================================  ========================  ===============
+
+The offset, weight, current-slot bit and transmitter of each beat travel with
+the data through the same stages. The SRAM's clock to read data is 218 ps in
+the typical view and 240 ps with the 10% derate, with 50 ps setup and hold at
+its inputs.
+
+
+Clocks, resets and modes
+========================
+
+Clocks
+------
+
+=========  =================================  ==================================
+Clock      Source                             Period
+=========  =================================  ==================================
+clk        port clk                           941 ps (func), 5 ns (shift)
+cfg_clk    clock gate at the root, enabled    1882 ps (func)
+           on alternate clk cycles
+=========  =================================  ==================================
+
+cfg_clk is a gated divide-by-two of clk. The gate's enable comes from a toggle
+register on clk, and cfg_clk rises at clk edge *n* exactly when the toggle was
+1 during cycle *n* - 1. The two clocks are synchronous, so no crossing needs a
+synchronizer. cfg_clk keeps running through both resets, and no period is ever
+shorter than 1882 ps.
+
+The toggle register has no ordinary reset, because a reset would stop cfg_clk
+or run it at 941 ps. Instead it is loaded with 0 at the release edge, the clk
+edge at which the first register of the core reset pipe goes from 0 to 1. This
+lengthens at most one cfg_clk period to three clk cycles and makes the divider
+known in four-state simulation.
+
+cfg_phase is driven by its own register on the ordinary clk tree, with the same
+next value as the toggle. It is high in the clk cycle before each cfg_clk
+rising edge, so the AXI master can follow the phase.
+
+Resets
+------
+
+Resets are synchronous and active low, one per domain: rst_n (clk) and
+cfg_rst_n (cfg_clk). ASAP7 scan flops have no asynchronous reset. Each reset is
+piped through registers before its fanout:
+
+* rst_n goes to a port register in fdc_clkrst, then to one further register
+  for each top unit and one for each partition, and fdc_rx registers it once
+  more inside. Top units therefore act on a core reset two edges after rst_n is
+  sampled, and partitions three edges after.
+* cfg_rst_n goes through two cfg_clk registers before the AXI logic and the
+  staging set.
+
+At power-up you release rst_n first and hold cfg_rst_n low for at least four
+more cfg_clk cycles. Each reset can also be asserted alone while the other
+domain runs. The core keeps its active set and its response pointer through a
+cfg reset, and the staging set and PENDING, which live in the cfg domain,
+survive a core reset. No port accepts a transfer while the logic behind it is
+in reset. The interface description lists what each reset keeps, clears and
+loses, and the first edge at which each port accepts again.
+
+Modes
+-----
+
+=======  ===============  ==============================
+Mode     Case analysis    Clocks
+=======  ===============  ==============================
+func     scan_en = 0      clk 941 ps, cfg_clk 1882 ps
+shift    scan_en = 1      clk 5 ns (200 MHz)
+=======  ===============  ==============================
+
+In shift mode scan_en makes the root clock gate transparent, so every register
+shifts on clk. The flow's own constraints leave scan_en free, so that shift
+paths get hold repair, and sign-off holds it by case analysis in each mode.
+
+
+Levels and ports
+================
+
+The design has two levels, ``fdc_top`` and ``fdc_rx``, and one abstract of
+``fdc_rx`` serves all four placements.
+
+===============  ====================  ==========  ==================
+Port group       Width                 Clock       External delay
+===============  ====================  ==========  ==================
+spec\_           1 + 96 in             clk         380 ps
+out\_            1 + 128 out           clk         380 ps
+rsp\_            1 + 96 in, 1 out      clk         470 ps
+axi\_            AXI4-Lite, 12-bit     cfg_clk     940 ps
+                 address, 32-bit data
+cfg_phase        1 out                 clk         470 ps
+rst_n            1 in                  clk         470 ps
+cfg_rst_n        1 in                  cfg_clk     470 ps
+scan\_           1 + 20 in, 20 out     clk         shift mode only
+===============  ====================  ==========  ==================
+
+The interface description lists every port of both levels. Port registers
+sit at their pins: the spec\_ and rsp\_ input registers, out_valid and
+out_data, rsp_ready, cfg_phase and the AXI outputs. Every port of ``fdc_rx``
+goes to or comes from a register, and none is combinational through the
+partition.
+
+
+Floorplan
+=========
+
+Every size in this section is planned. It is replaced by the measured outline
+at RTL freeze.
+
+Top level
+---------
+
+The top is a 2:1 rectangle whose long west edge abuts the transform block.
+A band runs east-west across the middle. It is the top's placement region and
+holds:
+
+* the 16 store SRAMs in one row of eight facing pairs, each pair mirrored so
+  that both pin edges face a common channel,
+* the crossbar stages on its north and south sides,
+* the input, output, response and configuration logic in its west part.
+
+The partitions sit in the four quarters. ``u_rx0`` and ``u_rx1`` are placed
+north of the band in R0, and ``u_rx2`` and ``u_rx3`` south of it in MX, each
+with its port edge against the band. The routing channels are the gaps between
+two partitions and between a partition and the die edge, and each is at most
+12 um wide.
+
+The band is not a routing channel and cannot be narrowed to one. The partitions
+take M1 to M6 and the top's M7 runs north-south, so every east-west top wire
+must pass through the band. The crossbar alone sends 384 sample bits and their
+control along it, beside 128 output bits and 96 response bits. A 12 um channel
+gives about 500 usable east-west tracks on M4 and M6, while the band gives
+several thousand.
+
+All wide interfaces are on the west edge, centred on the band, in the transform
+block's pin order, which the interface description gives.
+
+Partition
+---------
+
+``fdc_rx`` has its port edge on the south side in R0. Its four 256x128 SRAMs
+stand two high along the west and east edges, flush with the core edge, and
+mirrored so that their pin edges face the central column that holds the lanes.
+Lanes 0 and 1 take the south pair and lanes 2 and 3 the north pair. The outline
+is sized so that the placed design, taps and buffers included, is at 54%
+utilization. Utilization is the standard-cell area over the core area not
+covered by SRAMs.
+
+Outline
+-------
+
+With partitions of width *P* and height *Q* and a band of height *B*, the top
+is 2 *P* + 18 um wide (a 12 um channel between the partitions and 3 um to each
+die edge) and 2 *Q* + *B* + 6 um tall (3 um to the north and south die edges).
+The 2:1 shape then needs *Q* = 2 *P* + 15 - *B* / 2 um.
+
+==================  =================  ==========================
+Item                Planned size       Source
+==================  =================  ==========================
+Band height *B*     50 um              SRAM row and two strips
+fdc_rx *P* x *Q*    95 x 180 um        54% utilization, 2:1 top
+fdc_top             208 x 416 um       outline formula
+==================  =================  ==========================
+
+Layers
+------
+
+``fdc_rx`` routes on M1 to M6, with its supply pins on M6 straps. ``fdc_top``
+routes on M1 to M7, with M7 straps over the whole die, band included, and its
+supply pins on M7. The SRAMs block M1 to M4, so M5 straps cross them to reach
+their M4 supply pins.
+
+
+Budgets
+=======
+
+===================  ==========================================  =====================================
+Item                 Budget                                      Plan
+===================  ==========================================  =====================================
+Insertion delay      595 ps at every flop and macro clock pin,   fdc_rx clk pins at 200 +/- 10 ps,
+                     714 ps on cfg_clk                           180 to 230 ps inside the partition,
+                                                                 top flops at about 420 ps,
+                                                                 cfg_clk flops within 30 ps of clk
+Skew                 80 ps in a partition, 100 ps flat           no advance on the partition's SRAM
+                                                                 clock pins, store SRAM clock pins
+                                                                 up to 30 ps early
+fdc_rx port budgets  40% of the period (376 ps) at every input   rst_n and rw_ready included
+                     and output
+Top port budgets     the external delays of Levels and ports     counted from the mean clock arrival
+                                                                 of the port registers
+Static IR drop       1.5% in fdc_rx plus 1.5% in fdc_top         3% per rail in all
+Hold buffers         under 10% of cell area at each level        SRAM inputs need 50 ps hold
+SLVT cells           at most 32% of cells                        each level
+Utilization          54% in fdc_rx                               measured on the placed partition
+===================  ==========================================  =====================================
+
+Setup and hold are signed off at SS (0.63 V, 100 C) and at FF, with 28 ps
+setup and 8 ps hold uncertainty, 5% OCV and a further 10% on the typical-only
+SRAM views. Timing figures that rest on those SRAM views are estimates.
+
+Port budgets are counted from the mean clock arrival at the port registers, so
+the insertion delay does not reduce them. The partition's port budgets are
+written in its own constraints and in the integration notes.
+
+The IR analysis uses 4 mW for every 256x128 SRAM and 2.5 mW for every
+128x64 SRAM, plus the logic power from the sustained workload. Note that the
+top's M7 straps feed all four partitions. The top IR analysis must therefore
+load each partition instance with that partition's full power, its four 4 mW
+SRAMs plus its logic power, and not only the top's own cells.
+
+
+Sizes and margins
+=================
+
+Rates
+-----
+
+A receiver needs 256 bins x 8 transmitters / 4 lanes = 512 cycles a block.
+At 941 ps that is 481.8 ns for 128 new samples, or 265.7 MS/s per stream. The
+test bed's 245.76 MS/s streams bring a block every 520.8 ns, about 553 cycles,
+which leaves about 41 idle cycles (7%) a block.
+
+Accumulator
+-----------
+
+A 12-bit by 12-bit complex product has components of at most 2^23 in
+magnitude, reached only by (-2048, -2048) squared, so it needs 25 bits. The sum
+of eight products reaches 2^26 and needs 28 bits. Dividing by 2^11 brings
+2^26 to 2^15, one above the largest 16-bit value, which gives the single
+saturating case of Lane arithmetic.
+
+SRAMs
+-----
+
+===========  =====  =========================  =================================
+Memory       Count  Macro                      Contents
+===========  =====  =========================  =================================
+Store        16     fakeregfile_128x64,        one per pair and bank, 2 buffers
+                    8.36 x 33.6 um             x 64 rows, 48 of 64 bits used
+Response     16     fakeram_256x128,           one per lane of each receiver,
+                    16.72 x 84 um              4 pairs x 64 groups, 96 of 128
+                                               bits used
+===========  =====  =========================  =================================
+
+A block needs 256 bins / 4 banks = 64 rows per buffer, and two buffers give
+128 words. Every cycle reads all 16 store SRAMs once, and a beat writes two of
+them. A response bank holds one lane's 256 bins / 4 lanes x 4 pairs = 256
+words. It is read 256 times a block, at even slots only, which leaves 256 free
+edges a block for writes. The full table of 4096 words takes 4096 cycles, or
+eight back-to-back blocks, at one word a cycle. The design has 32 SRAMs in
+all.
+
+Band and outline
+----------------
+
+The store SRAMs are 33.6 um tall, and their row with a register strip of about
+8 um on each side sets the band height at about 50 um. With *P* = 95 um and
+*B* = 50 um, the 2:1 condition gives *Q* = 180 um, and the outline is
+2 x 95 + 18 = 208 um by 2 x 180 + 50 + 6 = 416 um. The partition's 95 x 180 um
+(17,100 um2) holds two 84 um SRAMs stacked on each side (168 um) and a central
+column about 61 um wide. The cell estimates are 27,000 for the partition and
+14,000 for the top.
+
+Clock tree
+----------
+
+With fdc_rx clock pins at 200 +/- 10 ps and 180 to 230 ps inside, the
+partition's sinks lie between 370 and 440 ps, a 50 ps spread inside each
+partition and 70 ps flat. The top flops at about 420 ps and the store SRAM pins
+at least 390 ps stay inside that window, below the 100 ps flat limit and the
+595 ps insertion limit.
+
+
+Verification
+============
+
+The reference model in ``model/`` computes every block both by the formula and
+by walking the 512-cycle schedule, and checks that they agree. Run its
+self-test with ``python3 -m pytest -q model``. The self-checking testbench is
+written from this specification and the interface description. Its sustained
+workload run prints ``FIGURE block_cycles N``, the cycles between the starts of
+two output blocks under back-to-back input, which must be at most 512.

@@ -1,0 +1,209 @@
+# Reference model self-test
+
+import sys
+
+import numpy
+
+import fdc_model as fdc
+
+
+def report(message):
+    print("model test: " + message, flush=True)
+
+
+def run_block(spectra, links, table):
+    """Return (scheduled, direct, log) for one block stored in buffer 0."""
+    store = fdc.Store()
+    store.write_block(fdc.spec_beats(spectra), 0)
+    log = fdc.ReadLog()
+    scheduled = fdc.compute_scheduled(store, 0, links, fdc.response_banks(table), log)
+    direct = fdc.compute_direct(spectra, links, table)
+    return scheduled, direct, log
+
+
+def check_log(log):
+    for cycle, reads in enumerate(log.store_reads):
+        assert len(reads) == fdc.PAIRS * fdc.BANKS, "cycle %d reads %d SRAMs" % (cycle, len(reads))
+        assert set(reads.values()) == {1}, "cycle %d reads an SRAM twice" % cycle
+    expected_uses = fdc.RECEIVERS * fdc.TRANSMITTERS * fdc.BINS
+    assert len(log.link_uses) == expected_uses
+    assert set(log.link_uses.values()) == {1}
+    assert len(log.word_reads) == fdc.RECEIVERS * fdc.LANES * 256
+    assert set(log.word_reads.values()) == {1}
+
+
+def test_arrival_order():
+    report("arrival order is a base-4 digit reversal")
+    order = fdc.arrival_order()
+    assert sorted(order) == list(range(fdc.BINS))
+    assert order[:6] == [0, 64, 128, 192, 16, 80]
+    assert all(fdc.arrival_bin(fdc.arrival_bin(index)) == index for index in range(fdc.BINS))
+
+
+def test_schedule_matches_formula_uniform_offsets():
+    generator = fdc.make_generator(1)
+    for offset in (0, 1, 3, 4, 252, 255):
+        report("schedule against formula, every offset %d" % offset)
+        spectra = fdc.random_spectra(generator)
+        table = fdc.response_table(fdc.random_snapshots(generator))
+        links = fdc.random_links(generator, fdc.uniform_offsets(offset))
+        scheduled, direct, log = run_block(spectra, links, table)
+        assert scheduled == direct
+        check_log(log)
+
+
+def test_schedule_matches_formula_random_offsets():
+    generator = fdc.make_generator(2)
+    for trial in range(4):
+        report("schedule against formula, random set %d" % trial)
+        spectra = fdc.random_spectra(generator)
+        table = fdc.response_table(fdc.random_snapshots(generator))
+        links = fdc.random_links(generator)
+        scheduled, direct, log = run_block(spectra, links, table)
+        assert scheduled == direct
+        check_log(log)
+
+
+def test_double_buffer_margin():
+    report("double buffer margin with d = 252 on link (1, 1)")
+    offsets = fdc.uniform_offsets(0)
+    offsets[1][1] = 252
+    margin, pair, bank, row, cycle = fdc.double_buffer_margin(offsets)
+    assert (margin, pair, bank, row, cycle) == (1, 0, 0, 0, 511)
+
+    report("double buffer margin over random sets")
+    generator = fdc.make_generator(3)
+    for _ in range(8):
+        offsets = fdc.random_links(generator).offsets
+        assert fdc.double_buffer_margin(offsets)[0] >= 1
+
+
+def test_full_scale():
+    report("full scale saturates acc.im = 2^26 to 32767")
+    corner = (fdc.SAMPLE_MIN, fdc.SAMPLE_MIN)
+    spectra = [[corner] * fdc.BINS for _ in range(fdc.TRANSMITTERS)]
+    snapshots = [[[(corner, corner)] * fdc.BINS for _ in range(fdc.TRANSMITTERS)]
+                 for _ in range(fdc.RECEIVERS)]
+    table = fdc.response_table(snapshots)
+    links = fdc.LinkSet()
+    product = fdc.complex_multiply(corner, corner)
+    assert product == (0, 1 << 23)
+    assert fdc.TRANSMITTERS * product[1] == 1 << 26
+    scheduled, direct, _ = run_block(spectra, links, table)
+    assert scheduled == direct
+    assert all(value == (0, 32767) for row in scheduled for value in row)
+    assert fdc.out_beat([(0, 32767)] * 4) == int("00007fff" * 4, 16)
+
+
+def test_rounding_at_half():
+    report("rounding half up and saturation")
+    cases = {1024: 1, 1023: 0, -1024: 0, -1025: -1, 3072: 2, -3072: -1,
+             (1 << 26) - 1025: 32767, -(1 << 26): -32768}
+    for value, expected in cases.items():
+        assert fdc.round_saturate(value) == expected, value
+
+
+def test_interpolation():
+    report("interpolation with c = 1, w = 0 gives S1")
+    s0, s1 = (100, -200), (-2048, 2047)
+    assert fdc.link_response(s0, s1, 1, 0) == s1
+    assert fdc.link_response(s0, s1, 0, 0) == s0
+
+    report("interpolation floors the weighted difference")
+    assert fdc.interpolate(0, 1, 63) == 0
+    assert fdc.interpolate(0, -1, 1) == -1
+    assert fdc.interpolate(-2048, 2047, 63) == -2048 + ((63 * 4095) >> 6)
+    for current in (-2048, -1, 0, 2047):
+        for other in (-2048, 0, 2047):
+            for weight in range(64):
+                value = fdc.interpolate(current, other, weight)
+                assert min(current, other) <= value <= max(current, other)
+
+
+def test_response_layout():
+    report("response word and rw_addr layout")
+    word = fdc.response_word((1, 2), (3, 4), (-1, -2), (5, 6))
+    assert word >> 72 == fdc.pack_sample((5, 6))
+    assert word & 0xFFFFFF == 0x001002
+    assert (word >> 48) & 0xFFFFFF == 0xFFFFFE
+    address = fdc.response_address(2, 3, 0x47)
+    assert address == 0xB47
+    assert fdc.bank_location(address) == (2, 3, (3 << 6) | 0x11, (3 << 8) | (3 << 6) | 0x11)
+
+
+def test_fabric_two_blocks():
+    report("fabric runs two blocks with a COMMIT between them")
+    generator = fdc.make_generator(4)
+    fabric = fdc.Fabric()
+    snapshots = fdc.random_snapshots(generator)
+    for address, word in enumerate(fdc.response_table(snapshots)):
+        fabric.write_response(address, word)
+    fabric.staging = fdc.random_links(generator)
+    fabric.commit()
+    for block in range(2):
+        spectra = fdc.random_spectra(generator)
+        beats = fabric.block(fdc.spec_beats(spectra))
+        expected = fdc.out_beats(fdc.compute_direct(spectra, fabric.active, fabric.table))
+        assert beats == expected, "block %d" % block
+
+
+def quantize(values, scale):
+    return [(int(round(value.real * scale)), int(round(value.imag * scale))) for value in values]
+
+
+def test_odd_offset_sign():
+    """Compare a bin offset with a continuous frequency shift over two blocks.
+
+    With a 128-sample hop, block m starts at sample 128 m, so a continuous
+    shift by d bins multiplies block m's spectrum by exp(j pi d m). The fabric
+    shifts bins only, so for an odd d its output matches the continuous shift
+    in even blocks and is its negative in odd blocks. An even d matches both.
+    """
+    generator = numpy.random.default_rng(5)
+    samples = generator.normal(size=384) + 1j * generator.normal(size=384)
+    time = numpy.arange(384)
+    for offset, odd in ((3, True), (4, False)):
+        report("offset %d over two blocks with a 128-sample hop" % offset)
+        shifted = samples * numpy.exp(2j * numpy.pi * offset * time / fdc.BINS)
+        signs = []
+        for block in range(2):
+            window = slice(128 * block, 128 * block + fdc.BINS)
+            spectrum = numpy.fft.fft(samples[window])
+            reference = numpy.fft.fft(shifted[window])
+            scale = 1500 / numpy.max(numpy.abs(numpy.concatenate([spectrum.real, spectrum.imag])))
+
+            # Use H = (-2048, 0) on link (0, 0), which gives Y = -X exactly
+            spectra = [[(0, 0)] * fdc.BINS for _ in range(fdc.TRANSMITTERS)]
+            spectra[0] = quantize(spectrum, scale)
+            snapshots = [[[((0, 0), (0, 0))] * fdc.BINS for _ in range(fdc.TRANSMITTERS)]
+                         for _ in range(fdc.RECEIVERS)]
+            snapshots[0][0] = [((-2048, 0), (0, 0))] * fdc.BINS
+            offsets = fdc.uniform_offsets(0)
+            offsets[0][0] = offset
+            links = fdc.LinkSet(offsets)
+            scheduled, direct, _ = run_block(spectra, links, fdc.response_table(snapshots))
+            assert scheduled == direct
+
+            output = numpy.array([complex(*value) for value in scheduled[0]])
+            expected = -numpy.array([complex(*value) for value in quantize(reference, scale)])
+            if numpy.max(numpy.abs(output - expected)) <= 2:
+                signs.append(1)
+            elif numpy.max(numpy.abs(output + expected)) <= 2:
+                signs.append(-1)
+            else:
+                raise AssertionError("block %d matches neither sign" % block)
+        report("offset %d signs against the continuous shift %s" % (offset, signs))
+        assert signs == ([1, -1] if odd else [1, 1])
+
+
+if __name__ == "__main__":
+    tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
+    failed = 0
+    for test in tests:
+        try:
+            test()
+        except AssertionError as error:
+            failed += 1
+            report("FAIL %s %s" % (test.__name__, error))
+    print("%d passed, %d failed" % (len(tests) - failed, failed))
+    sys.exit(1 if failed else 0)

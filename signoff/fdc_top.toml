@@ -1,0 +1,36 @@
+include = "signoff/fdc_top.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/fdc_top/synth/fdc_top.v"
+def = "build/fdc_top/final/fdc_top.def"
+gds = "build/fdc_top/final/fdc_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/fdc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fdc_top_shift.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/macros/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/macros/fakeram_256x128.v"]
+
+[[macro]]
+name = "fdc_rx"
+lef = "build/fdc_rx/views/fdc_rx.lef"
+gds = "build/fdc_rx/final/fdc_rx.gds"
+lib = { slow = "build/fdc_rx/views/fdc_rx_SS.lib", typical = "build/fdc_rx/views/fdc_rx_TT.lib", fast = "build/fdc_rx/views/fdc_rx_FF.lib" }
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chains stitched after the floorplan"
