@@ -1,0 +1,166 @@
+// Configuration registers
+
+module fdc_cfg (
+  input  logic             cfg_clk,
+  input  logic             cfg_rst_n,
+  input  logic             clk,
+  input  logic             axi_awvalid,
+  output logic             axi_awready,
+  // Address bits [1:0] and data bits outside the fields are ignored.
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [11:0]      axi_awaddr,
+  input  logic [31:0]      axi_wdata,
+  input  logic [11:0]      axi_araddr,
+  // verilator lint_on UNUSEDSIGNAL
+  input  logic             axi_wvalid,
+  output logic             axi_wready,
+  input  logic [3:0]       axi_wstrb,
+  output logic             axi_bvalid,
+  input  logic             axi_bready,
+  output logic [1:0]       axi_bresp,
+  input  logic             axi_arvalid,
+  output logic             axi_arready,
+  output logic             axi_rvalid,
+  input  logic             axi_rready,
+  output logic [31:0]      axi_rdata,
+  output logic [1:0]       axi_rresp,
+  output logic             commit_pending,
+  input  logic             commit_load,
+  output logic [31:0][7:0] staged_offset,
+  output logic [31:0][5:0] staged_weight,
+  output logic [31:0]      staged_current,
+  output logic             load_request,
+  output logic [11:0]      load_address,
+  input  logic             load_done,
+  input  logic [11:0]      pointer
+);
+
+  localparam logic [31:0] IDENTITY = 32'h4644_4301;
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+  localparam logic [1:0] DECERR = 2'b11;
+
+  logic        write_ready;
+  logic        write_link;
+  logic        write_mapped;
+  logic        write_allowed;
+  logic        write_staged;
+  logic        write_commit;
+  logic        write_pointer;
+  logic [1:0]  write_response;
+  logic        read_ready;
+  logic        read_link;
+  logic [31:0] read_word;
+  logic [1:0]  read_response;
+  logic        commit_done;
+
+  // write decode
+  assign write_link = axi_awaddr[11:7] == 5'b00010;
+  assign write_mapped = write_link | (axi_awaddr[11:2] <= 10'd2);
+  assign write_allowed = (&axi_wstrb) & (axi_awaddr[11:2] != 10'd0) & ~(commit_pending & axi_awaddr[11:2] != 10'd2);
+  assign write_staged = write_ready & write_allowed & write_link;
+  assign write_commit = write_ready & write_allowed & (axi_awaddr[11:2] == 10'd1) & axi_wdata[0];
+  assign write_pointer = write_ready & write_allowed & (axi_awaddr[11:2] == 10'd2);
+
+  always_comb begin
+    if (!write_mapped) begin
+      write_response = DECERR;
+    end else if (write_allowed) begin
+      write_response = OKAY;
+    end else begin
+      write_response = SLVERR;
+    end
+  end
+
+  // Take address and data together, once no response is outstanding.
+  // A pointer write keeps its response until the router has loaded the pointer.
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      write_ready <= 1'b0;
+      axi_bvalid <= 1'b0;
+      axi_bresp <= OKAY;
+      load_request <= 1'b0;
+    end else begin
+      write_ready <= axi_awvalid & axi_wvalid & ~write_ready & ~axi_bvalid & ~load_request;
+      axi_bvalid <= (write_ready & ~write_pointer) | (load_request & load_done) | (axi_bvalid & ~axi_bready);
+      if (write_ready) begin
+        axi_bresp <= write_response;
+      end
+      load_request <= write_pointer | (load_request & ~load_done);
+    end
+  end
+
+  assign axi_awready = write_ready;
+  assign axi_wready = write_ready;
+
+  always_ff @(posedge cfg_clk) begin
+    if (write_pointer) begin
+      load_address <= axi_wdata[11:0];
+    end
+  end
+
+  // staging set
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      staged_offset <= '0;
+      staged_weight <= '0;
+      staged_current <= '0;
+    end else if (write_staged) begin
+      staged_offset[axi_awaddr[6:2]] <= axi_wdata[7:0];
+      staged_weight[axi_awaddr[6:2]] <= axi_wdata[13:8];
+      staged_current[axi_awaddr[6:2]] <= axi_wdata[16];
+    end
+  end
+
+  // PENDING stays set until the core has taken the staging set.
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      commit_pending <= 1'b0;
+    end else begin
+      commit_pending <= write_commit | (commit_pending & ~commit_done);
+    end
+  end
+
+  // The acknowledge runs on clk and holds until the cfg side clears PENDING.
+  always_ff @(posedge clk) begin
+    commit_done <= commit_pending & (commit_done | commit_load);
+  end
+
+  // read decode
+  assign read_link = axi_araddr[11:7] == 5'b00010;
+
+  always_comb begin
+    read_word = '0;
+    read_response = OKAY;
+    if (read_link) begin
+      read_word = {15'd0, staged_current[axi_araddr[6:2]], 2'd0, staged_weight[axi_araddr[6:2]], staged_offset[axi_araddr[6:2]]};
+    end else begin
+      case (axi_araddr[11:2])
+        10'd0: read_word = IDENTITY;
+        10'd1: read_word = {31'd0, commit_pending};
+        10'd2: read_word = {20'd0, pointer};
+        default: read_response = DECERR;
+      endcase
+    end
+  end
+
+  // Read data is reset too, so every AXI output is known after the cfg reset.
+  always_ff @(posedge cfg_clk) begin
+    if (!cfg_rst_n) begin
+      read_ready <= 1'b0;
+      axi_rvalid <= 1'b0;
+      axi_rdata <= '0;
+      axi_rresp <= OKAY;
+    end else begin
+      read_ready <= axi_arvalid & ~read_ready & ~axi_rvalid;
+      axi_rvalid <= read_ready | (axi_rvalid & ~axi_rready);
+      if (read_ready) begin
+        axi_rdata <= read_word;
+        axi_rresp <= read_response;
+      end
+    end
+  end
+
+  assign axi_arready = read_ready;
+
+endmodule

@@ -1,0 +1,29 @@
+// Store SRAM wrapper
+
+module fdc_sram_2p_128x64 (
+  input  logic        clk,
+  input  logic        read_enable,
+  input  logic [6:0]  read_address,
+  output logic [63:0] read_data,
+  input  logic        write_enable,
+  input  logic [6:0]  write_address,
+  input  logic [63:0] write_data
+);
+
+  fakeregfile_128x64 u_macro (
+    .rdata_out(read_data),
+    .raddr_in(read_address),
+    .ren_in(read_enable),
+    .rclk(clk),
+    .waddr_in(write_address),
+    .wdata_in(write_data),
+    .wmask_in({64{1'b1}}),
+    .wen_in(write_enable),
+    .wclk(clk)
+  );
+
+  // The macro gives no data for a read of the word it writes at the same edge.
+  // The double buffer leaves one cycle of margin here (offset 252, last read cycle).
+  assert property (@(posedge clk) (read_enable && write_enable) |-> (read_address != write_address));
+
+endmodule
