@@ -1,0 +1,73 @@
+// Response bank
+
+module fdc_bank (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        read_enable,
+  input  logic [7:0]  read_address,
+  input  logic        write_request,
+  input  logic [7:0]  write_address,
+  input  logic [95:0] write_data,
+  output logic [95:0] response_word
+);
+
+  logic [1:0][7:0]  queued_address;
+  logic [1:0][95:0] queued_data;
+  logic             head;
+  logic             tail;
+  logic [1:0]       occupancy;
+  logic             write_enable;
+  logic [7:0]       address;
+  logic [95:0]      read_data;
+  logic             read_pending;
+
+  // Queue incoming words
+  // The queue entries are the port registers of the response stream, so a
+  // word can be written one edge after it arrives.
+  always_ff @(posedge clk) begin
+    if (write_request) begin
+      queued_address[tail] <= write_address;
+      queued_data[tail] <= write_data;
+    end
+  end
+
+  // Track the queue
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head <= 1'b0;
+      tail <= 1'b0;
+      occupancy <= 2'd0;
+    end else begin
+      head <= head ^ write_enable;
+      tail <= tail ^ write_request;
+      occupancy <= occupancy + {1'b0, write_request} - {1'b0, write_enable};
+    end
+  end
+
+  // Write the queue head in cycles without a read
+  assign write_enable = (occupancy != 2'd0) & ~read_enable;
+  assign address = read_enable ? read_address : queued_address[head];
+
+  fdc_sram_1p_256x128 u_sram (
+    .clk          (clk),
+    .read_enable  (read_enable),
+    .write_enable (write_enable),
+    .address      (address),
+    .write_data   (queued_data[head]),
+    .read_data    (read_data)
+  );
+
+  // Capture the word after each read
+  // The macro output is unknown after a write cycle, so the word is kept
+  // here for the odd slot.
+  always_ff @(posedge clk) begin
+    read_pending <= read_enable;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_pending) begin
+      response_word <= read_data;
+    end
+  end
+
+endmodule
