@@ -1,0 +1,174 @@
+# Gyongyos-FDC build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+.SECONDEXPANSION:
+
+include tools/tools.mk
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+BUILD := build
+RX := $(BUILD)/fdc_rx
+TOP := $(BUILD)/fdc_top
+
+# Libraries
+# The first Vt gives the flops and the clock buffers.
+VTS := L R SL
+LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+cell_libs = $(foreach vt,$(VTS),\
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib)
+export SLOW_CELL_LIBS := $(strip $(call cell_libs,SS))
+export FAST_CELL_LIBS := $(strip $(call cell_libs,FF))
+export TYPICAL_CELL_LIBS := $(strip $(call cell_libs,TT))
+export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+export VTS
+
+# Sources
+RX_RTL ?= $(wildcard rtl/fdc_pkg.sv) rtl/fdc_sram_1p_256x128.sv rtl/fdc_bank.sv rtl/fdc_lane.sv rtl/fdc_rx.sv
+TOP_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+# Level settings
+MACRO_LEFS_fdc_rx := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+MACRO_LIBS_fdc_rx := $(LIB_DIR)/fakeram_256x128.lib
+MACRO_LEFS_fdc_top := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(RX)/views/fdc_rx.lef
+MACRO_LIBS_fdc_top := $(LIB_DIR)/fakeregfile_128x64.lib
+PARTITION_LIBS_fdc_top := $(RX)/views/fdc_rx_SS.lib
+RESETS_fdc_rx := rst_n
+RESETS_fdc_top := rst_n cfg_rst_n
+BLACKBOXES_fdc_top := fdc_rx
+RTL_fdc_rx = $(RX_RTL)
+RTL_fdc_top = $(TOP_RTL)
+level_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
+    MACRO_LIBS="$(MACRO_LIBS_$(1)) $(PARTITION_LIBS_$(1))"
+
+# Content stamps
+# A stage depends on its stamp, which is rewritten only when the hash of the
+# stage's inputs and settings changes, so that dates alone never redo a stage.
+define stamp
+	@mkdir -p $(@D)
+	@{ echo '$(strip $(1))'; cat $(filter-out FORCE,$^) | sha256sum; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+.PHONY: all synth-rx floorplan-rx place-rx abstract-rx synth-top floorplan-top place-top pictures ci-flow clean-rx clean-top
+all: place-rx place-top
+
+synth-rx: $(RX)/synth/fdc_rx.v
+floorplan-rx: $(RX)/3_scan.odb
+place-rx: $(RX)/5_place.odb
+abstract-rx: $(RX)/views/fdc_rx.lef $(RX)/views/fdc_rx_SS.lib $(RX)/views/fdc_rx_FF.lib $(RX)/views/fdc_rx_TT.lib
+synth-top: $(TOP)/synth/fdc_top.v
+floorplan-top: $(TOP)/3_scan.odb
+place-top: $(TOP)/5_place.odb
+
+# Synthesis
+$(RX)/synth/fdc_rx.sha: $(RX_RTL) tools/synth.tcl constraints/fdc_rx.sdc FORCE
+	$(call stamp,$(VTS) $(SYNTH_THREADS))
+
+$(TOP)/synth/fdc_top.sha: $(TOP_RTL) tools/synth.tcl constraints/fdc_top.sdc FORCE
+	$(call stamp,$(VTS) $(SYNTH_THREADS))
+
+$(BUILD)/%.v: $(BUILD)/%.sha
+	@echo "== synthesis of $(*F)"
+	SYNTH_TOP=$(*F) SYNTH_OUT=$(@D) SYNTH_SDC=constraints/$(*F).sdc SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS_$(*F))" \
+	SYNTH_FILES="$(RTL_$(*F))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(*F))" SYNTH_RESETS="$(RESETS_$(*F))" \
+	$(synthesize) 2>&1 | tee $(@D)/synth.log
+	python3 flow/cell_count.py $@ $(CELL_LEFS) $(wildcard $(MACRO_LEFS_$(*F))) | tee $(@D)/cell_count.rpt
+
+# Outline
+$(RX)/outline.tcl $(TOP)/outline.tcl &: $(RX)/synth/fdc_rx.v flow/floorplan.py flow/cell_count.py
+	python3 flow/floorplan.py --netlist $(RX)/synth/fdc_rx.v --lefs $(CELL_LEFS) \
+	    --rx $(RX)/outline.tcl --top $(TOP)/outline.tcl
+
+# Layout stages
+$(BUILD)/%/floorplan.sha: $$(BUILD)/$$*/synth/$$*.v $(BUILD)/%/outline.tcl flow/load.tcl flow/%/floorplan.tcl constraints/%.sdc FORCE
+	$(call stamp,$(PNR_THREADS))
+
+$(BUILD)/%/1_floorplan.odb: $(BUILD)/%/floorplan.sha
+	@echo "== floorplan of $*"
+	$(call level_env,$*) $(call pnr,$(@D)/1_floorplan.log,flow/$*/floorplan.tcl)
+
+$(BUILD)/%/grid.sha: $(BUILD)/%/1_floorplan.odb flow/%/grid.tcl FORCE
+	$(call stamp,$(PNR_THREADS))
+
+$(BUILD)/%/2_grid.odb: $(BUILD)/%/grid.sha
+	@echo "== power grid of $*"
+	$(call level_env,$*) $(call pnr,$(@D)/2_grid.log,flow/$*/grid.tcl)
+
+$(BUILD)/%/scan.sha: $(BUILD)/%/2_grid.odb flow/scan_swap.tcl FORCE
+	$(call stamp,$(PNR_THREADS))
+
+$(BUILD)/%/3_scan.odb: $(BUILD)/%/scan.sha
+	@echo "== scan flop swap of $*"
+	$(call level_env,$*) $(call pnr,$(@D)/3_scan.log,flow/scan_swap.tcl)
+
+$(BUILD)/%/gplace.sha: $(BUILD)/%/3_scan.odb flow/global_place.tcl flow/scan_chains.py constraints/%.sdc FORCE
+	$(call stamp,$(PNR_THREADS))
+
+$(BUILD)/%/4_gplace.odb: $(BUILD)/%/gplace.sha
+	@echo "== global placement and scan stitch of $*"
+	$(call level_env,$*) $(call pnr,$(@D)/4_gplace.log,flow/global_place.tcl)
+
+$(BUILD)/%/place.sha: $(BUILD)/%/4_gplace.odb flow/place.tcl constraints/%.sdc FORCE
+	$(call stamp,$(PNR_THREADS))
+
+$(BUILD)/%/5_place.odb: $(BUILD)/%/place.sha
+	@echo "== placement and repair of $*"
+	$(call level_env,$*) $(call pnr,$(@D)/5_place.log,flow/place.tcl)
+
+# Partition abstract
+# Each corner's timing view is written in a session of its own.
+$(RX)/abstract.sha: $(RX)/5_place.odb flow/abstract.tcl constraints/fdc_rx.sdc FORCE
+	$(call stamp,$(PNR_THREADS))
+
+$(RX)/views/fdc_rx.lef $(RX)/views/fdc_rx_SS.lib &: $(RX)/abstract.sha
+	@echo "== abstract of fdc_rx (SS)"
+	@mkdir -p $(@D)
+	$(call level_env,fdc_rx) CORNER=SS $(call pnr,$(RX)/views/abstract_SS.log,flow/abstract.tcl)
+
+$(RX)/views/fdc_rx_%.lib: $(RX)/abstract.sha
+	@echo "== abstract of fdc_rx ($*)"
+	@mkdir -p $(@D)
+	$(call level_env,fdc_rx) CORNER=$* $(call pnr,$(RX)/views/abstract_$*.log,flow/abstract.tcl)
+
+# Top pins and partition views
+$(TOP)/pins.tcl: $(TOP)/outline.tcl flow/pins.py flow/pins/fdc_top.csv
+	python3 flow/pins.py flow/pins/fdc_top.csv $(TOP)/outline.tcl $@
+
+$(TOP)/floorplan.sha: $(TOP)/pins.tcl $(RX)/views/fdc_rx.lef $(RX)/views/fdc_rx_SS.lib
+
+# Pictures
+# OpenROAD draws them from the DEF, offscreen.
+pictures: $(RX)/5_place.png $(TOP)/5_place.png
+
+$(BUILD)/%/5_place.png: $(BUILD)/%/5_place.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
+	openroad -no_init -exit flow/picture.tcl
+
+# CI
+ci-flow: $(RX)/ci_checks.rpt
+
+$(RX)/ci_checks.rpt: $(RX)/4_gplace.odb flow/checks.tcl constraints/fdc_rx.sdc
+	@echo "== flow checks of fdc_rx"
+	$(call level_env,fdc_rx) $(call pnr,$(RX)/ci_checks.log,flow/checks.tcl)
+	@cat $@
+
+clean-rx:
+	rm -rf $(RX)
+
+clean-top:
+	rm -rf $(TOP)

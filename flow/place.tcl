@@ -1,0 +1,38 @@
+# Placement and repair
+
+source flow/load.tcl
+read_db $results/4_gplace.odb
+read_sdc constraints/$level.sdc
+source $platform/setRC.tcl
+if {[file exists $::env(FLOW_HOOKS)/place_pre.tcl]} {
+    source $::env(FLOW_HOOKS)/place_pre.tcl
+}
+
+# Buffer ports and repair
+estimate_parasitics -placement
+buffer_ports
+repair_design
+repair_timing -setup
+
+# Legalize
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Report timing
+# Clocks are still ideal here, so the port budgets count from the clock edge.
+estimate_parasitics -placement
+set report $results/5_place_timing.rpt
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $report
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
+report_worst_slack -max -digits 1 >> $report
+report_tns -digits 1 >> $report
+report_design_area
+report_worst_slack -max -digits 1
+report_tns -digits 1
+if {[file exists $::env(FLOW_HOOKS)/place_post.tcl]} {
+    source $::env(FLOW_HOOKS)/place_post.tcl
+}
+
+write_db $results/5_place.odb
+write_def $results/5_place.def
