@@ -3,6 +3,7 @@
 module fdc_cfg (
   input  logic             cfg_clk,
   input  logic             cfg_rst_n,
+  input  logic             cfg_accept,
   input  logic             clk,
   input  logic             axi_awvalid,
   output logic             axi_awready,
@@ -81,7 +82,7 @@ module fdc_cfg (
       axi_bresp <= OKAY;
       load_request <= 1'b0;
     end else begin
-      write_ready <= axi_awvalid & axi_wvalid & ~write_ready & ~axi_bvalid & ~load_request;
+      write_ready <= cfg_accept & axi_awvalid & axi_wvalid & ~write_ready & ~axi_bvalid & ~load_request;
       axi_bvalid <= (write_ready & ~write_pointer) | (load_request & load_done) | (axi_bvalid & ~axi_bready);
       if (write_ready) begin
         axi_bresp <= write_response;
@@ -152,7 +153,7 @@ module fdc_cfg (
       axi_rdata <= '0;
       axi_rresp <= OKAY;
     end else begin
-      read_ready <= axi_arvalid & ~read_ready & ~axi_rvalid;
+      read_ready <= cfg_accept & axi_arvalid & ~read_ready & ~axi_rvalid;
       axi_rvalid <= read_ready | (axi_rvalid & ~axi_rready);
       if (read_ready) begin
         axi_rdata <= read_word;

@@ -8,6 +8,7 @@ module fdc_clkrst (
   output logic       cfg_clk,
   output logic       cfg_phase,
   output logic       cfg_rst_q2,
+  output logic       cfg_accept,
   output logic       rst_q1,
   output logic       store_rst_n,
   output logic       xbar_rst_n,
@@ -58,5 +59,9 @@ module fdc_clkrst (
     cfg_rst_q1 <= cfg_rst_n;
     cfg_rst_q2 <= cfg_rst_q1;
   end
+
+  // The AXI slave must stop taking transfers from the edge that first samples
+  // cfg_rst_n low, two edges before the piped reset reaches its logic.
+  assign cfg_accept = cfg_rst_n & cfg_rst_q1;
 
 endmodule

@@ -39,6 +39,7 @@ module fdc_top (
 
   logic              cfg_clk;
   logic              cfg_rst_q2;
+  logic              cfg_accept;
   logic              rst_q1;
   logic              store_rst_n;
   logic              xbar_rst_n;
@@ -81,6 +82,7 @@ module fdc_top (
     .cfg_clk(cfg_clk),
     .cfg_phase(cfg_phase),
     .cfg_rst_q2(cfg_rst_q2),
+    .cfg_accept(cfg_accept),
     .rst_q1(rst_q1),
     .store_rst_n(store_rst_n),
     .xbar_rst_n(xbar_rst_n),
@@ -92,6 +94,7 @@ module fdc_top (
   fdc_cfg u_cfg (
     .cfg_clk(cfg_clk),
     .cfg_rst_n(cfg_rst_q2),
+    .cfg_accept(cfg_accept),
     .clk(clk),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
