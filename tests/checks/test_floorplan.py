@@ -1,0 +1,338 @@
+"""Negative tests of the floorplan check"""
+
+import math
+import os
+import re
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
+sys.path.insert(0, os.path.join(ROOT, "checks"))
+import layout  # noqa: E402
+
+SCRIPT = os.path.join(ROOT, "checks", "floorplan.py")
+FILLER = "BUFx10_ASAP7_75t_R"
+
+
+def placed_def(level):
+    path = os.path.join(ROOT, "build", level, "5_place.def")
+    if not os.path.exists(path):
+        pytest.fail(f"placed DEF {path} is missing; place {level} first")
+    return open(path).read()
+
+
+def flow_settings(folder, rx_layer, top_layer):
+    """A route script that sets the highest layer of each level as the flow does."""
+    os.makedirs(folder, exist_ok=True)
+    with open(os.path.join(folder, "route.tcl"), "w") as out:
+        out.write(f"set top_layer [dict get {{fdc_rx {rx_layer} fdc_top {top_layer}}} $level]\n"
+                  "set_routing_layers -signal M2-$top_layer -clock M4-$top_layer\n"
+                  "detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer\n")
+    return str(folder)
+
+
+def run_check(level, def_text, folder, flow):
+    path = os.path.join(folder, f"{level}.def")
+    with open(path, "w") as out:
+        out.write(def_text)
+    result = subprocess.run([sys.executable, SCRIPT, level, "--def", path, "--flow", flow],
+                            cwd=ROOT, capture_output=True, text=True, timeout=300)
+    print(result.stdout)
+    items = {}
+    for line in result.stdout.splitlines():
+        match = re.match(r"(PASS|FAIL) (.*?): ", line)
+        if match:
+            items[match.group(2)] = match.group(1)
+    lines = result.stdout.strip().splitlines()
+    assert lines and re.fullmatch(r"\d+ passed, \d+ failed", lines[-1]), "no summary line"
+    return result.returncode, items
+
+
+def failed(items, pattern):
+    return [item for item, state in items.items() if state == "FAIL" and re.search(pattern, item)]
+
+
+def edit_component(text, name, change):
+    """Apply change to the statement of one component."""
+    pattern = re.compile(rf"^    - {re.escape(name)} .*;$", re.M)
+    match = pattern.search(text)
+    assert match, f"component {name} not found"
+    return text[:match.start()] + change(match.group(0)) + text[match.end():]
+
+
+def move_component(text, name, dx=0, dy=0):
+    def change(line):
+        return re.sub(r"\( (-?\d+) (-?\d+) \)",
+                      lambda m: f"( {int(m.group(1)) + dx} {int(m.group(2)) + dy} )", line, count=1)
+    return edit_component(text, name, change)
+
+
+def turn_component(text, name, orient):
+    return edit_component(text, name, lambda line: re.sub(r"\) \w+ ", f") {orient} ", line, count=1))
+
+
+def edit_pin(text, name, rect, at):
+    pattern = re.compile(rf"^    - {re.escape(name)} \+ NET .*?;$", re.M | re.S)
+    match = pattern.search(text)
+    assert match, f"pin {name} not found"
+    block = re.sub(r"\+ LAYER (\S+) \( -?\d+ -?\d+ \) \( -?\d+ -?\d+ \)", rf"+ LAYER \1 {rect}", match.group(0))
+    block = re.sub(r"\+ PLACED \( -?\d+ -?\d+ \) \w+", f"+ PLACED {at} N", block)
+    return text[:match.start()] + block + text[match.end():]
+
+
+def pin_y(text, name):
+    match = re.search(rf"^    - {re.escape(name)} \+ NET .*?\+ PLACED \( (-?\d+) (-?\d+) \)", text, re.M | re.S)
+    assert match, f"pin {name} not found"
+    return int(match.group(2))
+
+
+def edit_net(text, name, change):
+    pattern = re.compile(rf"^    - {re.escape(name)} \(.*?;$", re.M | re.S)
+    match = pattern.search(text)
+    assert match, f"net {name} not found"
+    return text[:match.start()] + change(match.group(0)) + text[match.end():]
+
+
+def net_with(text, connection):
+    match = re.search(rf"^    - (\S+) [^;]*{re.escape(connection)}", text, re.M)
+    assert match, f"no net holds {connection}"
+    return match.group(1)
+
+
+def sram_names(text, master):
+    return re.findall(rf"^    - (\S+) {master} ", text, re.M)
+
+
+@pytest.fixture(scope="module")
+def rx_baseline(tmp_path_factory):
+    """The placed partition with a halo on each SRAM and its utilization on target."""
+    folder = tmp_path_factory.mktemp("rx_baseline")
+    text = placed_def("fdc_rx")
+    for name in sram_names(text, "fakeram_256x128"):
+        text = edit_component(text, name, lambda line: line if "HALO" in line else
+                              line[:-1] + "+ HALO 1080 1080 1080 1080 ;")
+
+    # Add unconnected cells until the utilization reaches the target
+    masters, _layers = layout.read_lefs(layout.CELL_LEFS + layout.MACRO_LEFS["fdc_rx"])
+    design = layout.read_def(os.path.join(ROOT, "build", "fdc_rx", "5_place.def"))
+    area = sum(masters[c.master].width * masters[c.master].height for c in design.components.values())
+    x0, y0, x1, y1 = design.die
+    deficit = 0.54 * (x1 - x0) * (y1 - y0) - area
+    filler = masters[FILLER].width * masters[FILLER].height
+    count = max(0, math.ceil(deficit / filler))
+    extra = "".join(f"    - test_filler_{index} {FILLER} + PLACED ( 40000 {270 * (index % 600)} ) N ;\n"
+                    for index in range(count))
+    text = re.sub(r"^COMPONENTS (\d+) ;\n", lambda m: f"COMPONENTS {int(m.group(1)) + count} ;\n" + extra,
+                  text, count=1, flags=re.M)
+    flow = flow_settings(folder / "flow", "M6", "M7")
+    return text, flow
+
+
+@pytest.fixture(scope="module")
+def top_baseline(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("top_baseline")
+    flow = flow_settings(folder / "flow", "M6", "M7")
+    return placed_def("fdc_top"), flow
+
+
+def test_routed_partition_passes_layers(tmp_path):
+    path = os.path.join(ROOT, "build", "fdc_rx", "final", "fdc_rx.def")
+    if not os.path.exists(path):
+        pytest.fail(f"routed DEF {path} is missing; finish fdc_rx first")
+    text = open(path).read()
+    flow = flow_settings(tmp_path / "flow", "M6", "M7")
+    code, items = run_check("fdc_rx", text, tmp_path, flow)
+    assert items.get("signal wires above M6") == "PASS"
+    nets = text.index("\nNETS ")
+    routed = text[:nets] + re.sub(r"(\+ ROUTED )M\d ", r"\1M7 ", text[nets:], count=1)
+    code, items = run_check("fdc_rx", routed, tmp_path, flow)
+    assert code != 0 and failed(items, "^signal wires above M6$")
+
+
+def test_rx_baseline_passes(rx_baseline, tmp_path):
+    text, flow = rx_baseline
+    code, items = run_check("fdc_rx", text, tmp_path, flow)
+    assert code == 0 and not failed(items, ".")
+
+
+def test_top_baseline_passes(top_baseline, tmp_path):
+    text, flow = top_baseline
+    code, items = run_check("fdc_top", text, tmp_path, flow)
+    assert code == 0 and not failed(items, ".")
+
+
+def test_missing_def_fails(tmp_path):
+    result = subprocess.run([sys.executable, SCRIPT, "fdc_rx", "--def", str(tmp_path / "none.def")],
+                            cwd=ROOT, capture_output=True, text=True, timeout=60)
+    assert result.returncode != 0
+    assert "FAIL read the layout" in result.stdout
+    assert result.stdout.strip().splitlines()[-1] == "0 passed, 1 failed"
+
+
+def test_low_utilization_fails(rx_baseline, tmp_path):
+    text, flow = rx_baseline
+    kept = []
+    for index, line in enumerate(text.splitlines(keepends=True)):
+        cell = re.match(r"^    - \S+ (\w+)_ASAP7_75t_\w+ ", line)
+        if cell and index % 2 and not cell.group(1).startswith("TAPCELL"):
+            continue
+        kept.append(line)
+    code, items = run_check("fdc_rx", "".join(kept), tmp_path, flow)
+    assert code != 0 and failed(items, "^utilization$")
+
+
+def test_sram_off_the_edge_fails(rx_baseline, tmp_path):
+    text, flow = rx_baseline
+    name = sram_names(text, "fakeram_256x128")[1]
+    code, items = run_check("fdc_rx", move_component(text, name, dx=-2000), tmp_path, flow)
+    assert code != 0 and failed(items, re.escape(layout_name(name)) + " flush with the core edge")
+
+
+def test_sram_turned_fails(rx_baseline, tmp_path):
+    text, flow = rx_baseline
+    name = sram_names(text, "fakeram_256x128")[0]
+    code, items = run_check("fdc_rx", turn_component(text, name, "N"), tmp_path, flow)
+    assert code != 0 and failed(items, re.escape(layout_name(name)) + " pin edge faces the centre")
+
+
+def test_sram_without_keep_out_fails(rx_baseline, tmp_path):
+    text, flow = rx_baseline
+    name = sram_names(text, "fakeram_256x128")[2]
+    stripped = edit_component(text, name, lambda line: re.sub(r" \+ HALO( -?\d+){4}", "", line))
+    code, items = run_check("fdc_rx", stripped, tmp_path, flow)
+    assert code != 0 and failed(items, re.escape(layout_name(name)) + " keep-out")
+
+
+def test_blockage_counts_as_keep_out(rx_baseline, tmp_path):
+    text, flow = rx_baseline
+    name = sram_names(text, "fakeram_256x128")[2]
+    stripped = edit_component(text, name, lambda line: re.sub(r" \+ HALO( -?\d+){4}", "", line))
+    # Lane 2 stands at the west edge from y 88.8 to 172.8 um.
+    ring = "BLOCKAGES 1 ;\n    - PLACEMENT RECT ( 0 87720 ) ( 17800 172800 ) ;\nEND BLOCKAGES\n"
+    stripped = stripped.replace("\nNETS ", "\n" + ring + "NETS ", 1)
+    code, items = run_check("fdc_rx", stripped, tmp_path, flow)
+    assert items.get(f"{layout_name(name)} keep-out") == "PASS"
+
+
+def test_port_on_another_edge_fails(rx_baseline, tmp_path):
+    text, flow = rx_baseline
+    moved = edit_pin(text, "scan_out[3]", "( 0 -12 ) ( 84 12 )", "( 0 80004 )")
+    code, items = run_check("fdc_rx", moved, tmp_path, flow)
+    assert code != 0 and failed(items, "^signal ports on the south edge$")
+
+
+def test_flow_routing_layer_fails(rx_baseline, tmp_path):
+    text, _flow = rx_baseline
+    flow = flow_settings(tmp_path / "flow", "M7", "M7")
+    code, items = run_check("fdc_rx", text, tmp_path, flow)
+    assert code != 0 and failed(items, "^highest routing layer in the flow$")
+
+
+def test_wire_above_top_layer_fails(rx_baseline, tmp_path):
+    text, flow = rx_baseline
+    routed = edit_net(text, "scan_in[0]", lambda net: net[:-1] + "+ ROUTED M7 ( 1000 1000 ) ( 1000 5000 ) ;")
+    code, items = run_check("fdc_rx", routed, tmp_path, flow)
+    assert code != 0 and failed(items, "^signal wires above M6$")
+
+
+def test_broken_scan_net_fails(rx_baseline, tmp_path):
+    text, flow = rx_baseline
+    buffer = re.search(r"^    - scan_in\[1\] \( PIN scan_in\[1\] \) \( (\S+) A \)", text, re.M).group(1)
+    net = net_with(text, f"( {buffer} Y )")
+    broken = edit_net(text, net, lambda statement: re.sub(r" \( \S+ SI \)", "", statement))
+    code, items = run_check("fdc_rx", broken, tmp_path, flow)
+    assert code != 0 and failed(items, r"^chain 1 from scan_in\[1\]") and failed(items, "^scan flops on no chain$")
+
+
+def test_scan_enable_cut_fails(rx_baseline, tmp_path):
+    text, flow = rx_baseline
+    net = net_with(text, " SE )")
+    cut = edit_net(text, net, lambda statement: re.sub(r" \( \S+ SE \)", "", statement, count=1))
+    code, items = run_check("fdc_rx", cut, tmp_path, flow)
+    assert code != 0 and failed(items, "^scan_en reaches every scan enable$")
+
+
+def test_top_outline_fails(top_baseline, tmp_path):
+    text, flow = top_baseline
+    squat = re.sub(r"^DIEAREA \( 0 0 \) \( (\d+) (\d+) \) ;",
+                   lambda m: f"DIEAREA ( 0 0 ) ( {m.group(1)} {int(m.group(2)) - 4000} ) ;", text, flags=re.M)
+    code, items = run_check("fdc_top", squat, tmp_path, flow)
+    assert code != 0 and failed(items, "^outline$")
+
+
+def test_top_port_on_another_edge_fails(top_baseline, tmp_path):
+    text, flow = top_baseline
+    moved = edit_pin(text, "spec_valid", "( -12 -120 ) ( 12 120 )", "( 100008 400776 )")
+    code, items = run_check("fdc_top", moved, tmp_path, flow)
+    assert code != 0 and failed(items, "^signal ports on the west edge$")
+
+
+def test_top_port_order_fails(top_baseline, tmp_path):
+    text, flow = top_baseline
+    first, second = pin_y(text, "out_valid"), pin_y(text, "spec_valid")
+    swapped = edit_pin(text, "out_valid", "( -120 -12 ) ( 120 12 )", f"( 120 {second} )")
+    swapped = edit_pin(swapped, "spec_valid", "( -120 -12 ) ( 120 12 )", f"( 120 {first} )")
+    code, items = run_check("fdc_top", swapped, tmp_path, flow)
+    assert code != 0 and failed(items, "^port order from south to north$")
+
+
+def test_store_sram_turned_fails(top_baseline, tmp_path):
+    text, flow = top_baseline
+    name = sram_names(text, "fakeregfile_128x64")[0]
+    code, items = run_check("fdc_top", turn_component(text, name, "N"), tmp_path, flow)
+    assert code != 0 and failed(items, r"^store pair 0 ")
+
+
+def test_store_sram_out_of_row_fails(top_baseline, tmp_path):
+    text, flow = top_baseline
+    name = sram_names(text, "fakeregfile_128x64")[3]
+    code, items = run_check("fdc_top", move_component(text, name, dy=2160), tmp_path, flow)
+    assert code != 0 and failed(items, "^store SRAMs in one row$")
+
+
+def test_partition_turned_fails(top_baseline, tmp_path):
+    text, flow = top_baseline
+    code, items = run_check("fdc_top", turn_component(text, "u_rx2", "N"), tmp_path, flow)
+    assert code != 0 and failed(items, "^u_rx2 placement$") and failed(items, "^u_rx2 port edge against the band$")
+
+
+def test_partition_off_the_band_fails(top_baseline, tmp_path):
+    text, flow = top_baseline
+    code, items = run_check("fdc_top", move_component(text, "u_rx0", dy=2160), tmp_path, flow)
+    assert code != 0 and failed(items, "^u_rx0 port edge against the band$")
+
+
+def test_wide_channel_fails(top_baseline, tmp_path):
+    text, flow = top_baseline
+    code, items = run_check("fdc_top", move_component(text, "u_rx3", dx=-8000), tmp_path, flow)
+    assert code != 0 and failed(items, "^channel u_rx3 to the east die edge$")
+
+
+def test_top_flow_routing_layer_fails(top_baseline, tmp_path):
+    text, _flow = top_baseline
+    flow = flow_settings(tmp_path / "flow", "M6", "M6")
+    code, items = run_check("fdc_top", text, tmp_path, flow)
+    assert code != 0 and failed(items, "^highest routing layer in the flow$")
+
+
+def test_top_broken_scan_net_fails(top_baseline, tmp_path):
+    text, flow = top_baseline
+    net = net_with(text, " SI )")
+    broken = edit_net(text, net, lambda statement: re.sub(r" \( \S+ SI \)", "", statement, count=1))
+    code, items = run_check("fdc_top", broken, tmp_path, flow)
+    assert code != 0 and failed(items, r"^chain \d from scan_in\[1[6-9]\]")
+    assert failed(items, "^scan flops on no chain$")
+
+
+def test_partition_chain_cut_fails(top_baseline, tmp_path):
+    text, flow = top_baseline
+    net = net_with(text, "( u_rx1 scan_in[1] )")
+    cut = edit_net(text, net, lambda statement: statement.replace(" ( u_rx1 scan_in[1] )", ""))
+    code, items = run_check("fdc_top", cut, tmp_path, flow)
+    assert code != 0 and failed(items, r"^partition chain scan_in\[5\] through u_rx1")
+
+
+def layout_name(name):
+    return name.replace("\\", "")
