@@ -181,7 +181,8 @@ Minor findings
      - A partition outline sized from the synthesized area misses 54% after
        taps and buffering.
      - minor
-     - The outline is sized from the placed area.
+     - The outline is sized from the placed area. The partition's height is
+       then set by its SRAM stack, which needs more than the cells.
      - utilization
    * - M11
      - cfg_clk insertion had no budget against clk.
@@ -191,7 +192,8 @@ Minor findings
    * - M12
      - rw_ready, the partition's rst_n and cfg_phase had no port budget.
      - minor
-     - They are given in the budgets of the specification.
+     - They are given in the budgets of the specification and the
+       integration notes.
      - sign-off constraint check
    * - M13
      - M7 straps were planned only over the partitions.

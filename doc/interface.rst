@@ -98,9 +98,11 @@ increments, wrapping from 4095 to 0. The address is {*r*, *p*, *k*} as in the
 specification, section Response storage. Words to one address are written in
 the order they were accepted.
 
-Outside a core reset rsp_ready is 0 only while a partition cannot take a word.
-While words arrive in address order this does not happen, and after a
-response-address load it lasts at most ``RSP_STALL`` edges.
+rsp_ready depends on the core reset alone. Sampled at edge *h*, it is 1
+exactly when rst_n was sampled 1 at edges *h* - 1, *h* - 2, *h* - 3 and
+*h* - 5. Outside a core reset it is sampled 0 at no more than ``RSP_STALL``
+consecutive edges, because every partition can take a word at every edge,
+also after a response-address load.
 
 Outcome against the read
 ------------------------
@@ -115,10 +117,16 @@ and at bank read edge *R* = *a_m* + 8 + *c_read*. A word accepted at an edge
 *h* <= *R* - 4 is used by block *m*. A word accepted at *h* >= *R* - 3 is used
 from block *m* + 1 on, unless it is overwritten first.
 
-A word accepted at the load edge *L* (see `Response address load`_) may share a
-bank with the word accepted just before it. For that word only, the bound is
-*h* <= *R* - 4 - ``N_LOAD`` for block *m*, *h* >= *R* - 3 for block *m* + 1,
-and either outcome is correct in between.
+Only a response-address load (see `Response address load`_) can send two words
+to one bank at consecutive edges. The word accepted at *L* - 1 goes to the old
+pointer and the word accepted at *L* to the loaded address, and they share a
+bank when both addresses have the same receiver and the same *k* mod 4. The
+first of the two follows the rule above. The second is used by block *m* if
+*h* <= *R* - 4 - ``N_LOAD`` and from block *m* + 1 on if *h* >= *R* - 3. At
+*h* = *R* - 4 it is used from block *m* + 1 on if the partition also reads its
+banks at *R* - 2, and by block *m* otherwise. During a block the banks are read
+at every second edge, so *R* - 2 is a read edge unless *c_read* = 0 and block
+*m* does not follow block *m* - 1 back to back (*a_m* > *a_(m-1)* + 512).
 
 
 Registers
@@ -161,14 +169,17 @@ nothing.
 Handshakes
 ----------
 
-* The slave waits until awvalid and wvalid are both 1 and no write response is
-  outstanding. It then raises awready and wready together for one cycle, so
-  both handshakes happen at one edge, and the write takes effect at that edge.
+* The slave waits until awvalid and wvalid are both 1, no write response is
+  outstanding and no pointer load is waiting. It then raises awready and
+  wready together for one cycle, so both handshakes happen at one edge, and
+  the write takes effect at that edge.
 * bvalid is driven 1 at the write handshake edge and stays 1 until bready,
   except for RSP_ADDR (see `Response address load`_).
 * arready is raised for one cycle when arvalid is 1 and no read response is
   outstanding. rvalid, rdata and rresp are driven at the read handshake edge
   and stay until rready.
+* Two write handshakes are at least three cfg_clk cycles apart, and so are two
+  read handshakes.
 * All AXI outputs come from registers.
 
 A read and a write of one address that are accepted at the same edge are
@@ -181,8 +192,8 @@ COMMIT and the block start
 
 A COMMIT write with bit 0 = 1 sets PENDING at its handshake edge *h*. At the
 block start *S_m* the active set is loaded from the staging set if PENDING is
-1 just before *S_m*, and PENDING is cleared at edge *S_m* + ``T_PEND``.
-Therefore:
+1 just before *S_m*. PENDING is then cleared at the first cfg_clk edge after
+*S_m*, which is *S_m* + ``T_PEND``. Therefore:
 
 * a COMMIT with *h* <= *a_m* + 1 applies to block *m*,
 * a COMMIT with *h* >= *a_m* + 2 applies to the next block start after it,
@@ -196,16 +207,21 @@ Response address load
 ---------------------
 
 An RSP_ADDR write is passed to the response router, which loads the pointer
-at a clk edge *L*. Outside a core reset *L* = *h* + ``T_LOAD``, where *h* is the
+at a clk edge *L*. Outside a core reset *L* = *W* + ``T_LOAD``, where *W* is the
 write handshake edge. A word accepted at *L* goes to the loaded address, and
 the pointer becomes the loaded value plus one. The load takes priority over the
 handshake in that cycle.
 
 bvalid of an RSP_ADDR write is held back until the pointer has been loaded. It
-rises at the first cfg_clk edge at or after *L* + ``T_LOAD_B``. If the write
-arrives during a core reset, *L* = *e1* + ``T_LOAD_RESET`` and the loaded value
-replaces the 0 that the reset left. Since no write is accepted while a write
-response is outstanding, every AXI write waits until then, while reads go on.
+rises at the first cfg_clk edge at or after *L* + ``T_LOAD_B``. Since no write
+is accepted while a write response is outstanding, every AXI write waits until
+then, while reads go on.
+
+A core reset holds the pointer at 0 at every edge from *e0* + 2 to *e1* + 1.
+An RSP_ADDR write with *W* from *e0* + 1 to *e1* + 1 is loaded at
+*L* = *e1* + ``T_LOAD_RESET``, and the loaded value replaces the 0 that the
+reset left. A write with *W* <= *e0* is loaded at *W* + 1 and then cleared by
+the reset like any other pointer value, although its bresp is OKAY.
 
 If a cfg reset comes while an RSP_ADDR write waits for its load, the load may
 take place or be dropped. The pointer is then either the loaded value or the
@@ -228,10 +244,9 @@ Read sequencer, lanes      cleared, a block being read is cut off    not affecte
 out\_ beats                see below                                 not affected
 Active link set            cleared to *d* = 0, *w* = 0, *c* = 0      kept, the core goes on computing
 Staging set                kept                                      cleared to 0
-PENDING                    kept, a pending COMMIT is applied at the  cleared, a pending COMMIT is dropped
-                           first block start after the reset
+PENDING                    kept, see `Core reset`_                   cleared, a pending COMMIT is dropped
 Response pointer           cleared to 0                              kept
-Response words in flight   lost from *e0* - ``RSP_LOST`` on          none lost
+Response words in flight   see `Core reset`_                         none lost
 Store and response SRAMs   contents kept                             contents kept
 AXI slave                  not affected                              cleared, transfers under way are lost
 cfg_clk, cfg_phase         keep running, see below                   not affected
@@ -244,22 +259,38 @@ First accepted transfer
 Port       First edge that can accept after the reset ends
 =========  ===========================================================
 spec\_     *e1* (a beat sampled with rst_n = 1)
-rsp\_      *e1* + ``RSP_ON``
+rsp\_      *e1* + ``RSP_ON``, or *e1* + 3 after a reset of one edge
 axi\_      cfg_clk edge *f1* + ``T_AXI_ON``
 =========  ===========================================================
 
 Core reset
 ----------
 
-rsp_ready is 0 at every edge from *e0* + ``RSP_OFF`` up to the edge before
-*e1* + ``RSP_ON``. Every word accepted at an edge *h* >= *e0* - ``RSP_LOST``
-is lost, and earlier words are written. After the reset the first word goes to
-address 0, unless a load has been made.
+rsp_ready follows the rule of `Pointer`_. After a reset in which rst_n is
+sampled 0 at two or more edges, rsp_ready is sampled 0 at every edge from
+*e0* + ``RSP_OFF`` to *e1* + ``RSP_ON`` - 1, and the first word can be
+accepted at *e1* + ``RSP_ON``. After a reset of one edge (*e1* = *e0* + 1) it
+is sampled 1 at *e1* + 3, 0 at *e1* + 4 and 1 again from *e1* + 5.
 
-Out beats of the interrupted block that are already in flight may still be
-driven at edges up to *e0* + ``OUT_TAIL``. Each of them is a correct bin of
-that block, in order. After that out_valid stays 0 until the first block after
-the reset, whose beats follow the rule of `Output`_.
+Words accepted at edges from *e0* - ``RSP_LOST`` to *e1* - 1 are lost, and
+earlier words are written. There is one exception. When a load at
+*L* = *e0* - 1 sends the words accepted at *e0* - 2 and *e0* - 1 to one bank
+(see `Outcome against the read`_), the second of them is lost if the partition
+reads its banks at both *e0* + 1 and *e0* + 3, and written otherwise. After
+the reset the first word goes to address 0, unless a load has been made (see
+`Response address load`_).
+
+The out beats of the interrupted block that are due at edges up to
+*e0* + ``OUT_TAIL`` by the rule of `Output`_ are driven as usual, and those
+due later are not driven. After that out_valid stays 0 until the first block after
+the reset, whose beats follow the same rule.
+
+A block whose last beat was accepted (*a_m* <= *e0* - 1) still starts at
+*S_m* <= *e0* + 1 and takes a pending COMMIT. That COMMIT is complete. PENDING
+clears at the first cfg_clk edge after *S_m* as usual, the reset then clears
+the active set, and the active set stays zero until the next COMMIT is applied.
+A COMMIT that is still pending after *e0* + 1 is applied at the first block
+start after the reset.
 
 The toggle of the cfg_clk divider is loaded with 0 at the release edge *e1*.
 cfg_clk then rises at edges *e1* + 2, *e1* + 4 and so on, and the cfg_clk
@@ -289,7 +320,8 @@ clk         in   1      core clock
 rst_n       in   1      piped core reset, registered once more inside
 xb_valid    in   1      one lane beat
 xb_slot     in   3      slot *s*
-xb_tx       in   3      transmitter *t* = 2 *p* + (*s* mod 2)
+xb_tx       in   3      transmitter *t* = 2 *p* + (*s* mod 2), so xb_tx[0]
+                        always equals xb_slot[0]
 xb_group    in   6      group *g*
 xb_weight   in   6      weight *w* of link (*r*, *t*)
 xb_cur      in   1      current slot *c* of link (*r*, *t*)
@@ -341,25 +373,36 @@ Latencies
 
 The RTL fixes the following constants. Each rule above uses them by name.
 
-================  ======================================================  ==========================
-Constant          Meaning                                                 Value
-================  ======================================================  ==========================
-``T_OUT``         out beat of bin 4 *g* + *l* at *a_m* + T_OUT + 8 *g*    to be filled from the RTL
-                  + *l*
-``T_RX``          E3 of slot 7 to the bin\_ port register of lane 0       to be filled from the RTL
-``RSP_OFF``       first edge after *e0* at which rsp_ready is 0           to be filled from the RTL
-``RSP_ON``        first edge after *e1* at which a word can be accepted   to be filled from the RTL
-``RSP_LOST``      earliest lost word, counted back from *e0*              to be filled from the RTL
-``RSP_STALL``     longest run of rsp_ready = 0 after a load               to be filled from the RTL
-``OUT_TAIL``      last edge after *e0* with an out beat of the            to be filled from the RTL
-                  interrupted block (at most 6)
-``T_PEND``        PENDING cleared after *S_m*                             to be filled from the RTL
-``T_LOAD``        pointer load after the RSP_ADDR write handshake         to be filled from the RTL
-``T_LOAD_RESET``  pointer load after *e1* for a write during a core       to be filled from the RTL
-                  reset
-``T_LOAD_B``      bvalid of RSP_ADDR after the load edge *L*              to be filled from the RTL
-``N_LOAD``        earlier outcome bound of the word accepted at *L*       to be filled from the RTL
-``T_PTR``         age of the pointer returned by an RSP_ADDR read         to be filled from the RTL
-``T_AXI_ON``      first AXI handshake after *f1*, in cfg_clk edges        to be filled from the RTL
-``T_CFG_CLEAR``   cfg reset clearing edge after *f0*, in cfg_clk edges    2
-================  ======================================================  ==========================
+================  ============================================================  =======
+Constant          Meaning                                                       Value
+================  ============================================================  =======
+``T_OUT``         edges from *a_m* to the out beat of bin 0 of block *m*, with  22
+                  bin 4 *g* + *l* at *a_m* + T_OUT + 8 *g* + *l*
+``T_RX``          edges from the E3 edge of slot 7 of group *g* to the edge     6
+                  that drives lane 0's bin on bin\_, with lane *l* *l* edges
+                  later
+``RSP_OFF``       edges from *e0* to the first edge at which rsp_ready is       1
+                  sampled 0
+``RSP_ON``        edges from *e1* to the first edge at which rsp_ready can be   5
+                  sampled 1, after a reset of two or more edges
+``RSP_LOST``      edges before *e0* from which an accepted word is lost         0
+``RSP_STALL``     longest run of edges at which rsp_ready is sampled 0          0
+                  outside a core reset
+``OUT_TAIL``      edges from *e0* to the last edge at which an out beat of the  4
+                  interrupted block can be driven
+``T_PEND``        edges from *S_m* to the cfg_clk edge that clears PENDING,     1 or 2
+                  the first cfg_clk edge after *S_m*
+``T_LOAD``        edges from the RSP_ADDR write handshake *W* to the pointer    1
+                  load *L*, outside a core reset
+``T_LOAD_RESET``  edges from *e1* to *L* for an RSP_ADDR write with *W* from    2
+                  *e0* + 1 to *e1* + 1
+``T_LOAD_B``      edges from *L* to the earliest cfg_clk edge at which bvalid   1
+                  of the RSP_ADDR write can rise
+``N_LOAD``        the second of two words to one bank at a load is certain to   1
+                  be used by block *m* only up to *R* - 4 - N_LOAD
+``T_PTR``         edges before the read handshake *h* at which the pointer      0
+                  returned by an RSP_ADDR read was taken
+``T_AXI_ON``      cfg_clk edges from *f1* to the first possible AXI handshake   3
+``T_CFG_CLEAR``   cfg_clk edges from *f0* to the edge at which the cfg reset    2
+                  clears the slave, the staging set and PENDING
+================  ============================================================  =======

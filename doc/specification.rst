@@ -232,11 +232,12 @@ The accumulator is divided by 2048 with rounding half up (add 1024, shift
 right by 11) and then saturated to [-32768, 32767]. For example, acc = 1024
 gives 1, acc = -1024 gives 0 and acc = -1025 gives -1.
 
-Saturation is reached in exactly one case. When every sample and every
-response is (-2048, -2048) with w = 0, each product is (0, 2^23), so
+The real part of the accumulator never exceeds 2^26 - 2^14 in magnitude,
+so before saturation Y.re lies in -32760 to 32760 and Y.im in -32752 to
+32768. Only the upper limit of Y.im is ever reached. When every interpolated
+response H and every sample is (-2048, -2048), each product is (0, 2^23), so
 acc.re = 0 and acc.im = 2^26, which rounds to 32768 and saturates to 32767.
-Any other input gives Y.re within +/-32760 and Y.im at most 32767 without
-saturation.
+The RTL implements this one saturation and no other.
 
 Offsets and the block hop
 -------------------------
@@ -354,6 +355,13 @@ In shift mode scan_en makes the root clock gate transparent, so every register
 shifts on clk. The flow's own constraints leave scan_en free, so that shift
 paths get hold repair, and sign-off holds it by case analysis in each mode.
 
+There are 20 scan chains. Partition ``u_rxR`` has four, on scan_in[4 *r* + 3 :
+4 *r*] and scan_out[4 *r* + 3 : 4 *r*], and the top has its own four on
+scan_in[19:16] and scan_out[19:16]. ASAP7 scan flops have only a QN output,
+and each chain runs from QN to the next flop's SI, so every stage inverts the
+shifted value. scan_en must be stable for at least two clk cycles before a
+capture edge, because the flow times the scan_en paths with two cycles.
+
 
 Levels and ports
 ================
@@ -385,8 +393,8 @@ partition.
 Floorplan
 =========
 
-Every size in this section is planned. It is replaced by the measured outline
-at RTL freeze.
+The sizes in this section are the current floorplan, as measured by the flow
+on the placed design. They are frozen at RTL freeze.
 
 Top level
 ---------
@@ -403,8 +411,9 @@ holds:
 The partitions sit in the four quarters. ``u_rx0`` and ``u_rx1`` are placed
 north of the band in R0, and ``u_rx2`` and ``u_rx3`` south of it in MX, each
 with its port edge against the band. The routing channels are the gaps between
-two partitions and between a partition and the die edge, and each is at most
-12 um wide.
+two partitions and between a partition and the die edge. They are 6.048 um
+wide in x and 3.24 um to the north and south die edges, within the 12 um
+limit.
 
 The band is not a routing channel and cannot be narrowed to one. The partitions
 take M1 to M6 and the top's M7 runs north-south, so every east-west top wire
@@ -414,7 +423,8 @@ gives about 500 usable east-west tracks on M4 and M6, while the band gives
 several thousand.
 
 All wide interfaces are on the west edge, centred on the band, in the transform
-block's pin order, which the interface description gives.
+block's pin order, which the interface description gives. The pins are on M4
+at a pitch of 0.096 um, and the bits of each bus rise to the north.
 
 Partition
 ---------
@@ -422,26 +432,28 @@ Partition
 ``fdc_rx`` has its port edge on the south side in R0. Its four 256x128 SRAMs
 stand two high along the west and east edges, flush with the core edge, and
 mirrored so that their pin edges face the central column that holds the lanes.
-Lanes 0 and 1 take the south pair and lanes 2 and 3 the north pair. The outline
-is sized so that the placed design, taps and buffers included, is at 54%
-utilization. Utilization is the standard-cell area over the core area not
-covered by SRAMs.
+Lanes 0 and 1 take the south pair and lanes 2 and 3 the north pair. The
+partition's height is set by the two stacked SRAMs, and its width by the 2:1
+top. Utilization is the area of the standard cells, taps and SRAMs over the
+core area. It is 51.6% at placement, and the target of 54% is to be reached
+with the clock tree and hold buffers.
 
 Outline
 -------
 
-With partitions of width *P* and height *Q* and a band of height *B*, the top
-is 2 *P* + 18 um wide (a 12 um channel between the partitions and 3 um to each
-die edge) and 2 *Q* + *B* + 6 um tall (3 um to the north and south die edges).
-The 2:1 shape then needs *Q* = 2 *P* + 15 - *B* / 2 um.
+With partitions of width *P* and height *Q*, channels of *c* = 6.048 um
+between the partitions and to the west and east die edges, *e* = 3.24 um to
+the north and south die edges, and a band of height *B*, the top is
+2 *P* + 3 *c* wide and 2 *Q* + *B* + 2 *e* tall. The 2:1 shape then needs
+*P* = (*Q* - 3 *c* + *e* + *B* / 2) / 2.
 
-==================  =================  ==========================
-Item                Planned size       Source
-==================  =================  ==========================
-Band height *B*     50 um              SRAM row and two strips
-fdc_rx *P* x *Q*    95 x 180 um        54% utilization, 2:1 top
-fdc_top             208 x 416 um       outline formula
-==================  =================  ==========================
+==================  =======================  ===============================
+Item                Current size             Source
+==================  =======================  ===============================
+fdc_rx *P* x *Q*    91.152 x 172.8 um        SRAM stack, 2:1 top
+Band height *B*     48.816 um                what the 2:1 outline leaves
+fdc_top             200.448 x 400.896 um     outline formula, exactly 2:1
+==================  =======================  ===============================
 
 Layers
 ------
@@ -465,8 +477,8 @@ Insertion delay      595 ps at every flop and macro clock pin,   fdc_rx clk pins
 Skew                 80 ps in a partition, 100 ps flat           no advance on the partition's SRAM
                                                                  clock pins, store SRAM clock pins
                                                                  up to 30 ps early
-fdc_rx port budgets  40% of the period (376 ps) at every input   rst_n and rw_ready included
-                     and output
+fdc_rx port budgets  40% of the period (376.4 ps) at every       rst_n and rw_ready included,
+                     input and output                            2.0 ns in shift mode
 Top port budgets     the external delays of Levels and ports     counted from the mean clock arrival
                                                                  of the port registers
 Static IR drop       1.5% in fdc_rx plus 1.5% in fdc_top         3% per rail in all
@@ -508,7 +520,11 @@ A 12-bit by 12-bit complex product has components of at most 2^23 in
 magnitude, reached only by (-2048, -2048) squared, so it needs 25 bits. The sum
 of eight products reaches 2^26 and needs 28 bits. Dividing by 2^11 brings
 2^26 to 2^15, one above the largest 16-bit value, which gives the single
-saturating case of Lane arithmetic.
+saturating case of Lane arithmetic. The real part of a product is
+Hre Xre - Him Xim. Its two terms cannot both reach 2^22 with opposite signs,
+because +2048 is not a 12-bit value, so it is at most
+2^22 + 2048 x 2047 = 2^23 - 2^11 in magnitude. Eight of them
+stay within 2^26 - 2^14, and the RTL keeps the real sum in 27 bits.
 
 SRAMs
 -----
@@ -531,16 +547,45 @@ edges a block for writes. The full table of 4096 words takes 4096 cycles, or
 eight back-to-back blocks, at one word a cycle. The design has 32 SRAMs in
 all.
 
+Cell counts
+-----------
+
+The first synthesis gave 15,234 cells for ``fdc_rx``, 2,506 of them flops,
+and 10,149 cells for the top's own logic, 3,275 of them flops. The plan had
+estimated 27,000 and 14,000. The lane arithmetic maps to fewer cells than
+estimated, so the planned size is corrected to about 15,300 cells a partition
+and 10,200 for the top, or about 71,000 logic cells before clock tree, hold
+and tie cells. The requirements' figure of about 122,000 placed cells is the
+customer's estimate. Nothing is padded or cut to meet it.
+
+=========  ====================  ========  =====
+Level      First synthesis       Placed    Taps
+=========  ====================  ========  =====
+fdc_rx     15,234 (2,506 flops)  16,364    1,934
+fdc_top    10,149 (3,275 flops)  17,208    3,068
+=========  ====================  ========  =====
+
+The placed counts exclude the SRAMs and the partitions. The top's count
+includes 1,278 buffers that the placement inserts behind tie cells and that
+are to be removed. With four partitions the placed design has 82,664 cells
+and 10,804 taps.
+
 Band and outline
 ----------------
 
-The store SRAMs are 33.6 um tall, and their row with a register strip of about
-8 um on each side sets the band height at about 50 um. With *P* = 95 um and
-*B* = 50 um, the 2:1 condition gives *Q* = 180 um, and the outline is
-2 x 95 + 18 = 208 um by 2 x 180 + 50 + 6 = 416 um. The partition's 95 x 180 um
-(17,100 um2) holds two 84 um SRAMs stacked on each side (168 um) and a central
-column about 61 um wide. The cell estimates are 27,000 for the partition and
-14,000 for the top.
+The partition's height is set by its SRAMs. Two 84 um SRAMs stacked with a
+4.32 um gap need 172.32 um, which the 2.16 um row grid rounds up to 172.8 um.
+The cells alone would fit a lower partition at 54%, so the height is held at
+the stack. With a 50 um band, the 2:1 condition then gives
+*P* = (172.32 - 18.144 + 3.24 + 25) / 2 = 91.208 um, which the 0.432 um
+placement grid rounds down to 91.152 um. The top is
+2 x 91.152 + 3 x 6.048 = 200.448 um wide and twice that, 400.896 um, tall.
+The band takes what remains, 400.896 - 2 x 172.8 - 2 x 3.24 = 48.816 um. The
+store SRAMs are 33.6 um tall, which leaves about 7.6 um above and below their
+row for the crossbar's register strips.
+
+The partition's core of 15,751 um2 holds four SRAMs of 1,404 um2 each and a
+central column about 58 um wide.
 
 Clock tree
 ----------
