@@ -17,7 +17,7 @@ RX := $(BUILD)/fdc_rx
 TOP := $(BUILD)/fdc_top
 
 # Libraries
-# The first Vt gives the flops and the clock buffers.
+# The first Vt gives the flops.
 VTS := L R SL
 LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 cell_libs = $(foreach vt,$(VTS),\
@@ -63,16 +63,25 @@ endef
 .PHONY: FORCE
 FORCE:
 
-.PHONY: all synth-rx floorplan-rx place-rx abstract-rx synth-top floorplan-top place-top pictures ci-flow clean-rx clean-top
-all: place-rx place-top
+.PHONY: all synth-rx floorplan-rx place-rx cts-rx groute-rx route-rx final-rx abstract-rx \
+    synth-top floorplan-top place-top cts-top groute-top route-top final-top pictures ci-flow clean-rx clean-top
+all: final-rx final-top
 
 synth-rx: $(RX)/synth/fdc_rx.v
 floorplan-rx: $(RX)/3_scan.odb
 place-rx: $(RX)/5_place.odb
+cts-rx: $(RX)/6_cts.odb
+groute-rx: $(RX)/7_groute.odb
+route-rx: $(RX)/8_route.odb
+final-rx: $(RX)/final/fdc_rx.gds abstract-rx
 abstract-rx: $(RX)/views/fdc_rx.lef $(RX)/views/fdc_rx_SS.lib $(RX)/views/fdc_rx_FF.lib $(RX)/views/fdc_rx_TT.lib
 synth-top: $(TOP)/synth/fdc_top.v
 floorplan-top: $(TOP)/3_scan.odb
 place-top: $(TOP)/5_place.odb
+cts-top: $(TOP)/6_cts.odb
+groute-top: $(TOP)/7_groute.odb
+route-top: $(TOP)/8_route.odb
+final-top: $(TOP)/final/fdc_top.gds
 
 # Synthesis
 $(RX)/synth/fdc_rx.sha: $(RX_RTL) tools/synth.tcl constraints/fdc_rx.sdc FORCE
@@ -130,9 +139,66 @@ $(BUILD)/%/5_place.odb: $(BUILD)/%/place.sha
 	@echo "== placement and repair of $*"
 	$(call level_env,$*) $(call pnr,$(@D)/5_place.log,flow/place.tcl)
 
+# Settings from the clock tree on
+# Hold is repaired at both corners with a margin for extraction. The tree
+# is built of RVT buffers, because LVT ones put the routed partition's
+# insertion some 30 ps under its budget window. The skew bound is the tree
+# builder's own and sits well inside the 80 ps limit.
+ROUTED_CORNERS := SS FF
+HOLD_MARGIN := 10
+CTS_BUFFERS := $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_R)
+CTS_MAX_SKEW := 40
+ROUTE_TIME_LIMIT := 1200
+routed_env = $(call level_env,$(1)) CORNERS="$(ROUTED_CORNERS)" HOLD_MARGIN=$(HOLD_MARGIN) \
+    CTS_BUFFERS="$(CTS_BUFFERS)" CTS_MAX_SKEW=$(CTS_MAX_SKEW) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)
+ROUTED_SETTINGS = $(PNR_THREADS) $(ROUTED_CORNERS) $(HOLD_MARGIN) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(ROUTE_TIME_LIMIT)
+
+$(BUILD)/%/cts.sha: $(BUILD)/%/5_place.odb flow/cts.tcl flow/clock_report.tcl flow/load.tcl constraints/%.sdc FORCE
+	$(call stamp,$(ROUTED_SETTINGS))
+
+$(BUILD)/%/6_cts.odb: $(BUILD)/%/cts.sha
+	@echo "== clock tree and repair of $*"
+	$(call routed_env,$*) $(call pnr,$(@D)/6_cts.log,flow/cts.tcl)
+
+$(BUILD)/%/groute.sha: $(BUILD)/%/6_cts.odb flow/global_route.tcl constraints/%.sdc FORCE
+	$(call stamp,$(ROUTED_SETTINGS))
+
+$(BUILD)/%/7_groute.odb: $(BUILD)/%/groute.sha
+	@echo "== global route of $*"
+	$(call routed_env,$*) $(call pnr,$(@D)/7_groute.log,flow/global_route.tcl)
+
+$(BUILD)/%/route.sha: $(BUILD)/%/7_groute.odb flow/detail_route.tcl FORCE
+	$(call stamp,$(ROUTED_SETTINGS))
+
+$(BUILD)/%/8_route.odb: $(BUILD)/%/route.sha
+	@echo "== detailed route of $*"
+	$(call routed_env,$*) $(call pnr,$(@D)/8_route.log,flow/detail_route.tcl)
+
+$(BUILD)/%/final.sha: $(BUILD)/%/8_route.odb flow/final.tcl flow/clock_report.tcl constraints/%.sdc FORCE
+	$(call stamp,$(ROUTED_SETTINGS))
+
+$(BUILD)/%/final/done: $(BUILD)/%/final.sha
+	@echo "== fill, extraction and final files of $*"
+	@mkdir -p $(@D)
+	$(call routed_env,$*) $(call pnr,$(BUILD)/$*/9_final.log,flow/final.tcl)
+	cd $(@D) && sha256sum $*.odb $*.def $*.spef > done
+
+# GDS
+# The fakeram and fakeregfile macros have no layout and stay black boxes.
+GDS_LIBS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+GDS_BLOCKS_fdc_top := $(RX)/final/fdc_rx.gds
+
+$(BUILD)/%.gds: $(BUILD)/$$(dir $$*)done flow/gds.py $$(GDS_BLOCKS_$$(notdir $$*))
+	@echo "== GDS of $(*F)"
+	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=$(*F) \
+	    -rd def_file=$(@D)/$(*F).def -rd out=$@ -rd lefs="$(CELL_LEFS) $(MACRO_LEFS_$(*F))" \
+	    -rd cells="$(GDS_LIBS)" -rd blocks="$(GDS_BLOCKS_$(*F))" -rd empty='fake(ram|regfile).*' \
+	    2>&1 | tee $(@D)/gds.log
+
 # Partition abstract
-# Each corner's timing view is written in a session of its own.
-$(RX)/abstract.sha: $(RX)/5_place.odb flow/abstract.tcl constraints/fdc_rx.sdc FORCE
+# The views come from the final routed database with its extracted
+# parasitics. Each corner's timing view is written in a session of its own.
+$(RX)/abstract.sha: $(RX)/final/done flow/abstract.tcl constraints/fdc_rx.sdc FORCE
 	$(call stamp,$(PNR_THREADS))
 
 $(RX)/views/fdc_rx.lef $(RX)/views/fdc_rx_SS.lib &: $(RX)/abstract.sha
@@ -152,15 +218,48 @@ $(TOP)/pins.tcl: $(TOP)/outline.tcl flow/pins.py flow/pins/fdc_top.csv
 $(TOP)/floorplan.sha: $(TOP)/pins.tcl $(RX)/views/fdc_rx.lef $(RX)/views/fdc_rx_SS.lib
 
 # Pictures
-# OpenROAD draws them from the DEF, offscreen.
-pictures: $(RX)/5_place.png $(TOP)/5_place.png
+# OpenROAD draws them from the DEF, offscreen. The routed pictures are kept
+# small enough for the run records.
+PICTURE_RESOLUTION_fdc_rx := 0.3
+PICTURE_RESOLUTION_fdc_top := 0.6
+pictures: $(RX)/5_place.png $(TOP)/5_place.png $(RX)/final/fdc_rx.png $(TOP)/final/fdc_top.png
 
 $(BUILD)/%/5_place.png: $(BUILD)/%/5_place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
 	openroad -no_init -exit flow/picture.tcl
 
+$(BUILD)/%.png: $(BUILD)/$$(dir $$*)done flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(*F)) \
+	MACRO_LEFS="$(MACRO_LEFS_$(*F))" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+
+# Sign-off
+# Every level is rebuilt to GDS, then judged one at a time, partition first.
+# A failing level does not stop the next one, but fails the target.
+.PHONY: signoff checks
+signoff: final-rx final-top
+	@status=0; \
+	for level in fdc_rx fdc_top; do \
+	    echo "== sign-off of $$level"; \
+	    signoff run signoff/$$level.toml || status=1; \
+	done; \
+	echo "== project checks"; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
+# Project checks
+# The check scripts add themselves to this target from checks/checks.mk.
+checks:
+	@test -f checks/checks.mk || { echo "checks: checks/checks.mk is missing"; exit 1; }
+
+-include checks/checks.mk
+
 # CI
+.PHONY: eqcheck-rx
 ci-flow: $(RX)/ci_checks.rpt
+
+eqcheck-rx: $(RX)/4_gplace.odb flow/remove_ports.py
+	@echo "== equivalence of the fdc_rx netlist after global placement with the RTL"
+	$(call equivalence,fdc_rx,$(RX)/4_gplace.v,$(RX_RTL),$(SLOW_CELL_LIBS) $(MACRO_LIBS_fdc_rx),$(RX)/synth/stages,$(RX)/eqcheck)
 
 $(RX)/ci_checks.rpt: $(RX)/4_gplace.odb flow/checks.tcl constraints/fdc_rx.sdc
 	@echo "== flow checks of fdc_rx"

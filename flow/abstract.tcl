@@ -12,13 +12,15 @@ set libraries [dict get {SS SLOW_CELL_LIBS FF FAST_CELL_LIBS TT TYPICAL_CELL_LIB
 foreach file [concat $::env($libraries) $::env(MACRO_LIBS)] {
     read_liberty $file
 }
-read_db $results/5_place.odb
+read_db $results/final/$level.odb
 
 # Constrain without port drivers
+# The tree is built, so the port budgets count from its mean arrival.
 set timing_view 1
+set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
-source $platform/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+read_spef $results/final/$level.spef
 
 # Write the views
 write_timing_model -library_name ${level}_$corner -cell_name $level $results/views/${level}_$corner.lib

@@ -106,3 +106,4 @@ foreach order $chain_order chain {0 1 2 3} {
 
 write_db $results/4_gplace.odb
 write_def $results/4_gplace.def
+write_verilog $results/4_gplace.v

@@ -8,6 +8,25 @@ if {[file exists $::env(FLOW_HOOKS)/place_pre.tcl]} {
     source $::env(FLOW_HOOKS)/place_pre.tcl
 }
 
+# Give every tied pin its own tie cell
+# Synthesis leaves one tie cell for all tied pins of a kind, and repair
+# would buffer that net instead.
+set tie_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![string match TIE* [$master getName]]} {
+        continue
+    }
+    foreach pin [$master getMTerms] {
+        if {[$pin getSigType] eq "SIGNAL"} {
+            lappend tie_pins "*/[$master getName]/[$pin getName]"
+        }
+    }
+}
+foreach pin [lsort -unique $tie_pins] {
+    repair_tie_fanout -separation 0.3 $pin
+}
+
 # Buffer ports and repair
 estimate_parasitics -placement
 buffer_ports

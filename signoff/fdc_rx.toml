@@ -12,7 +12,24 @@ sdc = ["constraints/fdc_rx.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fdc_rx_shift.sdc"]
+sdc = ["constraints/fdc_rx.sdc"]
+
+# Partition port budgets: 40% of the period on every port
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.0, 0.3764]
+output_ns = [0.0, 0.3764]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
 
 [[macro]]
 name = "fakeram_256x128"

@@ -13,7 +13,7 @@ sdc = ["constraints/fdc_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/fdc_top_shift.sdc"]
+sdc = ["constraints/fdc_top.sdc"]
 
 [[macro]]
 name = "fakeregfile_128x64"
