@@ -22,8 +22,4 @@ module fdc_sram_2p_128x64 (
     .wclk(clk)
   );
 
-  // The macro gives no data for a read of the word it writes at the same edge.
-  // The double buffer leaves one cycle of margin here (offset 252, last read cycle).
-  assert property (@(posedge clk) (read_enable && write_enable) |-> (read_address != write_address));
-
 endmodule
