@@ -1,0 +1,19 @@
+# Project checks and continuous integration
+
+PYTHON ?= python3
+
+.PHONY: checks ci
+
+# Run the project's own checks on the built levels
+checks:
+	$(PYTHON) checks/floorplan.py fdc_rx
+	$(PYTHON) checks/floorplan.py fdc_top
+	$(PYTHON) checks/floorplan.py fdc_rx --def $(BUILD)/fdc_rx/final/fdc_rx.def
+	$(PYTHON) checks/floorplan.py fdc_top --def $(BUILD)/fdc_top/final/fdc_top.def
+	$(PYTHON) checks/scan_shift.py fdc_rx
+	$(PYTHON) checks/scan_shift.py fdc_top
+	bash checks/four_state.sh
+
+# Run what CI runs
+ci:
+	bash checks/ci.sh

@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Continuous integration checks
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+out=build/ci
+mkdir -p "$out"
+passed=0
+failed=0
+failures=()
+
+# Run one step and count it
+step() {
+  local name=$1
+  shift
+  local log="$out/$name.log"
+  local start=$SECONDS
+  echo "== $name: $*"
+  if "$@" >"$log" 2>&1; then
+    passed=$((passed + 1))
+    echo "   pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL ($((SECONDS - start)) s), last lines of $log:"
+    tail -n 25 "$log" | sed 's/^/   | /'
+  fi
+}
+
+# Start the function checks, which take longest, beside the flow
+echo "== function checks of fdc_top start in the background"
+signoff run signoff/fdc_top.toml -j 6 --only lock,design,bench,mutants \
+  --out "$out/fdc_top.function" >"$out/function_top.log" 2>&1 &
+function_pid=$!
+
+step model /usr/bin/python3 -m pytest -q model
+step flow make ci-flow place-rx
+step eqcheck make eqcheck-rx
+step place-top make place-top
+step early-rx signoff run signoff/fdc_rx.toml --early build/fdc_rx/5_place.def --out "$out/fdc_rx.early"
+step early-top signoff run signoff/fdc_top.toml --early build/fdc_top/5_place.def --out "$out/fdc_top.early"
+step floorplan-rx python3 checks/floorplan.py fdc_rx
+step floorplan-top python3 checks/floorplan.py fdc_top
+step four-state bash checks/four_state.sh
+step check-tests /usr/bin/python3 -m pytest -q tests/checks
+
+# Collect the function checks
+echo "== function checks of fdc_top"
+if wait "$function_pid"; then
+  passed=$((passed + 1))
+  echo "   pass"
+else
+  failed=$((failed + 1))
+  failures+=("function-top")
+  echo "   FAIL, last lines of $out/function_top.log:"
+fi
+tail -n 12 "$out/function_top.log" | sed 's/^/   | /'
+step function-rx signoff run signoff/fdc_rx.toml -j 6 --only lock,design,bench --out "$out/fdc_rx.function"
+
+if [ "$failed" -gt 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
