@@ -13,6 +13,9 @@ checks:
 	$(PYTHON) checks/scan_shift.py fdc_rx
 	$(PYTHON) checks/scan_shift.py fdc_top
 	bash checks/four_state.sh
+	$(PYTHON) checks/flat_timing.py
+	$(PYTHON) checks/clock_budget.py
+	$(PYTHON) checks/cell_mix.py
 
 # Run what CI runs
 ci:
