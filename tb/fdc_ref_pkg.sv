@@ -9,6 +9,9 @@ package fdc_ref_pkg;
   localparam int BEATS = 512;
   localparam int WORDS = 4096;
 
+  // out beats of a block cut by a core reset are driven only up to e0 + OUT_TAIL
+  localparam int OUT_TAIL = 4;
+
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_COMMIT = 12'h004;

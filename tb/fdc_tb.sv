@@ -617,14 +617,12 @@ module fdc_tb;
     int k;
     logic [127:0] expected;
     bit complete;
-    bit in_flight;
-    in_flight = (cycle > reset_start && cycle <= reset_start + 6);
     if (out_valid !== 1'b0 && out_valid !== 1'b1) begin
       fail("out_valid unknown");
       return;
     end
     if (out_valid === 1'b0) begin
-      if (expect_queue.size() > 0 && out_latency >= 0 && !in_flight) begin
+      if (expect_queue.size() > 0 && out_latency >= 0) begin
         block = expect_queue[0];
         due = block.last_edge + out_latency + 8 * (next_bin / 4) + next_bin % 4;
         if (cycle >= due) begin
@@ -690,8 +688,9 @@ module fdc_tb;
       if (watch_on) check_out();
 
       // core reset: clear the active set, then drop every block in flight
+      // Beats due up to e0 + OUT_TAIL must still come, and any later beat of the cut block fails.
       if (cycle == reset_start + 2) active_model = '0;
-      if (cycle == reset_start + 6) begin
+      if (cycle == reset_start + OUT_TAIL) begin
         if (expect_queue.size() > 0 && next_bin > 0)
           $display("edge %0d: block %0d cut by the core reset after %0d bins", cycle, expect_queue[0].number,
                    next_bin);
@@ -1568,6 +1567,8 @@ module fdc_tb;
     int final_pointer;
     int start_pointer;
     int load_address;
+    int first_low;
+    int base_address;
     logic [31:0] data;
     logic [1:0] response;
     start_up();
@@ -1612,7 +1613,51 @@ module fdc_tb;
     wait_idle(4000);
     rsp_stop();
     check_pointer();
-    if (blocks_checked < 3) fail($sformatf("only %0d blocks checked", blocks_checked));
+
+    // write one address of every bank twice, then reset the core
+    // Each bank is first padded to an odd word count since the last core reset, so the two copies
+    // sit in opposite entries of its two-word queue, the newer one in the entry the reset points at.
+    for (int r = 0; r < RXS; r++) begin
+      base_address = word_address(r, random_below(4), 4 * random_below(63));
+      for (int lane = 0; lane < 4; lane++)
+        if (bank_words(r, lane) % 2 == 0) send_words_at(base_address + 4 + lane, 1);
+      send_words_at(base_address, 4);
+      send_words_at(base_address, 4);
+      $display("edge %0d: words %03h to %03h written twice", cycle, base_address, base_address + 3);
+    end
+    first_low = cycle + 20;
+    core_reset(first_low, first_low + 10);
+
+    // the newer copies must be the ones read after the reset
+    write_links(random_links());
+    commit(OKAY);
+    for (int m = 0; m < 2; m++) void'(send_block(DATA_RANDOM, 0, 0));
+    wait_idle(4000);
+    wait_pending_clear();
+    check_pointer();
+    if (blocks_checked < 5) fail($sformatf("only %0d blocks checked", blocks_checked));
+  endtask
+
+  // count the words sent to bank (r, lane) since the last core reset
+  function automatic int bank_words(int r, int lane);
+    int address;
+    int count;
+    count = 0;
+    for (int j = 0; j < BINS; j++) begin
+      address = r * 1024 + 4 * j + lane;
+      for (int i = 0; i < rsp_log[address].size(); i++)
+        if (int'(rsp_log[address][i].edge_number) > reset_start + 1) count = count + 1;
+    end
+    return count;
+  endfunction
+
+  // load the pointer and send random words from there
+  task automatic send_words_at(int address, int count);
+    load_pointer(address);
+    rsp_mode = RSP_LIST;
+    for (int i = 0; i < count; i++) queue_word(random96(), 0);
+    wait_words_sent();
+    rsp_mode = RSP_IDLE;
   endtask
 
   task automatic run_reset_pulse();
@@ -1627,8 +1672,11 @@ module fdc_tb;
     wait_pending_clear();
 
     // rst_n low for one cycle while beats go in and out
+    // Place e0 so that the lane 0 beat of group 22 is due at e0 + OUT_TAIL. That beat must come and
+    // the three behind it must not, although the partition has only one edge of reset to drop them.
     wait_block_in(blocks[1]);
-    first_low = blocks[1].last_edge + 200;
+    if (out_latency < 0) fail("bench: no output latency measured before the reset pulse");
+    first_low = blocks[1].last_edge + out_latency + 8 * 22 - OUT_TAIL;
     wait_edge(first_low - 40);
     rsp_mode = RSP_REFRESH;
     rsp_flush = 1'b1;
