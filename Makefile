@@ -42,12 +42,15 @@ MACRO_LEFS_fdc_rx := $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 MACRO_LIBS_fdc_rx := $(LIB_DIR)/fakeram_256x128.lib
 MACRO_LEFS_fdc_top := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(RX)/views/fdc_rx.lef
 MACRO_LIBS_fdc_top := $(LIB_DIR)/fakeregfile_128x64.lib
-PARTITION_LIBS_fdc_top := $(RX)/views/fdc_rx_SS.lib
+# @CORNER@ stands for the corner that a stage reads.
+PARTITION_LIBS_fdc_top := $(RX)/views/fdc_rx_@CORNER@.lib
 RESETS_fdc_rx := rst_n
 RESETS_fdc_top := rst_n cfg_rst_n
 BLACKBOXES_fdc_top := fdc_rx
 RTL_fdc_rx = $(RX_RTL)
 RTL_fdc_top = $(TOP_RTL)
+VIEW_CORNERS := SS FF TT
+views = $(BUILD)/$(1)/views/$(1).lef $(foreach corner,$(VIEW_CORNERS),$(BUILD)/$(1)/views/$(1)_$(corner).lib)
 level_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
     MACRO_LIBS="$(MACRO_LIBS_$(1)) $(PARTITION_LIBS_$(1))"
 
@@ -64,7 +67,8 @@ endef
 FORCE:
 
 .PHONY: all synth-rx floorplan-rx place-rx cts-rx groute-rx route-rx final-rx abstract-rx \
-    synth-top floorplan-top place-top cts-top groute-top route-top final-top pictures ci-flow clean-rx clean-top
+    synth-top floorplan-top place-top cts-top groute-top route-top final-top abstract-top pictures ci-flow \
+    clean-rx clean-top
 all: final-rx final-top
 
 synth-rx: $(RX)/synth/fdc_rx.v
@@ -74,14 +78,15 @@ cts-rx: $(RX)/6_cts.odb
 groute-rx: $(RX)/7_groute.odb
 route-rx: $(RX)/8_route.odb
 final-rx: $(RX)/final/fdc_rx.gds abstract-rx
-abstract-rx: $(RX)/views/fdc_rx.lef $(RX)/views/fdc_rx_SS.lib $(RX)/views/fdc_rx_FF.lib $(RX)/views/fdc_rx_TT.lib
+abstract-rx: $(call views,fdc_rx)
 synth-top: $(TOP)/synth/fdc_top.v
 floorplan-top: $(TOP)/3_scan.odb
 place-top: $(TOP)/5_place.odb
 cts-top: $(TOP)/6_cts.odb
 groute-top: $(TOP)/7_groute.odb
 route-top: $(TOP)/8_route.odb
-final-top: $(TOP)/final/fdc_top.gds
+final-top: $(TOP)/final/fdc_top.gds abstract-top
+abstract-top: $(call views,fdc_top)
 
 # Synthesis
 $(RX)/synth/fdc_rx.sha: $(RX_RTL) tools/synth.tcl constraints/fdc_rx.sdc FORCE
@@ -132,7 +137,7 @@ $(BUILD)/%/4_gplace.odb: $(BUILD)/%/gplace.sha
 	@echo "== global placement and scan stitch of $*"
 	$(call level_env,$*) $(call pnr,$(@D)/4_gplace.log,flow/global_place.tcl)
 
-$(BUILD)/%/place.sha: $(BUILD)/%/4_gplace.odb flow/place.tcl constraints/%.sdc FORCE
+$(BUILD)/%/place.sha: $(BUILD)/%/4_gplace.odb flow/place.tcl constraints/%.sdc $(wildcard $(FLOW_HOOKS)/place_*.tcl) FORCE
 	$(call stamp,$(PNR_THREADS))
 
 $(BUILD)/%/5_place.odb: $(BUILD)/%/place.sha
@@ -140,34 +145,44 @@ $(BUILD)/%/5_place.odb: $(BUILD)/%/place.sha
 	$(call level_env,$*) $(call pnr,$(@D)/5_place.log,flow/place.tcl)
 
 # Settings from the clock tree on
-# Hold is repaired at both corners with a margin for extraction. The tree
+# Hold is repaired at both corners with a margin for extraction, which in
+# the partition also covers what flat timing loses inside a block. The tree
 # is built of RVT buffers, because LVT ones put the routed partition's
 # insertion some 30 ps under its budget window. The skew bound is the tree
-# builder's own and sits well inside the 80 ps limit.
+# builder's own and sits well inside the 80 ps limit. Hold repair may add
+# buffers up to a fifth of the instance count, because nearly every scan
+# hop takes one. The limit that counts is the hold-buffer area, which the
+# final area report gives.
 ROUTED_CORNERS := SS FF
 HOLD_MARGIN := 10
+HOLD_BUFFER_PERCENT := 20
 CTS_BUFFERS := $(foreach size,4f 6f 8 10 12f 16f 24,BUFx$(size)_ASAP7_75t_R)
 CTS_MAX_SKEW := 40
 ROUTE_TIME_LIMIT := 1200
 routed_env = $(call level_env,$(1)) CORNERS="$(ROUTED_CORNERS)" HOLD_MARGIN=$(HOLD_MARGIN) \
+    HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
     CTS_BUFFERS="$(CTS_BUFFERS)" CTS_MAX_SKEW=$(CTS_MAX_SKEW) ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)
-ROUTED_SETTINGS = $(PNR_THREADS) $(ROUTED_CORNERS) $(HOLD_MARGIN) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(ROUTE_TIME_LIMIT)
+ROUTED_SETTINGS = $(PNR_THREADS) $(ROUTED_CORNERS) $(HOLD_MARGIN) $(HOLD_BUFFER_PERCENT) $(CTS_BUFFERS) $(CTS_MAX_SKEW) $(ROUTE_TIME_LIMIT)
 
-$(BUILD)/%/cts.sha: $(BUILD)/%/5_place.odb flow/cts.tcl flow/clock_report.tcl flow/load.tcl constraints/%.sdc FORCE
+$(BUILD)/%/cts.sha: $(BUILD)/%/5_place.odb flow/cts.tcl flow/clock_report.tcl flow/load.tcl constraints/%.sdc \
+    $(wildcard $(FLOW_HOOKS)/cts_*.tcl) FORCE
 	$(call stamp,$(ROUTED_SETTINGS))
 
 $(BUILD)/%/6_cts.odb: $(BUILD)/%/cts.sha
 	@echo "== clock tree and repair of $*"
-	$(call routed_env,$*) $(call pnr,$(@D)/6_cts.log,flow/cts.tcl)
+	$(call routed_env,$*) PARTITION_CLOCKS=$(RX)/9_final_clock.rpt $(call pnr,$(@D)/6_cts.log,flow/cts.tcl)
 
-$(BUILD)/%/groute.sha: $(BUILD)/%/6_cts.odb flow/global_route.tcl constraints/%.sdc FORCE
+# The top's tree is lined up with the partition's own tree.
+$(TOP)/cts.sha: flow/fdc_top/clock_tree.tcl $(RX)/9_final_clock.rpt
+
+$(BUILD)/%/groute.sha: $(BUILD)/%/6_cts.odb flow/global_route.tcl flow/clock_report.tcl constraints/%.sdc $(wildcard $(FLOW_HOOKS)/global_route_*.tcl) FORCE
 	$(call stamp,$(ROUTED_SETTINGS))
 
 $(BUILD)/%/7_groute.odb: $(BUILD)/%/groute.sha
 	@echo "== global route of $*"
 	$(call routed_env,$*) $(call pnr,$(@D)/7_groute.log,flow/global_route.tcl)
 
-$(BUILD)/%/route.sha: $(BUILD)/%/7_groute.odb flow/detail_route.tcl FORCE
+$(BUILD)/%/route.sha: $(BUILD)/%/7_groute.odb flow/detail_route.tcl $(wildcard $(FLOW_HOOKS)/detail_route_*.tcl) FORCE
 	$(call stamp,$(ROUTED_SETTINGS))
 
 $(BUILD)/%/8_route.odb: $(BUILD)/%/route.sha
@@ -181,7 +196,7 @@ $(BUILD)/%/final/done: $(BUILD)/%/final.sha
 	@echo "== fill, extraction and final files of $*"
 	@mkdir -p $(@D)
 	$(call routed_env,$*) $(call pnr,$(BUILD)/$*/9_final.log,flow/final.tcl)
-	cd $(@D) && sha256sum $*.odb $*.def $*.spef > done
+	cd $(@D) && sha256sum $*.odb $*.def $*.spef $(foreach corner,$(VIEW_CORNERS),$*_$(corner).spef) > done
 
 # GDS
 # The fakeram and fakeregfile macros have no layout and stay black boxes.
@@ -195,27 +210,30 @@ $(BUILD)/%.gds: $(BUILD)/$$(dir $$*)done flow/gds.py $$(GDS_BLOCKS_$$(notdir $$*
 	    -rd cells="$(GDS_LIBS)" -rd blocks="$(GDS_BLOCKS_$(*F))" -rd empty='fake(ram|regfile).*' \
 	    2>&1 | tee $(@D)/gds.log
 
-# Partition abstract
+# Abstracts
 # The views come from the final routed database with its extracted
 # parasitics. Each corner's timing view is written in a session of its own.
-$(RX)/abstract.sha: $(RX)/final/done flow/abstract.tcl constraints/fdc_rx.sdc FORCE
+$(BUILD)/%/abstract.sha: $(BUILD)/%/final/done flow/abstract.tcl constraints/%.sdc FORCE
 	$(call stamp,$(PNR_THREADS))
 
-$(RX)/views/fdc_rx.lef $(RX)/views/fdc_rx_SS.lib &: $(RX)/abstract.sha
-	@echo "== abstract of fdc_rx (SS)"
-	@mkdir -p $(@D)
-	$(call level_env,fdc_rx) CORNER=SS $(call pnr,$(RX)/views/abstract_SS.log,flow/abstract.tcl)
+define abstract_rules
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1)_SS.lib &: $(BUILD)/$(1)/abstract.sha
+	@echo "== abstract of $(1) (SS)"
+	@mkdir -p $$(@D)
+	$$(call level_env,$(1)) CORNER=SS $$(call pnr,$$(@D)/abstract_SS.log,flow/abstract.tcl)
 
-$(RX)/views/fdc_rx_%.lib: $(RX)/abstract.sha
-	@echo "== abstract of fdc_rx ($*)"
-	@mkdir -p $(@D)
-	$(call level_env,fdc_rx) CORNER=$* $(call pnr,$(RX)/views/abstract_$*.log,flow/abstract.tcl)
+$(BUILD)/$(1)/views/$(1)_%.lib: $(BUILD)/$(1)/abstract.sha
+	@echo "== abstract of $(1) ($$*)"
+	@mkdir -p $$(@D)
+	$$(call level_env,$(1)) CORNER=$$* $$(call pnr,$$(@D)/abstract_$$*.log,flow/abstract.tcl)
+endef
+$(foreach level,fdc_rx fdc_top,$(eval $(call abstract_rules,$(level))))
 
 # Top pins and partition views
 $(TOP)/pins.tcl: $(TOP)/outline.tcl flow/pins.py flow/pins/fdc_top.csv
 	python3 flow/pins.py flow/pins/fdc_top.csv $(TOP)/outline.tcl $@
 
-$(TOP)/floorplan.sha: $(TOP)/pins.tcl $(RX)/views/fdc_rx.lef $(RX)/views/fdc_rx_SS.lib
+$(TOP)/floorplan.sha: $(TOP)/pins.tcl $(call views,fdc_rx)
 
 # Pictures
 # OpenROAD draws them from the DEF, offscreen. The routed pictures are kept
@@ -235,7 +253,7 @@ $(BUILD)/%.png: $(BUILD)/$$(dir $$*)done flow/picture.tcl
 # Sign-off
 # Every level is rebuilt to GDS, then judged one at a time, partition first.
 # A failing level does not stop the next one, but fails the target.
-.PHONY: signoff checks
+.PHONY: signoff
 signoff: final-rx final-top
 	@status=0; \
 	for level in fdc_rx fdc_top; do \
@@ -246,22 +264,15 @@ signoff: final-rx final-top
 	$(MAKE) checks || status=1; \
 	exit $$status
 
-# Project checks
-# The check scripts add themselves to this target from checks/checks.mk.
-checks:
-	@test -f checks/checks.mk || { echo "checks: checks/checks.mk is missing"; exit 1; }
-
--include checks/checks.mk
-
 # CI
 .PHONY: eqcheck-rx
 ci-flow: $(RX)/ci_checks.rpt
 
-eqcheck-rx: $(RX)/4_gplace.odb flow/remove_ports.py
-	@echo "== equivalence of the fdc_rx netlist after global placement with the RTL"
-	$(call equivalence,fdc_rx,$(RX)/4_gplace.v,$(RX_RTL),$(SLOW_CELL_LIBS) $(MACRO_LIBS_fdc_rx),$(RX)/synth/stages,$(RX)/eqcheck)
+eqcheck-rx: $(RX)/5_place.odb flow/remove_ports.py
+	@echo "== equivalence of the placed fdc_rx netlist with the RTL"
+	$(call equivalence,fdc_rx,$(RX)/5_place.v,$(RX_RTL),$(SLOW_CELL_LIBS) $(MACRO_LIBS_fdc_rx),$(RX)/synth/stages,$(RX)/eqcheck)
 
-$(RX)/ci_checks.rpt: $(RX)/4_gplace.odb flow/checks.tcl constraints/fdc_rx.sdc
+$(RX)/ci_checks.rpt: $(RX)/5_place.odb flow/checks.tcl constraints/fdc_rx.sdc
 	@echo "== flow checks of fdc_rx"
 	$(call level_env,fdc_rx) $(call pnr,$(RX)/ci_checks.log,flow/checks.tcl)
 	@cat $@
@@ -271,3 +282,6 @@ clean-rx:
 
 clean-top:
 	rm -rf $(TOP)
+
+# Project checks and CI
+-include checks/checks.mk

@@ -1,7 +1,7 @@
 # Flow checks
 
 source flow/load.tcl
-read_db $results/4_gplace.odb
+read_db $results/5_place.odb
 set block [ord::get_db_block]
 set faults 0
 set report [open $results/ci_checks.rpt w]
@@ -76,7 +76,6 @@ foreach first $macros {
 }
 
 # Check supply pins
-# Cells are not on rows yet, so only the grid and the pins on nets are judged.
 set open 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

@@ -9,16 +9,22 @@ if {[file exists $::env(FLOW_HOOKS)/cts_pre.tcl]} {
     source $::env(FLOW_HOOKS)/cts_pre.tcl
 }
 
-# Estimate clock wires on M5
+# Estimate clock wires on upper layers
 # The platform's clock estimate is set for thin layers and makes the tree
-# far slower than it routes.
-set_wire_rc -clock -layer M5
+# far slower than it routes. The partition's routed tree came closest to
+# M5's figures, and the top's, with its long trunks on M6 and M7, to M7's.
+set_wire_rc -clock -layer [dict get {fdc_rx M5 fdc_top M7} $level]
 estimate_parasitics -placement
 
 # Build the tree
-clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+# A level with a clock tree script of its own builds its tree there.
+if {[file exists flow/$level/clock_tree.tcl]} {
+    source flow/$level/clock_tree.tcl
+} else {
+    clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW)
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+}
 
 # Take the port budgets from the tree
 # The SDC counts port delays from the mean clock arrival at the registers
@@ -31,7 +37,7 @@ estimate_parasitics -placement
 # Repair setup, then hold at both corners
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -max_buffer_percent 10
+repair_hold
 detailed_placement
 check_placement -verbose
 

@@ -26,8 +26,12 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $final/$level.v
 write_sdc $final/$level.sdc
 
 # Extract
+# The kit has one set of extraction rules, so the SPEF of every corner
+# holds the same parasitics as the level's own file.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $final/$level.spef
+foreach name [list $level ${level}_SS ${level}_FF ${level}_TT] {
+    write_spef $final/$name.spef
+}
 read_spef $final/$level.spef
 
 # Report

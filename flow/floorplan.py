@@ -11,37 +11,65 @@ from cell_count import lef_sizes, summary  # noqa: E402
 
 UTILIZATION = 0.54
 # Placed cell area, taps included, over synthesized cell area, as measured
-# on the placed partition
+# on the placed partition: 8,132 um2 placed less 5,618 um2 of SRAMs, over
+# 2,152 um2 synthesized
 GROWTH = 1.17
-BAND = 50.0
-SRAM_GAP_MIN = 4.32
 RX_SRAM = (16.72, 84.0)
 TOP_SRAM = (8.36, 33.6)
-SIDE_CHANNEL = 6.048
-# West part of the band, kept free of SRAMs for the port registers
-PORT_AREA = 16.0
+SRAM_GAP_MIN = 4.32
+# Band height to aim at. Its strips above and below the SRAM row hold the
+# crossbar, the port registers and the wires to the partitions' port edges.
+# At 50 um the router could not always close where they crowd.
+BAND = 54.0
+# Partition to die edge, north and south
 END_CHANNEL = 3.24
+CHANNEL_MIN = 4.32
+CHANNEL_MAX = 12.0
+# West part of the band, kept free of SRAMs for the port registers, and
+# the margin at the east end. Every other micron of the row goes to the pin
+# channels, which carry 420 SRAM pins each.
+PORT_AREA = 10.0
+ROW_MARGIN = 2.16
+# x positions on 0.432 um serve the M1, M3 and M5 tracks and the site alike
 GRID_X = 0.432
 GRID_Y = 2.16
+M4_PITCH = 0.048
+M5_PITCH = 0.048
+PIN_EDGE_OFFSET = 0.016
+# The rails of the first and last rows, with their vias, reach 23 nm past
+# the core. One row between core and die keeps them inside the die, so that
+# the abstract blocks the die alone and the top reaches the edge pins.
+DIE_MARGIN = 0.27
 
 
-def snap(value, grid):
-    return round(round(value / grid) * grid, 3)
+def snap(value, grid, rounding=round):
+    return round(rounding(round(value / grid, 6)) * grid, 3)
 
 
 def partition(area):
-    """Width P and height Q such that the top, 2P + 18 by 2Q + B + 6, is 2:1 at band B."""
-    # Solve P (2P + 6S - 2E - B) / 2 = area, which is Q = 2P + 3S - E - B/2.
-    offset = 3 * SIDE_CHANNEL - END_CHANNEL - BAND / 2
-    width = (-offset + math.sqrt(offset * offset + 8.0 * area)) / 4.0
-    height = 2 * width + offset
-    lowest = 2 * RX_SRAM[1] + SRAM_GAP_MIN
-    if height < lowest:
-        height = lowest
-        width = (height - offset) / 2
-        print(f"partition: height held at {lowest} um for the SRAM stack, "
-              f"utilization falls to {area * UTILIZATION / (width * height):.0%}")
-    return snap(width, GRID_X), snap(height, GRID_Y)
+    """Width P and height Q of the partition for a core area."""
+    # The two stacked SRAMs and the gap between them fix Q, so the width
+    # alone sets the utilization: P = area / Q.
+    height = snap(2 * RX_SRAM[1] + SRAM_GAP_MIN, GRID_Y, math.ceil)
+    width = snap(area / height, GRID_X)
+    return width, height
+
+
+def top(width, height):
+    """Width W, band B and the channels of the top around four partitions."""
+    # The top is 2Q + B + 2E tall and half that wide, with B near its aim.
+    # What W leaves beside two partitions goes to the three channels across
+    # it, the outer two snapped and the middle one taking the rest, so the
+    # outline stays exactly 2:1 whatever P is.
+    top_width = snap((2 * height + BAND + 2 * END_CHANNEL) / 2, GRID_X)
+    top_height = round(2 * top_width, 3)
+    band = round(top_height - 2 * height - 2 * END_CHANNEL, 3)
+    outer = snap((top_width - 2 * width) / 3, GRID_X, math.floor)
+    middle = round(top_width - 2 * width - 2 * outer, 3)
+    for name, gap in (("outer", outer), ("middle", middle)):
+        if not CHANNEL_MIN - 0.001 <= gap <= CHANNEL_MAX + 0.001:
+            sys.exit(f"floorplan: {name} channel of {gap} um is outside {CHANNEL_MIN} to {CHANNEL_MAX} um")
+    return top_width, top_height, band, outer, middle
 
 
 def write_if_changed(path, text):
@@ -65,35 +93,39 @@ def main():
     figures = summary(args.netlist, args.lefs + [rx_lef])
     cell_area = figures["logic_area"] + figures["registers_area"]
     macro_area = figures["macros_area"]
+
+    # Hold the placed cells and the SRAMs at the target utilization
     core_area = (GROWTH * cell_area + macro_area) / UTILIZATION
     width, height = partition(core_area)
     print(f"partition: {cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of SRAMs, "
           f"growth {GROWTH}, target {UTILIZATION:.0%}: core {core_area:.0f} um2")
-    print(f"partition outline: {width} x {height} um ({width * height:.0f} um2)")
+    print(f"partition core: {width} x {height} um ({width * height:.0f} um2)")
 
     sram_width, sram_height = lef_sizes([rx_lef])["fakeram_256x128"]
+    die_height = round(height + 2 * DIE_MARGIN, 3)
+    # Put the SRAM pins on the M4 tracks
     east = round(width - sram_width, 3)
-    north = round(height - sram_height, 3)
+    south = snap(DIE_MARGIN, M4_PITCH, math.ceil)
+    north = snap(DIE_MARGIN + height - sram_height, M4_PITCH, math.floor)
     rx_lines = [
-        f"set die_area {{0 0 {width} {height}}}",
-        f"set core_area {{0 0 {width} {height}}}",
+        f"set die_area {{0 0 {width} {die_height}}}",
+        f"set core_area {{0 {DIE_MARGIN} {width} {round(DIE_MARGIN + height, 3)}}}",
         "# lanes 0 and 1 south, 2 and 3 north, pin edges towards the centre",
-        f"set sram_sites {{{{0 0 MY}} {{{east} 0 R0}} {{0 {north} MY}} {{{east} {north} R0}}}}",
+        f"set sram_sites {{{{0 {south} MY}} {{{east} {south} R0}} {{0 {north} MY}} {{{east} {north} R0}}}}",
     ]
     write_if_changed(args.rx, "\n".join(rx_lines) + "\n")
 
     # Size the top
-    top_width = round(2 * width + 3 * SIDE_CHANNEL, 3)
-    top_height = round(2 * top_width, 3)
-    band = round(top_height - 2 * height - 2 * END_CHANNEL, 3)
-    if band < BAND - 10.0:
-        sys.exit(f"floorplan: band of {band} um is too low for the SRAM row")
+    height = die_height
+    top_width, top_height, band, outer, middle = top(width, height)
     band_low = round(END_CHANNEL + height, 3)
     band_high = round(band_low + band, 3)
     print(f"top outline: {top_width} x {top_height} um, band {band} um at y {band_low} to {band_high}")
+    print(f"top channels: {outer} um at the west and east edges, {middle} um between the partitions, "
+          f"{END_CHANNEL} um at the north and south edges")
 
-    west = SIDE_CHANNEL
-    east = round(2 * SIDE_CHANNEL + width, 3)
+    west = outer
+    east = round(outer + width + middle, 3)
     partitions = [
         (west, band_high, "R0"),
         (east, band_high, "R0"),
@@ -102,16 +134,21 @@ def main():
     ]
 
     # Eight facing pairs, backs abutting, east of the port area
-    row_start = SIDE_CHANNEL + PORT_AREA
-    row_width = top_width - row_start - SIDE_CHANNEL
+    row_start = PORT_AREA
+    row_width = top_width - row_start - ROW_MARGIN
     pair_pitch = row_width / 8
     channel = pair_pitch - 2 * TOP_SRAM[0]
-    sram_y = snap(band_low + (band - TOP_SRAM[1]) / 2, 0.048)
+    sram_y = snap(band_low + (band - TOP_SRAM[1]) / 2, M4_PITCH)
     srams = []
     for pair in range(8):
-        # Round the left one up and the right one down, so that backs never overlap.
-        left = round(math.ceil((row_start + pair * pair_pitch) / 0.048) * 0.048, 3)
-        right = round(math.floor((row_start + (pair + 1) * pair_pitch - TOP_SRAM[0]) / 0.048) * 0.048, 3)
+        # Round the left one up and the right one down, so that backs never
+        # overlap. An MY SRAM on the M5 grid has its pin edge 4 nm short of
+        # an M5 track. The R0 one sits 16 nm off the grid to match, because
+        # with a track over its pins the router put vias there whose metal
+        # reached the SRAM's own supply stripes.
+        left = snap(row_start + pair * pair_pitch, M5_PITCH, math.ceil)
+        right = round(snap(row_start + (pair + 1) * pair_pitch - TOP_SRAM[0] - PIN_EDGE_OFFSET, M5_PITCH,
+                           math.floor) + PIN_EDGE_OFFSET, 3)
         srams += [(left, sram_y, "MY"), (right, sram_y, "R0")]
     print(f"top SRAM row: pair pitch {pair_pitch:.2f} um, pin channel {channel:.2f} um")
 

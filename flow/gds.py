@@ -1,8 +1,6 @@
 # GDS merge
-#
-# klayout -zz -r flow/gds.py -rd tech=LYT -rd def_file=DEF -rd top=NAME -rd out=GDS
-#   -rd lefs="LEF ..." -rd cells="GDS ..." [-rd blocks="GDS ..."] [-rd empty=REGEX]
 
+import os
 import re
 import sys
 
@@ -32,12 +30,17 @@ def copy_block(source_layout, source_cell, layout, cell):
 
 
 # Read the DEF with the technology's layer map
-# The technology file lists its LEF relative to the DEF's folder, so the full
-# paths are given here, or the vias would be lost.
+# The reader takes LEF paths relative to the DEF's folder, so the full paths
+# are given here, or the vias and the macros' sizes would be lost. A block
+# without its size is placed as if its mirrored copies turned on its origin.
 technology = pya.Technology()
 technology.load(settings["tech"])
 options = technology.load_layout_options
-options.lefdef_config.lef_files = settings["lefs"].split()
+lef_files = [os.path.abspath(path) for path in settings["lefs"].split()]
+missing = [path for path in lef_files if not os.path.isfile(path)]
+if missing:
+    fail(f"no LEF file {', '.join(missing)}")
+options.lefdef_config.lef_files = lef_files
 layout = pya.Layout()
 layout.read(settings["def_file"], options)
 top = settings["top"]

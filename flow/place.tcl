@@ -28,8 +28,13 @@ foreach pin [lsort -unique $tie_pins] {
 }
 
 # Buffer ports and repair
+# Later repair may take a port buffer out to rebuffer its fanout, which
+# leaves the port on logic. Holding each port's own net keeps the buffer.
 estimate_parasitics -placement
 buffer_ports
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set_dont_touch [get_nets -of_objects $port]
+}
 repair_design
 repair_timing -setup
 
@@ -55,3 +60,4 @@ if {[file exists $::env(FLOW_HOOKS)/place_post.tcl]} {
 
 write_db $results/5_place.odb
 write_def $results/5_place.def
+write_verilog $results/5_place.v

@@ -8,13 +8,22 @@ Area is the router's design area in um2 (cells, taps and SRAMs, fill left
 out). Overflow is that of global routing and DRC the detailed router's
 count at the end of its run. The record of each run has the detail.
 
-=================  ==========================================  ==========  ======  =====  ======  ========  ===  ======
-Run                Change                                      Stage       WNS     TNS    Hold    Overflow  DRC  Area
-=================  ==========================================  ==========  ======  =====  ======  ========  ===  ======
-``rx-ties``        own tie cell for each tied pin              placement   +41.1   0      n/a     n/a       n/a  8132
-``rx-lvt-tree``    LVT clock tree, M5 clock wires              final       +19.5   0      +8.6    0         0    8257
-``rx-lvt-small``   LVT tree of BUFx4f to BUFx8 only            final       +22.5   0      +9.6    0         0    8266
-``rx-rvt-tree``    RVT clock tree                              final       +16.3   0      +9.6    0         0    8259
-=================  ==========================================  ==========  ======  =====  ======  ========  ===  ======
+===================  =========================================  =========  =====  ===  =====  ========  ====  =====
+Run                  Change                                     Stage      WNS    TNS  Hold   Overflow  DRC   Area
+===================  =========================================  =========  =====  ===  =====  ========  ====  =====
+``rx-ties``          own tie cell for each tied pin             placement  +41.1  0    n/a    n/a       n/a   8132
+``rx-lvt-tree``      LVT clock tree, M5 clock wires             final      +19.5  0    +8.6   0         0     8257
+``rx-lvt-small``     LVT tree of BUFx4f to BUFx8 only           final      +22.5  0    +9.6   0         0     8266
+``rx-rvt-tree``      RVT clock tree                             final      +16.3  0    +9.6   0         0     8259
+``rx-outline``       54% core, SRAM keep-outs, die margin       final      +23.1  0    +5.7   0         0     8202
+``top-first-route``  first route of the top                     route      +35.7  0    +10.0  0         8618  67871
+``top-channels``     R0 SRAMs off grid, wider pin channels      route      n/a    n/a  n/a    0         0     n/a
+``top-crosstalk``    crosstalk cures off                        route      n/a    n/a  n/a    0         485   n/a
+``top-clock``        own clock structure, M7 clock estimate     final      +43.5  0    +8.5   0         0     n/a
+``top-hold``         hold on placement estimates, corner views  final      +76.7  0    +5.4   0         0     n/a
+``top-ir``           four M5 straps over each store SRAM        final      +22.5  0    +6.3   0         0     67317
+``top-band``         54 um band, rip-up passes                  final      +89.4  0    +6.6   0         0     67318
+===================  =========================================  =========  =====  ===  =====  ========  ====  =====
 
-The layout of the routed partition is in ``fdc_rx_routed.png``.
+The layouts of the routed partition and top are in ``fdc_rx_routed.png``
+and ``fdc_top_routed.png``.

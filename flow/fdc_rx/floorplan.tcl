@@ -34,6 +34,21 @@ foreach name $srams site $sram_sites {
     puts "placed $name at $x $y $orientation"
 }
 
+# Keep cells off the SRAM edges
+# Every SRAM gets a halo of 1.08 um, which leaves the router room along the
+# pin edge. A placement blockage of the same extent, cut at the core edge,
+# holds the placers to it.
+set keep_out [expr {round(1.08 * [$block getDbUnitsPerMicron])}]
+set core [$block getCoreArea]
+foreach name $srams {
+    set inst [$block findInst $name]
+    odb::dbBox_create $inst $keep_out $keep_out $keep_out $keep_out
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block \
+        [expr {max([$box xMin] - $keep_out, [$core xMin])}] [expr {max([$box yMin] - $keep_out, [$core yMin])}] \
+        [expr {min([$box xMax] + $keep_out, [$core xMax])}] [expr {min([$box yMax] + $keep_out, [$core yMax])}]
+}
+
 # Insert taps
 set tap TAPCELL_ASAP7_75t_[lindex $::env(VTS) 0]
 tapcell -distance 20 -tapcell_master $tap -endcap_master $tap \

@@ -63,6 +63,19 @@ foreach name $srams site $sram_sites {
     place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
 }
 
+# Keep cells off the SRAM edges
+# As in the partition, every SRAM gets a halo of 1.08 um and a placement
+# blockage of the same extent. Cells against the pin edges left the router
+# too little room in the narrow pin channels.
+set keep_out [expr {round(1.08 * $units)}]
+foreach name $srams {
+    set inst [$block findInst $name]
+    odb::dbBox_create $inst $keep_out $keep_out $keep_out $keep_out
+    set box [$inst getBBox]
+    odb::dbBlockage_create $block [expr {[$box xMin] - $keep_out}] [expr {[$box yMin] - $keep_out}] \
+        [expr {[$box xMax] + $keep_out}] [expr {[$box yMax] + $keep_out}]
+}
+
 # Insert taps
 set tap TAPCELL_ASAP7_75t_[lindex $::env(VTS) 0]
 tapcell -distance 20 -tapcell_master $tap -endcap_master $tap \

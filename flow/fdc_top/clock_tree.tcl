@@ -1,0 +1,331 @@
+# Top clock tree
+
+set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
+set root_net [[$block findBTerm clk] getNet]
+
+# Find the clock arrival at a pin at SS
+# The arrival is taken midway between early and late, as for the port
+# budgets.
+proc clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene SS -digits 6 [get_pins $pin]]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "no clock arrival at $pin"
+    }
+    return [expr {($early + $late) / 2}]
+}
+
+proc mean_arrival {pins} {
+    set total 0.0
+    foreach pin $pins {
+        set total [expr {$total + [clock_arrival $pin]}]
+    }
+    return [expr {$total / [llength $pins]}]
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Add a clock buffer
+# The buffer takes its input from a net and drives the given pins on a net
+# of its own.
+proc add_buffer {master name x y input loads} {
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $output
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
+    $buffer setPlacementStatus PLACED
+    global_connect
+    return $buffer
+}
+
+# Hold the macro clock pins
+# The tree builder puts SRAMs and partitions on a macro tree of their own,
+# with offsets far outside the budgets. Their clock pins are taken off clk
+# before the tree and joined by hand once the register tree stands.
+set partition_pins {}
+set sram_pins {}
+foreach iterm [$root_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isBlock]} {
+        continue
+    }
+    if {[$master getName] eq "fdc_rx"} {
+        lappend partition_pins $iterm
+    } else {
+        lappend sram_pins $iterm
+    }
+}
+foreach iterm [concat $partition_pins $sram_pins] {
+    $iterm disconnect
+}
+puts "clock tree: held [llength $partition_pins] partition and [llength $sram_pins] SRAM clock pins"
+
+# Build the register tree
+# The tree also reaches the root gate and balances the cfg_clk registers
+# behind it against the clk registers.
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -max_skew $::env(CTS_MAX_SKEW)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the registers
+# Only the clk registers count. Those behind the root gate run on cfg_clk,
+# and no SRAM may hang on their tree. The timer's registers of clk include
+# those of the clocks generated from it, so these are taken out.
+set generated {}
+set cfg_sample {}
+foreach pin [all_registers -clock [get_clocks cfg_clk] -edge_triggered -clock_pins] {
+    dict set generated [get_full_name $pin] 1
+    if {[dict size $generated] % 8 == 1 && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend cfg_sample [get_full_name $pin]
+    }
+}
+set flops {}
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![dict exists $generated [get_full_name $pin]] && ![[[$iterm getInst] getMaster] isBlock]} {
+        lappend flops $iterm
+    }
+}
+# Measure the tree on every eighth register while it is built
+set sample {}
+for {set index 0} {$index < [llength $flops]} {incr index 8} {
+    lappend sample [pin_name [lindex $flops $index]]
+}
+
+# Set the targets
+# The partitions' clk pins are reached at 200 ps. Their own flops sit one
+# partition tree later, and the top's registers are lined up with them.
+# The SRAMs clock up to 30 ps before the registers, and aim at the middle.
+set partition_target 200.0
+set report [open $::env(PARTITION_CLOCKS)]
+regexp {SS clk: \d+ flops, arrival \S+ to \S+, mean ([0-9.]+)} [read $report] -> partition_tree
+close $report
+set register_target [expr {$partition_target + $partition_tree}]
+set sram_lead 15.0
+puts [format "clock tree: partition pins at %.1f ps, partition tree %.1f ps, registers at %.1f ps" \
+    $partition_target $partition_tree $register_target]
+
+# Hang the SRAMs
+# Each SRAM gets a buffer of its own beside its clock pins, which load it
+# with 50 fF. The buffer is fed from the net above the nearest leaf buffer
+# of the register tree, from the one above that, or from there through one
+# more buffer, whichever clocks the SRAM closest to its lead over the
+# registers. The levels of the tree lie some 50 ps apart, and the extra
+# buffer takes about 20 ps of that.
+set leaves {}
+foreach iterm $flops {
+    set driver [[$iterm getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+        dict set leaves [[$driver getInst] getName] [$driver getInst]
+    }
+}
+set macros {}
+foreach iterm $sram_pins {
+    dict lappend macros [[$iterm getInst] getName] $iterm
+}
+set sram_buffers {}
+set feeds {}
+set clock_pins {}
+dict for {name pins} $macros {
+    lassign [[lindex $pins 0] getAvgXY] ok x y
+    set nearest {}
+    dict for {leaf inst} $leaves {
+        lassign [$inst getLocation] leaf_x leaf_y
+        set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+            set nearest [list $inst $distance]
+        }
+    }
+    set parent [[[lindex $nearest 0] findITerm A] getNet]
+    set above [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
+    set x [expr {$x / double($units)}]
+    set y [expr {$y / double($units)}]
+    set buffer_name clock_[regsub -all {[^A-Za-z0-9]+} $name _]
+    set extra [add_buffer BUFx4f_ASAP7_75t_R ${buffer_name}_delay $x $y $above {}]
+    set buffer [add_buffer BUFx16f_ASAP7_75t_R $buffer_name $x $y $parent $pins]
+    lappend sram_buffers $buffer
+    dict set feeds [$buffer getName] [list $parent $above [[$extra findITerm Y] getNet]]
+    dict set extras [$buffer getName] $extra
+    dict set clock_pins [$buffer getName] [pin_name [lindex $pins 0]]
+}
+set choices {}
+foreach way {0 1 2} {
+    foreach buffer $sram_buffers {
+        set input [$buffer findITerm A]
+        $input disconnect
+        $input connect [lindex [dict get $feeds [$buffer getName]] $way]
+    }
+    estimate_parasitics -placement
+    set register_mean [mean_arrival $sample]
+    foreach buffer $sram_buffers {
+        set lead [expr {$register_mean - [clock_arrival [dict get $clock_pins [$buffer getName]]]}]
+        dict lappend choices [$buffer getName] [list [expr {abs($lead - $sram_lead)}] $way $lead]
+    }
+}
+foreach buffer $sram_buffers {
+    lassign [lindex [lsort -real -index 0 [dict get $choices [$buffer getName]]] 0] miss way lead
+    set input [$buffer findITerm A]
+    $input disconnect
+    $input connect [lindex [dict get $feeds [$buffer getName]] $way]
+    set extra [dict get $extras [$buffer getName]]
+    if {$way == 2} {
+        lappend sram_buffers $extra
+    } else {
+        set net [[$extra findITerm Y] getNet]
+        odb::dbInst_destroy $extra
+        odb::dbNet_destroy $net
+    }
+}
+estimate_parasitics -placement
+
+# Line up the cfg_clk registers
+# The tree builder can leave the registers behind the root gate some 20 ps
+# ahead of the clk registers, which costs a hold buffer on each of the 480
+# bits that COMMIT copies into the active set. A buffer in front of the
+# gate, of the size that brings them closest, moves them back. It is left
+# out where it would not bring them closer.
+foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        set gate $inst
+    }
+}
+proc cfg_offset {} {
+    return [expr {[mean_arrival $::cfg_sample] - [mean_arrival $::sample]}]
+}
+set gate_delays {}
+set offset [cfg_offset]
+if {$offset < -5.0} {
+    set clock_pin [$gate findITerm CLK]
+    set gate_net [$clock_pin getNet]
+    lassign [$clock_pin getAvgXY] ok x y
+    set buffer [add_buffer BUFx2_ASAP7_75t_R clock_gate_delay [expr {$x / double($units)}] \
+        [expr {$y / double($units)}] $gate_net [list $clock_pin]]
+    set best [list {} $offset]
+    foreach size {BUFx2 BUFx4f BUFx8 BUFx16f} {
+        $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+        estimate_parasitics -placement
+        set trial [cfg_offset]
+        if {abs($trial) < abs([lindex $best 1])} {
+            set best [list $size $trial]
+        }
+    }
+    lassign $best size offset
+    if {$size eq ""} {
+        set output [[$buffer findITerm Y] getNet]
+        $clock_pin disconnect
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        $clock_pin connect $gate_net
+    } else {
+        $buffer swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+        lappend gate_delays $buffer
+    }
+    estimate_parasitics -placement
+}
+puts [format "clock tree: %d buffers before the root gate, cfg_clk registers %+.1f ps from the clk registers" \
+    [llength $gate_delays] $offset]
+
+# Feed the partitions
+# A buffer at the port drives a buffer in the middle of the band, which
+# drives a buffer beside each partition's clk pin. The four pins lie
+# symmetric about the middle, so their arrivals differ by little. The feed
+# starts on the port's net and moves to its tap on the delay chain below.
+set root_box [[$block findBTerm clk] getBBox]
+set root_x [expr {[$root_box xMax] / double($units) + 1.0}]
+set root_y [expr {([$root_box yMin] + [$root_box yMax]) / 2.0 / $units}]
+set pin_places {}
+foreach iterm $partition_pins {
+    lassign [$iterm getAvgXY] ok x y
+    lappend pin_places [list [expr {$x / double($units)}] [expr {$y / double($units)}]]
+}
+set middle_x [expr {[tcl::mathop::+ {*}[lmap place $pin_places {lindex $place 0}]] / [llength $pin_places]}]
+set middle_y [expr {[tcl::mathop::+ {*}[lmap place $pin_places {lindex $place 1}]] / [llength $pin_places]}]
+set feed [add_buffer BUFx12f_ASAP7_75t_R clock_partitions_tap $root_x $root_y $root_net {}]
+set middle [add_buffer BUFx12f_ASAP7_75t_R clock_partitions $middle_x $middle_y [[$feed findITerm Y] getNet] {}]
+set partition_buffers [list $feed $middle]
+foreach iterm $partition_pins place $pin_places {
+    lassign $place x y
+    set y [expr {$y < $middle_y ? $y + 1.0 : $y - 1.5}]
+    lappend partition_buffers [add_buffer BUFx8_ASAP7_75t_R clock_[[$iterm getInst] getName] $x $y \
+        [[$middle findITerm Y] getNet] [list $iterm]]
+}
+estimate_parasitics -placement
+set partition_names [lmap iterm $partition_pins {pin_name $iterm}]
+
+# Delay the register tree
+# A chain of buffers at the port holds back the whole register tree. Each
+# stage goes in at the port end of the chain.
+set chain {}
+set chain_nets [list $root_net]
+while {[mean_arrival $sample] < $register_target - 10.0} {
+    if {[llength $chain] == 20} {
+        error "the delay chain needs over 20 stages"
+    }
+    set loads {}
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ne $feed} {
+            lappend loads $iterm
+        }
+    }
+    set buffer [add_buffer BUFx4f_ASAP7_75t_R clock_delay_[llength $chain] $root_x $root_y $root_net $loads]
+    lappend chain $buffer
+    lappend chain_nets [[$buffer findITerm Y] getNet]
+    estimate_parasitics -placement
+}
+puts [format "clock tree: %d delay stages, registers at about %.1f ps" [llength $chain] [mean_arrival $sample]]
+
+# Tap the chain for the partitions
+# Every net of the chain is tried with several sizes of the feed's first
+# buffer, which drives the long wire to the middle of the band, and the
+# pair that brings the partition pins closest to their target is kept.
+set best {}
+foreach net $chain_nets {
+    foreach size {BUFx6f BUFx8 BUFx10 BUFx12f BUFx16f} {
+        [$feed findITerm A] disconnect
+        [$feed findITerm A] connect $net
+        $feed swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+        estimate_parasitics -placement
+        set arrival [mean_arrival $partition_names]
+        if {$best eq "" || abs($arrival - $partition_target) < abs([lindex $best 2] - $partition_target)} {
+            set best [list $net $size $arrival]
+        }
+    }
+}
+lassign $best tap size arrival
+[$feed findITerm A] disconnect
+[$feed findITerm A] connect $tap
+$feed swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_R]
+estimate_parasitics -placement
+puts [format "clock tree: partitions fed from %s through %s, pins at %.1f ps" [$tap getName] $size $arrival]
+
+# Keep the hand-built cells
+# Later repair would resize or remove cells that are placed by hand.
+foreach inst [concat $chain $partition_buffers $sram_buffers $gate_delays] {
+    set_dont_touch [get_cells [$inst getName]]
+    set_dont_touch [get_nets [[[$inst findITerm Y] getNet] getName]]
+}
+
+# Report the clock budgets
+set register_mean [mean_arrival [lmap iterm $flops {pin_name $iterm}]]
+puts [format "clock tree: registers %.1f ps, partition pins %.1f ps" $register_mean [mean_arrival $partition_names]]
+foreach name $partition_names {
+    puts [format "clock tree: %s at %.1f ps" $name [clock_arrival $name]]
+}
+foreach buffer $sram_buffers {
+    if {![dict exists $clock_pins [$buffer getName]]} {
+        continue
+    }
+    set name [dict get $clock_pins [$buffer getName]]
+    puts [format "clock tree: %s (%s) at %.1f ps, %+.1f from the registers" $name \
+        [[$buffer getMaster] getName] [clock_arrival $name] [expr {[clock_arrival $name] - $register_mean}]]
+}
