@@ -30,7 +30,7 @@ step() {
 
 # Start the function checks, which take longest, beside the flow
 echo "== function checks of fdc_top start in the background"
-signoff run signoff/fdc_top.toml -j 6 --only lock,design,bench,mutants \
+signoff run signoff/fdc_top.toml -j 6 --only lock,design,bench,coverage,mutants \
   --out "$out/fdc_top.function" >"$out/function_top.log" 2>&1 &
 function_pid=$!
 
