@@ -75,10 +75,11 @@ Serious findings
        channel.
      - serious
      - None as a change of floorplan, because the band is the top's placement
-       region and carries all east-west top wiring. The band is cut to about
-       50 um, derived from the SRAM row, and the real channels are held to
-       12 um.
-     - channel widths, global route of the top
+       region and carries all east-west top wiring. The band is about 54 um,
+       derived from the SRAM row and its register strips, and the real
+       channels are held to 12 um (9.5 to 9.9 um).
+     - channel widths (floorplan check), global route of the top (runs
+       top-first-route and top-band)
    * - S1
      - A block start that falls between a COMMIT and the next LINK writes
        copies a set that mixes two configurations, and software cannot tell
@@ -93,7 +94,7 @@ Serious findings
      - serious
      - The write response is held back until the router has loaded the
        pointer after the reset.
-     - core_reset
+     - core_reset_late
    * - S3
      - The top IR analysis loads only the top's own cells and SRAMs, although
        the top's M7 straps feed all four partitions, so it understates the
@@ -101,7 +102,7 @@ Serious findings
      - serious
      - Each partition instance is loaded with its full power, its four 4 mW
        SRAMs plus its logic power from the sustained workload.
-     - top IR run
+     - top IR run (sign-off ir of fdc_top, run top-ir)
    * - S4
      - The lane needs the current-slot bit of link (*r*, *t*) to pick S_cur,
        but no partition port carries it, so a snapshot can never be advanced.

@@ -393,8 +393,8 @@ partition.
 Floorplan
 =========
 
-The sizes in this section are the current floorplan, as measured by the flow
-on the placed design. They are frozen at RTL freeze.
+The sizes in this section are the floorplan frozen at RTL freeze, as
+measured by the flow on the placed and routed design.
 
 Top level
 ---------
@@ -404,16 +404,16 @@ A band runs east-west across the middle. It is the top's placement region and
 holds:
 
 * the 16 store SRAMs in one row of eight facing pairs, each pair mirrored so
-  that both pin edges face a common channel,
+  that both pin edges face a common channel about 7.2 um wide,
 * the crossbar stages on its north and south sides,
 * the input, output, response and configuration logic in its west part.
 
 The partitions sit in the four quarters. ``u_rx0`` and ``u_rx1`` are placed
 north of the band in R0, and ``u_rx2`` and ``u_rx3`` south of it in MX, each
 with its port edge against the band. The routing channels are the gaps between
-two partitions and between a partition and the die edge. They are 6.048 um
-wide in x and 3.24 um to the north and south die edges, within the 12 um
-limit.
+two partitions and between a partition and the die edge. They are 9.504 um
+to the west and east die edges, 9.936 um between the two partitions of a
+row and 3.24 um to the north and south die edges, within the 12 um limit.
 
 The band is not a routing channel and cannot be narrowed to one. The partitions
 take M1 to M6 and the top's M7 runs north-south, so every east-west top wire
@@ -432,28 +432,30 @@ Partition
 ``fdc_rx`` has its port edge on the south side in R0. Its four 256x128 SRAMs
 stand two high along the west and east edges, flush with the core edge, and
 mirrored so that their pin edges face the central column that holds the lanes.
-Lanes 0 and 1 take the south pair and lanes 2 and 3 the north pair. The
-partition's height is set by the two stacked SRAMs, and its width by the 2:1
-top. Utilization is the area of the standard cells, taps and SRAMs over the
-core area. It is 51.6% at placement, and the target of 54% is to be reached
-with the clock tree and hold buffers.
+Each SRAM has a keep-out on the sides that do not touch the core edge. Lanes 0
+and 1 take the south pair and lanes 2 and 3 the north pair. The partition's
+height is set by the two stacked SRAMs. Its width is chosen so that the placed
+design is at 54% utilization, where utilization is the area of the standard
+cells, taps and SRAMs over the core area. The placed partition measures 53.8%.
 
 Outline
 -------
 
-With partitions of width *P* and height *Q*, channels of *c* = 6.048 um
-between the partitions and to the west and east die edges, *e* = 3.24 um to
-the north and south die edges, and a band of height *B*, the top is
-2 *P* + 3 *c* wide and 2 *Q* + *B* + 2 *e* tall. The 2:1 shape then needs
-*P* = (*Q* - 3 *c* + *e* + *B* / 2) / 2.
+With partitions of width *P* and height *Q*, channels of *c* between the
+partitions and to the west and east die edges, *e* = 3.24 um to the north and
+south die edges, and a band of height *B*, the top is 2 *P* + 3 *c* wide and
+2 *Q* + *B* + 2 *e* tall. *P* is set by the utilization target, and the 2:1
+shape then fixes *c* = (*Q* + *B* / 2 + *e* - 2 *P*) / 3, which must stay at
+or under 12 um. The flow rounds the channels to the placement grid, which
+gives the slightly wider centre channel.
 
-==================  =======================  ===============================
-Item                Current size             Source
-==================  =======================  ===============================
-fdc_rx *P* x *Q*    91.152 x 172.8 um        SRAM stack, 2:1 top
-Band height *B*     48.816 um                what the 2:1 outline leaves
-fdc_top             200.448 x 400.896 um     outline formula, exactly 2:1
-==================  =======================  ===============================
+==================  =======================  =====================================
+Item                Frozen size              Source
+==================  =======================  =====================================
+fdc_rx *P* x *Q*    87.264 x 173.34 um       54% utilization, SRAM stack
+Band height *B*     53.784 um                SRAM row and the two register strips
+fdc_top             203.472 x 406.944 um     outline formula, exactly 2:1
+==================  =======================  =====================================
 
 Layers
 ------
@@ -567,25 +569,23 @@ fdc_top    10,149 (3,275 flops)  17,208    3,068
 
 The placed counts exclude the SRAMs and the partitions. The top's count
 includes 1,278 buffers that the placement inserts behind tie cells and that
-are to be removed. With four partitions the placed design has 82,664 cells
-and 10,804 taps.
+are to be removed. The flow has since given every tied pin its own tie cell,
+so those buffers are gone from the routed top.
 
 Band and outline
 ----------------
 
 The partition's height is set by its SRAMs. Two 84 um SRAMs stacked with a
-4.32 um gap need 172.32 um, which the 2.16 um row grid rounds up to 172.8 um.
-The cells alone would fit a lower partition at 54%, so the height is held at
-the stack. With a 50 um band, the 2:1 condition then gives
-*P* = (172.32 - 18.144 + 3.24 + 25) / 2 = 91.208 um, which the 0.432 um
-placement grid rounds down to 91.152 um. The top is
-2 x 91.152 + 3 x 6.048 = 200.448 um wide and twice that, 400.896 um, tall.
-The band takes what remains, 400.896 - 2 x 172.8 - 2 x 3.24 = 48.816 um. The
-store SRAMs are 33.6 um tall, which leaves about 7.6 um above and below their
-row for the crossbar's register strips.
-
-The partition's core of 15,751 um2 holds four SRAMs of 1,404 um2 each and a
-central column about 58 um wide.
+small gap, on the 2.16 um row grid and with one row between core and die,
+give *Q* = 173.34 um. The width then sets the utilization alone: the placed
+cells, taps and SRAMs (about 8,130 um2, of which 5,618 um2 are SRAMs) at 54%
+need a core of about 15,060 um2, so *P* = 87.264 um on the 0.432 um placement
+grid. The band is aimed at about 54 um, because its strips above and below
+the 33.6 um SRAM row carry the crossbar, the port registers and the wires to
+the partitions' port edges, and at 50 um the router could not always close
+where they crowd. The top is then 2 x 173.34 + 53.784 + 2 x 3.24 = 406.944 um
+tall and half that, 203.472 um, wide, which leaves 28.944 um for the three
+east-west channels (9.504, 9.936 and 9.504 um).
 
 Clock tree
 ----------
@@ -606,3 +606,11 @@ self-test with ``python3 -m pytest -q model``. The self-checking testbench is
 written from this specification and the interface description. Its sustained
 workload run prints ``FIGURE block_cycles N``, the cycles between the starts of
 two output blocks under back-to-back input, which must be at most 512.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``acfc425``, the last change to ``rtl/``, with the
+floorplan above. A later change to the RTL needs a reason from a report, a
+review or a failing test, and is made as an ECO where the frozen database must
+be kept.
