@@ -29,7 +29,7 @@ top, and are kept here because they rebuilt the partition:
 
 ``python3 checks/floorplan.py fdc_rx`` now passes all 26 items::
 
-    PASS utilization: 54.0% (8114 um2 of cells, taps and SRAMs over a core of 15079 um2) (bound 54 +/- 2%)
+    PASS utilization: 53.8% (8114 um2 of cells, taps and SRAMs over a core of 15079 um2) (bound 54 +/- 2%)
 
 ``signoff run signoff/fdc_rx.toml --only timing,layout,decks`` gave 16
 groups passed, antenna not applicable, and no failure.
@@ -38,7 +38,7 @@ groups passed, antenna not applicable, and no failure.
 Figure                       rx-rvt-tree  rx-outline
 ===========================  ===========  ==========
 Core width (um)              91.152       87.264
-Placed utilization           51.6%        54.0%
+Placed utilization           51.6%        53.8%
 Setup slack, SS (ps)         +16.3        +23.1
 Hold slack, FF (ps)          +9.6         +5.7
 Sign-off setup slack (ps)    +20.7        +27.9
