@@ -139,6 +139,8 @@ def strip_covered(strip, rects):
     reach = y0 if vertical else x0
     end = y1 if vertical else x1
     for low, high in sorted(spans):
+        if reach >= end - EPSILON:
+            break
         if low > reach + EPSILON:
             return False
         reach = max(reach, high)

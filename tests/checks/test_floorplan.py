@@ -197,10 +197,16 @@ def test_sram_turned_fails(rx_baseline, tmp_path):
     assert code != 0 and failed(items, re.escape(layout_name(name)) + " pin edge faces the centre")
 
 
+def without_blockages(text):
+    """The DEF with its placement blockages removed."""
+    return re.sub(r"^BLOCKAGES \d+ ;\n.*?^END BLOCKAGES\n", "", text, flags=re.M | re.S)
+
+
 def test_sram_without_keep_out_fails(rx_baseline, tmp_path):
     text, flow = rx_baseline
     name = sram_names(text, "fakeram_256x128")[2]
-    stripped = edit_component(text, name, lambda line: re.sub(r" \+ HALO( -?\d+){4}", "", line))
+    stripped = edit_component(without_blockages(text), name,
+                              lambda line: re.sub(r" \+ HALO( -?\d+){4}", "", line))
     code, items = run_check("fdc_rx", stripped, tmp_path, flow)
     assert code != 0 and failed(items, re.escape(layout_name(name)) + " keep-out")
 
@@ -208,9 +214,14 @@ def test_sram_without_keep_out_fails(rx_baseline, tmp_path):
 def test_blockage_counts_as_keep_out(rx_baseline, tmp_path):
     text, flow = rx_baseline
     name = sram_names(text, "fakeram_256x128")[2]
-    stripped = edit_component(text, name, lambda line: re.sub(r" \+ HALO( -?\d+){4}", "", line))
-    # Lane 2 stands at the west edge from y 88.8 to 172.8 um.
-    ring = "BLOCKAGES 1 ;\n    - PLACEMENT RECT ( 0 87720 ) ( 17800 172800 ) ;\nEND BLOCKAGES\n"
+    stripped = edit_component(without_blockages(text), name,
+                              lambda line: re.sub(r" \+ HALO( -?\d+){4}", "", line))
+    # Ring the SRAM with one blockage wider than the keep-out on every side.
+    x, y = (int(value) for value in re.search(
+        rf"^    - {re.escape(name)} fakeram_256x128 .*?(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", text, re.M).groups())
+    margin = 1200
+    ring = (f"BLOCKAGES 1 ;\n    - PLACEMENT RECT ( {x - margin} {y - margin} ) "
+            f"( {x + 16720 + margin} {y + 84000 + margin} ) ;\nEND BLOCKAGES\n")
     stripped = stripped.replace("\nNETS ", "\n" + ring + "NETS ", 1)
     code, items = run_check("fdc_rx", stripped, tmp_path, flow)
     assert items.get(f"{layout_name(name)} keep-out") == "PASS"
