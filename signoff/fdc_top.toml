@@ -29,6 +29,12 @@ lef = "build/fdc_rx/views/fdc_rx.lef"
 gds = "build/fdc_rx/final/fdc_rx.gds"
 lib = { slow = "build/fdc_rx/views/fdc_rx_SS.lib", typical = "build/fdc_rx/views/fdc_rx_TT.lib", fast = "build/fdc_rx/views/fdc_rx_FF.lib" }
 
+# Unread AXI bits
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "the registers are word aligned and the low two address bits are ignored; write data bits outside a register's fields are ignored (interface description, registers)"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
