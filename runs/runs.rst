@@ -23,7 +23,9 @@ Run                  Change                                     Stage      WNS  
 ``top-hold``         hold on placement estimates, corner views  final      +76.7  0    +5.4   0         0     n/a
 ``top-ir``           four M5 straps over each store SRAM        final      +22.5  0    +6.3   0         0     67317
 ``top-band``         54 um band, rip-up passes                  final      +89.4  0    +6.6   0         0     67318
+``release``          clean rebuild, sign-off of both levels     final      +97.6  0    +6.6   0         0     67318
 ===================  =========================================  =========  =====  ===  =====  ========  ====  =====
 
-The layouts of the routed partition and top are in ``fdc_rx_routed.png``
-and ``fdc_top_routed.png``.
+The release row gives the top's sign-off slack, and its record the
+sign-off excerpts of both levels. The layouts of the routed partition and
+top are in ``fdc_rx_routed.png`` and ``fdc_top_routed.png``.
