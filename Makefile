@@ -265,12 +265,12 @@ signoff: final-rx final-top
 	exit $$status
 
 # CI
-.PHONY: eqcheck-rx
+.PHONY: equivalence-rx
 ci-flow: $(RX)/ci_checks.rpt
 
-eqcheck-rx: $(RX)/5_place.odb flow/remove_ports.py
+equivalence-rx: $(RX)/5_place.odb flow/remove_ports.py
 	@echo "== equivalence of the placed fdc_rx netlist with the RTL"
-	$(call equivalence,fdc_rx,$(RX)/5_place.v,$(RX_RTL),$(SLOW_CELL_LIBS) $(MACRO_LIBS_fdc_rx),$(RX)/synth/stages,$(RX)/eqcheck)
+	$(call equivalence,fdc_rx,$(RX)/5_place.v,$(RX_RTL),$(SLOW_CELL_LIBS) $(MACRO_LIBS_fdc_rx),$(RX)/synth/stages,$(RX)/equivalence)
 
 $(RX)/ci_checks.rpt: $(RX)/5_place.odb flow/checks.tcl constraints/fdc_rx.sdc
 	@echo "== flow checks of fdc_rx"

@@ -36,7 +36,7 @@ function_pid=$!
 
 step model /usr/bin/python3 -m pytest -q model
 step flow make ci-flow place-rx
-step eqcheck make eqcheck-rx
+step equivalence make equivalence-rx
 step place-top make place-top abstract-rx
 step early-rx signoff run signoff/fdc_rx.toml --early build/fdc_rx/5_place.def --out "$out/fdc_rx.early"
 step early-top signoff run signoff/fdc_top.toml --early build/fdc_top/5_place.def --out "$out/fdc_top.early"
