@@ -24,3 +24,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 87.264 x 173.34 um, the core sized for 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 15127

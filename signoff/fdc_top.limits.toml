@@ -80,3 +80,8 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_block_cycles"
 max = 512
+
+# Outline at RTL freeze: 203.472 x 406.944 um (2:1), four partitions at 54% and the band
+[[goal]]
+figure = "die_area_um2"
+max = 82802
