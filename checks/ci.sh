@@ -28,11 +28,16 @@ step() {
   fi
 }
 
-# Start the function checks, which take longest, beside the flow
-echo "== function checks of fdc_top start in the background"
-signoff run signoff/fdc_top.toml -j 6 --only lock,design,bench,coverage,mutants \
-  --out "$out/fdc_top.function" >"$out/function_top.log" 2>&1 &
-function_pid=$!
+# Start the function checks of both levels, which take longest, beside the flow
+# Each runs four simulations at a time, so that with the flow's four threads
+# the machine is not oversubscribed.
+declare -A function_pids
+for level in fdc_top fdc_rx; do
+  echo "== function checks of $level start in the background"
+  signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,coverage,mutants \
+    --out "$out/$level.function" >"$out/function_$level.log" 2>&1 &
+  function_pids[$level]=$!
+done
 
 step model /usr/bin/python3 -m pytest -q model
 step flow make ci-flow place-rx
@@ -46,17 +51,18 @@ step four-state bash checks/four_state.sh
 step check-tests /usr/bin/python3 -m pytest -q tests/checks
 
 # Collect the function checks
-echo "== function checks of fdc_top"
-if wait "$function_pid"; then
-  passed=$((passed + 1))
-  echo "   pass"
-else
-  failed=$((failed + 1))
-  failures+=("function-top")
-  echo "   FAIL, last lines of $out/function_top.log:"
-fi
-tail -n 12 "$out/function_top.log" | sed 's/^/   | /'
-step function-rx signoff run signoff/fdc_rx.toml -j 6 --only lock,design,bench --out "$out/fdc_rx.function"
+for level in fdc_top fdc_rx; do
+  echo "== function checks of $level"
+  if wait "${function_pids[$level]}"; then
+    passed=$((passed + 1))
+    echo "   pass"
+  else
+    failed=$((failed + 1))
+    failures+=("function-$level")
+    echo "   FAIL, last lines of $out/function_$level.log:"
+  fi
+  tail -n 12 "$out/function_$level.log" | sed 's/^/   | /'
+done
 
 if [ "$failed" -gt 0 ]; then
   echo "failed steps: ${failures[*]}"
