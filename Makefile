@@ -285,3 +285,4 @@ clean-top:
 
 # Project checks and CI
 -include checks/checks.mk
+-include checks/property.mk

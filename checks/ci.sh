@@ -48,6 +48,7 @@ step early-top signoff run signoff/fdc_top.toml --early build/fdc_top/5_place.de
 step floorplan-rx python3 checks/floorplan.py fdc_rx
 step floorplan-top python3 checks/floorplan.py fdc_top
 step four-state bash checks/four_state.sh
+step property make property-bank
 step check-tests /usr/bin/python3 -m pytest -q tests/checks
 
 # Collect the function checks

@@ -359,6 +359,40 @@ earlier word. Bank reads only happen after beats of even slots, so a bank is
 never read at two consecutive edges. rw_ready is 0 while the partition's reset
 is in effect.
 
+Each bank keeps the words that wait for it in a queue of two entries, and
+writes the oldest of them at every edge at which it is not read. A word that
+arrives while the queue holds two words and the bank is read overwrites a
+queued word. Every edge outside the partition's reset at which rw_valid is
+sampled 1 with rw_addr[9:8] = *l* counts as a word for bank *l*, and you must
+keep every bank to the following rule.
+
+   In any *n* consecutive edges, a bank takes at most (*n* + 3) / 2 words,
+   rounded down.
+
+The rule binds for even *n*: at most three words in four consecutive edges,
+four in six, and *k* + 1 in 2 *k*. It is exact for banks that are never read
+at two consecutive edges. Traffic that keeps to it never overflows a queue,
+and traffic that breaks it overflows one when the reads fall at the wrong
+edges.
+
+=================================  ===========================================
+Words to one bank at edges         Outcome
+=================================  ===========================================
+*e*, *e* + 1, *e* + 2              all written
+*e*, *e* + 1, *e* + 2, then every  all written, which is the fastest rate a
+second edge from *e* + 4           bank can take for long
+*e* to *e* + 3                     a word is lost if the bank is read at
+                                   *e* + 1 and *e* + 3
+*e*, *e* + 1, *e* + 3, *e* + 4,    a word is lost if the bank is read at
+*e* + 6, *e* + 7                   *e* + 1, *e* + 3, *e* + 5 and *e* + 7
+=================================  ===========================================
+
+The top keeps well inside the rule. Consecutive words go to different banks,
+and only a response-address load sends two words to one bank at consecutive
+edges, so a bank gets at most two words in any four consecutive edges. The
+bank's RTL has an assertion that fails in simulation when a word reaches a
+full queue.
+
 Output bins
 -----------
 

@@ -48,6 +48,17 @@ module fdc_bank (
   assign write_enable = (occupancy != 2'd0) & ~read_enable;
   assign address = read_enable ? read_address : queued_address[head];
 
+  // Flag a word into a full queue
+  // A word that arrives while two words are queued and the bank is read
+  // overwrites the oldest one. The traffic rule of the partition ports
+  // prevents this.
+  always @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(write_request && occupancy == 2'd2 && !write_enable))
+        else $error("fdc_bank: response word into a full queue");
+    end
+  end
+
   fdc_sram_1p_256x128 u_sram (
     .clk          (clk),
     .read_enable  (read_enable),

@@ -40,3 +40,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# Partition testbench: words at the traffic rule's limit against reads
+[[extra_bench]]
+top = "fdc_rx_tb"
+files = ["tb/macros/fakeram_256x128.v", "tb/fdc_ref_pkg.sv", "tb/fdc_rx_tb.sv"]
+plusargs = ["+test=rule_edge +seed=1", "+test=rule_edge +seed=2"]
