@@ -177,7 +177,11 @@ def main():
     parser.add_argument("--def", dest="def_file", help="placed DEF (default build/LEVEL/5_place.def)")
     parser.add_argument("--netlist", help="netlist to simulate instead of one written from the DEF")
     parser.add_argument("--work", help="folder for the run (default build/checks/scan_LEVEL)")
+    parser.add_argument("--scan-en-lead", type=int, default=2,
+                        help="clk periods from the last shift edge to the capture edge (default 2)")
     args = parser.parse_args()
+    if args.scan_en_lead < 1:
+        parser.error("--scan-en-lead must be at least 1")
     def_file = args.def_file or f"build/{args.level}/5_place.def"
     work = os.path.abspath(args.work or f"build/checks/scan_{args.level}")
     os.makedirs(work, exist_ok=True)
@@ -233,8 +237,8 @@ def main():
         report(False, "simulation build", f"verilator exited {status}, see {work}/build.log")
         return finish()
 
-    # Shift a pattern through every chain
-    plusargs = ["+verilator+rand+reset+2", "+verilator+seed+7"]
+    # Shift a pattern in, capture once and shift a second pattern out
+    plusargs = ["+verilator+rand+reset+2", "+verilator+seed+7", f"+scan_en_lead={args.scan_en_lead}"]
     for bit, (length, inversions) in chains.items():
         plusargs += [f"+length{bit}={length}", f"+invert{bit}={inversions % 2}"]
     with open(os.path.join(work, "run.log"), "w") as log:
@@ -247,11 +251,17 @@ def main():
             report(match.group(1) == "PASS", match.group(2), match.group(3))
         elif line.startswith("scan shift finished"):
             done = True
-        elif line.startswith("shifting"):
+        elif line.startswith(("shifting", "capturing")):
             print(line, flush=True)
-    results = sum(1 for line in output if re.match(r"(PASS|FAIL) chain", line))
-    if status != 0 or not done or results != len(chains):
-        report(False, "simulation run", f"exit {status}, {results} of {len(chains)} chains reported")
+    chain_results = sum(1 for line in output if re.match(r"(PASS|FAIL) chain ", line))
+    capture_results = sum(1 for line in output if re.match(r"(PASS|FAIL) capture ", line))
+    captured_chains = sum(1 for length, _inversions in chains.values() if length > 0)
+    rule_results = sum(1 for line in output if re.match(r"(PASS|FAIL) scan_en ", line))
+    if (status != 0 or not done or chain_results != len(chains) or capture_results != captured_chains
+            or rule_results != 1):
+        report(False, "simulation run",
+               f"exit {status}, {chain_results} of {len(chains)} chains, {capture_results} of {captured_chains} "
+               f"captures and {rule_results} of 1 scan_en results reported")
     return finish()
 
 

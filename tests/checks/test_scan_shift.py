@@ -65,3 +65,11 @@ def test_broken_trace_fails(tmp_path):
     code, items = run_shift("fdc_rx", "--def", str(broken), "--work", str(tmp_path / "run"))
     assert code != 0
     assert any(item.startswith("trace of scan_in[") and state == "FAIL" for item, state in items.items())
+
+
+def test_short_scan_en_lead_fails(tmp_path):
+    # Lower scan_en one clk period before the capture edge
+    code, items = run_shift("fdc_rx", "--def", placed_def("fdc_rx"), "--scan-en-lead", "1",
+                            "--work", str(tmp_path / "run"))
+    assert code != 0
+    assert [item for item, state in items.items() if state == "FAIL"] == ["scan_en before an edge"]
