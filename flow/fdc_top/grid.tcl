@@ -68,6 +68,48 @@ add_pdn_connect -grid store -layers {M4 M5}
 add_pdn_connect -grid store -layers {M5 M6}
 
 pdngen
+
+# Clip the straps and supply pins at the die edge
+# pdngen ends the full-height M7 straps and their pin shapes 9 nm below the
+# south edge, outside the block's outline.
+set die [$block getDieArea]
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set y_min [expr {max([$box yMin], [$die yMin])}]
+            set y_max [expr {min([$box yMax], [$die yMax])}]
+            if {$y_min == [$box yMin] && $y_max == [$box yMax]} {
+                continue
+            }
+            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] $y_min [$box xMax] $y_max \
+                [$box getWireShapeType] 2
+            odb::dbSBox_destroy $box
+        }
+    }
+    set bterm [$block findBTerm $net_name]
+    foreach bpin [$bterm getBPins] {
+        set boxes [$bpin getBoxes]
+        set outside 0
+        foreach box $boxes {
+            if {[$box yMin] < [$die yMin] || [$box yMax] > [$die yMax]} {
+                set outside 1
+            }
+        }
+        if {!$outside} {
+            continue
+        }
+        set clipped [odb::dbBPin_create $bterm]
+        foreach box $boxes {
+            odb::dbBox_create $clipped [$box getTechLayer] [$box xMin] [expr {max([$box yMin], [$die yMin])}] \
+                [$box xMax] [expr {min([$box yMax], [$die yMax])}]
+        }
+        $clipped setPlacementStatus [$bpin getPlacementStatus]
+        odb::dbBPin_destroy $bpin
+    }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
