@@ -235,6 +235,27 @@ $(TOP)/pins.tcl: $(TOP)/outline.tcl flow/pins.py flow/pins/fdc_top.csv
 
 $(TOP)/floorplan.sha: $(TOP)/pins.tcl $(call views,fdc_rx)
 
+# Hand-off views
+# The constraints take the port budgets' reference pins from the built tree,
+# so the SDC of each mode is written from the routed level.
+VIEW_MODES := func shift
+sdc_views = $(foreach mode,$(VIEW_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+
+.PHONY: views
+views: final-rx final-top $(call sdc_views,fdc_rx) $(call sdc_views,fdc_top)
+
+$(BUILD)/%/sdc_view.sha: $(BUILD)/%/final/done flow/sdc_view.tcl flow/load.tcl constraints/%.sdc FORCE
+	$(call stamp,$(PNR_THREADS) $(ROUTED_CORNERS))
+
+define sdc_view_rules
+$(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/sdc_view.sha
+	@echo "== $$* mode SDC of $(1)"
+	@mkdir -p $$(@D)
+	$$(call level_env,$(1)) CORNERS="$(ROUTED_CORNERS)" VIEW_MODE=$$* \
+	    $$(call pnr,$$(@D)/sdc_$$*.log,flow/sdc_view.tcl)
+endef
+$(foreach level,fdc_rx fdc_top,$(eval $(call sdc_view_rules,$(level))))
+
 # Pictures
 # OpenROAD draws them from the DEF, offscreen. The routed pictures are kept
 # small enough for the run records.

@@ -11,72 +11,154 @@ the spectrum input and takes the receiver output. The behaviour at the ports
 is given in the interface description, and the function, floorplan and budgets
 in the specification.
 
+Every measured figure below names the run and the report that gave it. The
+release run is the clean build of both levels that was signed off, and the
+reports named are those of the project's own checks and flow on that build.
+
 
 Hand-off views
 ==============
 
-``make final-rx`` builds the partition and its abstract, and
-``make final-top`` builds the top on that abstract and merges the partition's
-GDS into it. Every view is written under ``build/``.
+``make views`` builds every view of both levels under ``build/``. The
+partition is built first, the top is built on the partition's abstract, and
+then the constraints of each mode are written for each level.
+``make final-rx final-top`` builds the same views without the mode
+constraints.
 
-=========  ===========================================  ========================================
-View       fdc_rx                                       fdc_top
-=========  ===========================================  ========================================
-GDS        ``build/fdc_rx/final/fdc_rx.gds``            ``build/fdc_top/final/fdc_top.gds``
-LEF        ``build/fdc_rx/views/fdc_rx.lef``            not built
-Liberty    ``build/fdc_rx/views/fdc_rx_SS.lib``,        not built
-           ``fdc_rx_FF.lib`` and ``fdc_rx_TT.lib``
-Netlist    ``build/fdc_rx/final/fdc_rx.v``              ``build/fdc_top/final/fdc_top.v``
-SPEF       ``build/fdc_rx/final/fdc_rx.spef``           ``build/fdc_top/final/fdc_top.spef``
-DEF        ``build/fdc_rx/final/fdc_rx.def``            ``build/fdc_top/final/fdc_top.def``
-SDC        ``build/fdc_rx/final/fdc_rx.sdc``            ``build/fdc_top/final/fdc_top.sdc``
-=========  ===========================================  ========================================
+=======  ============================================  ============================================
+View     fdc_rx                                        fdc_top
+=======  ============================================  ============================================
+GDS      ``build/fdc_rx/final/fdc_rx.gds``             ``build/fdc_top/final/fdc_top.gds``
+LEF      ``build/fdc_rx/views/fdc_rx.lef``             ``build/fdc_top/views/fdc_top.lef``
+Liberty  ``build/fdc_rx/views/fdc_rx_SS.lib``,         ``build/fdc_top/views/fdc_top_SS.lib``,
+         ``fdc_rx_FF.lib``, ``fdc_rx_TT.lib``          ``fdc_top_FF.lib``, ``fdc_top_TT.lib``
+Netlist  ``build/fdc_rx/final/fdc_rx.v``               ``build/fdc_top/final/fdc_top.v``
+SPEF     ``build/fdc_rx/final/fdc_rx_SS.spef``,        ``build/fdc_top/final/fdc_top_SS.spef``,
+         ``fdc_rx_FF.spef``, ``fdc_rx_TT.spef``        ``fdc_top_FF.spef``, ``fdc_top_TT.spef``
+SDC      ``build/fdc_rx/views/fdc_rx_func.sdc``,       ``build/fdc_top/views/fdc_top_func.sdc``,
+         ``fdc_rx_shift.sdc``                          ``fdc_top_shift.sdc``
+DEF      ``build/fdc_rx/final/fdc_rx.def``             ``build/fdc_top/final/fdc_top.def``
+=======  ============================================  ============================================
 
-The Liberty views of ``fdc_rx`` are written from the routed partition with its
-extracted parasitics, one corner each: SS (0.63 V, 100 C), FF (0.77 V, 0 C)
-and TT (0.7 V, 25 C). The netlists leave out fill and tap cells. The SDC files
-under ``build/`` hold the constraints as the router applied them after the
-clock tree. The source constraints are ``constraints/fdc_top.sdc`` and
-``constraints/fdc_rx.sdc``. They take the mode from the Tcl variable
-``SIGNOFF_MODE`` (``func`` or ``shift``) and then hold scan_en by case
-analysis. Without the variable they give the functional mode with scan_en
-left free, as the layout flow uses them. They source an SDC file of the
-sign-off command, whose procedure finds the mean clock arrival at the port
-registers.
+.. list-table:: What each view holds
+   :header-rows: 1
+   :widths: 10 40 20 30
 
-The SRAM macros (``fakeregfile_128x64`` and ``fakeram_256x128``) have no
-layout in the PDK, so they stay empty cells in the GDS. You must merge their
-layouts when you assemble the chip.
+   * - View
+     - Contents
+     - Corner and mode
+     - Left out
+   * - GDS
+     - The routed level with its cells, wires, power grid and filler cells.
+       The top's GDS holds the partition's layout under each ``u_rxN``.
+     - None
+     - The SRAMs (``fakeram_256x128`` and ``fakeregfile_128x64``) are empty
+       cells, because the PDK has no layout for them. There is no metal fill.
+   * - LEF
+     - Outline, signal pins, supply pins, and an obstruction over the whole
+       block on every layer that the level uses (M1 to M6 in ``fdc_rx``, M1
+       to M7 in ``fdc_top``), so nothing can be routed across the block.
+     - None
+     - Antenna figures, since the kit has no antenna rules.
+   * - Liberty
+     - One cell: setup and hold checks at every input that a register reads,
+       clock-to-output arcs, pin capacitances and limits, with the clock tree
+       delays and the extracted parasitics of the routed level. Each arc is
+       given late and early, and the early one carries an ``sdf_cond``. The
+       top's view rests on the partition's view of the same corner.
+     - SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.7 V, 25 C), one file
+       each. Functional mode with scan_en left free.
+     - Shift mode and power. Port drivers are left out, so no driver delay is
+       counted into an arc. The top's two-cycle exception on scan_en is
+       dropped by the writer, so its view checks scan_en within one cycle.
+   * - Netlist
+     - Structural Verilog of the routed level, with the clock tree, hold
+       buffers and tie cells. The top instantiates ``fdc_rx``, which the
+       partition's netlist defines.
+     - None
+     - Fill and tap cells, and supply connections.
+   * - SPEF
+     - Resistance and capacitance, coupling included, of every routed net of
+       the level. The top's SPEF stops at the partition pins, so for flat
+       timing you read ``fdc_rx_*.spef`` onto each ``u_rxN``.
+     - One extraction serves every corner
+     - Corner-specific parasitics. The kit has one set of extraction rules,
+       so the files of the three corners are identical.
+   * - SDC
+     - The level's constraints as applied to the routed layout: clocks,
+       uncertainty, propagated clocks, the case analysis on scan_en, port
+       delays, port drivers and loads, and derates. Port delays are counted
+       from the register clock pin nearest the mean clock arrival at SS and
+       FF, named with ``-reference_pin``, so the file sources nothing.
+     - ``func`` (scan_en 0, clk 941 ps, cfg_clk 1882 ps) and ``shift``
+       (scan_en 1, clk 5 ns), one file each. The first line names the level
+       and the mode.
+     - None
+   * - DEF
+     - The routed level with fill, from which the GDS is made.
+     - None
+     - None
+
+Timing through an SRAM rests on the PDK's typical-only Liberty views of both
+macros, which the constraints derate by 10% at every corner. Every such path
+in the Liberty views and in your timing is therefore an estimate. The
+constraint sources are ``constraints/fdc_rx.sdc`` and
+``constraints/fdc_top.sdc``. They take the mode from the Tcl variable
+``SIGNOFF_MODE``, and without it they give the functional mode with scan_en
+left free, as the layout flow reads them. ``build/LEVEL/final/LEVEL.sdc``
+holds them in that form, as the router applied them after the clock tree.
+
+You must merge the SRAM layouts when you assemble the chip.
 
 
 Outline and pins
 ================
 
-The block is a 2:1 rectangle, 200.448 um wide and 400.896 um tall, routed on
-M1 to M7. A band 48.816 um tall runs east-west across the middle (y = 176.04
-to 224.856 um) and holds the store SRAMs and the crossbar. The partitions sit
-in the four quarters, 6.048 um from the west and east edges and 3.24 um from
-the north and south edges.
+The block is a 2:1 rectangle routed on M1 to M7. A band runs east-west across
+the middle and holds the 16 store SRAMs in one row, the crossbar and the port
+logic. The partitions sit in the four quarters with their port edges against
+the band, ``u_rx0`` and ``u_rx1`` north of it in R0 and ``u_rx2`` and
+``u_rx3`` south of it in MX.
+
+==================================  ==========================  ==========================
+Item                                Release run                 Report
+==================================  ==========================  ==========================
+Outline                             203.472 x 406.944 um        floorplan check
+Band                                y = 176.58 to 230.364 um    outline step of the
+                                    (53.784 um)                 build
+Channels to the west and east edge  9.504 um                    floorplan check
+Channel between two partitions      9.936 um                    floorplan check
+Channels to the north and south     3.24 um                     floorplan check
+edge
+``fdc_rx`` outline                  87.264 x 173.34 um          ``fdc_rx`` LEF
+``u_rx0``, ``u_rx1`` origin         (9.504, 230.364) and        floorplan check
+                                    (106.704, 230.364) um
+``u_rx2``, ``u_rx3`` origin         (9.504, 3.24) and           floorplan check
+                                    (106.704, 3.24) um
+==================================  ==========================  ==========================
 
 Every signal pin is on the west edge, on M4, 0.24 um deep and 0.024 um wide,
-at a pitch of 0.096 um. The 475 pins are centred on the band, from
-axi_awvalid at y = 177.660 um to scan_out[19] at y = 223.164 um. The ports
-follow the table below from south to north, and the bits of each bus rise to
-the north.
+at a pitch of 0.096 um. The 475 pins are centred on the band, and the table
+gives the centres of the first and last pin of each group in the routed DEF
+of the release run. The ports follow the pin order below from south to north,
+and the bits of each bus rise to the north.
 
-=========  ==========================  =====
-Group      y (um)                      Pins
-=========  ==========================  =====
-axi\_      177.660 to 187.740          106
-rsp\_      187.836 to 197.148          98
-spec\_     197.244 to 206.460          97
-out\_      206.556 to 218.844          129
-control    218.940 to 223.164          45
-=========  ==========================  =====
+=========  ==============  ===============  =====
+Group      First pin       Last pin         Pins
+=========  ==============  ===============  =====
+axi\_      y = 180.684 um  y = 190.764 um   106
+rsp\_      y = 190.860 um  y = 200.172 um   98
+spec\_     y = 200.268 um  y = 209.484 um   97
+out\_      y = 209.580 um  y = 221.868 um   129
+control    y = 221.964 um  y = 226.188 um   45
+=========  ==============  ===============  =====
 
 .. csv-table:: West edge pin order, south to north
    :file: ../flow/pins/fdc_top.csv
    :header-rows: 1
+
+The partition has its 268 signal pins on M5 along its south edge, which is
+its port edge.
 
 
 Clocks
@@ -92,11 +174,15 @@ ports are timed on cfg_clk, so your AXI master must run on the same phase.
 cfg_phase tells you that phase: it is driven by a register on clk and is high
 in the clk cycle before each cfg_clk rising edge. You can run the master on
 clk and enable its registers with cfg_phase, so that they sample and drive the
-AXI signals only at a clk edge that samples cfg_phase high. At the release of a core reset the
-divider restarts, and one cfg_clk period can last three clk cycles. A master
-that follows cfg_phase needs no other notice of this.
+AXI signals only at a clk edge that samples cfg_phase high. At the release of
+a core reset the divider restarts, and one cfg_clk period can last three clk
+cycles. A master that follows cfg_phase needs no other notice of this.
 
-In shift mode scan_en holds the root gate open, so every register shifts on
+Each port of the 16 store SRAMs has a clock gate of its own, enabled by that
+port's enable, so an SRAM port is clocked only in the cycles that use it.
+These gated clocks are still clk and add no clock to the constraints.
+
+In shift mode scan_en holds every clock gate open, so every register shifts on
 clk.
 
 
@@ -130,32 +216,45 @@ the period at each port, and it applies to each of the four placements.
 Clock latency
 -------------
 
-The insertion delay is at most 595 ps from the clk pin to every flop and macro
-clock pin, and at most 714 ps to the flops on cfg_clk. The skew is at most
-80 ps within a partition and 100 ps across the whole block. The clock tree is
-planned as follows.
+Arrivals are counted from the clk pin, midway between early and late. The
+measured figures are those of the clock budget check on the release run, flat
+across both levels with extracted parasitics. The windows of absolute arrival
+are judged at SS only.
 
-=======================================  ==============================
-Sinks                                    Clock arrival from the clk pin
-=======================================  ==============================
-``fdc_rx`` clk pins                      200 +/- 10 ps
-Sinks inside ``fdc_rx``                  180 to 230 ps after its clk pin
-Top flops                                about 420 ps
-Store SRAM clock pins                    at most 30 ps earlier than the
-                                         top flops
-Flops on cfg_clk                         within 30 ps of the clk flops
-=======================================  ==============================
-
-The partition's SRAM clock pins get no advance.
+=======================================  ==========================  ===============  ===============
+Item                                     Budget                      SS               FF
+=======================================  ==========================  ===============  ===============
+Insertion to flops and macros on clk     at most 595 ps              410.9 ps         234.4 ps
+Insertion to flops on cfg_clk            at most 714 ps              390.9 ps         200.2 ps
+``fdc_rx`` clk pins                      200 +/- 10 ps               205.1 to         not judged
+                                                                     206.4 ps
+Sinks inside ``fdc_rx``, after its       180 to 230 ps               195.2 to         not judged
+clk pin                                                              206.3 ps
+Top clk flops, mean                      about 420 ps (plan)         400.7 ps         209.2 ps
+Store SRAM clock pins, earliest          at most 30 ps before the    24.3 ps before   16.0 ps before
+                                         top clk flops' mean
+Flops on cfg_clk, farthest               within 30 ps of the top     14.1 ps before   13.4 ps before
+                                         clk flops' mean
+Partition SRAM clock pins, earliest      not before the partition's  3.2 ps after     1.9 ps after
+                                         earliest flop
+Skew in each partition                   at most 80 ps               11.1 ps          12.1 ps
+Skew over the whole block                at most 100 ps              34.5 ps          41.1 ps
+=======================================  ==========================  ===============  ===============
 
 
 Power
 =====
 
 The block has one supply, VDD and VSS. Its supply pins are on M7 straps that
-run north-south over the whole die, band included. The partition's supply pins
-are on its M6 straps, which the top's M7 straps join. You connect to the M7
-straps.
+run north-south over the whole die, band included. In the release run's
+``fdc_top`` LEF there are 17 pairs of full-height VDD and VSS straps, 0.544 um
+wide at a pitch of 11.955 um, and a few shorter ones. You connect to the M7
+straps. The LEF also lists the ends of the M1 and M2 rails and the M6 straps
+at the block edge as supply pin shapes. Every supply shape lies inside the
+outline.
+
+The partition's supply pins are on its M6 straps, which the top's M7 straps
+join.
 
 The static IR-drop limit of 3% per rail is shared between the levels: 1.5% in
 ``fdc_rx`` and 1.5% in ``fdc_top``. The analysis takes 4 mW for every
@@ -171,12 +270,44 @@ Scan
 The block has 20 scan chains, shifted at 200 MHz (5 ns) with scan_en held at 1.
 scan_in[4 *r* + 3 : 4 *r*] and scan_out[4 *r* + 3 : 4 *r*] are the four
 chains of ``u_rxR``, and scan_in[19:16] and scan_out[19:16] the top's own
-four. At placement a partition chain has 626 or 627 flops and a top chain 818
-or 819.
+four. The chains are stitched by location after the first global placement,
+and the floorplan check traces the same lengths in the routed DEF of the
+release run.
+
+=====================  =====================  =====
+Chain                  scan_in and scan_out   Flops
+=====================  =====================  =====
+``fdc_rx`` chain 0     bit 4 *r*              626
+``fdc_rx`` chain 1     bit 4 *r* + 1          627
+``fdc_rx`` chain 2     bit 4 *r* + 2          626
+``fdc_rx`` chain 3     bit 4 *r* + 3          627
+Top chain 0            bit 16                 818
+Top chain 1            bit 17                 819
+Top chain 2            bit 18                 819
+Top chain 3            bit 19                 819
+=====================  =====================  =====
 
 Each chain runs from the QN output of one flop to the SI input of the next, so
-every stage inverts the shifted value. scan_en must be stable for at least two
-clk cycles before a capture edge, because its paths are timed with two cycles.
+every stage inverts the shifted value. In shift mode every clock gate is held
+open, so the store SRAMs are clocked at every shift edge and their contents
+are lost.
+
+The layout flow times the paths from scan_en with two clk cycles, counted
+from the clk edge after which scan_en changes, and the edge in between is not
+timed. When you change scan_en, the next clk edge must come at least two clk
+periods after the last edge before the change, with clk held low in between.
+This applies when you lower scan_en before a capture and when you raise it
+again before the first shift edge. A capture takes these steps:
+
+1. Shift the pattern in with scan_en at 1.
+2. After the last shift edge, set scan_en to 0 and hold clk low for one
+   period.
+3. Give one capture edge.
+4. Set scan_en to 1 and hold clk low for one period.
+5. Shift the response out.
+
+The scan shift check of the project runs exactly this sequence on the placed
+netlist of each level and fails if an edge comes too soon.
 
 
 Resets and power-up

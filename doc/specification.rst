@@ -174,7 +174,8 @@ Arrival order
 
 Bins arrive in base-4 digit-reversed order, as a 256-point radix-4
 decimation-in-frequency transform produces them (see the thesis *FPGA
-Implementation of 100Gbit 256 Point Radix-4 FFT*). Arrival index *n* with
+Implementation of 100Gbit 256 Point Radix-4 FFT*, section 2.3.1, *FFT de radix
+kavramı*, figures 2.12 and 2.13). Arrival index *n* with
 base-4 digits (*n3* *n2* *n1* *n0*) carries bin (*n0* *n1* *n2* *n3*), that is
 bin = 64 *n0* + 16 *n1* + 4 *n2* + *n3*. The bins are stored in natural order.
 The bin's bank is bin mod 4 (= *n3*), its row is bin div 4, and its store
