@@ -18,11 +18,17 @@ if {[info exists ::SIGNOFF_MODE]} {
 }
 
 # Configuration clock
-# The root clock gate passes every second clk edge. It is the only clock
-# gate of the design, so it is found by its cell. In shift mode scan_en
-# holds the gate open and every register runs on clk.
+# The root clock gate passes every second clk edge. The store SRAM ports
+# have clock gates of their own, so the root gate is found by the name of
+# its wrapper. In shift mode scan_en holds every gate open and every
+# register runs on clk.
 if {$mode eq "func"} {
-    set root_gate [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+    set root_gate {}
+    foreach gate [get_cells -hierarchical -filter "ref_name =~ ICG*"] {
+        if {[string match *u_cfg_gate* [get_full_name $gate]]} {
+            lappend root_gate $gate
+        }
+    }
     if {[llength $root_gate] != 1} {
         error "expected one root clock gate, found [llength $root_gate]"
     }

@@ -4,8 +4,9 @@ Gyongyos-FDC design review
 
 The architecture plan was reviewed before design work, against the
 requirements, by working concrete cases through it. A second review of the
-revised plan found four more cases (S1 to S4). Every fix below is in the
-specification and the interface description.
+revised plan found four more cases (S1 to S4), and tests and the power
+report of the first signed-off layout found M17 to M20. Every fix below is in
+the specification and the interface description.
 
 Bench runs are named by their testbench run names, model tests by their
 function in the model's self-test, and runs by the project's own scripts or
@@ -218,3 +219,39 @@ Minor findings
      - minor
      - Corrected.
      - none
+   * - M17
+     - The response banks queue two words each, and no rule bounded the words
+       to one bank. Four words to one bank at consecutive edges, with reads at
+       the second and fourth, overwrite a queued word.
+     - minor
+     - The partition ports allow at most *k* + 1 words to one bank in any
+       2 *k* consecutive edges, and the bank asserts that no word reaches a
+       full queue.
+     - rule_edge and rule_break (partition testbench), bank property check
+       (run bank-rule)
+   * - M18
+     - Two mutants of the bank's write queue survived the top testbench, and
+       the reason given for it rested on a check outside the project.
+     - minor
+     - The partition testbench sends words at the rule's limit and catches
+       both. The bank property check proves them invisible while no two
+       words reach one bank at consecutive edges, which is why the top
+       testbench misses them.
+     - rule_edge, bank property check (run bank-rule)
+   * - M19
+     - The scan_en paths are timed with two clk cycles, so the edge between a
+       scan_en change and the second edge after it is not timed, but no test
+       held a capture to that rule.
+     - minor
+     - The scan shift check captures once with clk held low for one period
+       after each scan_en change, and fails at any clk edge that sees a new
+       scan_en less than two periods after the edge before it.
+     - scan shift check, test_short_scan_en_lead_fails
+   * - M20
+     - The store SRAMs were clocked at every edge, and their views charge the
+       clock energy whether a port is enabled or not. This was 94 mW of the
+       top's own 105 mW.
+     - minor
+     - Each store SRAM port is clocked through a clock gate enabled by the
+       port's enable.
+     - sign-off power (run top-power)

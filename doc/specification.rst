@@ -122,7 +122,8 @@ fdc_clkrst        top         cfg_clk divider (a clock gate), cfg_phase, reset
 fdc_cfg           top         AXI4-Lite slave on cfg_clk, staging set, COMMIT
                               and PENDING, response address load, status
 fdc_store         top         input registers, digit-reversed write addressing,
-                              16 two-port SRAMs, double buffer
+                              16 two-port SRAMs with a clock gate on each port,
+                              double buffer
 fdc_xbar          top         read sequencer, read addresses from the offsets,
                               tx half select, pair and bank rotation, active set
 fdc_rsp           top         rsp\_ stream, response pointer on clk, routing of
@@ -135,7 +136,7 @@ fdc_bank          partition   one 256x128 SRAM, its write buffer and the
                               free-slot arbitration
 ================  ==========  ==================================================
 
-SRAMs and the clock gate are only used through wrappers:
+SRAMs and clock gates are only used through wrappers:
 ``fdc_sram_2p_128x64`` on ``fakeregfile_128x64``, ``fdc_sram_1p_256x128`` on
 ``fakeram_256x128`` and ``fdc_clock_gate`` on the PDK's integrated clock gate.
 The PDK's behavioural model of ``fakeregfile_128x64`` has the wrong ports, and
@@ -320,6 +321,13 @@ cfg_phase is driven by its own register on the ordinary clk tree, with the same
 next value as the toggle. It is high in the clk cycle before each cfg_clk
 rising edge, so the AXI master can follow the phase.
 
+Each port of a store SRAM is clocked through a clock gate in its wrapper,
+enabled by that port's enable. The macro's view charges its clock energy at
+every edge, enabled or not, and a store SRAM reads in about half of the cycles
+and writes in one of 16. The gated clocks stay clk: they add no clock and no
+crossing. The layout flow sizes the gates for the SRAM clock pins and hangs
+them on the register tree (see Clock tree under Sizes and margins).
+
 Resets
 ------
 
@@ -352,7 +360,7 @@ func     scan_en = 0      clk 941 ps, cfg_clk 1882 ps
 shift    scan_en = 1      clk 5 ns (200 MHz)
 =======  ===============  ==============================
 
-In shift mode scan_en makes the root clock gate transparent, so every register
+In shift mode scan_en makes every clock gate transparent, so every register
 shifts on clk. The flow's own constraints leave scan_en free, so that shift
 paths get hold repair, and sign-off holds it by case analysis in each mode.
 
@@ -596,6 +604,12 @@ partition's sinks lie between 370 and 440 ps, a 50 ps spread inside each
 partition and 70 ps flat. The top flops at about 420 ps and the store SRAM pins
 at least 390 ps stay inside that window, below the 100 ps flat limit and the
 595 ps insertion limit.
+
+Each store SRAM hangs, with the clock gates of its two ports, on a buffer of
+its own. The buffer is fed from the level of the register tree that brings
+the SRAM clock pins closest to 15 ps before the top flops. The gate that the
+flow uses there (ICGx4) adds about 70 ps at SS, which the choice of level
+takes up.
 
 
 Verification

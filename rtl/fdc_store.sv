@@ -3,6 +3,7 @@
 module fdc_store (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic              spec_valid,
   input  logic [95:0]       spec_data,
   input  logic              read_enable,
@@ -71,6 +72,7 @@ module fdc_store (
   for (genvar index = 0; index < 16; index++) begin : g_sram
     fdc_sram_2p_128x64 u_sram (
       .clk(clk),
+      .scan_en(scan_en),
       .read_enable(read_enable),
       .read_address(read_address[index]),
       .read_data(read_word[index]),

@@ -128,6 +128,7 @@ module fdc_top (
   fdc_store u_store (
     .clk(clk),
     .rst_n(store_rst_n),
+    .scan_en(scan_en),
     .spec_valid(spec_valid),
     .spec_data(spec_data),
     .read_enable(read_enable),

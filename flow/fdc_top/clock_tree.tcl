@@ -50,25 +50,65 @@ proc add_buffer {master name x y input loads} {
 
 # Hold the macro clock pins
 # The tree builder puts SRAMs and partitions on a macro tree of their own,
-# with offsets far outside the budgets. Their clock pins are taken off clk
-# before the tree and joined by hand once the register tree stands.
+# with offsets far outside the budgets. Each SRAM port has a clock gate in
+# front of it, so the gates' clock pins are held instead of the SRAM pins.
+# They and the partitions' pins are taken off clk before the tree and
+# joined by hand once the register tree stands. The one gate that drives
+# no SRAM is the root gate of cfg_clk, which stays on the tree.
 set partition_pins {}
-set sram_pins {}
+set sram_gates {}
+set sram_clock_pins {}
+set root_gates {}
 foreach iterm [$root_net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$master isBlock]} {
-        continue
-    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
     if {[$master getName] eq "fdc_rx"} {
         lappend partition_pins $iterm
+        continue
+    }
+    if {[$master isBlock]} {
+        error "[pin_name $iterm] is clocked without a gate"
+    }
+    if {![string match ICG* [$master getName]]} {
+        continue
+    }
+    set macro ""
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+            set macro [[$load getInst] getName]
+            dict set sram_clock_pins $macro [pin_name $load]
+        }
+    }
+    if {$macro eq ""} {
+        lappend root_gates $inst
     } else {
-        lappend sram_pins $iterm
+        dict lappend sram_gates $macro $iterm
     }
 }
-foreach iterm [concat $partition_pins $sram_pins] {
+if {[llength $root_gates] != 1} {
+    error "expected one root gate on clk, found [llength $root_gates]"
+}
+set gate [lindex $root_gates 0]
+foreach iterm $partition_pins {
     $iterm disconnect
 }
-puts "clock tree: held [llength $partition_pins] partition and [llength $sram_pins] SRAM clock pins"
+
+# Size the SRAM port gates
+# Synthesis gives each port the smallest gate, whose slew into the SRAM's
+# 25 fF clock pin is near 400 ps at SS. The x4 gate drives it at a quarter
+# of that.
+set sram_gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_R]
+set sized_gates {}
+dict for {macro pins} $sram_gates {
+    foreach iterm $pins {
+        set inst [$iterm getInst]
+        $iterm disconnect
+        $inst swapMaster $sram_gate_master
+        dict lappend sized_gates $macro [$inst findITerm CLK]
+    }
+}
+set sram_gates $sized_gates
+puts "clock tree: held [llength $partition_pins] partition pins and the gates of [dict size $sram_gates] SRAMs"
 
 # Build the register tree
 # The tree also reaches the root gate and balances the cfg_clk registers
@@ -116,12 +156,29 @@ puts [format "clock tree: partition pins at %.1f ps, partition tree %.1f ps, reg
     $partition_target $partition_tree $register_target]
 
 # Hang the SRAMs
-# Each SRAM gets a buffer of its own beside its clock pins, which load it
-# with 50 fF. The buffer is fed from the net above the nearest leaf buffer
-# of the register tree, from the one above that, or from there through one
-# more buffer, whichever clocks the SRAM closest to its lead over the
-# registers. The levels of the tree lie some 50 ps apart, and the extra
-# buffer takes about 20 ps of that.
+# Each SRAM gets a buffer of its own beside its two port gates. The buffer
+# is fed from the net above the nearest leaf buffer of the register tree,
+# or from one or two levels higher, directly or through up to three more
+# buffers, whichever clocks the SRAM closest to its lead over the
+# registers. The levels of the tree lie some 50 ps apart, each extra buffer
+# takes about 20 ps of that, and the port gate adds some 70 ps.
+proc driver_input {net} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        return $net
+    }
+    return [[[$driver getInst] findITerm A] getNet]
+}
+proc add_delay {name x y input stages} {
+    set buffers {}
+    set net $input
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [add_buffer BUFx4f_ASAP7_75t_R ${name}_$stage $x $y $net {}]
+        lappend buffers $buffer
+        set net [[$buffer findITerm Y] getNet]
+    }
+    return [list $net $buffers]
+}
 set leaves {}
 foreach iterm $flops {
     set driver [[$iterm getNet] getFirstOutput]
@@ -129,14 +186,12 @@ foreach iterm $flops {
         dict set leaves [[$driver getInst] getName] [$driver getInst]
     }
 }
-set macros {}
-foreach iterm $sram_pins {
-    dict lappend macros [[$iterm getInst] getName] $iterm
-}
 set sram_buffers {}
 set feeds {}
+set extras {}
 set clock_pins {}
-dict for {name pins} $macros {
+set ways {0 1 2 3 4 5 6 7}
+dict for {name pins} $sram_gates {
     lassign [[lindex $pins 0] getAvgXY] ok x y
     set nearest {}
     dict for {leaf inst} $leaves {
@@ -147,19 +202,28 @@ dict for {name pins} $macros {
         }
     }
     set parent [[[lindex $nearest 0] findITerm A] getNet]
-    set above [[[[$parent getFirstOutput] getInst] findITerm A] getNet]
+    set above [driver_input $parent]
+    set higher [driver_input $above]
     set x [expr {$x / double($units)}]
     set y [expr {$y / double($units)}]
     set buffer_name clock_[regsub -all {[^A-Za-z0-9]+} $name _]
-    set extra [add_buffer BUFx4f_ASAP7_75t_R ${buffer_name}_delay $x $y $above {}]
-    set buffer [add_buffer BUFx16f_ASAP7_75t_R $buffer_name $x $y $parent $pins]
+    set way_nets [list $parent]
+    set way_buffers [list {}]
+    foreach {tier counts} {above {2 1 0} higher {3 2 1 0}} {
+        foreach stages $counts {
+            lassign [add_delay ${buffer_name}_${tier}_$stages $x $y [set $tier] $stages] net buffers
+            lappend way_nets $net
+            lappend way_buffers $buffers
+        }
+    }
+    set buffer [add_buffer BUFx4f_ASAP7_75t_R $buffer_name $x $y $parent $pins]
     lappend sram_buffers $buffer
-    dict set feeds [$buffer getName] [list $parent $above [[$extra findITerm Y] getNet]]
-    dict set extras [$buffer getName] $extra
-    dict set clock_pins [$buffer getName] [pin_name [lindex $pins 0]]
+    dict set feeds [$buffer getName] $way_nets
+    dict set extras [$buffer getName] $way_buffers
+    dict set clock_pins [$buffer getName] [dict get $sram_clock_pins $name]
 }
 set choices {}
-foreach way {0 1 2} {
+foreach way $ways {
     foreach buffer $sram_buffers {
         set input [$buffer findITerm A]
         $input disconnect
@@ -173,17 +237,22 @@ foreach way {0 1 2} {
     }
 }
 foreach buffer $sram_buffers {
+    puts [format "clock tree: %s leads by %s ps on the eight feeds" [$buffer getName] \
+        [join [lmap choice [dict get $choices [$buffer getName]] {format %.1f [lindex $choice 2]}] " "]]
     lassign [lindex [lsort -real -index 0 [dict get $choices [$buffer getName]]] 0] miss way lead
     set input [$buffer findITerm A]
     $input disconnect
     $input connect [lindex [dict get $feeds [$buffer getName]] $way]
-    set extra [dict get $extras [$buffer getName]]
-    if {$way == 2} {
-        lappend sram_buffers $extra
-    } else {
-        set net [[$extra findITerm Y] getNet]
-        odb::dbInst_destroy $extra
-        odb::dbNet_destroy $net
+    foreach buffers [dict get $extras [$buffer getName]] index $ways {
+        if {$index == $way} {
+            lappend sram_buffers {*}$buffers
+            continue
+        }
+        foreach extra $buffers {
+            set net [[$extra findITerm Y] getNet]
+            odb::dbInst_destroy $extra
+            odb::dbNet_destroy $net
+        }
     }
 }
 estimate_parasitics -placement
@@ -194,11 +263,6 @@ estimate_parasitics -placement
 # bits that COMMIT copies into the active set. A buffer in front of the
 # gate, of the size that brings them closest, moves them back. It is left
 # out where it would not bring them closer.
-foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set gate $inst
-    }
-}
 proc cfg_offset {} {
     return [expr {[mean_arrival $::cfg_sample] - [mean_arrival $::sample]}]
 }
