@@ -272,14 +272,17 @@ $(BUILD)/%.png: $(BUILD)/$$(dir $$*)done flow/picture.tcl
 	MACRO_LEFS="$(MACRO_LEFS_$(*F))" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # Sign-off
-# Every level is rebuilt to GDS, then judged one at a time, partition first.
-# A failing level does not stop the next one, but fails the target.
+# Every level is rebuilt with all its views, then judged one at a time,
+# partition first, since the top's power and IR take the partition's power
+# from its own run. A failing level does not stop the next one, but fails
+# the target. A release run passes SIGNOFF_OPTIONS=--release.
+SIGNOFF_OPTIONS ?=
 .PHONY: signoff
-signoff: final-rx final-top
+signoff: views
 	@status=0; \
 	for level in fdc_rx fdc_top; do \
 	    echo "== sign-off of $$level"; \
-	    signoff run signoff/$$level.toml || status=1; \
+	    signoff run signoff/$$level.toml $(SIGNOFF_OPTIONS) || status=1; \
 	done; \
 	echo "== project checks"; \
 	$(MAKE) checks || status=1; \
