@@ -24,6 +24,7 @@ Run                  Change                                     Stage      WNS  
 ``top-ir``           four M5 straps over each store SRAM        final      +22.5  0    +6.3   0         0     67317
 ``top-band``         54 um band, rip-up passes                  final      +89.4  0    +6.6   0         0     67318
 ``release``          clean rebuild, sign-off of both levels     final      +97.6  0    +6.6   0         0     67318
+``top-power``        store SRAM port clocks gated               final      +68.2  0    +5.5   0         0     67377
 ===================  =========================================  =========  =====  ===  =====  ========  ====  =====
 
 The release row gives the top's sign-off slack, and its record the
