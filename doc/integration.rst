@@ -12,8 +12,9 @@ is given in the interface description, and the function, floorplan and budgets
 in the specification.
 
 Every measured figure below names the run and the report that gave it. The
-release run is the clean build of both levels that was signed off, and the
-reports named are those of the project's own checks and flow on that build.
+release run is the clean build of both levels at commit ``778d2df`` that was
+signed off for release 1.0, and the reports named are those of the project's
+own checks and flow on that build.
 
 
 Hand-off views
@@ -224,21 +225,21 @@ are judged at SS only.
 =======================================  ==========================  ===============  ===============
 Item                                     Budget                      SS               FF
 =======================================  ==========================  ===============  ===============
-Insertion to flops and macros on clk     at most 595 ps              410.9 ps         234.4 ps
-Insertion to flops on cfg_clk            at most 714 ps              390.9 ps         200.2 ps
-``fdc_rx`` clk pins                      200 +/- 10 ps               205.1 to         not judged
-                                                                     206.4 ps
+Insertion to flops and macros on clk     at most 595 ps              415.7 ps         235.8 ps
+Insertion to flops on cfg_clk            at most 714 ps              407.1 ps         210.1 ps
+``fdc_rx`` clk pins                      200 +/- 10 ps               206.8 to         not judged
+                                                                     207.7 ps
 Sinks inside ``fdc_rx``, after its       180 to 230 ps               195.2 to         not judged
 clk pin                                                              206.3 ps
-Top clk flops, mean                      about 420 ps (plan)         400.7 ps         209.2 ps
-Store SRAM clock pins, earliest          at most 30 ps before the    24.3 ps before   16.0 ps before
+Top clk flops, mean                      about 420 ps (plan)         396.1 ps         207.3 ps
+Store SRAM clock pins, earliest          at most 30 ps before the    3.9 ps before    8.2 ps before
                                          top clk flops' mean
-Flops on cfg_clk, farthest               within 30 ps of the top     14.1 ps before   13.4 ps before
+Flops on cfg_clk, farthest               within 30 ps of the top     11.0 ps after    5.3 ps before
                                          clk flops' mean
 Partition SRAM clock pins, earliest      not before the partition's  3.2 ps after     1.9 ps after
                                          earliest flop
 Skew in each partition                   at most 80 ps               11.1 ps          12.1 ps
-Skew over the whole block                at most 100 ps              34.5 ps          41.1 ps
+Skew over the whole block                at most 100 ps              30.2 ps          41.1 ps
 =======================================  ==========================  ===============  ===============
 
 
@@ -262,6 +263,17 @@ The static IR-drop limit of 3% per rail is shared between the levels: 1.5% in
 sustained workload. The top's IR run loads each partition instance with that
 partition's full power, its four SRAMs and its logic, because the top's
 straps feed them.
+
+=====================================  ==========  ==========
+Sign-off figure (release run, TT)      ``fdc_rx``  ``fdc_top``
+=====================================  ==========  ==========
+Power in the workload                  36.6 mW     225.9 mW
+Static IR drop, worst rail             0.63%       0.85%
+=====================================  ==========  ==========
+
+The top's figure holds the four partitions at 36.6 mW each and the store
+SRAMs at their stated 2.5 mW plus the clock energy of their views. These
+rest on the SRAMs' views and are estimates.
 
 
 Scan

@@ -625,7 +625,10 @@ two output blocks under back-to-back input, which must be at most 512.
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``acfc425``, the last change to ``rtl/``, with the
-floorplan above. A later change to the RTL needs a reason from a report, a
-review or a failing test, and is made as an ECO where the frozen database must
-be kept.
+The RTL was frozen at commit ``acfc425`` with the floorplan above. Two changes
+followed, each for a reason named in its commit: the response bank's
+assertion of the traffic rule (``ef638d9``, no change to the netlist) and the
+clock gates of the store SRAM ports (``8762ae5``, for the top's power). The
+outlines did not move. A later change to the RTL needs a reason from a report,
+a review or a failing test, and is made as an ECO where the frozen database
+must be kept.

@@ -25,8 +25,11 @@ Run                  Change                                     Stage      WNS  
 ``top-band``         54 um band, rip-up passes                  final      +89.4  0    +6.6   0         0     67318
 ``release``          clean rebuild, sign-off of both levels     final      +97.6  0    +6.6   0         0     67318
 ``top-power``        store SRAM port clocks gated               final      +68.2  0    +5.5   0         0     67377
+``release-1.0``      clean rebuild, --release of both levels    final      +68.2  0    +5.5   0         0     67377
 ===================  =========================================  =========  =====  ===  =====  ========  ====  =====
 
-The release row gives the top's sign-off slack, and its record the
-sign-off excerpts of both levels. The layouts of the routed partition and
+The release rows give the top's sign-off slack. The record of
+``release-1.0`` (``release.rst``) holds the sign-off excerpts of both
+levels. The earlier ``release`` record is in the history of that file, at
+commit ``78299a4``. The layouts of the routed partition and
 top are in ``fdc_rx_routed.png`` and ``fdc_top_routed.png``.

@@ -12,103 +12,124 @@ four times.
 
 ![Routed fdc_top](runs/fdc_top_routed.png)
 
-## Status
+## Targets against results
 
-Figures come from the release run at commit `1ca8818` (RTL frozen at
-`acfc425`): a clean checkout built with `make final-rx final-top`, then
-`signoff run` on each level and `make checks`. The top was signed off with
-the configuration of commit `7c5d8a7`, which lists the AXI bits that the
-register map ignores as unread inputs. Later commits change documents,
-records and one negative test of the project's own checks. Paths through the
-SRAMs, and the power and IR drop, rest on the SRAMs' typical-only views
-(derated by 10%) and are estimates.
-
-| Level | Sign-off verdict (release run) |
-|---|---|
-| `fdc_rx` | **SIGNOFF PASS**: 27 checks passed, none open |
-| `fdc_top` | **SIGNOFF PASS**: 29 checks passed, none open, the levels check included |
-
-Both levels are signed off: each gave SIGNOFF PASS in one run, and every own
-check passed on the same databases. The pending list (`tb/pending`) is
-empty. The sign-off excerpts are in [runs/release.rst](runs/release.rst) and
-the recorded figures in `runs/signoff.csv`.
-
-### Targets against results
+Figures come from the release 1.0 run at commit `778d2df` (see below).
+Paths through the SRAMs, and the power and IR drop, rest on the SRAMs'
+typical-only views (derated by 10%) and are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack at least 0 | fdc_rx +27.9 ps, fdc_top +97.6 ps (its own paths, the partitions by their views), flat +23.1 ps | sign-off slack; flat timing check |
-| Hold at FF (and SS) | slack at least 0 | functional mode: fdc_rx +3.2 ps, fdc_top +7.8 ps, flat +7.8 ps (SS: +19.6, +20.8 and +19.6 ps) | sign-off slack; flat timing check |
+| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack at least 0 | fdc_rx +27.9 ps, fdc_top +68.2 ps (its own paths, the partitions by their views), flat +23.1 ps | sign-off slack; flat timing check |
+| Hold at FF (and SS) | slack at least 0 | functional mode: fdc_rx +3.2 ps, fdc_top +6.4 ps, flat +7.9 ps (SS: +19.6, +16.9 and +17.5 ps) | sign-off slack; flat timing check |
 | AXI4-Lite clock | 531.25 MHz, divided from clk | cfg_clk from the root gate, timed with clk | sign-off sdc and slack |
-| Scan shift | 200 MHz | shift mode at FF: hold fdc_rx +3.2 ps, fdc_top +6.6 ps; setup over 2.2 ns | sign-off slack, shift mode; scan shift check |
+| Scan shift | 200 MHz | shift mode at FF: hold fdc_rx +3.2 ps, fdc_top +5.5 ps; setup over 2.2 ns | sign-off slack, shift mode; scan shift check |
 | Uncertainty | setup 28 ps, hold 8 ps | as limited | sign-off sdc |
 | I/O delays | 380, 470 and 940 ps; partition ports 40% of the period | as limited | sign-off sdc |
-| Insertion delay | 595 ps (714 ps on cfg_clk) | 410.9 ps on clk, 390.9 ps on cfg_clk (SS) | clock budget check |
+| Insertion delay | 595 ps (714 ps on cfg_clk) | 415.7 ps on clk, 407.1 ps on cfg_clk (SS) | clock budget check |
 | Skew in a partition | 80 ps | 11.1 ps (SS), 12.1 ps (FF) | clock budget check |
-| Skew flat | 100 ps | 34.5 ps (SS), 41.1 ps (FF) | flat timing check |
-| Partition clock pins | 200 +/- 10 ps | 205.1 to 206.4 ps (SS) | clock budget check |
-| Hold buffers | under 10% of cell area | fdc_rx 2.6%, fdc_top 3.9% | cell mix check |
-| SLVT cells | at most 32% | fdc_rx 11.7%, fdc_top 0.3%, whole design 9.6% | cell mix check |
+| Skew flat | 100 ps | 30.2 ps (SS), 41.1 ps (FF) | flat timing check |
+| Partition clock pins | 200 +/- 10 ps | 206.8 to 207.7 ps (SS) | clock budget check |
+| Hold buffers | under 10% of cell area | fdc_rx 2.6%, fdc_top 3.8% | cell mix check |
+| SLVT cells | at most 32% | fdc_rx 11.7%, fdc_top 1.6%, whole design 9.8% | cell mix check |
 | Partition utilization | 54% | 53.8% placed (54.4% by sign-off's count, routed) | floorplan check; sign-off placement |
 | Top channels | at most 12 um | 9.504 to 9.936 um, 3.24 um north and south | floorplan check |
-| Top outline | 2:1, long west edge on the transform block | 203.472 x 406.944 um, 475 pins on the west edge in order | floorplan check |
-| Partition outline | wide ports on the crossbar edge, one abstract | 87.264 x 173.34 um, 268 of 268 ports on the port edge | floorplan check |
+| Top outline | 2:1, long west edge on the transform block; goal at most 82,802 um2 | 203.472 x 406.944 um (82,801.7 um2), 475 pins on the west edge in order | floorplan check; sign-off goals |
+| Partition outline | wide ports on the crossbar edge, one abstract; goal at most 15,127 um2 | 87.264 x 173.34 um (15,126.3 um2), 268 of 268 ports on the port edge | floorplan check; sign-off goals |
 | Layers | partition M1 to M6, top M1 to M7 | no wire above M6 or M7 | floorplan check; sign-off routing |
-| Static IR drop | 3% per rail (1.5% + 1.5%) | fdc_rx 0.63%, fdc_top 1.20% with the partitions' power | sign-off ir |
+| Static IR drop | 3% per rail (1.5% + 1.5%) | fdc_rx 0.63%, fdc_top 0.85% with the partitions' power | sign-off ir |
+| Power (workload, TT) | none set | fdc_rx 36.6 mW, fdc_top 225.9 mW with the partitions | sign-off power |
 | Throughput | 512 cycles a block | 512 (`FIGURE block_cycles`) | sign-off bench, workload run |
-| Size | planned 15,300 cells a partition, 10,200 top | 15,234 and 10,280 synthesized; 84,503 placed cells without taps and fill | sign-off size; cell mix check |
+| Size | planned 15,300 cells a partition, 10,200 top | 15,234 and 10,315 synthesized; 17,336 and 16,207 placed cells without taps and fill | sign-off size; cell mix check |
 
-### Closed
+## Release 1.0
 
-- The specification, the interface description, the integration notes, the
-  review table and the bit-exact reference model.
-- The RTL, frozen at `acfc425`, and its testbench: twelve runs, 100% of lines
-  and branches, all 50 top mutants caught.
-- Both levels from RTL to GDS with every hand-off view, signed off, with flat
-  timing across both levels at SS and FF and every own check passing. No ECO
-  was needed: the routed databases had no violation left.
+Release 1.0 is commit `778d2df`. A fresh clone of it, with `build/` an
+empty link under `/var/cache`, ran `make signoff SIGNOFF_OPTIONS=--release`:
+both levels rebuilt from RTL with every view, each level judged by
+`signoff run --release` with the record check comparing against
+`runs/signoff.csv`, then `make checks`. Later commits change only this
+README, the integration notes and the run records.
 
-### Open
+| Level | Sign-off verdict (release run, `--release`) |
+|---|---|
+| `fdc_rx` | **SIGNOFF PASS**: 29 checks passed, none open, goals and record included |
+| `fdc_top` | **SIGNOFF PASS**: 30 checks passed, none open, levels, goals and record included |
 
+Every own check of `make checks` passed on the same build (269 items in ten checks). Both levels are signed off. The pending list (`tb/pending`) is empty. The excerpts of both
+sign-offs and of the own checks are in [runs/release.rst](runs/release.rst).
 
-- Two mutants of the partition's write queue survive the bench (rtl/fdc_bank.sv
-  lines 28 and 29). They change only a queue entry that holds no word unless
-  three words reach one bank within three edges, which the top never sends
-  (a k-induction property check of the bank under that traffic rule, run
-  outside the repository, found no difference at the SRAM pins). Only a
-  bench of the partition alone could reach them, and none exists yet. The mutant bar is met (18 of 20 control mutants).
-- A word accepted one edge before a core reset, right after a pointer load,
-  can be lost when it queues behind another word of the same bank. The
-  interface description states this as the one exception to the loss rule.
-- The top route needs the router's rip-up passes (four in the release run) to
-  close its last violations.
-- Partition hold at FF is thin: +3.2 ps in sign-off against +5.7 ps in the
-  flow's own timing.
+Signed off: the RTL (last changed at `8762ae5`, which gates the store SRAM
+port clocks, after `ef638d9`, which adds the response bank's assertion), its
+testbenches, and both levels from RTL to GDS with the views below.
+
+Open:
+
+- The partition's four response SRAMs are clocked at every edge, though
+  enabled in 33% of the workload's cycles. Gating them as the store SRAMs
+  are would save about 7.7 mW a partition by the same views
+  ([runs/top-power.rst](runs/top-power.rst)). It needs the partition's
+  clock tree to hang the gates early, as the top's does, and was not done
+  in this release.
+- Two mutants of the partition's write queue (rtl/fdc_bank.sv lines 28
+  and 29) survive the top testbench. Both show only when two words reach
+  one bank at consecutive edges, which the top sends only after a
+  response-address load. The partition testbench (run `rule_edge`)
+  catches both, but an extra testbench does not count at a release, where
+  the partition's control mutants stand at 18 of 20 (bar 14). The bank
+  property check proves them invisible under the narrower traffic
+  ([runs/bank_rule.rst](runs/bank_rule.rst)).
+- A word accepted one edge before a core reset, right after a pointer
+  load, can be lost when it queues behind another word of the same bank.
+  The interface description states this as the one exception to the loss
+  rule.
+- Partition hold at FF is thin: +3.2 ps in sign-off.
+- The top route needs the router's rip-up passes to close its last
+  violations.
+- The scan shift check proves that a capture changes the flops and that
+  scan_en keeps its two-cycle rule, but it does not compare the captured
+  values with a model.
 
 ## Using the repository
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: what CI runs (about 8 minutes) |
-| `make final-rx final-top` | Both levels from RTL to GDS and every hand-off view, under `build/` |
-| `make signoff` | Every level from a clean checkout to GDS, then the sign-off command on each level and the project's own checks |
+| `make ci` | The test command: what CI runs (about 15 minutes) |
+| `make views` | Both levels from RTL to GDS with every hand-off view, under `build/` |
+| `make signoff` | Every view, then the sign-off command on each level and the project's own checks; `SIGNOFF_OPTIONS=--release` for a release |
 | `make checks` | The project's own checks on the built levels |
+| `make property-bank` | The response bank's property check (33 s) |
 
 `make ci` runs the reference model's self-test, the sign-off command's lock,
-design, bench and mutant checks on both levels, the flow of both levels
-through placement with its constraint and macro checks, the equivalence of
-the partition's placed netlist with the RTL, the sign-off command's early
-checks on both placed levels, the floorplan and scan targets, the four-state
-reset check and the negative tests of the project's own checks. It ends with
-a line `N passed, M failed`.
+design, bench, coverage and mutant checks on both levels side by side, the
+flow of both levels through placement with its constraint and macro checks,
+the equivalence of the partition's placed netlist with the RTL, the sign-off
+command's early checks on both placed levels, the floorplan and scan targets,
+the four-state reset check, the bank property check and the negative tests
+of the project's own checks. It ends with a line `N passed, M failed`.
 
 The project needs the sign-off command `signoff`, the synthesis, placement
 and routing, simulation and equivalence tools described in
-[tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys and KLayout,
-and the ASAP7 platform of OpenROAD-flow-scripts (`$FLOW_HOME`). `.ci/run`
-installs the Debian packages that the checks import (`python3-numpy`,
-`python3-docutils`, `python3-pytest`). `build/` is where every result goes;
-nothing built is committed.
+[tools/README.rst](tools/README.rst), OpenROAD, Verilator, Yosys with
+SymbiYosys, and KLayout, and the ASAP7 platform of OpenROAD-flow-scripts
+(`$FLOW_HOME`). `.ci/run` installs the Debian packages that the checks
+import (`python3-numpy`, `python3-docutils`, `python3-pytest`). `build/` is
+where every result goes; nothing built is committed.
+
+### Hand-off views
+
+`make views` writes them; [doc/integration.rst](doc/integration.rst) says
+what each holds and leaves out.
+
+| View | `fdc_rx` | `fdc_top` |
+|---|---|---|
+| GDS | `build/fdc_rx/final/fdc_rx.gds` | `build/fdc_top/final/fdc_top.gds` |
+| LEF | `build/fdc_rx/views/fdc_rx.lef` | `build/fdc_top/views/fdc_top.lef` |
+| Liberty SS, FF, TT | `build/fdc_rx/views/fdc_rx_{SS,FF,TT}.lib` | `build/fdc_top/views/fdc_top_{SS,FF,TT}.lib` |
+| Netlist | `build/fdc_rx/final/fdc_rx.v` | `build/fdc_top/final/fdc_top.v` |
+| SPEF per corner | `build/fdc_rx/final/fdc_rx_{SS,FF,TT}.spef` | `build/fdc_top/final/fdc_top_{SS,FF,TT}.spef` |
+| SDC, func and shift mode | `build/fdc_rx/views/fdc_rx_{func,shift}.sdc` | `build/fdc_top/views/fdc_top_{func,shift}.sdc` |
+| DEF | `build/fdc_rx/final/fdc_rx.def` | `build/fdc_top/final/fdc_top.def` |
 
 ## Documents
 
@@ -117,7 +138,7 @@ nothing built is committed.
 | [doc/specification.rst](doc/specification.rst) | Function, schedule, arithmetic, clocks and resets, floorplan, budgets |
 | [doc/interface.rst](doc/interface.rst) | Every port and register, with the outcome wherever requests meet |
 | [doc/integration.rst](doc/integration.rst) | Hand-off views, port and clock-latency budgets, power and scan |
-| [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan and the test or run that covers each |
+| [doc/design_review.rst](doc/design_review.rst) | Faults found in the plan and the design, and the test or run that covers each |
 | [runs/runs.rst](runs/runs.rst) | The table of layout runs, with a record of each run that decided something |
 | [tools/README.rst](tools/README.rst) | Tool versions and which tool runs each step |
 
@@ -126,10 +147,10 @@ nothing built is committed.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | The self-checking testbench and the project's own SRAM models |
+| `tb/` | The testbenches of the top and the partition, and the project's own SRAM models |
 | `model/` | The bit-exact Python reference model and its self-test |
 | `constraints/` | SDC of each level, both modes |
-| `flow/` | Floorplan, grid, scan, placement, clock tree, routing and finishing scripts |
+| `flow/` | Floorplan, grid, scan, placement, clock tree, routing, finishing and view scripts |
 | `tools/` | Everything that names a tool: the make include, synthesis script and hooks |
 | `checks/`, `tests/checks/` | The project's own checks and their negative tests |
 | `signoff/` | Sign-off configurations and locked limits (the pending list is `tb/pending`) |
