@@ -48,16 +48,19 @@ Release 1.0 is commit `778d2df`. A fresh clone of it, with `build/` an
 empty link under `/var/cache`, ran `make signoff SIGNOFF_OPTIONS=--release`:
 both levels rebuilt from RTL with every view, each level judged by
 `signoff run --release` with the record check comparing against
-`runs/signoff.csv`, then `make checks`. Later commits change only this
-README, the integration notes and the run records.
+`runs/signoff.csv`, then `make checks`. Later commits change only
+documents (this README, the integration notes and the specification's
+freeze section) and run records.
 
 | Level | Sign-off verdict (release run, `--release`) |
 |---|---|
 | `fdc_rx` | **SIGNOFF PASS**: 29 checks passed, none open, goals and record included |
 | `fdc_top` | **SIGNOFF PASS**: 30 checks passed, none open, levels, goals and record included |
 
-Every own check of `make checks` passed on the same build (269 items in ten checks). Both levels are signed off. The pending list (`tb/pending`) is empty. The excerpts of both
-sign-offs and of the own checks are in [runs/release.rst](runs/release.rst).
+Every own check of `make checks` passed on the same build (269 items in
+ten checks). Both levels are signed off. The pending list (`tb/pending`) is
+empty. The excerpts of both sign-offs and of the own checks are in
+[runs/release.rst](runs/release.rst).
 
 Signed off: the RTL (last changed at `8762ae5`, which gates the store SRAM
 port clocks, after `ef638d9`, which adds the response bank's assertion), its
@@ -86,7 +89,7 @@ Open:
 - Partition hold at FF is thin: +3.2 ps in sign-off.
 - The top route needs the router's rip-up passes to close its last
   violations.
-- The scan shift check proves that a capture changes the flops and that
+- The scan shift check shows that a capture changes the flops and that
   scan_en keeps its two-cycle rule, but it does not compare the captured
   values with a model.
 
