@@ -97,7 +97,7 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: what CI runs (about 15 minutes) |
+| `make ci` | The test command: what CI runs (about 11 minutes) |
 | `make views` | Both levels from RTL to GDS with every hand-off view, under `build/` |
 | `make signoff` | Every view, then the sign-off command on each level and the project's own checks; `SIGNOFF_OPTIONS=--release` for a release |
 | `make checks` | The project's own checks on the built levels |
