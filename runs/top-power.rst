@@ -79,8 +79,15 @@ Of the top's remaining 39.6 mW, 28.4 mW is still the store SRAMs' clock
 energy in the cycles that use them. The partition's response SRAMs have
 the same kind of view and are clocked at every edge, while enabled in 33%
 of the workload's cycles. Gating them would save about 7.7 mW in each
-partition by the same view. That change was not made in this release,
-since it would take the partition's layout and sign-off again.
+partition by the same view. A trial of that change on top of commit
+``d651272`` (not kept) put a gate in the response SRAM wrapper and hung it
+from the partition's tree as the top does. The partition's tree came out
+deeper, with the flops at 212.7 to 223.5 ps at SS against 195.1 to
+206.2 ps before, and the flow's setup slack fell from +23.1 to +18.0 ps.
+The feed that the clock tree script chose on placement estimates did not
+hold after routing: two SRAM clock pins came 5 and 28 ps before the
+earliest flop, against the partition's rule that none may. The change
+needs a tree built for the gates and was left out of this release.
 
 Not checked: the SRAM views are typical only and their energy is not
 characterised against any silicon, so every figure here is an estimate.

@@ -71,9 +71,10 @@ Open:
 - The partition's four response SRAMs are clocked at every edge, though
   enabled in 33% of the workload's cycles. Gating them as the store SRAMs
   are would save about 7.7 mW a partition by the same views
-  ([runs/top-power.rst](runs/top-power.rst)). It needs the partition's
-  clock tree to hang the gates early, as the top's does, and was not done
-  in this release.
+  ([runs/top-power.rst](runs/top-power.rst)). A trial that hung such gates
+  from the partition's tree clocked two SRAMs before the earliest flop
+  after routing, so the change needs a tree built for the gates and was
+  left out of this release.
 - Two mutants of the partition's write queue (rtl/fdc_bank.sv lines 28
   and 29) survive the top testbench. Both show only when two words reach
   one bank at consecutive edges, which the top sends only after a
