@@ -83,8 +83,8 @@ SRAM wrapper cut out at its pins, and compares the read and write enables,
 the address while either is set, the write data while writing and the
 response word, under the narrower traffic of no two words to one bank at
 consecutive edges. Both mutants are proved equal there, and a last case
-without that limit must fail. Output of ``make property-bank`` (the lead
-build of the session)::
+without that limit must fail. Output of ``make property-bank`` at commit
+``ef638d9``, which added it::
 
     PASS traffic rule: proved, k-induction to depth 12, 1.7 s
     PASS traffic rule left out: fails as expected, counterexample with ...
