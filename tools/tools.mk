@@ -19,7 +19,7 @@ pnr = laypnr -threads $(PNR_THREADS) -no_init -no_splash -exit -log $(1) $(2)
 # $(1) level, $(2) netlist, $(3) RTL, $(4) Liberty files, $(5) synthesis stages, $(6) working folder
 define equivalence
 	rm -rf $(6) && mkdir -p $(6)/in
-	gatesyn ref --top $(1) $(foreach file,$(filter %fakeram_256x128.lib %fakeregfile_128x64.lib,$(4)),--lib $(file)) \
+	gatesyn ref --top $(1) $(foreach file,$(filter %fakeram_256x128.lib %fakeregfile_128x64.lib %SEQ_RVT_SS_nldm_220123.lib,$(4)),--lib $(file)) \
 	    --remove-port scan_out -o $(6)/in/ref.v --findings $(6)/in/findings.txt $(3)
 	python3 flow/remove_ports.py $(2) $(6)/in/net.v --port scan_out
 	cp -r $(5) $(6)/in/stages
