@@ -101,6 +101,7 @@ BANK_INSTANCE = """
   {module} {name} (
     .clk                 (clk),
     .rst_n               (rst_n),
+    .scan_en             (1'b0),
     .read_enable         (read_enable),
     .read_address        (read_address),
     .write_request       (write_request),

@@ -1,6 +1,7 @@
 {
   "top": "fdc_rx",
   "files": [
+    "rtl/fdc_clock_gate.sv",
     "rtl/fdc_sram_1p_256x128.sv",
     "rtl/fdc_bank.sv",
     "rtl/fdc_lane.sv",

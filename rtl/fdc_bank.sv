@@ -3,6 +3,7 @@
 module fdc_bank (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        read_enable,
   input  logic [7:0]  read_address,
   input  logic        write_request,
@@ -61,6 +62,7 @@ module fdc_bank (
 
   fdc_sram_1p_256x128 u_sram (
     .clk          (clk),
+    .scan_en      (scan_en),
     .read_enable  (read_enable),
     .write_enable (write_enable),
     .address      (address),

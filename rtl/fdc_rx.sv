@@ -18,8 +18,8 @@ module fdc_rx #(
   output logic        rw_ready,
   output logic        bin_valid,
   output logic [31:0] bin_data,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_en,
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [3:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]  scan_out
@@ -132,6 +132,7 @@ module fdc_rx #(
     fdc_bank u_bank (
       .clk           (clk),
       .rst_n         (rst_q3),
+      .scan_en       (scan_en),
       .read_enable   (bank_read),
       .read_address  (bank_address),
       .write_request (write_request[lane]),
