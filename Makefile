@@ -34,7 +34,7 @@ export CELL_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 export VTS
 
 # Sources
-RX_RTL ?= $(wildcard rtl/fdc_pkg.sv) rtl/fdc_sram_1p_256x128.sv rtl/fdc_bank.sv rtl/fdc_lane.sv rtl/fdc_rx.sv
+RX_RTL ?= $(wildcard rtl/fdc_pkg.sv) rtl/fdc_clock_gate.sv rtl/fdc_sram_1p_256x128.sv rtl/fdc_bank.sv rtl/fdc_lane.sv rtl/fdc_rx.sv
 TOP_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
 
 # Level settings
@@ -173,7 +173,8 @@ $(BUILD)/%/6_cts.odb: $(BUILD)/%/cts.sha
 	$(call routed_env,$*) PARTITION_CLOCKS=$(RX)/9_final_clock.rpt $(call pnr,$(@D)/6_cts.log,flow/cts.tcl)
 
 # The top's tree is lined up with the partition's own tree.
-$(TOP)/cts.sha: flow/fdc_top/clock_tree.tcl $(RX)/9_final_clock.rpt
+$(TOP)/cts.sha: flow/fdc_top/clock_tree.tcl flow/clock_procs.tcl $(RX)/9_final_clock.rpt
+$(RX)/cts.sha: flow/fdc_rx/clock_tree.tcl flow/clock_procs.tcl
 
 $(BUILD)/%/groute.sha: $(BUILD)/%/6_cts.odb flow/global_route.tcl flow/clock_report.tcl constraints/%.sdc $(wildcard $(FLOW_HOOKS)/global_route_*.tcl) FORCE
 	$(call stamp,$(ROUTED_SETTINGS))
@@ -189,13 +190,26 @@ $(BUILD)/%/8_route.odb: $(BUILD)/%/route.sha
 	@echo "== detailed route of $*"
 	$(call routed_env,$*) $(call pnr,$(@D)/8_route.log,flow/detail_route.tcl)
 
-$(BUILD)/%/final.sha: $(BUILD)/%/8_route.odb flow/final.tcl flow/clock_report.tcl constraints/%.sdc FORCE
+# Post-route correction of the partition's gated SRAM clocks
+$(RX)/clock_eco.sha: $(RX)/8_route.odb flow/clock_eco.tcl flow/clock_procs.tcl flow/load.tcl constraints/fdc_rx.sdc FORCE
+	$(call stamp,$(ROUTED_SETTINGS))
+
+$(RX)/8_eco.odb: $(RX)/clock_eco.sha
+	@echo "== clock correction of fdc_rx"
+	$(call routed_env,fdc_rx) ECO_STEP=measure $(call pnr,$(RX)/8_eco.log,flow/clock_eco.tcl)
+	$(call routed_env,fdc_rx) ECO_STEP=apply $(call pnr,$(RX)/8_eco_apply.log,flow/clock_eco.tcl)
+
+# The final stage reads the routed database, or the partition's corrected one.
+ROUTED_DB_fdc_rx := $(RX)/8_eco.odb
+ROUTED_DB_fdc_top := $(TOP)/8_route.odb
+
+$(BUILD)/%/final.sha: $$(ROUTED_DB_$$*) flow/final.tcl flow/clock_report.tcl constraints/%.sdc FORCE
 	$(call stamp,$(ROUTED_SETTINGS))
 
 $(BUILD)/%/final/done: $(BUILD)/%/final.sha
 	@echo "== fill, extraction and final files of $*"
 	@mkdir -p $(@D)
-	$(call routed_env,$*) $(call pnr,$(BUILD)/$*/9_final.log,flow/final.tcl)
+	$(call routed_env,$*) ROUTED_DB=$(ROUTED_DB_$*) $(call pnr,$(BUILD)/$*/9_final.log,flow/final.tcl)
 	cd $(@D) && sha256sum $*.odb $*.def $*.spef $(foreach corner,$(VIEW_CORNERS),$*_$(corner).spef) > done
 
 # GDS

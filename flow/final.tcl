@@ -2,7 +2,7 @@
 
 source flow/load.tcl
 source flow/clock_report.tcl
-read_db $results/8_route.odb
+read_db $::env(ROUTED_DB)
 set ::clock_tree_built 1
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
@@ -32,7 +32,9 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 foreach name [list $level ${level}_SS ${level}_FF ${level}_TT] {
     write_spef $final/$name.spef
 }
-read_spef $final/$level.spef
+foreach corner $corners {
+    read_spef -corner $corner $final/${level}_$corner.spef
+}
 
 # Report
 set report $results/9_final_timing.rpt

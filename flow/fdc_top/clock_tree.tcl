@@ -4,49 +4,7 @@ set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set root_net [[$block findBTerm clk] getNet]
 
-# Find the clock arrival at a pin at SS
-# The arrival is taken midway between early and late, as for the port
-# budgets.
-proc clock_arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene SS -digits 6 [get_pins $pin]]
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no clock arrival at $pin"
-    }
-    return [expr {($early + $late) / 2}]
-}
-
-proc mean_arrival {pins} {
-    set total 0.0
-    foreach pin $pins {
-        set total [expr {$total + [clock_arrival $pin]}]
-    }
-    return [expr {$total / [llength $pins]}]
-}
-
-proc pin_name {iterm} {
-    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-}
-
-# Add a clock buffer
-# The buffer takes its input from a net and drives the given pins on a net
-# of its own.
-proc add_buffer {master name x y input loads} {
-    set block [ord::get_db_block]
-    set units [$block getDbUnitsPerMicron]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-    set output [odb::dbNet_create $block ${name}_clk]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $input
-    [$buffer findITerm Y] connect $output
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
-    }
-    $buffer setLocation [expr {round($x * $units)}] [expr {round($y * $units)}]
-    $buffer setPlacementStatus PLACED
-    global_connect
-    return $buffer
-}
+source flow/clock_procs.tcl
 
 # Hold the macro clock pins
 # The tree builder puts SRAMs and partitions on a macro tree of their own,
@@ -162,13 +120,6 @@ puts [format "clock tree: partition pins at %.1f ps, partition tree %.1f ps, reg
 # buffers, whichever clocks the SRAM closest to its lead over the
 # registers. The levels of the tree lie some 50 ps apart, each extra buffer
 # takes about 20 ps of that, and the port gate adds some 70 ps.
-proc driver_input {net} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-        return $net
-    }
-    return [[[$driver getInst] findITerm A] getNet]
-}
 proc add_delay {name x y input stages} {
     set buffers {}
     set net $input
