@@ -496,6 +496,9 @@ Static IR drop       1.5% in fdc_rx plus 1.5% in fdc_top         3% per rail in 
 Hold buffers         under 10% of cell area at each level        SRAM inputs need 50 ps hold
 SLVT cells           at most 32% of cells                        each level
 Utilization          54% in fdc_rx                               measured on the placed partition
+Power (release 1.1)  fdc_rx at most 30.0 mW, fdc_top at most     sign-off power on the workload run,
+                     200 mW with its four partitions             TT; goals of the sign-off
+                                                                 configurations
 ===================  ==========================================  =====================================
 
 Setup and hold are signed off at SS (0.63 V, 100 C) and at FF, with 28 ps
@@ -505,6 +508,11 @@ SRAM views. Timing figures that rest on those SRAM views are estimates.
 Port budgets are counted from the mean clock arrival at the port registers, so
 the insertion delay does not reduce them. The partition's port budgets are
 written in its own constraints and in the integration notes.
+
+The power targets are those of release 1.1. Release 1.0 had none and
+measured 36.6 mW for fdc_rx and 225.9 mW for fdc_top. Both figures include
+the SRAM powers below, which the sign-off power check adds to the cells'
+own power.
 
 The IR analysis uses 4 mW for every 256x128 SRAM and 2.5 mW for every
 128x64 SRAM, plus the logic power from the sustained workload. Note that the
@@ -628,7 +636,8 @@ RTL freeze
 The RTL was frozen at commit ``acfc425`` with the floorplan above. Two changes
 followed, each for a reason named in its commit: the response bank's
 assertion of the traffic rule (``ef638d9``, no change to the netlist) and the
-clock gates of the store SRAM ports (``8762ae5``, for the top's power). The
-outlines did not move. A later change to the RTL needs a reason from a report,
+clock gates of the store SRAM ports (``8762ae5``, for the top's power). For
+release 1.1 the response SRAMs got clock gates too (``a70d307``, for the
+partition's power). The outlines did not move. A later change to the RTL needs a reason from a report,
 a review or a failing test, and is made as an ECO where the frozen database
 must be kept.

@@ -46,3 +46,8 @@ reason = "scan flops are swapped in and chains stitched after the floorplan"
 top = "fdc_rx_tb"
 files = ["tb/macros/fakeram_256x128.v", "tb/fdc_ref_pkg.sv", "tb/fdc_rx_tb.sv"]
 plusargs = ["+test=rule_edge +seed=1", "+test=rule_edge +seed=2"]
+
+# Release 1.1 power target (specification, section Budgets)
+[[goal]]
+figure = "power_mw"
+max = 30.0

@@ -40,3 +40,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
+
+# Release 1.1 power target (specification, section Budgets)
+[[goal]]
+figure = "power_mw"
+max = 200.0
