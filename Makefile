@@ -212,6 +212,19 @@ $(BUILD)/%/final/done: $(BUILD)/%/final.sha
 	$(call routed_env,$*) ROUTED_DB=$(ROUTED_DB_$*) $(call pnr,$(BUILD)/$*/9_final.log,flow/final.tcl)
 	cd $(@D) && sha256sum $*.odb $*.def $*.spef $(foreach corner,$(VIEW_CORNERS),$*_$(corner).spef) > done
 
+# Paths into and out of the partition's SRAMs, for the run records
+.PHONY: sram-paths-rx
+sram-paths-rx: $(RX)/final/done flow/sram_paths.tcl flow/clock_report.tcl
+	$(call routed_env,fdc_rx) SRAM_PATHS=$(RX)/sram_paths.rpt $(call pnr,$(RX)/sram_paths.log,flow/sram_paths.tcl)
+
+# Arrivals along the partition's gated SRAM clock branches, for the run records
+.PHONY: branch-delays-rx
+BRANCH_DB ?= 8_route.odb
+BRANCH_EXTRACT ?= 0
+branch-delays-rx:
+	$(call routed_env,fdc_rx) BRANCH_DB=$(BRANCH_DB) BRANCH_EXTRACT=$(BRANCH_EXTRACT) \
+	    $(call pnr,$(RX)/branch_delays.log,flow/branch_delays.tcl)
+
 # GDS
 # The fakeram and fakeregfile macros have no layout and stay black boxes.
 GDS_LIBS := $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -303,12 +316,18 @@ signoff: views
 	exit $$status
 
 # CI
-.PHONY: equivalence-rx
+.PHONY: equivalence-rx equivalence-rx-final
 ci-flow: $(RX)/ci_checks.rpt
 
 equivalence-rx: $(RX)/5_place.odb flow/remove_ports.py
 	@echo "== equivalence of the placed fdc_rx netlist with the RTL"
 	$(call equivalence,fdc_rx,$(RX)/5_place.v,$(RX_RTL),$(SLOW_CELL_LIBS) $(MACRO_LIBS_fdc_rx),$(RX)/synth/stages,$(RX)/equivalence)
+
+# The same check on the routed partition's final netlist, among the project
+# checks
+equivalence-rx-final: $(RX)/final/done flow/remove_ports.py
+	@echo "== equivalence of the final fdc_rx netlist with the RTL"
+	$(call equivalence,fdc_rx,$(RX)/final/fdc_rx.v,$(RX_RTL),$(SLOW_CELL_LIBS) $(MACRO_LIBS_fdc_rx),$(RX)/synth/stages,$(RX)/equivalence_final)
 
 $(RX)/ci_checks.rpt: $(RX)/5_place.odb flow/checks.tcl constraints/fdc_rx.sdc
 	@echo "== flow checks of fdc_rx"

@@ -18,7 +18,8 @@ checks:
 	    "bash checks/four_state.sh" \
 	    "$(PYTHON) checks/flat_timing.py" \
 	    "$(PYTHON) checks/clock_budget.py" \
-	    "$(PYTHON) checks/cell_mix.py"; do \
+	    "$(PYTHON) checks/cell_mix.py" \
+	    "$(MAKE) --no-print-directory equivalence-rx-final"; do \
 	  echo "== $$check"; \
 	  $$check || { status=1; echo "== FAILED: $$check"; }; \
 	done; \
