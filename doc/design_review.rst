@@ -255,3 +255,22 @@ Minor findings
      - Each store SRAM port is clocked through a clock gate enabled by the
        port's enable.
      - sign-off power (run top-power)
+   * - M21
+     - The response SRAMs were clocked at every edge, enabled in 33% of the
+       workload's cycles, and their views charge the clock energy whatever
+       the enables do: 11.5 mW of the partition's 20.6 mW of instances.
+     - minor
+     - Each response SRAM is clocked through a clock gate enabled when the
+       bank reads or writes.
+     - sign-off power (run rx-power)
+   * - M22
+     - A gate in front of an SRAM clock pin moves that pin against the
+       flops, and a gated branch chosen on placement estimates came out up
+       to 13 ps before the earliest flop after routing, against the rule of
+       no advance inside the partition.
+     - major
+     - Each gate gets a branch of its own, chosen on arrivals that include
+       the gate, and a post-route stage swaps the threshold voltage of the
+       branch's cells on extracted wires. The stage fails if a pin is still
+       early.
+     - post-route stage report, clock budget check (run rx-power)

@@ -26,9 +26,18 @@ Run                  Change                                     Stage      WNS  
 ``release``          clean rebuild, sign-off of both levels     final      +97.6  0    +6.6   0         0     67318
 ``top-power``        store SRAM port clocks gated               final      +68.2  0    +5.5   0         0     67377
 ``release-1.0``      clean rebuild, --release of both levels    final      +68.2  0    +5.5   0         0     67377
+``rx-gate-hung``     response SRAM gates hung from tree nets    tree       +20.5  0    n/a    n/a       n/a   n/a
+``rx-gate-taps``     a tap buffer for each gate                 route      n/a    n/a  n/a    0         0     n/a
+``rx-gate-locked``   gates locked by their SRAM pins, LVT       final      n/a    n/a  n/a    0         0     n/a
+``rx-power``         a buffer at the clk port                   final      +29.5  0    +5.9   0         0     8198
 ===================  =========================================  =========  =====  ===  =====  ========  ====  =====
 
-The release rows give the top's sign-off slack. The record of
+The ``rx-gate-*`` rows are the failed layouts of the partition's gated
+SRAM clocks: the first spread the flops to 43.5 ps at the tree, the second
+routed two SRAM clock pins up to 12.9 ps before the earliest flop, and the
+third put the flops under the plan's window (177.8 ps); their record, and
+that of the kept layout, is ``rx-power.rst``. The release rows give the
+top's sign-off slack. The record of
 ``release-1.0`` (``release.rst``) holds the sign-off excerpts of both
 levels. The earlier ``release`` record is in the history of that file, at
 commit ``78299a4``. The layouts of the routed partition and
