@@ -9,6 +9,11 @@ import pytest
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 SIMULATOR = os.environ.get("PARTITION_SIM", os.path.join(ROOT, "tools", "hooks", "partition_sim.sh"))
 BENCH_FILES = ["tb/macros/fakeram_256x128.v", "tb/fdc_ref_pkg.sv", "tb/fdc_rx_tb.sv"]
+# The RTL instantiates the kit's clock gate cell, whose model comes from the
+# platform. It goes first, so that its time unit holds for the RTL too.
+PLATFORM = os.environ.get("PLATFORM_DIR",
+                          os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+CELL_MODELS = [os.path.join(PLATFORM, "verilog", "stdcell", "asap7sc7p5t_SEQ_RVT_TT_220101.v")]
 ASSERTION = "fdc_bank: response word into a full queue"
 # Mutants that change a queue entry only when the bank is read with one or two words queued
 QUEUE_MUTANTS = {
@@ -24,7 +29,7 @@ def run_bench(folder, test, bank=None):
     """Run the partition testbench once. Returns the exit code and the output lines."""
     assert os.access(SIMULATOR, os.X_OK), f"no simulator hook at {SIMULATOR}"
     design = json.load(open(os.path.join(ROOT, "designs", "fdc_rx.json")))
-    files = [os.path.join(ROOT, name) for name in design["files"] + BENCH_FILES]
+    files = CELL_MODELS + [os.path.join(ROOT, name) for name in design["files"] + BENCH_FILES]
     if bank:
         files = [bank if os.path.basename(name) == "fdc_bank.sv" else name for name in files]
     listing = folder / f"{test}.f"
