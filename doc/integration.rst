@@ -12,9 +12,11 @@ is given in the interface description, and the function, floorplan and budgets
 in the specification.
 
 Every measured figure below names the run and the report that gave it. The
-release run is the clean build of both levels at commit ``778d2df`` that was
-signed off for release 1.0, and the reports named are those of the project's
-own checks and flow on that build.
+release run is the clean build of both levels at commit ``351b26e`` that was
+signed off for release 1.1, and the reports named are those of the project's
+own checks and flow on that build. Release 1.0 (commit ``778d2df``) differs
+in the partition's response SRAM clocks, and where a figure moved, the 1.0
+figure is given beside it.
 
 
 Hand-off views
@@ -100,6 +102,14 @@ DEF      ``build/fdc_rx/final/fdc_rx.def``             ``build/fdc_top/final/fdc
      - None
      - None
 
+Changes in the views at release 1.1: the partition's netlist, DEF, GDS and
+SPEF hold the four response SRAM clock gates and their branches, and its
+routed database is the one after the post-route clock correction, which
+changes no wire. The partition's Liberty views carry the new clk pin
+capacitance (0.95 fF at SS, from 2.41 fF) and the arcs of the new build.
+The outlines, pins and layers of both levels are those of 1.0, and so are
+the top's LEF and constraints.
+
 Timing through an SRAM rests on the PDK's typical-only Liberty views of both
 macros, which the constraints derate by 10% at every corner. Every such path
 in the Liberty views and in your timing is therefore an estimate. The
@@ -181,7 +191,15 @@ cycles. A master that follows cfg_phase needs no other notice of this.
 
 Each port of the 16 store SRAMs has a clock gate of its own, enabled by that
 port's enable, so an SRAM port is clocked only in the cycles that use it.
-These gated clocks are still clk and add no clock to the constraints.
+Since release 1.1 each of the partition's four response SRAMs has one too,
+enabled when its bank reads or writes. These gated clocks are still clk and
+add no clock to the constraints.
+
+Inside the partition the clk pin drives one buffer, which drives the
+register tree and the four gated SRAM branches. Each branch is a tap buffer
+on the tree, up to two buffers and the gate, built and then trimmed after
+routing so that the SRAM's clock pin comes after the partition's earliest
+flop and a few ps after the flops' mean.
 
 In shift mode scan_en holds every clock gate open, so every register shifts on
 clk.
@@ -225,23 +243,35 @@ are judged at SS only.
 =======================================  ==========================  ===============  ===============
 Item                                     Budget                      SS               FF
 =======================================  ==========================  ===============  ===============
-Insertion to flops and macros on clk     at most 595 ps              415.7 ps         235.8 ps
-Insertion to flops on cfg_clk            at most 714 ps              407.1 ps         210.1 ps
-``fdc_rx`` clk pins                      200 +/- 10 ps               206.8 to         not judged
-                                                                     207.7 ps
-Sinks inside ``fdc_rx``, after its       180 to 230 ps               195.2 to         not judged
-clk pin                                                              206.3 ps
-Top clk flops, mean                      about 420 ps (plan)         396.1 ps         207.3 ps
-Store SRAM clock pins, earliest          at most 30 ps before the    3.9 ps before    8.2 ps before
+Insertion to flops and macros on clk     at most 595 ps              417.9 ps         234.4 ps
+Insertion to flops on cfg_clk            at most 714 ps              422.9 ps         218.8 ps
+``fdc_rx`` clk pins                      200 +/- 10 ps               198.2 to         not judged
+                                                                     200.4 ps
+Sinks inside ``fdc_rx``, after its       180 to 230 ps               200.1 to         not judged
+clk pin                                                              212.1 ps
+Top clk flops, mean                      about 420 ps (plan)         405.0 ps         215.3 ps
+Store SRAM clock pins, earliest          at most 30 ps before the    15.1 ps before   12.5 ps before
                                          top clk flops' mean
-Flops on cfg_clk, farthest               within 30 ps of the top     11.0 ps after    5.3 ps before
+Flops on cfg_clk, farthest               within 30 ps of the top     17.9 ps after    3.8 ps before
                                          clk flops' mean
-Partition SRAM clock pins, earliest      not before the partition's  3.2 ps after     1.9 ps after
+Partition SRAM clock pins, earliest      not before the partition's  10.3 ps after    5.9 ps after
                                          earliest flop
-Skew in each partition                   at most 80 ps               11.1 ps          12.1 ps
-Skew over the whole block                at most 100 ps              30.2 ps          41.1 ps
+Skew in each partition                   at most 80 ps               12.0 ps          10.3 ps
+Skew over the whole block                at most 100 ps              33.0 ps          33.3 ps
 =======================================  ==========================  ===============  ===============
 
+The partition's own insertion moved in release 1.1: its flops come 200.1 to
+212.1 ps after its clk pin at SS (mean 206.9 ps in the routed partition's
+clock report), against 195.2 to 206.3 ps (mean 200.9 ps) at 1.0. The
+partition clock pin budget was derived again from these figures. The top
+lines its own flops up with the partitions' flops, at the pin's arrival plus
+the partition's mean, so the pin's budget sets the block's insertion: with
+the pins at 210 ps, the latest partition flop comes at 422 ps, well inside
+595 ps. The budget therefore stays at 200 +/- 10 ps, and the top was built
+against it. The clock budget check judges each pin at the input of the
+partition's port buffer (``u_rxN/clock_root/A``), which the pin drives
+alone. The partition's clk pin capacitance in its SS view fell
+from 2.41 fF to 0.95 fF, since the pin now drives one buffer.
 
 Power
 =====
@@ -264,16 +294,22 @@ sustained workload. The top's IR run loads each partition instance with that
 partition's full power, its four SRAMs and its logic, because the top's
 straps feed them.
 
-=====================================  ==========  ==========
+=====================================  ==========  ===========
 Sign-off figure (release run, TT)      ``fdc_rx``  ``fdc_top``
-=====================================  ==========  ==========
-Power in the workload                  36.6 mW     225.9 mW
-Static IR drop, worst rail             0.63%       0.85%
-=====================================  ==========  ==========
+=====================================  ==========  ===========
+Power in the workload                  28.9 mW     195.0 mW
+Power target of release 1.1            30.0 mW     200 mW
+Power at release 1.0                   36.6 mW     225.9 mW
+Static IR drop, worst rail             0.44%       1.00%
+=====================================  ==========  ===========
 
-The top's figure holds the four partitions at 36.6 mW each and the store
-SRAMs at their stated 2.5 mW plus the clock energy of their views. These
-rest on the SRAMs' views and are estimates.
+The top's figure holds the four partitions at 28.9 mW each and the store
+SRAMs at their stated 2.5 mW plus the clock energy of their views. Of the
+partition's 28.9 mW, 16 mW is its four SRAMs at the stated 4 mW and
+4.4 mW the clock energy of their views in the cycles that use them. These
+rest on the SRAMs' views and are estimates. The top's worst drop moved from
+the band's west end at 1.0 to the middle of the band, with the rebuilt
+top's placement.
 
 
 Scan

@@ -30,6 +30,7 @@ Run                  Change                                     Stage      WNS  
 ``rx-gate-taps``     a tap buffer for each gate                 route      n/a    n/a  n/a    0         0     n/a
 ``rx-gate-locked``   gates locked by their SRAM pins, LVT       final      n/a    n/a  n/a    0         0     n/a
 ``rx-power``         a buffer at the clk port                   final      +29.5  0    +5.9   0         0     8198
+``release-1.1``      clean rebuild, --release of both levels    final      +80.7  0    +6.5   0         0     67328
 ===================  =========================================  =========  =====  ===  =====  ========  ====  =====
 
 The ``rx-gate-*`` rows are the failed layouts of the partition's gated

@@ -143,16 +143,15 @@ FF hold into the gate enables       none         +118.4 ps
 Worst paths of the partition by sign-off (1.0: release run; 1.1: sign-off at
 commit ``a5b5a6b``, with ``--record``):
 
-===========  ============================================  ========
-1.0          path                                          slack
-===========  ============================================  ========
-SS setup     samples_d3[86] to lane 3 product_re_re[22]    +27.9 ps
-FF hold      scan_in[1] to xb_bin_q[17] (scan input)       +3.2 ps
-1.1
-SS setup     lane 1 product_im_im[0] to accumulator_re[24] +34.0 ps
-FF hold      lane 2 response_word[4] to lane 0             +5.7 ps
-             queued_address[0] (scan hop)
-===========  ============================================  ========
+=======  ==========  =======================================================  ========
+Release  Check       Path                                                     Slack
+=======  ==========  =======================================================  ========
+1.0      SS setup    samples_d3[86] to lane 3 product_re_re[22]               +27.9 ps
+1.0      FF hold     scan_in[1] to xb_bin_q[17] (scan input)                  +3.2 ps
+1.1      SS setup    lane 1 product_im_im[0] to accumulator_re[24]            +34.0 ps
+1.1      FF hold     lane 2 response_word[4] to lane 0 queued_address[0]      +5.7 ps
+                     (scan hop)
+=======  ==========  =======================================================  ========
 
 Power by group from the sign-off power reports (``power/instances.tsv``,
 TT, workload run), summed by ``flow/power_groups.py``:

@@ -14,69 +14,91 @@ four times.
 
 ## Targets against results
 
-Figures come from the release 1.0 run at commit `778d2df` (see below).
-Paths through the SRAMs, and the power and IR drop, rest on the SRAMs'
-typical-only views (derated by 10%) and are estimates.
+Figures come from the release 1.1 run at commit `351b26e` (see below),
+whose routed layouts are byte for byte those of the `--record` sign-off at
+`a5b5a6b` that [runs/rx-power.rst](runs/rx-power.rst) records. Paths through the SRAMs,
+and the power and IR drop, rest on the SRAMs' typical-only views (derated
+by 10%) and are estimates.
 
 | Target (specification) | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack at least 0 | fdc_rx +27.9 ps, fdc_top +68.2 ps (its own paths, the partitions by their views), flat +23.1 ps | sign-off slack; flat timing check |
-| Hold at FF (and SS) | slack at least 0 | functional mode: fdc_rx +3.2 ps, fdc_top +6.4 ps, flat +7.9 ps (SS: +19.6, +16.9 and +17.5 ps) | sign-off slack; flat timing check |
+| Core clock, setup at SS (0.63 V, 100 C) | 941 ps, slack at least 0 | fdc_rx +34.0 ps, fdc_top +80.7 ps (its own paths, the partitions by their views), flat +29.6 ps | sign-off slack; flat timing check |
+| Hold at FF (and SS) | slack at least 0 | functional mode: fdc_rx +5.7 ps, fdc_top +6.5 ps, flat +5.9 ps (SS: +18.2, +17.6 and +14.7 ps) | sign-off slack; flat timing check |
 | AXI4-Lite clock | 531.25 MHz, divided from clk | cfg_clk from the root gate, timed with clk | sign-off sdc and slack |
-| Scan shift | 200 MHz | shift mode at FF: hold fdc_rx +3.2 ps, fdc_top +5.5 ps; setup over 2.2 ns | sign-off slack, shift mode; scan shift check |
+| Scan shift | 200 MHz | shift mode at FF: hold fdc_rx +5.7 ps, fdc_top +6.5 ps; setup over 2.2 ns | sign-off slack, shift mode; scan shift check |
 | Uncertainty | setup 28 ps, hold 8 ps | as limited | sign-off sdc |
 | I/O delays | 380, 470 and 940 ps; partition ports 40% of the period | as limited | sign-off sdc |
-| Insertion delay | 595 ps (714 ps on cfg_clk) | 415.7 ps on clk, 407.1 ps on cfg_clk (SS) | clock budget check |
-| Skew in a partition | 80 ps | 11.1 ps (SS), 12.1 ps (FF) | clock budget check |
-| Skew flat | 100 ps | 30.2 ps (SS), 41.1 ps (FF) | flat timing check |
-| Partition clock pins | 200 +/- 10 ps | 206.8 to 207.7 ps (SS) | clock budget check |
-| Hold buffers | under 10% of cell area | fdc_rx 2.6%, fdc_top 3.8% | cell mix check |
-| SLVT cells | at most 32% | fdc_rx 11.7%, fdc_top 1.6%, whole design 9.8% | cell mix check |
+| Insertion delay | 595 ps (714 ps on cfg_clk) | 417.9 ps on clk, 422.9 ps on cfg_clk (SS) | clock budget check |
+| Skew in a partition | 80 ps | 12.0 ps (SS), 10.3 ps (FF) | clock budget check |
+| Skew flat | 100 ps | 33.0 ps (SS), 33.3 ps (FF) | flat timing check |
+| Partition clock pins | 200 +/- 10 ps | 198.2 to 200.4 ps (SS) | clock budget check |
+| Partition SRAM clock pins | not before the partition's earliest flop | 10.3 ps (SS) and 5.9 ps (FF) after it | clock budget check |
+| Hold buffers | under 10% of cell area | fdc_rx 2.6%, fdc_top 3.6% | cell mix check |
+| SLVT cells | at most 32% | fdc_rx 14.9%, fdc_top 0.3%, whole design 12.3% | cell mix check |
 | Partition utilization | 54% | 53.8% placed (54.4% by sign-off's count, routed) | floorplan check; sign-off placement |
 | Top channels | at most 12 um | 9.504 to 9.936 um, 3.24 um north and south | floorplan check |
 | Top outline | 2:1, long west edge on the transform block; goal at most 82,802 um2 | 203.472 x 406.944 um (82,801.7 um2), 475 pins on the west edge in order | floorplan check; sign-off goals |
 | Partition outline | wide ports on the crossbar edge, one abstract; goal at most 15,127 um2 | 87.264 x 173.34 um (15,126.3 um2), 268 of 268 ports on the port edge | floorplan check; sign-off goals |
 | Layers | partition M1 to M6, top M1 to M7 | no wire above M6 or M7 | floorplan check; sign-off routing |
-| Static IR drop | 3% per rail (1.5% + 1.5%) | fdc_rx 0.63%, fdc_top 0.85% with the partitions' power | sign-off ir |
-| Power (workload, TT) | none set | fdc_rx 36.6 mW, fdc_top 225.9 mW with the partitions | sign-off power |
+| Static IR drop | 3% per rail (1.5% + 1.5%) | fdc_rx 0.44%, fdc_top 1.00% with the partitions' power | sign-off ir |
+| Power (workload, TT) | release 1.1 goals: fdc_rx at most 30.0 mW, fdc_top at most 200 mW | fdc_rx 28.9 mW, fdc_top 195.0 mW with the partitions (1.0: 36.6 and 225.9 mW) | sign-off power and goals |
 | Throughput | 512 cycles a block | 512 (`FIGURE block_cycles`) | sign-off bench, workload run |
-| Size | planned 15,300 cells a partition, 10,200 top | 15,234 and 10,315 synthesized; 17,336 and 16,207 placed cells without taps and fill | sign-off size; cell mix check |
+| Size | planned 15,300 cells a partition, 10,200 top | 15,144 and 10,315 synthesized; 17,346 and 15,236 placed cells without taps and fill | sign-off size; cell mix check |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit `778d2df`. A fresh clone of it, with `build/` an
-empty link under `/var/cache`, ran `make signoff SIGNOFF_OPTIONS=--release`:
-both levels rebuilt from RTL with every view, each level judged by
+Release 1.1 is commit `351b26e`. It recovers the power of the partition's
+response SRAM clocks: each response SRAM is clocked through its own clock
+gate (RTL `a70d307`), with a clock structure built for the gates and a
+post-route stage that trims each gated branch on extracted wires
+(`b7ab8d6`). The function, the outlines and every limit of 1.0 are
+unchanged. A fresh clone of it, with `build/` an empty link under
+`/var/cache`, ran `make signoff SIGNOFF_OPTIONS=--release`: both levels
+rebuilt from RTL with every view, each level judged by
 `signoff run --release` with the record check comparing against
 `runs/signoff.csv`, then `make checks`. Later commits change only
-documents (this README, the integration notes and the specification's
-freeze section) and run records.
+documents and run records.
 
 | Level | Sign-off verdict (release run, `--release`) |
 |---|---|
-| `fdc_rx` | **SIGNOFF PASS**: 29 checks passed, none open, goals and record included |
-| `fdc_top` | **SIGNOFF PASS**: 30 checks passed, none open, levels, goals and record included |
+| `fdc_rx` | **SIGNOFF PASS**: 29 checks passed, none open, goals (outline, power 28.9 of 30.0 mW) and record included |
+| `fdc_top` | **SIGNOFF PASS**: 30 checks passed, none open, levels, goals (outline, throughput, power 195.0 of 200 mW) and record included |
 
 Every own check of `make checks` passed on the same build (269 items in
-ten checks). Both levels are signed off. The pending list (`tb/pending`) is
-empty. The excerpts of both sign-offs and of the own checks are in
-[runs/release.rst](runs/release.rst).
+ten checks, and the final partition netlist's equivalence with the RTL).
+Both levels are signed off. The pending list (`tb/pending`) is empty. The
+run took 48 min 14 s. The excerpts of both sign-offs and of the own checks
+are in [runs/release-1.1.rst](runs/release-1.1.rst); the record of the
+change is [runs/rx-power.rst](runs/rx-power.rst).
 
-Signed off: the RTL (last changed at `8762ae5`, which gates the store SRAM
-port clocks, after `ef638d9`, which adds the response bank's assertion), its
+Signed off: the RTL (last changed at `a70d307`, which gates the response
+SRAM clocks, after `8762ae5`, which gates the store SRAM port clocks), its
 testbenches, and both levels from RTL to GDS with the views below.
+
+The sign-off rtl check of `fdc_rx` proves 2,093 of 2,510 registers' next
+states against the RTL, and all 34 outputs and 556 SRAM inputs, and notes
+that it is not a full proof: 417 of 8,112 compare points (the lanes'
+product bits and one accumulator bit in each lane) rest on 64 random runs
+of 20,000 cycles. What proves them in full is the project's equivalence
+check, which compares the partition's placed netlist (`make
+equivalence-rx`, in CI) and its routed final netlist (`make
+equivalence-rx-final`, in `make checks`) with the RTL as a whole: all 34
+outputs and 556 SRAM pins equal, the RTL starting in whatever state serves,
+with registers free (not paired one to one), scan_en held at 0, and a
+certificate that its checker accepted. Those registers are covered as far as they act on an output or
+an SRAM pin, not one by one. The sign-off equiv check also proves the
+final netlist equal to the synthesized one at all 2,510 registers. What
+rests on random cycles alone is the register-by-register match of the 417
+points between the RTL and the synthesized netlist.
+
+Release 1.0 is commit `778d2df`, signed off by the run recorded in
+[runs/release.rst](runs/release.rst). To rebuild it, check that commit out
+into a fresh clone and run `make signoff` there, with `build/` empty.
 
 Open:
 
-- The partition's four response SRAMs are clocked at every edge, though
-  enabled in 33% of the workload's cycles. Gating them as the store SRAMs
-  are would save about 7.7 mW a partition by the same views
-  ([runs/top-power.rst](runs/top-power.rst)). A trial that hung such gates
-  from the partition's tree clocked two SRAMs before the earliest flop
-  after routing, so the change needs a tree built for the gates and was
-  left out of this release.
-- Two mutants of the partition's write queue (rtl/fdc_bank.sv lines 28
-  and 29) survive the top testbench. Both show only when two words reach
+- Two mutants of the partition's write queue (rtl/fdc_bank.sv lines 29
+  and 30) survive the top testbench. Both show only when two words reach
   one bank at consecutive edges, which the top sends only after a
   response-address load. The partition testbench (run `rule_edge`)
   catches both, but an extra testbench does not count at a release, where
@@ -87,12 +109,21 @@ Open:
   load, can be lost when it queues behind another word of the same bank.
   The interface description states this as the one exception to the loss
   rule.
-- Partition hold at FF is thin: +3.2 ps in sign-off.
-- The top route needs the router's rip-up passes to close its last
-  violations.
 - The scan shift check shows that a capture changes the flops and that
   scan_en keeps its two-cycle rule, but it does not compare the captured
   values with a model.
+- The top's IR drop rose from 0.85% to 1.00% with the rebuilt top's
+  placement although its power fell; the worst point moved to the middle
+  of the band and its cause was not traced further. It is inside the top's
+  1.5% share.
+
+Closed since 1.0: the response SRAM clocks are gated
+([runs/rx-power.rst](runs/rx-power.rst)). Partition hold at FF, listed
+as thin at 1.0 (+3.2 ps), is +5.7 ps. The top's detailed route still
+clears its last violations with the stage's re-route passes (34
+violations on 20 nets after the first pass, none after three more in the
+release run); a route that closes that way is the stage working as
+written, so it is no longer listed.
 
 ## Using the repository
 
@@ -103,6 +134,8 @@ Open:
 | `make signoff` | Every view, then the sign-off command on each level and the project's own checks; `SIGNOFF_OPTIONS=--release` for a release |
 | `make checks` | The project's own checks on the built levels |
 | `make property-bank` | The response bank's property check (33 s) |
+| `make sram-paths-rx` | The partition's worst paths into and out of its SRAMs and their clock gates, and its SRAM clock pins against the flops |
+| `make branch-delays-rx BRANCH_DB=... [BRANCH_EXTRACT=1]` | The arrivals along each gated SRAM clock branch on one of the partition's databases |
 
 `make ci` runs the reference model's self-test, the sign-off command's lock,
 design, bench, coverage and mutant checks on both levels side by side, the
