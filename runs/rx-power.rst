@@ -171,6 +171,11 @@ With the SRAMs' 16 mW   36.59 mW         28.92 mW
 The partition meets its 30.0 mW target with 1.08 mW to spare. The SRAM
 views still take 4.37 mW, the clock energy of the cycles that use them.
 
+Both levels were signed off with ``--record`` at ``a5b5a6b``, because
+their power, setup and hold slack, cell counts and wire length moved by
+more than the record check's tolerance; ``signoff.csv`` holds the new
+figures, against which the release run of 1.1 compared.
+
 The top
 -------
 

@@ -129,7 +129,7 @@ written, so it is no longer listed.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: what CI runs (about 11 minutes) |
+| `make ci` | The test command: what CI runs (12 min 32 s, 13 passed, on a clean clone of `d76a929` with an empty HOME) |
 | `make views` | Both levels from RTL to GDS with every hand-off view, under `build/` |
 | `make signoff` | Every view, then the sign-off command on each level and the project's own checks; `SIGNOFF_OPTIONS=--release` for a release |
 | `make checks` | The project's own checks on the built levels |
