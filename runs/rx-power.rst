@@ -206,11 +206,14 @@ fdc_top IR drop                0.85%        1.00%
 
 Both levels meet their power targets: fdc_rx 28.9 mW against 30.0 mW and
 fdc_top 195.0 mW against 200 mW. The top's IR drop rose although its power
-fell: its worst point moved from the band's west end (8.1, 198.7 um) to the
-middle of the band (91.5, 199.3 um), at two of the repair's buffers
-(``rebuffer1567`` and ``rebuffer1607``). The rebuilt top's placement is
-not 1.0's (971 fewer combinational cells); the cause of the local rise was
-not traced further. It stays under its 1.5% share. The
+fell: its worst point moved from a row end at the die's west edge (8.1,
+198.7 um) to the middle of the band (91.5, 199.3 um). There, by the
+sign-off's VSS voltage report, a short row segment starts at 91.26 um in
+the 7.16 um pin channel between store SRAMs 6 and 7 (east edge of SRAM 6
+at 90.10 um), and the rebuilt top's repair placed four buffers
+(``rebuffer1567``, ``1572``, ``1575`` and ``1581``) at its west end, the
+rail's far end. The rebuilt top's placement is not 1.0's (971 fewer
+combinational cells). The drop stays under the top's 1.5% share. The
 partition's pins in the flat check are the port buffer's input
 (``u_rxN/clock_root/A``), which the clk pin now drives alone.
 

@@ -112,13 +112,13 @@ Open:
 - The scan shift check shows that a capture changes the flops and that
   scan_en keeps its two-cycle rule, but it does not compare the captured
   values with a model.
-- The top's IR drop rose from 0.85% to 1.00% with the rebuilt top's
-  placement although its power fell; the worst point moved to the middle
-  of the band and its cause was not traced further. It is inside the top's
-  1.5% share.
 
 Closed since 1.0: the response SRAM clocks are gated
-([runs/rx-power.rst](runs/rx-power.rst)). Partition hold at FF, listed
+([runs/rx-power.rst](runs/rx-power.rst)). The top's IR drop rose from
+0.85% to 1.00% although its power fell, inside its 1.5% share: its worst
+point is now a short row in the 7.16 um pin channel between store SRAMs 6
+and 7, where the rebuilt top's repair placed four buffers at the row's
+west end (at 1.0 it was a row end at the die's west edge). Partition hold at FF, listed
 as thin at 1.0 (+3.2 ps), is +5.7 ps. The top's detailed route still
 clears its last violations with the stage's re-route passes (34
 violations on 20 nets after the first pass, none after three more in the
