@@ -211,8 +211,8 @@ fell: its worst point moved from a row end at the die's west edge (8.1,
 sign-off's VSS voltage report, a short row segment starts at 91.26 um in
 the 7.16 um pin channel between store SRAMs 6 and 7 (east edge of SRAM 6
 at 90.10 um), and the rebuilt top's repair placed four buffers
-(``rebuffer1567``, ``1572``, ``1575`` and ``1581``) at its west end, the
-rail's far end. The rebuilt top's placement is not 1.0's (971 fewer
+(``rebuffer1567``, ``1572``, ``1575`` and ``1581``) at its west end. The
+rebuilt top's placement is not 1.0's (971 fewer
 combinational cells). The drop stays under the top's 1.5% share. The
 partition's pins in the flat check are the port buffer's input
 (``u_rxN/clock_root/A``), which the clk pin now drives alone.
