@@ -142,7 +142,8 @@ aligned, and the low two address bits are ignored.
 ==========  ========  ======  ===================================================
 Address     Name      Access  Fields
 ==========  ========  ======  ===================================================
-0x000       ID        RO      32'h4644_4301
+0x000       ID        RO      32'h4644_4302 (release 1.2). Parts of release 1.1
+                              read 32'h4644_4301, see `Release 1.1 parts`_.
 0x004       COMMIT    RW      write bit 0 = 1 requests a copy of the staging set
                               at the next block start, and bit 0 = 0 has no
                               effect. Read bit 0 is PENDING.
@@ -272,13 +273,20 @@ sampled 0 at two or more edges, rsp_ready is sampled 0 at every edge from
 accepted at *e1* + ``RSP_ON``. After a reset of one edge (*e1* = *e0* + 1) it
 is sampled 1 at *e1* + 3, 0 at *e1* + 4 and 1 again from *e1* + 5.
 
-Words accepted at edges from *e0* - ``RSP_LOST`` to *e1* - 1 are lost, and
-earlier words are written. There is one exception. When a load at
-*L* = *e0* - 1 sends the words accepted at *e0* - 2 and *e0* - 1 to one bank
-(see `Outcome against the read`_), the second of them is lost if the partition
-reads its banks at both *e0* + 1 and *e0* + 3, and written otherwise. After
-the reset the first word goes to address 0, unless a load has been made (see
-`Response address load`_).
+Every word accepted at an edge up to *e0* - 1 - ``RSP_LOST`` is written, with
+no exception, and words accepted at edges from *e0* - ``RSP_LOST`` to *e1* - 1
+are lost. This holds for a reset of any length, for a second reset that
+starts while the banks still write the words of the first, and for the two
+words that a load at *L* = *e0* - 1 sends to one bank (see `Outcome against
+the read`_). After the reset the first word goes to address 0, unless a load
+has been made (see `Response address load`_).
+
+The banks keep their queues through the first edges of the reset. The last
+word accepted before *e0* reaches its bank at *e0* + 1, and the partitions
+stop reading their banks after *e0* + 3, so a queue has written every word by
+*e0* + 4. Each queue is cleared at every edge from *e0* + 4 to *e1* + 3, the
+edges at which the partition's rw_ready is sampled 0 (`Partition ports`_).
+After a reset of one edge that is *e0* + 4 alone.
 
 The out beats of the interrupted block that are due at edges up to
 *e0* + ``OUT_TAIL`` by the rule of `Output`_ are driven as usual, and those
@@ -296,6 +304,20 @@ The toggle of the cfg_clk divider is loaded with 0 at the release edge *e1*.
 cfg_clk then rises at edges *e1* + 2, *e1* + 4 and so on, and the cfg_clk
 period that contains *e1* can last three clk cycles. cfg_phase follows the same
 rule, so a master that tracks cfg_phase needs no other notice of the reset.
+
+Release 1.1 parts
+-----------------
+
+Parts that read ID 32'h4644_4301 clear the bank queues at every edge from
+*e0* + 3 to *e1* + 2. At the top's ports they follow every rule here but
+one. When a load at *L* = *e0* - 1 sends the words accepted at *e0* - 2 and
+*e0* - 1 to one bank, the second of them is lost if the partition reads its
+banks at both *e0* + 1 and *e0* + 3. The channel-model generator must then
+write that link's response again after the reset.
+
+At the partition's own ports these parts clear the queues from *p0* + 1 to
+*p1*, so a word taken at *p0* - 1 can be lost behind two others, and a word
+taken at *p0* + 1 is always lost.
 
 cfg reset
 ---------
@@ -356,15 +378,24 @@ rw\_ port register takes a word at edge *q*, which is *h* + 2 for a word
 accepted at the top at edge *h*. The word is written to its bank at the first
 edge at or after *q* + 1 at which the bank is neither read nor writing an
 earlier word. Bank reads only happen after beats of even slots, so a bank is
-never read at two consecutive edges. rw_ready is 0 while the partition's reset
-is in effect.
+never read at two consecutive edges.
+
+For the partition's reset, *p0* is the first edge at which its rst_n port is
+sampled 0 and *p1* the first later edge at which it is sampled 1 (*p0* =
+*e0* + 2 and *p1* = *e1* + 2 at the top). rw_ready is sampled 0 at every edge
+from *p0* + 2 to *p1* + 1 and 1 at all others. The banks are read at no edge
+from *p0* + 2 to *p1* + 1. Each bank's queue is cleared at the edges at which rw_ready
+is sampled 0, and until then it goes on writing. A word taken at an edge up
+to *p0* - 1 is therefore written, for traffic that keeps to the rule below.
+A word taken at *p0* or *p0* + 1 is written only if its bank writes it by
+*p0* + 2, and the top sends none at those edges.
 
 Each bank keeps the words that wait for it in a queue of two entries, and
 writes the oldest of them at every edge at which it is not read. A word that
 arrives while the queue holds two words and the bank is read overwrites a
-queued word. Every edge outside the partition's reset at which rw_valid is
-sampled 1 with rw_addr[9:8] = *l* counts as a word for bank *l*, and you must
-keep every bank to the following rule.
+queued word. Every edge at which rw_valid and rw_ready are sampled 1 with
+rw_addr[9:8] = *l* counts as a word for bank *l*, and you must keep every
+bank to the following rule.
 
    In any *n* consecutive edges, a bank takes at most (*n* + 3) / 2 words,
    rounded down.

@@ -338,12 +338,14 @@ piped through registers before its fanout:
 * rst_n goes to a port register in fdc_clkrst, then to one further register
   for each top unit and one for each partition, and fdc_rx registers it once
   more inside. Top units therefore act on a core reset two edges after rst_n is
-  sampled, and partitions three edges after.
+  sampled, and partitions three edges after. The partitions' bank queues act
+  four edges after, from the rw_ready register (see Release 1.2 ECO).
 * cfg_rst_n goes through two cfg_clk registers before the AXI logic and the
   staging set.
 
-At power-up you release rst_n first and hold cfg_rst_n low for at least four
-more cfg_clk cycles. Each reset can also be asserted alone while the other
+At power-up you hold rst_n low for at least two edges, release it first, and
+hold cfg_rst_n low for at least four more cfg_clk cycles. After a power-up
+reset of one edge, rsp_ready is unknown at *e1* + 3. Each reset can also be asserted alone while the other
 domain runs. The core keeps its active set and its response pointer through a
 cfg reset, and the staging set and PENDING, which live in the cfg domain,
 survive a core reset. No port accepts a transfer while the logic behind it is
@@ -641,3 +643,85 @@ release 1.1 the response SRAMs got clock gates too (``a70d307``, for the
 partition's power). The outlines did not move. A later change to the RTL needs a reason from a report,
 a review or a failing test, and is made as an ECO where the frozen database
 must be kept.
+
+
+Release 1.2 ECO
+===============
+
+Release 1.2 changes the function in one place and is made as a functional
+ECO on the signed-off 1.1 databases. Release 1.1 lost a response word at a
+core reset in one case (interface description, section Release 1.1 parts):
+a load at *L* = *e0* - 1 sends the words accepted at *e0* - 2 and *e0* - 1 to
+one bank, the bank is read at *e0* + 1 and *e0* + 3, and its queue is cleared
+at *e0* + 3 while the second word still waits in it.
+
+The fix
+-------
+
+Each bank's queue takes its reset from the partition's rw_ready register in
+place of the partition's own reset register. rw_ready is that reset register
+one edge later, so the queue is cleared one edge later than in 1.1, from
+*e0* + 4. By then it has written every word, because the last word accepted
+before *e0* reaches its bank at *e0* + 1 and the lane reads stop after
+*e0* + 3: a queue holds at most two words, and two of the three edges
+*e0* + 2 to *e0* + 4 are free for writes. The queue is then cleared exactly at
+the edges at which rw_ready is sampled 0, so the partition takes a word only
+where its queue is out of reset. The fix adds no flop. The queue's state is
+unknown after power-up until its first clearing edge, one edge after the
+partition's other registers are reset.
+
+The ID register reads 32'h4644_4302, so that software can tell 1.2 parts from
+1.1 parts.
+
+=========  ================================================  ==============
+Level      Change                                            RTL
+=========  ================================================  ==============
+fdc_rx     reset of the four bank queues taken from rw_ready ``fdc_rx.sv``
+fdc_top    ID value, and the partition's new views           ``fdc_cfg.sv``
+=========  ================================================  ==============
+
+The frozen RTL, testbenches, model, constraints and flow of 1.1 stay as they
+are, and make still rebuilds the 1.1 databases from them. Every change to the
+RTL, the testbenches and the model is a patch in ``eco/``, which make applies
+to a copy under ``build/eco/src``.
+
+ECO flow
+--------
+
+Each level's ECO starts from its 1.1 final database and runs these steps:
+
+1. Synthesis of the patched RTL with the settings of 1.1. That netlist is
+   the reference of the ECO's equivalence check.
+2. The registers whose next state differs between the 1.1 and the patched
+   netlist are found by simulating both on random values at the registers
+   and ports. Each one's fan-in cone is copied from the patched netlist into
+   the database, reusing every cell of the database that computes the same
+   gate from the same nets. Gates that then drive nothing are removed.
+3. Every start cell is locked and the new cells are placed legally in the
+   gaps, so that no start cell moves. Fill is taken out before and put back
+   after.
+4. The touched nets are routed incrementally, and only what the change broke
+   is repaired.
+5. Fill, extraction and every hand-off view, as for 1.1.
+
+The partition keeps 1.1's outline, pins and pin order, so its LEF is 1.1's and
+the top places the same abstract four times. The gated SRAM clock branches
+and the register tree are not touched. The top's ECO takes the ID change and
+the ECO'd partition's views.
+
+ECO targets
+-----------
+
+Each ECO'd level has a sign-off configuration of its own with the limits of
+1.1, 1.1's goals, and a frozen table that keeps ports, pins, pin order,
+outline, placement and clock tree against its 1.1 database. Every figure of
+the budgets above holds on the ECO'd levels.
+
+================  ==========================  =========================
+Figure            fdc_rx                      fdc_top
+================  ==========================  =========================
+Cells added       at most 200                 at most 40
+Cells removed     recorded                    recorded
+Cells moved       recorded                    recorded
+Nets rerouted     recorded                    recorded
+================  ==========================  =========================
