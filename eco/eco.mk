@@ -1,0 +1,129 @@
+# Release 1.2 ECO
+
+ECO := $(BUILD)/eco
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+
+# Patched copy of the sources
+# The frozen RTL, testbenches and model stay as they are, and the patches
+# apply to a copy, which the ECO's synthesis, sign-off and checks read.
+.PHONY: eco-src
+eco-src: $(ECO_SRC)/done
+
+$(ECO_SRC)/done: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/macros/*.v model/*.py)
+	@echo "== patched sources of the ECO"
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl tb model $(ECO_SRC)/
+	cd $(ECO_SRC) && for patch in $(ECO_PATCHES); do \
+	    echo "   $$patch"; patch -p1 --no-backup-if-mismatch --forward < $(CURDIR)/$$patch || exit 1; \
+	done
+	touch $@
+
+# Patched sources of each level
+ECO_RTL_fdc_rx := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RX_RTL))
+ECO_RTL_fdc_top := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
+$(sort $(ECO_RTL_fdc_rx) $(ECO_RTL_fdc_top)): $(ECO_SRC)/done
+
+# Settings of each level
+# The top's ECO reads the ECO'd partition's views, whose LEF keeps the
+# outline and pins of 1.1.
+ECO_MACRO_LEFS_fdc_rx := $(MACRO_LEFS_fdc_rx)
+ECO_MACRO_LIBS_fdc_rx := $(MACRO_LIBS_fdc_rx)
+ECO_MACRO_LEFS_fdc_top := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(ECO)/fdc_rx/views/fdc_rx.lef
+ECO_MACRO_LIBS_fdc_top := $(MACRO_LIBS_fdc_top) $(ECO)/fdc_rx/views/fdc_rx_@CORNER@.lib
+eco_env = LEVEL=$(1) RESULTS=$(ECO)/$(1) MACRO_LEFS="$(ECO_MACRO_LEFS_$(1))" MACRO_LIBS="$(ECO_MACRO_LIBS_$(1))" \
+    CORNERS="$(ROUTED_CORNERS)" HOLD_MARGIN=$(HOLD_MARGIN) HOLD_BUFFER_PERCENT=$(HOLD_BUFFER_PERCENT) \
+    ROUTE_TIME_LIMIT=$(ROUTE_TIME_LIMIT)
+
+ECO_LEVELS := fdc_rx fdc_top
+eco_views = $(ECO)/$(1)/final/$(1).gds $(ECO)/$(1)/views/$(1).lef \
+    $(foreach corner,$(VIEW_CORNERS),$(ECO)/$(1)/views/$(1)_$(corner).lib) \
+    $(foreach mode,$(VIEW_MODES),$(ECO)/$(1)/views/$(1)_$(mode).sdc)
+
+.PHONY: eco eco-rx eco-top
+eco: eco-rx eco-top
+eco-rx: $(call eco_views,fdc_rx)
+eco-top: $(call eco_views,fdc_top)
+
+define eco_rules
+# Synthesis of the patched RTL, with the settings of 1.1
+$(ECO)/$(1)/synth/$(1).sha: $(ECO_RTL_$(1)) tools/synth.tcl constraints/$(1).sdc FORCE
+	$$(call stamp,$(VTS) $(SYNTH_THREADS))
+
+$(ECO)/$(1)/synth/$(1).v: $(ECO)/$(1)/synth/$(1).sha
+	@echo "== synthesis of the patched $(1)"
+	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_SDC=constraints/$(1).sdc SYNTH_THREADS=$(SYNTH_THREADS) \
+	SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS_$(1))" \
+	SYNTH_FILES="$(ECO_RTL_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_RESETS="$(RESETS_$(1))" \
+	$$(synthesize) 2>&1 | tee $$(@D)/synth.log
+
+# Cones of the changed registers
+$(ECO)/$(1)/eco_patch.tcl: $(ECO)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/final/done flow/eco_patch.py
+	@echo "== ECO patch of $(1)"
+	python3 flow/eco_patch.py --before $(BUILD)/$(1)/synth/$(1).v --after $(ECO)/$(1)/synth/$(1).v \
+	    --layout $(BUILD)/$(1)/final/$(1).v --libs $(SLOW_CELL_LIBS) $(MACRO_LIBS_$(1)) $(subst @CORNER@,SS,$(PARTITION_LIBS_$(1))) --out $$@ \
+	    | tee $(ECO)/$(1)/eco_patch.log
+
+# ECO on the 1.1 database
+$(ECO)/$(1)/eco.sha: $(ECO)/$(1)/eco_patch.tcl $(BUILD)/$(1)/final/done flow/eco.tcl flow/load.tcl \
+    constraints/$(1).sdc $(ECO_PARTITION_$(1)) FORCE
+	$$(call stamp,$(ROUTED_SETTINGS))
+
+$(ECO)/$(1)/8_route.odb: $(ECO)/$(1)/eco.sha
+	@echo "== ECO of $(1)"
+	$$(call eco_env,$(1)) ECO_START=$(BUILD)/$(1)/final/$(1).odb ECO_PATCH=$(ECO)/$(1)/eco_patch.tcl \
+	    $$(call pnr,$(ECO)/$(1)/8_eco.log,flow/eco.tcl)
+
+# Fill, extraction and final files
+$(ECO)/$(1)/final.sha: $(ECO)/$(1)/8_route.odb flow/final.tcl flow/clock_report.tcl constraints/$(1).sdc FORCE
+	$$(call stamp,$(ROUTED_SETTINGS))
+
+$(ECO)/$(1)/final/done: $(ECO)/$(1)/final.sha
+	@echo "== fill, extraction and final files of the ECO'd $(1)"
+	@mkdir -p $$(@D)
+	$$(call eco_env,$(1)) ROUTED_DB=$(ECO)/$(1)/8_route.odb $$(call pnr,$(ECO)/$(1)/9_final.log,flow/final.tcl)
+	cd $$(@D) && sha256sum $(1).odb $(1).def $(1).spef $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).spef) > done
+
+# GDS
+$(ECO)/$(1)/final/$(1).gds: $(ECO)/$(1)/final/done flow/gds.py $(ECO_GDS_BLOCKS_$(1))
+	@echo "== GDS of the ECO'd $(1)"
+	klayout -zz -r flow/gds.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd top=$(1) \
+	    -rd def_file=$$(@D)/$(1).def -rd out=$$@ -rd lefs="$(CELL_LEFS) $(ECO_MACRO_LEFS_$(1))" \
+	    -rd cells="$(GDS_LIBS)" -rd blocks="$(ECO_GDS_BLOCKS_$(1))" -rd empty='fake(ram|regfile).*' \
+	    2>&1 | tee $$(@D)/gds.log
+
+# Views, one corner a session
+$(ECO)/$(1)/abstract.sha: $(ECO)/$(1)/final/done flow/abstract.tcl constraints/$(1).sdc FORCE
+	$$(call stamp,$(PNR_THREADS))
+
+$(ECO)/$(1)/views/$(1).lef $(ECO)/$(1)/views/$(1)_SS.lib &: $(ECO)/$(1)/abstract.sha
+	@echo "== abstract of the ECO'd $(1) (SS)"
+	@mkdir -p $$(@D)
+	$$(call eco_env,$(1)) CORNER=SS $$(call pnr,$$(@D)/abstract_SS.log,flow/abstract.tcl)
+
+$(ECO)/$(1)/views/$(1)_%.lib: $(ECO)/$(1)/abstract.sha
+	@echo "== abstract of the ECO'd $(1) ($$*)"
+	@mkdir -p $$(@D)
+	$$(call eco_env,$(1)) CORNER=$$* $$(call pnr,$$(@D)/abstract_$$*.log,flow/abstract.tcl)
+
+$(ECO)/$(1)/sdc_view.sha: $(ECO)/$(1)/final/done flow/sdc_view.tcl flow/load.tcl constraints/$(1).sdc FORCE
+	$$(call stamp,$(PNR_THREADS) $(ROUTED_CORNERS))
+
+$(ECO)/$(1)/views/$(1)_%.sdc: $(ECO)/$(1)/sdc_view.sha
+	@echo "== $$* mode SDC of the ECO'd $(1)"
+	@mkdir -p $$(@D)
+	$$(call eco_env,$(1)) VIEW_MODE=$$* $$(call pnr,$$(@D)/sdc_$$*.log,flow/sdc_view.tcl)
+endef
+
+# The top's ECO waits for the ECO'd partition's views.
+ECO_PARTITION_fdc_top := $(ECO)/fdc_rx/views/fdc_rx.lef $(foreach corner,$(VIEW_CORNERS),$(ECO)/fdc_rx/views/fdc_rx_$(corner).lib)
+ECO_GDS_BLOCKS_fdc_top := $(ECO)/fdc_rx/final/fdc_rx.gds
+$(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
+
+# Equivalence of the ECO'd partition's final netlist with the patched RTL,
+# among the project checks
+.PHONY: equivalence-rx-eco
+equivalence-rx-eco: $(ECO)/fdc_rx/final/done flow/remove_ports.py
+	@echo "== equivalence of the ECO'd fdc_rx netlist with the patched RTL"
+	$(call equivalence,fdc_rx,$(ECO)/fdc_rx/final/fdc_rx.v,$(ECO_RTL_fdc_rx),$(SLOW_CELL_LIBS) $(MACRO_LIBS_fdc_rx),$(ECO)/fdc_rx/synth/stages,$(ECO)/fdc_rx/equivalence_final)
