@@ -271,7 +271,9 @@ puts "ECO: [llength $eco_added] cells added, $eco_reused gates reused, [llength 
 # Place the new cells beside what they connect to
 # Each new cell goes to the mean of its anchors: the driver of each input
 # and each load of its output. Anchors among the new cells move with them,
-# so the places are found over a few rounds.
+# so the places are found over a few rounds. A net of more than eight pins
+# gives no anchor, since its driver is far from most of its loads, and a
+# gate pulled towards it lengthens the short nets that set its delay.
 proc pin_point {iterm} {
     set box [[$iterm getInst] getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -291,7 +293,7 @@ foreach inst $eco_added {
     set list {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || [$net isSpecial]} {
+        if {$net eq "NULL" || [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] > 8} {
             continue
         }
         if {[$iterm isOutputSignal]} {
