@@ -127,3 +127,15 @@ $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 equivalence-rx-eco: $(ECO)/fdc_rx/final/done flow/remove_ports.py
 	@echo "== equivalence of the ECO'd fdc_rx netlist with the patched RTL"
 	$(call equivalence,fdc_rx,$(ECO)/fdc_rx/final/fdc_rx.v,$(ECO_RTL_fdc_rx),$(SLOW_CELL_LIBS) $(MACRO_LIBS_fdc_rx),$(ECO)/fdc_rx/synth/stages,$(ECO)/fdc_rx/equivalence_final)
+
+# Paths to the changed inputs before and after the ECO, for the run records
+.PHONY: eco-paths
+eco-paths: $(ECO)/fdc_rx/final/done $(ECO)/fdc_top/final/done flow/eco_paths.tcl
+	for level in $(ECO_LEVELS); do \
+	    for stage in start eco; do \
+	        db=$$([ $$stage = start ] && echo $(BUILD) || echo $(ECO))/$$level/final/$$level.odb; \
+	        $(call eco_env,$$level) PATHS_DB=$$db ECO_PATCH=$(ECO)/$$level/eco_patch.tcl \
+	            PATHS_REPORT=$(ECO)/$$level/paths_$$stage.rpt \
+	            $(call pnr,$(ECO)/$$level/paths_$$stage.log,flow/eco_paths.tcl) || exit 1; \
+	    done; \
+	done
