@@ -352,12 +352,14 @@ foreach inst $eco_added {
 }
 
 # Repair what the change broke
-# The start cells are dont_touch for the repair, so that it sizes and
-# buffers only the new logic. Untouched nets keep their extracted
-# parasitics, and the changed ones are estimated.
+# The start cells are locked and dont_touch from here to legalization, so
+# that the repair sizes and buffers only the new logic and its legalizer
+# moves no start cell. Untouched nets keep their extracted parasitics, and
+# the changed ones are estimated.
 set held_cells {}
 dict for {name status} $start_insts {
     set inst [$block findInst $name]
+    $inst setPlacementStatus LOCKED
     if {![$inst isDoNotTouch]} {
         $inst setDoNotTouch 1
         lappend held_cells $inst
@@ -387,9 +389,6 @@ puts "ECO: [llength $eco_added] cells after repair"
 
 # Legalize with every start cell locked
 # Only the new cells move. The start cells get their own status back.
-dict for {name status} $start_insts {
-    [$block findInst $name] setPlacementStatus LOCKED
-}
 detailed_placement
 dict for {name status} $start_insts {
     [$block findInst $name] setPlacementStatus $status
