@@ -5,8 +5,10 @@ Gyongyos-FDC design review
 The architecture plan was reviewed before design work, against the
 requirements, by working concrete cases through it. A second review of the
 revised plan found four more cases (S1 to S4), and tests and the power
-report of the first signed-off layout found M17 to M20. Every fix below is in
-the specification and the interface description.
+report of the first signed-off layout found M17 to M20. The core-reset rule
+of release 1.2 and its ECO plan were reviewed in the same way (E1 to E8,
+at the end). Every fix below is in the specification and the interface
+description.
 
 Bench runs are named by their testbench run names, model tests by their
 function in the model's self-test, and runs by the project's own scripts or
@@ -274,3 +276,86 @@ Minor findings
        branch's cells on extracted wires. The stage fails if a pin is still
        early.
      - post-route stage report, clock budget check (run rx-power)
+
+
+Release 1.2 review
+==================
+
+The new core-reset rule and the ECO plan were read against the
+requirements, and these cases were worked edge by edge on the patched RTL:
+resets of one and of several edges, a second reset while the queues still
+write, loads at *L* = *e0* - 1, at *e0* and inside the reset, the first word
+after the reset, the four-state check, and the partition alone at its ports.
+The rule held at the top in every case. The findings are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - E1
+     - The patch changes the ID register but not the testbench's expected
+       value, so every testbench run on the patched RTL fails at its first
+       ID read (46444302 read, 46444301 expected).
+     - major
+     - The testbench patch sets the expected ID to 32'h4644_4302.
+     - sign-off bench of both ECO configurations
+   * - E2
+     - No test tells 1.1 from 1.2: words accepted at *e0* - 2 and *e0* - 1
+       after a load at *L* = *e0* - 1 reach one bank at *e0* and *e0* + 1,
+       the bank is read at *e0* + 1 and *e0* + 3, and 1.1 clears the queue
+       at *e0* + 3 with the second word in it. A mutant that puts the old
+       reset back would survive.
+     - major
+     - Directed tests of that case and its neighbours at the top and at the
+       partition's ports, run once on the 1.1 RTL, where they fail.
+     - reset_load_edge (top), reset_queue (partition)
+   * - E3
+     - make signoff judged only the 1.1 configurations, and make checks ran
+       the four-state, floorplan and equivalence checks on 1.1 alone.
+     - major
+     - make signoff builds the ECO and judges all four configurations, and
+       make checks runs every own check on the ECO'd levels too.
+     - make signoff (release 1.2)
+   * - E4
+     - The specification said the queue's state is unknown until two edges
+       after the partition's other registers are reset. It is one edge:
+       xb_valid_q is cleared at *e0* + 3 and the queue at *e0* + 4.
+     - minor
+     - Text corrected, and the reset section says that the queues act four
+       edges after rst_n is sampled.
+     - four-state check on the patched RTL
+   * - E5
+     - A word taken at *p0* after words at *p0* - 2 and *p0* - 1, with reads
+       at *p0* - 1 and *p0* + 1, is lost although the words ahead of it are
+       written by *p0* + 2, as the text then promised.
+     - minor
+     - The text says that such a word is written only if its bank writes it
+       by *p0* + 2.
+     - reset_queue (partition)
+   * - E6
+     - The traffic rule counted every edge outside the partition's reset,
+       which leaves out *p0* and *p0* + 1, where rw_ready is 1 and the queue
+       takes words. Four words from *p0* - 2 to *p0* + 1 overflow a queue.
+     - minor
+     - The rule counts every edge at which rw_valid and rw_ready are 1.
+     - bank assertion, rule_edge (partition)
+   * - E7
+     - The note on 1.1 parts was exact at the top only. At the partition's
+       ports 1.1 clears from *p0* + 1 and loses a word taken at *p0* + 1,
+       and one taken at *p0* - 1 behind two others.
+     - minor
+     - The note gives both.
+     - reset_queue on the 1.1 RTL
+   * - E8
+     - After a power-up reset of one edge, rsp_ready is unknown at *e1* + 3
+       (1.1 and 1.2 alike). The four-state check holds the reset for eight
+       edges and does not see it.
+     - minor
+     - A power-up reset must last at least two edges, and the specification
+       says so.
+     - four-state check (eight edges)
