@@ -186,7 +186,7 @@ diff -ru a/tb/fdc_rx_tb.sv b/tb/fdc_rx_tb.sv
 diff -ru a/tb/fdc_tb.sv b/tb/fdc_tb.sv
 --- a/tb/fdc_tb.sv
 +++ b/tb/fdc_tb.sv
-@@ -1721,6 +1721,189 @@
+@@ -1721,6 +1721,196 @@
      if (blocks_checked < 4) fail($sformatf("only %0d blocks checked", blocks_checked));
    endtask
  
@@ -201,10 +201,11 @@ diff -ru a/tb/fdc_tb.sv b/tb/fdc_tb.sv
 +  fdc_block load_case_block = null;
 +
 +  // RSP_ADDR load at L = e0 + load_offset with words accepted at every edge from e0 + first_word to e0 - 1
-+  // The word of L - 1 and the word of L go to one bank. The block cut by the reset has read cycle
-+  // first_read at e0 + 1, and reads_first and reads_second say where it must read by the schedule.
-+  task automatic reset_load_case(int load_offset, int first_word, int first_read, bit reads_first, bit reads_second,
-+                                 int low_edges, int second_edges);
++  // The word of L - 1 and the word of L go to one bank, the first of them into queue entry `entry`. The
++  // block cut by the reset has read cycle first_read at e0 + 1, and reads_first and reads_second say
++  // where it must read by the schedule.
++  task automatic reset_load_case(int load_offset, int first_word, int entry, int first_read, bit reads_first,
++                                 bit reads_second, int low_edges, int second_edges);
 +    fdc_block cut;
 +    fdc_block check;
 +    int receiver;
@@ -224,7 +225,7 @@ diff -ru a/tb/fdc_tb.sv b/tb/fdc_tb.sv
 +    logic [95:0] words [$];
 +    logic [31:0] with_word [$];
 +    logic [31:0] without_word [$];
-+    rsp_entry_t entry;
++    rsp_entry_t logged;
 +    string accepts;
 +    string reads;
 +    bit complete;
@@ -233,11 +234,16 @@ diff -ru a/tb/fdc_tb.sv b/tb/fdc_tb.sv
 +    string outcome;
 +
 +    // pick the old pointer and the loaded address in one bank
++    // The two differ in bank address bit 2, so that a stray bit between the queue entries shows.
 +    receiver = random_below(RXS);
 +    lane = random_below(4);
 +    old_pointer = word_address(receiver, random_below(4), 4 * random_below(BINS / 4) + lane);
-+    do load_address = word_address(receiver, random_below(4), 4 * random_below(BINS / 4) + lane);
-+    while (load_address == old_pointer);
++    load_address = word_address(receiver, random_below(4), 4 * random_below(BINS / 4) + lane);
++    if (((load_address ^ old_pointer) & 16) == 0) load_address = load_address ^ 16;
++
++    // pad the bank to the word count that puts the pair's first word into `entry`
++    if (bank_words(receiver, lane) % 2 != entry)
++      send_words_at(word_address(receiver, random_below(4), 4 * random_below(BINS / 4) + lane), 1);
 +    words_before = load_offset - first_word;
 +    start_pointer = (old_pointer - words_before + 1 + WORDS) % WORDS;
 +    load_pointer(start_pointer);
@@ -290,8 +296,8 @@ diff -ru a/tb/fdc_tb.sv b/tb/fdc_tb.sv
 +    reads = "";
 +    for (int edge_number = first_low - 3; edge_number <= first_low + 3; edge_number++)
 +      if (block_reads_at(cut, edge_number)) reads = {reads, $sformatf(" %0d", edge_number)};
-+    $display("edge %0d: e0 %0d, e1 %0d, L %0d, words accepted at%s, bank reads at%s (block %0d)", cycle, first_low,
-+             first_high, load_edge, accepts, reads, cut.number);
++    $display("edge %0d: e0 %0d, e1 %0d, L %0d, words accepted at%s, bank reads at%s (block %0d), first of the pair in queue entry %0d",
++             cycle, first_low, first_high, load_edge, accepts, reads, cut.number, entry);
 +
 +    // read the words back in the first block after the reset
 +    commit(OKAY);
@@ -306,9 +312,9 @@ diff -ru a/tb/fdc_tb.sv b/tb/fdc_tb.sv
 +      k = addresses[i] % BINS;
 +      beat = expected_beat(check, k, complete);
 +      with_word.push_back(beat[32*r +: 32]);
-+      entry = rsp_log[addresses[i]].pop_back();
++      logged = rsp_log[addresses[i]].pop_back();
 +      beat = expected_beat(check, k, complete);
-+      rsp_log[addresses[i]].push_back(entry);
++      rsp_log[addresses[i]].push_back(logged);
 +      without_word.push_back(beat[32*r +: 32]);
 +      if (with_word[i] === without_word[i])
 +        fail($sformatf("bench: block %0d bin %0d receiver %0d does not depend on the word at %03h", check.number, k, r,
@@ -354,29 +360,30 @@ diff -ru a/tb/fdc_tb.sv b/tb/fdc_tb.sv
 +    // words at e0 - 2 and e0 - 1 to one bank, read at e0 + 1 and e0 + 3
 +    first_read = 2 * random_below(254) + 2;
 +    $display("edge %0d: load at e0 - 1, reads at e0 + 1 and e0 + 3, reset of two edges", cycle);
-+    reset_load_case(-1, -2, first_read, 1'b1, 1'b1, 2, 0);
++    reset_load_case(-1, -2, 1, first_read, 1'b1, 1'b1, 2, 0);
++    reset_load_case(-1, -2, 0, first_read, 1'b1, 1'b1, 2, 0);
 +    $display("edge %0d: reads at e0 + 1 alone", cycle);
-+    reset_load_case(-1, -2, BEATS - 2, 1'b1, 1'b0, 2, 0);
++    reset_load_case(-1, -2, 1, BEATS - 2, 1'b1, 1'b0, 2, 0);
 +    $display("edge %0d: reads at e0 + 3 alone", cycle);
-+    reset_load_case(-1, -2, -2, 1'b0, 1'b1, 2, 0);
++    reset_load_case(-1, -2, 1, -2, 1'b0, 1'b1, 2, 0);
 +    $display("edge %0d: reset of one edge", cycle);
-+    reset_load_case(-1, -2, first_read, 1'b1, 1'b1, 1, 0);
++    reset_load_case(-1, -2, 1, first_read, 1'b1, 1'b1, 1, 0);
 +    $display("edge %0d: reset of twelve edges", cycle);
-+    reset_load_case(-1, -2, first_read, 1'b1, 1'b1, 12, 0);
++    reset_load_case(-1, -2, 0, first_read, 1'b1, 1'b1, 12, 0);
 +    $display("edge %0d: a word at e0 - 3 ahead of the pair", cycle);
-+    reset_load_case(-1, -3, first_read, 1'b1, 1'b1, 2, 0);
++    reset_load_case(-1, -3, 1, first_read, 1'b1, 1'b1, 2, 0);
 +    $display("edge %0d: load at e0 - 2, so the pair is at e0 - 3 and e0 - 2", cycle);
-+    reset_load_case(-2, -3, first_read, 1'b1, 1'b1, 2, 0);
++    reset_load_case(-2, -3, 1, first_read, 1'b1, 1'b1, 2, 0);
 +    // The reads stop at e0 + 3, so the second reset begins before the queue writes the last word at e0 + 4.
 +    $display("edge %0d: reset of one edge, then a second from e1 + 1 while the queue still writes", cycle);
-+    reset_load_case(-1, -2, 0, 1'b1, 1'b1, 1, 6);
-+    if (blocks_checked - checked < 8) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
++    reset_load_case(-1, -2, 1, 0, 1'b1, 1'b1, 1, 6);
++    if (blocks_checked - checked < 9) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
 +  endtask
 +
    // watchdog and run selection
  
    int watchdog_cycles = 60000;
-@@ -1738,6 +1921,7 @@
+@@ -1738,6 +1928,7 @@
  
    initial begin
      int seed;
@@ -384,7 +391,7 @@ diff -ru a/tb/fdc_tb.sv b/tb/fdc_tb.sv
      logic [63:0] mixed;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
-@@ -1766,9 +1950,16 @@
+@@ -1766,9 +1957,16 @@
        "axi_map": run_axi_map();
        "rsp_load": run_rsp_load();
        "reset_pulse": run_reset_pulse();
