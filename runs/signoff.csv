@@ -12,6 +12,19 @@ fdc_rx,setup_slack_ns,0.03397
 fdc_rx,synth_cells,15144
 fdc_rx,timed_endpoints,10956
 fdc_rx,wire_length_um,103641
+fdc_rx_eco,bench_block_cycles,512
+fdc_rx_eco,cell_area_um2,2524.77
+fdc_rx_eco,core_area_um2,15079.2
+fdc_rx_eco,die_area_um2,15126.3
+fdc_rx_eco,excepted_endpoints,0
+fdc_rx_eco,exceptions,1
+fdc_rx_eco,hold_slack_ns,0.005711
+fdc_rx_eco,period_ns,0.941
+fdc_rx_eco,power_mw,28.919
+fdc_rx_eco,setup_slack_ns,0.034014
+fdc_rx_eco,synth_cells,15314
+fdc_rx_eco,timed_endpoints,10956
+fdc_rx_eco,wire_length_um,104061
 fdc_top,bench_block_cycles,512
 fdc_top,cell_area_um2,2236.83
 fdc_top,core_area_um2,10932.6
@@ -25,3 +38,16 @@ fdc_top,setup_slack_ns,0.080692
 fdc_top,synth_cells,10315
 fdc_top,timed_endpoints,17422
 fdc_top,wire_length_um,203382
+fdc_top_eco,bench_block_cycles,512
+fdc_top_eco,cell_area_um2,2237.05
+fdc_top_eco,core_area_um2,10932.6
+fdc_top_eco,die_area_um2,82801.7
+fdc_top_eco,excepted_endpoints,0
+fdc_top_eco,exceptions,1
+fdc_top_eco,hold_slack_ns,0.006541
+fdc_top_eco,period_ns,0.941
+fdc_top_eco,power_mw,195.045
+fdc_top_eco,setup_slack_ns,0.080692
+fdc_top_eco,synth_cells,10206
+fdc_top_eco,timed_endpoints,17422
+fdc_top_eco,wire_length_um,203414
