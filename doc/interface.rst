@@ -283,10 +283,11 @@ has been made (see `Response address load`_).
 
 The banks keep their queues through the first edges of the reset. The last
 word accepted before *e0* reaches its bank at *e0* + 1, and the partitions
-stop reading their banks after *e0* + 3, so a queue has written every word by
-*e0* + 4. Each queue is cleared at every edge from *e0* + 4 to *e1* + 3, the
-edges at which the partition's rw_ready is sampled 0 (`Partition ports`_).
-After a reset of one edge that is *e0* + 4 alone.
+stop reading their banks after *e0* + 3. Each queue is cleared at every edge
+from *e0* + 4 to *e1* + 3, the edges at which the partition's rw_ready is
+sampled 0 (`Partition ports`_), and at *e0* + 4 it still writes its oldest
+word before it is cleared, so every word has been written by then. After a
+reset of one edge the queues are cleared at *e0* + 4 alone.
 
 The out beats of the interrupted block that are due at edges up to
 *e0* + ``OUT_TAIL`` by the rule of `Output`_ are driven as usual, and those
@@ -384,11 +385,14 @@ For the partition's reset, *p0* is the first edge at which its rst_n port is
 sampled 0 and *p1* the first later edge at which it is sampled 1 (*p0* =
 *e0* + 2 and *p1* = *e1* + 2 at the top). rw_ready is sampled 0 at every edge
 from *p0* + 2 to *p1* + 1 and 1 at all others. The banks are read at no edge
-from *p0* + 2 to *p1* + 1. Each bank's queue is cleared at the edges at which rw_ready
-is sampled 0, and until then it goes on writing. A word taken at an edge up
-to *p0* - 1 is therefore written, for traffic that keeps to the rule below.
-A word taken at *p0* or *p0* + 1 is written only if its bank writes it by
-*p0* + 2, and the top sends none at those edges.
+from *p0* + 2 to *p1* + 1. Each bank's queue is cleared at the edges at
+which rw_ready is sampled 0. Until then it goes on writing, and at the first
+of those edges it still writes its oldest word before it is cleared. A word
+taken at an edge up to *p0* - 1 is therefore written, for traffic that keeps
+to the rule below. A word taken at *p0* or *p0* + 1 is written only if its
+bank writes it by *p0* + 2, and the top sends none at those edges. Bins due
+at edges up to *p0* are driven as usual, and from *p0* + 1 bin_valid is 0
+until the first group after the reset.
 
 Each bank keeps the words that wait for it in a queue of two entries, and
 writes the oldest of them at every edge at which it is not read. A word that
