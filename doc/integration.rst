@@ -110,6 +110,21 @@ capacitance (0.95 fF at SS, from 2.41 fF) and the arcs of the new build.
 The outlines, pins and layers of both levels are those of 1.0, and so are
 the top's LEF and constraints.
 
+Release 1.2 is an ECO of both levels. Take its views from
+``build/eco/fdc_rx/`` and ``build/eco/fdc_top/``, which ``make views``
+builds after the 1.1 views and which have the same file names. The
+partition's LEF is byte for byte that of 1.1, so the top places the same
+abstract. The partition's netlist, DEF, GDS, SPEF and Liberty views carry
+the new queue reset logic (31 cells added and 23 removed in each
+placement), and the top's carry three cells that change the ID register's
+read value to 32'h4644_4302. The outlines, pins, pin order, layers, clock
+trees and every other cell's place are those of 1.1, which the sign-off
+frozen check confirms. The port budgets, clock latencies, power and the
+figures below hold for both releases. In the release 1.2 run the ECO moved
+two of them by 0.1 ps, the partitions' SRAM clock pins at SS (10.3 to
+10.4 ps after the earliest flop) and the flat skew at FF (33.3 to 33.4 ps),
+and no other.
+
 Timing through an SRAM rests on the PDK's typical-only Liberty views of both
 macros, which the constraints derate by 10% at every corner. Every such path
 in the Liberty views and in your timing is therefore an estimate. The
