@@ -116,9 +116,9 @@ check the commit out into a fresh clone and run `make signoff` there, with
 builds, and `signoff/fdc_rx.toml` and `signoff/fdc_top.toml` sign them off.
 
 The sign-off rtl check of each partition notes that it is not a full
-proof: 417 of 8,112 compare points of the 1.1 RTL (the lanes' product bits
-and one accumulator bit in each lane) rest on 64 random runs of 20,000
-cycles. The project's equivalence check compares the partition's placed
+proof: 417 of 8,112 compare points (the lanes' product bits and one
+accumulator bit in each lane) rest on 64 random runs of 20,000 cycles, in
+1.1 and in the ECO'd partition alike. The project's equivalence check compares the partition's placed
 netlist (`make equivalence-rx`, in CI), its routed 1.1 netlist (`make
 equivalence-rx-final`) and its ECO'd netlist against the patched RTL
 (`make equivalence-rx-eco`, both in `make checks`) as a whole: all
