@@ -7,7 +7,7 @@ requirements, by working concrete cases through it. A second review of the
 revised plan found four more cases (S1 to S4), and tests and the power
 report of the first signed-off layout found M17 to M20. The core-reset rule
 of release 1.2 and its ECO plan were reviewed in the same way (E1 to E8,
-at the end). Every fix below is in the specification and the interface
+at the end), and writing its tests found E9 and E10. Every fix below is in the specification and the interface
 description.
 
 Bench runs are named by their testbench run names, model tests by their
@@ -359,3 +359,19 @@ The rule held at the top in every case. The findings are these.
      - A power-up reset must last at least two edges, and the specification
        says so.
      - four-state check (eight edges)
+   * - E9
+     - Found while writing the tests: the interface description said that a
+       queue goes on writing until it is cleared, but it also writes its
+       oldest word at the first clearing edge (*e0* + 4, *p0* + 2), and the
+       mended case rests on that write.
+     - minor
+     - The text says so at the top and at the partition's ports.
+     - reset_load_edge, reset_queue
+   * - E10
+     - Found while writing the tests: what bin_valid does during a
+       partition reset was not stated. The RTL drives no bin from
+       *p0* + 1 until the first group after the reset.
+     - minor
+     - The partition's port section states it.
+     - top testbench out beats (core_reset); not checked at the partition's
+       ports (open)
