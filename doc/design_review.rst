@@ -8,7 +8,8 @@ revised plan found four more cases (S1 to S4), and tests and the power
 report of the first signed-off layout found M17 to M20. The core-reset rule
 of release 1.2 and its ECO plan were reviewed in the same way (E1 to E8,
 at the end), and writing its tests found E9 and E10. Every fix below is in
-the specification and the interface description.
+the specification and the interface description, or, where a row says so,
+in the testbench patch or the make rules.
 
 Bench runs are named by their testbench run names, model tests by their
 function in the model's self-test, and runs by the project's own scripts or
