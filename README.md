@@ -79,7 +79,7 @@ typical-only views (derated by 10%) and are estimates.
 | ECO: cells removed, moved, resized | recorded | fdc_rx 23 removed (the old reset gates, excepted by name), 0 moved, 0 resized; fdc_top 0, 0, 0 | sign-off frozen and goals |
 | ECO: nets rerouted | recorded | fdc_rx 116, fdc_top 7 | sign-off frozen and goals |
 | ECO: frozen | ports, pins, pin order, outline, placement, clock tree as 1.1 | kept at both levels | sign-off frozen |
-| Function | no word accepted before a core reset is lost | reset_load_edge (top) and reset_queue (partition) pass, and fail on the 1.1 RTL | sign-off bench; run record eco-1.2 |
+| Function | no word accepted before a core reset is lost | reset_load_edge (top) and reset_queue (partition) pass, and fail on the 1.1 RTL | sign-off bench (top), coverage and mutants (the partition's extra testbench); run record eco-1.2 |
 | Size | planned 15,300 cells a partition, 10,200 top | 15,314 and 10,206 synthesized from the patched RTL | sign-off size |
 
 Open:
@@ -118,8 +118,9 @@ builds, and `signoff/fdc_rx.toml` and `signoff/fdc_top.toml` sign them off.
 The sign-off rtl check of each partition notes that it is not a full
 proof: 417 of 8,112 compare points (the lanes' product bits and one
 accumulator bit in each lane) rest on 64 random runs of 20,000 cycles, in
-1.1 and in the ECO'd partition alike. The project's equivalence check compares the partition's placed
-netlist (`make equivalence-rx`, in CI), its routed 1.1 netlist (`make
+1.1 and in the ECO'd partition alike. The project's equivalence check
+compares the partition's placed netlist (`make equivalence-rx`, in CI),
+its routed 1.1 netlist (`make
 equivalence-rx-final`) and its ECO'd netlist against the patched RTL
 (`make equivalence-rx-eco`, both in `make checks`) as a whole: all
 outputs and SRAM pins equal with registers free, scan_en held at 0, and a
