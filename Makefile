@@ -269,7 +269,7 @@ VIEW_MODES := func shift
 sdc_views = $(foreach mode,$(VIEW_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
 
 .PHONY: views
-views: final-rx final-top $(call sdc_views,fdc_rx) $(call sdc_views,fdc_top) eco
+views: final-rx final-top $(call sdc_views,fdc_rx) $(call sdc_views,fdc_top)
 
 $(BUILD)/%/sdc_view.sha: $(BUILD)/%/final/done flow/sdc_view.tcl flow/load.tcl constraints/%.sdc FORCE
 	$(call stamp,$(PNR_THREADS) $(ROUTED_CORNERS))
@@ -299,13 +299,12 @@ $(BUILD)/%.png: $(BUILD)/$$(dir $$*)done flow/picture.tcl
 	MACRO_LEFS="$(MACRO_LEFS_$(*F))" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # Sign-off
-# Every level is rebuilt with all its views, the 1.1 base and the 1.2 ECO,
-# then judged one at a time, partition first, since the top's power and IR
-# take the partition's power from its own run. A failing level does not stop
-# the next one, but fails the target. A release run passes
-# SIGNOFF_OPTIONS=--release.
+# Both levels are rebuilt with all their views, then judged one at a time,
+# partition first, since the top's power and IR take the partition's power
+# from its own run. A failing level does not stop the next one, but fails
+# the target. A release run passes SIGNOFF_OPTIONS=--release.
 SIGNOFF_OPTIONS ?=
-SIGNOFF_LEVELS := fdc_rx fdc_top fdc_rx_eco fdc_top_eco
+SIGNOFF_LEVELS := fdc_rx fdc_top
 .PHONY: signoff
 signoff: views
 	@status=0; \
@@ -342,7 +341,7 @@ clean-rx:
 clean-top:
 	rm -rf $(TOP)
 
-# Release 1.2 ECO
+# Functional ECO on a routed database
 include eco/eco.mk
 
 # Project checks and CI

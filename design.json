@@ -58,7 +58,7 @@
       "+test=rsp_timing",
       "+test=snapshot",
       "+test=axi_map",
-      "+test=rsp_load",
+      "+test=rsp_load +then=reset_load_edge",
       "+test=reset_pulse"
     ]
   },

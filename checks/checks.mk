@@ -5,10 +5,7 @@ PYTHON ?= python3
 .PHONY: checks ci
 
 # Run the project's own checks on the built levels
-# Every check runs, on the 1.1 levels and then on the ECO'd ones, and the
-# target fails if any of them failed.
-ECO_TIMING_FILES = --top-netlist $(ECO)/fdc_top/final/fdc_top.v --top-spef $(ECO)/fdc_top/final/fdc_top.spef \
-    --rx-netlist $(ECO)/fdc_rx/final/fdc_rx.v --rx-spef $(ECO)/fdc_rx/final/fdc_rx.spef --out $(BUILD)/checks_eco
+# Every check runs, and the target fails if any of them failed.
 checks:
 	@status=0; \
 	for check in \
@@ -22,16 +19,7 @@ checks:
 	    "$(PYTHON) checks/flat_timing.py" \
 	    "$(PYTHON) checks/clock_budget.py" \
 	    "$(PYTHON) checks/cell_mix.py" \
-	    "$(MAKE) --no-print-directory equivalence-rx-final" \
-	    "$(PYTHON) checks/floorplan.py fdc_rx --def $(ECO)/fdc_rx/final/fdc_rx.def" \
-	    "$(PYTHON) checks/floorplan.py fdc_top --def $(ECO)/fdc_top/final/fdc_top.def" \
-	    "$(PYTHON) checks/scan_shift.py fdc_rx --def $(ECO)/fdc_rx/final/fdc_rx.def --work $(BUILD)/checks/scan_eco_fdc_rx" \
-	    "$(PYTHON) checks/scan_shift.py fdc_top --def $(ECO)/fdc_top/final/fdc_top.def --work $(BUILD)/checks/scan_eco_fdc_top" \
-	    "bash checks/four_state.sh --rtl $(ECO_SRC)/rtl --work $(BUILD)/checks/four_state_eco" \
-	    "$(PYTHON) checks/flat_timing.py $(ECO_TIMING_FILES)" \
-	    "$(PYTHON) checks/clock_budget.py $(ECO_TIMING_FILES)" \
-	    "$(PYTHON) checks/cell_mix.py --rx-def $(ECO)/fdc_rx/final/fdc_rx.def --top-def $(ECO)/fdc_top/final/fdc_top.def" \
-	    "$(MAKE) --no-print-directory equivalence-rx-eco"; do \
+	    "$(MAKE) --no-print-directory equivalence-rx-final"; do \
 	  echo "== $$check"; \
 	  $$check || { status=1; echo "== FAILED: $$check"; }; \
 	done; \

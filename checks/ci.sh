@@ -51,13 +51,6 @@ step four-state bash checks/four_state.sh
 step property make property-bank
 step check-tests /usr/bin/python3 -m pytest -q tests/checks
 
-# Run the ECO's testbenches on the patched copy
-# They start once the flow's steps are done, so that the machine keeps to
-# its cores beside the function checks.
-step eco-src make eco-src
-step eco-bench-top signoff run signoff/fdc_top_eco.toml -j 4 --only lock,design,bench --out "$out/fdc_top_eco.bench"
-step eco-bench-rx signoff run signoff/fdc_rx_eco.toml -j 4 --only lock,design,bench --out "$out/fdc_rx_eco.bench"
-
 # Collect the function checks
 for level in fdc_top fdc_rx; do
   echo "== function checks of $level"

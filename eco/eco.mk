@@ -1,33 +1,27 @@
-# Release 1.2 ECO
+# Functional ECO on a routed database
+#
+# The ECO synthesizes the changed RTL with the settings of the build, finds
+# the registers whose inputs changed, copies their new cones into the start
+# database and routes what it touched. ECO_BASE names the folder that holds
+# the start levels (their synth/ and final/ folders, as the build writes
+# them), ECO_RTL the folder of the changed RTL, and ECO_LEVELS the levels to
+# change, the partition first. With the defaults, the start is this build's
+# final layout and the RTL is rtl/, which then gives an empty patch.
+#
+#     make eco ECO_BASE=/path/to/release/build ECO_RTL=/path/to/changed/rtl
 
 ECO := $(BUILD)/eco
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_BASE ?= $(BUILD)
+ECO_RTL ?= rtl
+ECO_LEVELS ?= fdc_rx fdc_top
 
-# Patched copy of the sources
-# The frozen RTL, testbenches and model stay as they are, and the patches
-# apply to a copy, which the ECO's synthesis, sign-off and checks read.
-.PHONY: eco-src
-eco-src: $(ECO_SRC)/done
-
-$(ECO_SRC)/done: $(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tb/macros/*.v model/*.py)
-	@echo "== patched sources of the ECO"
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl tb model $(ECO_SRC)/
-	cd $(ECO_SRC) && for patch in $(ECO_PATCHES); do \
-	    echo "   $$patch"; patch -p1 --no-backup-if-mismatch --forward < $(CURDIR)/$$patch || exit 1; \
-	done
-	touch $@
-
-# Patched sources of each level
-ECO_RTL_fdc_rx := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RX_RTL))
-ECO_RTL_fdc_top := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(TOP_RTL))
-$(sort $(ECO_RTL_fdc_rx) $(ECO_RTL_fdc_top)): $(ECO_SRC)/done
+# Changed sources of each level
+ECO_RTL_fdc_rx := $(patsubst rtl/%,$(ECO_RTL)/%,$(RX_RTL))
+ECO_RTL_fdc_top := $(patsubst rtl/%,$(ECO_RTL)/%,$(TOP_RTL))
 
 # Settings of each level
 # The top's ECO reads the ECO'd partition's views, whose LEF keeps the
-# outline and pins of 1.1.
+# start's outline and pins.
 ECO_MACRO_LEFS_fdc_rx := $(MACRO_LEFS_fdc_rx)
 ECO_MACRO_LIBS_fdc_rx := $(MACRO_LIBS_fdc_rx)
 ECO_MACRO_LEFS_fdc_top := $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(ECO)/fdc_rx/views/fdc_rx.lef
@@ -47,32 +41,32 @@ eco-rx: $(call eco_views,fdc_rx)
 eco-top: $(call eco_views,fdc_top)
 
 define eco_rules
-# Synthesis of the patched RTL, with the settings of 1.1
+# Synthesis of the changed RTL, with the settings of the build
 $(ECO)/$(1)/synth/$(1).sha: $(ECO_RTL_$(1)) tools/synth.tcl constraints/$(1).sdc FORCE
 	$$(call stamp,$(VTS) $(SYNTH_THREADS))
 
 $(ECO)/$(1)/synth/$(1).v: $(ECO)/$(1)/synth/$(1).sha
-	@echo "== synthesis of the patched $(1)"
+	@echo "== synthesis of the changed $(1)"
 	SYNTH_TOP=$(1) SYNTH_OUT=$$(@D) SYNTH_SDC=constraints/$(1).sdc SYNTH_THREADS=$(SYNTH_THREADS) \
 	SYNTH_CELL_LIBS="$(SLOW_CELL_LIBS)" SYNTH_MACRO_LIBS="$(MACRO_LIBS_$(1))" \
 	SYNTH_FILES="$(ECO_RTL_$(1))" SYNTH_BLACKBOXES="$(BLACKBOXES_$(1))" SYNTH_RESETS="$(RESETS_$(1))" \
 	$$(synthesize) 2>&1 | tee $$(@D)/synth.log
 
 # Cones of the changed registers
-$(ECO)/$(1)/eco_patch.tcl: $(ECO)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/final/done flow/eco_patch.py
+$(ECO)/$(1)/eco_patch.tcl: $(ECO)/$(1)/synth/$(1).v $(ECO_BASE)/$(1)/synth/$(1).v $(ECO_BASE)/$(1)/final/done flow/eco_patch.py
 	@echo "== ECO patch of $(1)"
-	python3 flow/eco_patch.py --before $(BUILD)/$(1)/synth/$(1).v --after $(ECO)/$(1)/synth/$(1).v \
-	    --layout $(BUILD)/$(1)/final/$(1).v --libs $(SLOW_CELL_LIBS) $(MACRO_LIBS_$(1)) $(subst @CORNER@,SS,$(PARTITION_LIBS_$(1))) --out $$@ \
+	python3 flow/eco_patch.py --before $(ECO_BASE)/$(1)/synth/$(1).v --after $(ECO)/$(1)/synth/$(1).v \
+	    --layout $(ECO_BASE)/$(1)/final/$(1).v --libs $(SLOW_CELL_LIBS) $(MACRO_LIBS_$(1)) $(subst @CORNER@,SS,$(PARTITION_LIBS_$(1))) --out $$@ \
 	    | tee $(ECO)/$(1)/eco_patch.log
 
-# ECO on the 1.1 database
-$(ECO)/$(1)/eco.sha: $(ECO)/$(1)/eco_patch.tcl $(BUILD)/$(1)/final/done flow/eco.tcl flow/load.tcl \
+# ECO on the start database
+$(ECO)/$(1)/eco.sha: $(ECO)/$(1)/eco_patch.tcl $(ECO_BASE)/$(1)/final/done flow/eco.tcl flow/load.tcl \
     constraints/$(1).sdc $(ECO_PARTITION_$(1)) FORCE
 	$$(call stamp,$(ROUTED_SETTINGS))
 
 $(ECO)/$(1)/8_route.odb: $(ECO)/$(1)/eco.sha
 	@echo "== ECO of $(1)"
-	$$(call eco_env,$(1)) ECO_START=$(BUILD)/$(1)/final/$(1).odb ECO_PATCH=$(ECO)/$(1)/eco_patch.tcl \
+	$$(call eco_env,$(1)) ECO_START=$(ECO_BASE)/$(1)/final/$(1).odb ECO_PATCH=$(ECO)/$(1)/eco_patch.tcl \
 	    $$(call pnr,$(ECO)/$(1)/8_eco.log,flow/eco.tcl)
 
 # Fill, extraction and final files
@@ -121,11 +115,10 @@ ECO_PARTITION_fdc_top := $(ECO)/fdc_rx/views/fdc_rx.lef $(foreach corner,$(VIEW_
 ECO_GDS_BLOCKS_fdc_top := $(ECO)/fdc_rx/final/fdc_rx.gds
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
 
-# Equivalence of the ECO'd partition's final netlist with the patched RTL,
-# among the project checks
+# Equivalence of the ECO'd partition's final netlist with the changed RTL
 .PHONY: equivalence-rx-eco
 equivalence-rx-eco: $(ECO)/fdc_rx/final/done flow/remove_ports.py
-	@echo "== equivalence of the ECO'd fdc_rx netlist with the patched RTL"
+	@echo "== equivalence of the ECO'd fdc_rx netlist with the changed RTL"
 	$(call equivalence,fdc_rx,$(ECO)/fdc_rx/final/fdc_rx.v,$(ECO_RTL_fdc_rx),$(SLOW_CELL_LIBS) $(MACRO_LIBS_fdc_rx),$(ECO)/fdc_rx/synth/stages,$(ECO)/fdc_rx/equivalence_final)
 
 # Paths to the changed inputs before and after the ECO, for the run records
@@ -133,7 +126,7 @@ equivalence-rx-eco: $(ECO)/fdc_rx/final/done flow/remove_ports.py
 eco-paths: $(ECO)/fdc_rx/final/done $(ECO)/fdc_top/final/done flow/eco_paths.tcl
 	for level in $(ECO_LEVELS); do \
 	    for stage in start eco; do \
-	        db=$$([ $$stage = start ] && echo $(BUILD) || echo $(ECO))/$$level/final/$$level.odb; \
+	        db=$$([ $$stage = start ] && echo $(ECO_BASE) || echo $(ECO))/$$level/final/$$level.odb; \
 	        $(call eco_env,$$level) PATHS_DB=$$db ECO_PATCH=$(ECO)/$$level/eco_patch.tcl \
 	            PATHS_REPORT=$(ECO)/$$level/paths_$$stage.rpt \
 	            $(call pnr,$(ECO)/$$level/paths_$$stage.log,flow/eco_paths.tcl) || exit 1; \

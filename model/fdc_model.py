@@ -207,6 +207,22 @@ def response_banks(table):
     return banks
 
 
+# Core reset
+
+# Edges before e0 from which an accepted response word is lost
+RSP_LOST = 0
+
+
+def written_words(accept_edges, first_low, first_high):
+    """Return the accept edges whose words are written across a core reset from e0 to e1.
+
+    A word accepted up to e0 - 1 - RSP_LOST is written, also where a pointer
+    load sent it to one bank with the word before it, and a word accepted from
+    e0 - RSP_LOST to e1 - 1 is lost.
+    """
+    return [edge for edge in accept_edges if not first_low - RSP_LOST <= edge < first_high]
+
+
 # Lane arithmetic
 
 def interpolate(current, other, weight):

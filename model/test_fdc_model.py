@@ -131,6 +131,22 @@ def test_response_layout():
     assert fdc.bank_location(address) == (2, 3, (3 << 6) | 0x11, (3 << 8) | (3 << 6) | 0x11)
 
 
+def test_core_reset_words():
+    for length in (1, 2, 12):
+        report("words accepted around a core reset of length %d" % length)
+        first_low, first_high = 100, 100 + length
+        edges = list(range(first_low - 3, first_high + 6))
+        written = fdc.written_words(edges, first_low, first_high)
+        assert written == [97, 98, 99] + list(range(first_high, first_high + 6))
+
+    report("a load at e0 - 1 sends the words of e0 - 2 and e0 - 1 to one bank, and both are written")
+    assert fdc.written_words([98, 99], 100, 101) == [98, 99]
+
+    report("a second reset from e1 + 1 loses nothing of the first reset's words")
+    edges = fdc.written_words([97, 98, 99], 100, 101)
+    assert fdc.written_words(edges, 102, 108) == [97, 98, 99]
+
+
 def test_fabric_two_blocks():
     report("fabric runs two blocks with a COMMIT between them")
     generator = fdc.make_generator(4)

@@ -36,7 +36,7 @@ module fdc_cfg (
   input  logic [11:0]      pointer
 );
 
-  localparam logic [31:0] IDENTITY = 32'h4644_4301;
+  localparam logic [31:0] IDENTITY = 32'h4644_4302;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;

@@ -129,9 +129,13 @@ module fdc_rx #(
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     assign write_request[lane] = rw_valid & (rw_addr[9:8] == 2'(lane));
 
+    // Clear the bank queue only where rw_ready is sampled 0
+    // That is two edges into the partition's reset, by which time the
+    // queue has written every word taken before the reset and the bank
+    // is no longer read, so a reset loses no queued word.
     fdc_bank u_bank (
       .clk           (clk),
-      .rst_n         (rst_q3),
+      .rst_n         (rw_ready),
       .scan_en       (scan_en),
       .read_enable   (bank_read),
       .read_address  (bank_address),

@@ -41,11 +41,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
 
-# Partition testbench: words at the traffic rule's limit against reads
+# Partition testbench: words at the traffic rule's limit against reads, and
+# two words queued for one bank as the partition's reset begins
 [[extra_bench]]
 top = "fdc_rx_tb"
 files = ["tb/macros/fakeram_256x128.v", "tb/fdc_ref_pkg.sv", "tb/fdc_rx_tb.sv"]
-plusargs = ["+test=rule_edge +seed=1", "+test=rule_edge +seed=2"]
+plusargs = ["+test=rule_edge +seed=1", "+test=rule_edge +seed=2", "+test=reset_queue +seed=1"]
 
 # Release 1.1 power target (specification, section Budgets)
 [[goal]]

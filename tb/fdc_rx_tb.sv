@@ -183,6 +183,7 @@ module fdc_rx_tb;
 
   // what the partition holds before the next edge
   logic reset_on = 1'b1;
+  logic reset_previous = 1'b1;
   logic rw_ready_seen = 1'b0;
   logic read_next = 1'b0;
   logic [7:0] read_address = '0;
@@ -227,7 +228,7 @@ module fdc_rx_tb;
   function automatic void account_edge();
     for (int lane = 0; lane < LANES; lane++) begin
       bit word;
-      word = rw_valid && rw_addr[9:8] == 2'(lane) && !reset_on;
+      word = rw_valid && rw_addr[9:8] == 2'(lane) && rw_ready_seen === 1'b1;
 
       // check the traffic rule
       if (reset_on) begin
@@ -246,15 +247,18 @@ module fdc_rx_tb;
       end
 
       // read, or write the queue head
-      if (reset_on) begin
-        queue_address[lane].delete();
-        queue_data[lane].delete();
-      end else if (read_next) begin
+      if (read_next) begin
         if (queue_data[lane].size() == 2) full_reads[lane] = full_reads[lane] + 1;
         if (queue_data[lane].size() == 1 && word) words_behind[lane] = words_behind[lane] + 1;
         group_words[lane][int'(read_slot) / 2] = memory[lane][read_address];
       end else if (queue_data[lane].size() > 0) begin
         memory[lane][queue_address[lane].pop_front()] = queue_data[lane].pop_front();
+      end
+
+      // clear the queue where rw_ready is sampled 0, after its write at that edge
+      if (rw_ready_seen !== 1'b1) begin
+        queue_address[lane].delete();
+        queue_data[lane].delete();
       end
 
       // queue the word sampled at this edge
@@ -313,6 +317,7 @@ module fdc_rx_tb;
     if (rw_valid === 1'b1 && rw_ready_seen !== 1'b1) fail("word sent while rw_ready was low");
     if (cycle == reset_end + 1 && rw_ready_seen !== 1'b0) fail("rw_ready high one edge after the reset");
     if (cycle > reset_end + 2 && !reset_on && rw_ready_seen !== 1'b1) fail("rw_ready low out of reset");
+    if (cycle > 2 && rw_ready_seen !== !reset_previous) fail("rw_ready is not rst_n two edges late");
     if (scan_out !== 4'd0) fail("scan_out not 0");
 
     account_edge();
@@ -320,10 +325,11 @@ module fdc_rx_tb;
     check_bins();
 
     // keep what the next edge depends on
-    // The partition registers its reset once, so the banks leave reset one edge after rst_n.
+    // The partition registers its reset once, so the reads stop one edge after rst_n.
     read_next = xb_valid === 1'b1 && !xb_slot[0] && !reset_on;
     read_address = {xb_tx[2:1], xb_group};
     read_slot = xb_slot;
+    reset_previous = reset_on;
     reset_on = rst_n !== 1'b1;
     rw_ready_seen = rw_ready;
     -> tick;
@@ -476,6 +482,98 @@ module fdc_rx_tb;
     fail("four words went into one bank, which the bank's assertion must report");
   endtask
 
+  // two words to one bank at p0 - 2 and p0 - 1, with reads at p0 - 1 and p0 + 1
+  // The queue still holds the second word when the reset comes, and must write it at p0 + 2.
+  task automatic reset_queue_case(int low_edges);
+    int lane;
+    int first_low;
+    int first_bins;
+    int slot_edges [2];
+    logic [7:0] addresses [2];
+    logic [95:0] words [2];
+    logic [95:0] old_words [2];
+    logic [31:0] with_word [2];
+    logic [31:0] without_word [2];
+    string outcome;
+
+    lane = random_below(LANES);
+    addresses[0] = 8'(random_below(BANK_WORDS));
+    do addresses[1] = 8'(random_below(BANK_WORDS)); while (addresses[1] == addresses[0]);
+    for (int i = 0; i < 2; i++) begin
+      words[i] = random96();
+      old_words[i] = memory[lane][addresses[i]];
+    end
+
+    // end one block of beats with reads at p0 - 1 and p0 + 1
+    start_beats(1);
+    first_low = beats_from + BEATS - 2;
+    if (!read_at(first_low - 1) || !read_at(first_low + 1) || read_at(first_low + 3))
+      fail("bench: reads not at p0 - 1 and p0 + 1");
+    while (cycle < first_low - 3) idle_edge();
+    send_word(lane, addresses[0], words[0]);
+    send_word(lane, addresses[1], words[1]);
+    rst_n = 1'b0;
+    idle_edge();
+    if (!read_next) fail("bench: no read at p0 + 1");
+    $display("edge %0d: words to bank %0d at %02h and %02h taken at %0d and %0d, reads at %0d and %0d, rst_n low from %0d for %0d edges",
+             cycle, lane, addresses[0], addresses[1], first_low - 2, first_low - 1, first_low - 1, first_low + 1, first_low,
+             low_edges);
+
+    // drop the bins that the reset cuts off
+    watch_bins = 1'b0;
+    expected.delete();
+    reset_partition(low_edges - 1);
+    if (reset_end != first_low + low_edges) fail("bench: rst_n not high at p0 + the reset length");
+    for (int i = 0; i < 2; i++)
+      if (memory[lane][addresses[i]] !== words[i]) fail($sformatf("bench: word %0d not written in the bank model", i));
+
+    // read the bank back, and check the bins that hold each word
+    first_bins = bins_checked;
+    start_beats(1);
+    for (int i = 0; i < 2; i++) slot_edges[i] = beats_from + SLOTS * int'(addresses[i][5:0]) + SLOTS - 1;
+    while (cycle < beats_from || expected.size() > 0 || beat_at(cycle)) begin
+      idle_edge();
+      for (int i = 0; i < 2; i++) begin
+        if (cycle == slot_edges[i]) begin
+          int pair;
+          logic [95:0] kept;
+          pair = -1;
+          for (int slot = 0; slot < SLOTS; slot += 2)
+            if (group_beats[slot].tx[2:1] == addresses[i][7:6]) pair = slot / 2;
+          if (pair < 0) begin
+            fail("bench: pair of the word not read in its group");
+          end else begin
+            with_word[i] = group_bin(lane);
+            kept = group_words[lane][pair];
+            group_words[lane][pair] = old_words[i];
+            without_word[i] = group_bin(lane);
+            group_words[lane][pair] = kept;
+            if (with_word[i] === without_word[i]) fail($sformatf("bench: bin of group %0d does not depend on word %0d", addresses[i][5:0], i));
+          end
+        end
+        if (cycle == slot_edges[i] + T_RX + lane) begin
+          outcome = bin_data === without_word[i] ? "lost" : "wrong";
+          if (bin_valid !== 1'b1 || bin_data !== with_word[i])
+            fail($sformatf("word %02h of bank %0d taken at edge %0d %s: bin_data %h, expected %h", addresses[i], lane,
+                           first_low - 2 + i, outcome, bin_data, with_word[i]));
+          else
+            $display("edge %0d: word %02h of bank %0d taken at edge %0d read back", cycle, addresses[i], lane, first_low - 2 + i);
+        end
+      end
+    end
+    if (bins_checked - first_bins != BINS) fail($sformatf("%0d bins checked after the reset, expected %0d", bins_checked - first_bins, BINS));
+  endtask
+
+  task automatic run_reset_queue();
+    reset_partition(4);
+    fill_banks();
+
+    // resets of two edges, one edge and nine edges
+    reset_queue_case(2);
+    reset_queue_case(1);
+    reset_queue_case(9);
+  endtask
+
   // watchdog and run selection
 
   int watchdog_cycles = 8000;
@@ -512,6 +610,7 @@ module fdc_rx_tb;
     case (test_name)
       "rule_edge": run_rule_edge();
       "rule_break": run_rule_break();
+      "reset_queue": run_reset_queue();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
