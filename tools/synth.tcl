@@ -34,9 +34,14 @@ link_design $top
 
 # Constrain
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# Keep the instantiated clock gates and the revision field's tie cells, so
+# that no constant of a tie pair is folded into the ID's read path.
 set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
-if {[llength $gates] > 0} {
-    set_dont_touch $gates
+set ties [get_cells -hierarchical -quiet -filter "ref_name =~ TIE*"]
+foreach kept [list $gates $ties] {
+    if {[llength $kept] > 0} {
+        set_dont_touch $kept
+    }
 }
 
 # Build
