@@ -38,12 +38,9 @@ if [ ! -x "$simulator" ]; then
     finish
 fi
 
-# List the clock gate cell, the RTL, the macro models and the bench
-# The clock gate cell comes from the PDK's models, since the RTL instantiates
-# it. It goes first, so that its time unit holds for the RTL too.
-files=$work/files.f
-echo "$platform/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v" > "$files"
-if ! python3 - "$root" "$rtl" >> "$files" <<'PY'
+# List the RTL and the macro models
+sources=$work/sources.f
+if ! python3 - "$root" "$rtl" > "$sources" <<'PY'
 import json, os, sys
 root, rtl = sys.argv[1], sys.argv[2]
 design = json.load(open(os.path.join(root, "design.json")))
@@ -57,6 +54,26 @@ then
     fail "file list: design.json could not be read"
     finish
 fi
+
+# Find the model file of each kit cell that the RTL instantiates
+# The clock gate and the tie cells come from the PDK's models. Their files go
+# first, so that their time unit holds for the RTL too.
+files=$work/files.f
+: > "$files"
+cells=$(grep -hoE '^[[:space:]]*[A-Za-z0-9]+_ASAP7_75t_[RLS]\b' $(grep -F "$rtl/" "$sources") 2>/dev/null | sort -u)
+for cell in $cells; do
+    model=$(grep -lE "^module $cell\b" "$platform"/verilog/stdcell/*.v 2>/dev/null | head -n 1)
+    if [ -z "$model" ]; then
+        fail "cell model: $cell not found under $platform/verilog/stdcell"
+        continue
+    fi
+    echo "cell $cell from $(basename "$model")"
+    grep -qxF "$model" "$files" || echo "$model" >> "$files"
+done
+if [ -z "$cells" ]; then
+    fail "cell model: no kit cell found in the RTL"
+fi
+cat "$sources" >> "$files"
 echo "$root/checks/four_state_tb.sv" >> "$files"
 while read -r file; do
     if [ ! -f "$file" ]; then

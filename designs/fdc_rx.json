@@ -16,6 +16,7 @@
       "rtl/fdc_clock_gate.sv",
       "rtl/fdc_sram_2p_128x64.sv",
       "rtl/fdc_clkrst.sv",
+      "rtl/fdc_revision.sv",
       "rtl/fdc_cfg.sv",
       "rtl/fdc_store.sv",
       "rtl/fdc_xbar.sv",

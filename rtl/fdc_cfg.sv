@@ -36,7 +36,9 @@ module fdc_cfg (
   input  logic [11:0]      pointer
 );
 
-  localparam logic [31:0] IDENTITY = 32'h4644_4302;
+  // The ID's upper three bytes; its low byte is the revision field.
+  localparam logic [23:0] IDENTITY = 24'h46_4443;
+  localparam logic [7:0] REVISION = 8'h03;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
@@ -54,6 +56,14 @@ module fdc_cfg (
   logic [31:0] read_word;
   logic [1:0]  read_response;
   logic        commit_done;
+  logic [7:0]  revision;
+
+  // Revision field, on tie cells that a metal-only change can rewire
+  fdc_revision #(
+    .REVISION(REVISION)
+  ) u_revision (
+    .revision(revision)
+  );
 
   // write decode
   assign write_link = axi_awaddr[11:7] == 5'b00010;
@@ -137,7 +147,7 @@ module fdc_cfg (
       read_word = {15'd0, staged_current[axi_araddr[6:2]], 2'd0, staged_weight[axi_araddr[6:2]], staged_offset[axi_araddr[6:2]]};
     end else begin
       case (axi_araddr[11:2])
-        10'd0: read_word = IDENTITY;
+        10'd0: read_word = {IDENTITY, revision};
         10'd1: read_word = {31'd0, commit_pending};
         10'd2: read_word = {20'd0, pointer};
         default: read_response = DECERR;

@@ -17,7 +17,7 @@ package fdc_ref_pkg;
   localparam logic [11:0] ADDR_COMMIT = 12'h004;
   localparam logic [11:0] ADDR_RSP = 12'h008;
   localparam logic [11:0] ADDR_LINK = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h4644_4302;
+  localparam logic [31:0] ID_VALUE = 32'h4644_4303;
   localparam logic [31:0] LINK_MASK = 32'h0001_3fff;
 
   localparam logic [1:0] OKAY = 2'b00;

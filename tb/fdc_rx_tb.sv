@@ -191,6 +191,11 @@ module fdc_rx_tb;
   int reset_end = 1000000;
   bit watch_bins = 1'b0;
 
+  // bin_valid must stay 0 from p0 + 1 of a partition reset until the first group after it
+  int reset_start = -1000;
+  int held_from = 1000000;
+  int held_edges = 0;
+
   function automatic logic [31:0] group_bin(int lane);
     int acc_re;
     int acc_im;
@@ -279,6 +284,7 @@ module fdc_rx_tb;
     group_beats[xb_slot].current = xb_cur;
     group_beats[xb_slot].samples = xb_bin;
     if (xb_slot == 3'd7) begin
+      held_from = 1000000;
       for (int lane = 0; lane < LANES; lane++) begin
         expected_t entry;
         entry.due = cycle + T_RX + lane;
@@ -306,7 +312,13 @@ module fdc_rx_tb;
         bins_checked = bins_checked + 1;
       end
     end else if (bin_valid !== 1'b0) begin
-      fail($sformatf("bin_valid %b with no bin due", bin_valid));
+      if (cycle >= held_from)
+        fail($sformatf("bin_valid %b at p0 + %0d, before the first group after the partition reset", bin_valid,
+                       cycle - reset_start));
+      else
+        fail($sformatf("bin_valid %b with no bin due", bin_valid));
+    end else if (cycle >= held_from) begin
+      held_edges = held_edges + 1;
     end
   endfunction
 
@@ -519,9 +531,13 @@ module fdc_rx_tb;
              cycle, lane, addresses[0], addresses[1], first_low - 2, first_low - 1, first_low - 1, first_low + 1, first_low,
              low_edges);
 
-    // drop the bins that the reset cuts off
-    watch_bins = 1'b0;
+    // drop the bins due after p0, and watch bin_valid through the reset
+    // The reset falls inside the bins of group 62, so lanes 0 and 1 are due by p0 and lanes 2 and 3 after it.
+    if (expected.size() != 2) fail($sformatf("bench: %0d bins of group 62 due after p0, expected 2", expected.size()));
     expected.delete();
+    reset_start = first_low;
+    held_from = first_low + 1;
+    held_edges = 0;
     reset_partition(low_edges - 1);
     if (reset_end != first_low + low_edges) fail("bench: rst_n not high at p0 + the reset length");
     for (int i = 0; i < 2; i++)
@@ -562,6 +578,9 @@ module fdc_rx_tb;
       end
     end
     if (bins_checked - first_bins != BINS) fail($sformatf("%0d bins checked after the reset, expected %0d", bins_checked - first_bins, BINS));
+    $display("edge %0d: bin_valid 0 at %0d edges from p0 + 1 to the first group after the reset", cycle, held_edges);
+    if (held_from <= cycle || held_edges < reset_end + 2 - first_low)
+      fail($sformatf("bench: bin_valid watched at %0d edges from p0 + 1", held_edges));
   endtask
 
   task automatic run_reset_queue();

@@ -254,7 +254,8 @@ module fdc_tb;
     end
 
     // check no transfer while the logic behind the port is in reset
-    if (cycle >= reset_start + 1 && cycle <= reset_end && rsp_ready === 1'b1)
+    // rsp_ready driven at e0 is sampled at e0 + 1, the first edge that must refuse a word
+    if (cycle >= reset_start && cycle <= reset_end && rsp_ready === 1'b1)
       fail("rsp_ready high while the response router is in core reset");
     // A transfer taken at the edge before the slave enters reset would lose its response,
     // so ready must already be low after the edge that first samples cfg_rst_n low.
@@ -406,7 +407,6 @@ module fdc_tb;
   logic [95:0] rsp_list [$];
   int rsp_list_edge [$];
   bit rsp_presented = 1'b0;
-  bit rsp_is_refresh = 1'b0;
   logic [95:0] rsp_word = '0;
   int rsp_due = 0;
   bit rsp_flush = 1'b0;
@@ -417,6 +417,13 @@ module fdc_tb;
   rsp_entry_t rsp_log [WORDS][$];
   rsp_entry_t rsp_deferred [$];
   bit reset_word_shown = 1'b1;
+
+  // words accepted at e0, which the core reset must lose
+  // lost_state is 0 while open, 1 once a block has shown the word lost, and 2
+  // when a later word overwrote its address before any read.
+  int lost_address [$];
+  int lost_state [$];
+  rsp_entry_t lost_words [$];
 
   function automatic logic [95:0] current_word(int address);
     if (rsp_log[address].size() == 0) return random96();
@@ -432,13 +439,21 @@ module fdc_tb;
 
   function automatic void accept_word(int edge_number);
     rsp_entry_t entry;
-    // a core reset may lose words accepted at its first two edges
-    if (edge_number >= reset_start && edge_number <= reset_start + 1) begin
-      if (!rsp_is_refresh) fail("bench: a new response word met the start of a core reset");
-      $display("edge %0d: response word accepted as the core reset began, may be lost", edge_number);
+    // keep a word accepted at e0 out of the log, since the reset loses it
+    // A deferred word's address is set by the run that deferred it.
+    if (edge_number == reset_start) begin
+      entry.edge_number = 32'(edge_number);
+      entry.data = rsp_word;
+      lost_words.push_back(entry);
+      lost_address.push_back(rsp_defer ? -1 : rsp_pointer);
+      lost_state.push_back(0);
+      if (rsp_defer)
+        $display("edge %0d: response word accepted at e0, must be lost", edge_number);
+      else
+        $display("edge %0d: response word accepted at e0, to %03h, must be lost", edge_number, rsp_pointer);
       return;
     end
-    if (edge_number >= reset_start + 2 && edge_number <= reset_end + 1) begin
+    if (edge_number >= reset_start + 1 && edge_number <= reset_end + 1) begin
       fail("response word accepted while the router is in core reset");
       return;
     end
@@ -477,15 +492,18 @@ module fdc_tb;
       // present the next word
       if (!rsp_presented) begin
         rsp_due = 0;
-        rsp_is_refresh = 1'b0;
         case (rsp_mode)
           RSP_RANDOM: begin
             rsp_word = random96();
             rsp_presented = 1'b1;
           end
           RSP_REFRESH: begin
-            rsp_word = current_word(rsp_pointer);
-            rsp_is_refresh = 1'b1;
+            // offer a new word at e0, so that the output shows whether it was lost
+            if (cycle + 1 == reset_start) begin
+              rsp_word = ~current_word(rsp_pointer);
+            end else begin
+              rsp_word = current_word(rsp_pointer);
+            end
             rsp_presented = 1'b1;
           end
           RSP_LIST: begin
@@ -595,6 +613,54 @@ module fdc_tb;
     return beat;
   endfunction
 
+  // judge each open word of e0 at the first beat that reads its address
+  function automatic void judge_lost(fdc_block block, int k, logic [127:0] expected);
+    foreach (lost_words[i]) begin
+      int address;
+      int r;
+      int limit;
+      bit newer;
+      bit complete;
+      logic [127:0] with_word;
+      address = lost_address[i];
+      if (lost_state[i] != 0 || address < 0 || address % BINS != k) continue;
+      r = address / 1024;
+      limit = block.last_edge + 8 + read_cycle(r, (address / BINS) % 4, k) - 4;
+      if (int'(lost_words[i].edge_number) > limit) continue;
+      newer = 1'b0;
+      for (int j = 0; j < rsp_log[address].size(); j++) begin
+        if (int'(rsp_log[address][j].edge_number) > int'(lost_words[i].edge_number) &&
+            int'(rsp_log[address][j].edge_number) <= limit)
+          newer = 1'b1;
+      end
+      if (newer) begin
+        lost_state[i] = 2;
+        $display("edge %0d: word accepted at e0 %0d overwritten at %03h before block %0d read it", cycle,
+                 lost_words[i].edge_number, address, block.number);
+        continue;
+      end
+
+      // what the beat would be had the word been written
+      rsp_log[address].push_back(lost_words[i]);
+      with_word = expected_beat(block, k, complete);
+      void'(rsp_log[address].pop_back());
+      if (with_word[32*r +: 32] === expected[32*r +: 32]) begin
+        fail($sformatf("bench: block %0d bin %0d receiver %0d does not depend on the word at %03h", block.number, k, r,
+                       address));
+        lost_state[i] = 2;
+        continue;
+      end
+      lost_state[i] = 1;
+      if (out_data[32*r +: 32] === with_word[32*r +: 32])
+        fail($sformatf("word accepted at e0 %0d written to %03h: block %0d bin %0d receiver %0d reads %08h, expected %08h",
+                       lost_words[i].edge_number, address, block.number, k, r, out_data[32*r +: 32],
+                       expected[32*r +: 32]));
+      else
+        $display("edge %0d: word accepted at e0 %0d to %03h lost, block %0d bin %0d reads the word before it", cycle,
+                 lost_words[i].edge_number, address, block.number, k);
+    end
+  endfunction
+
   function automatic void start_blocks();
     fdc_block block;
     while (start_queue.size() > 0 && cycle >= start_queue[0].last_edge + 2) begin
@@ -654,6 +720,7 @@ module fdc_tb;
         fail($sformatf("block %0d bin %0d receiver %0d: expected %08h seen %08h", block.number, k, r,
                        expected[32*r +: 32], out_data[32*r +: 32]));
     end
+    judge_lost(block, k, expected);
     beats_checked = beats_checked + 1;
     if (k == 0) begin
       block.first_out_edge = cycle;
@@ -1731,7 +1798,7 @@ module fdc_tb;
 
   fdc_block load_case_block = null;
 
-  // RSP_ADDR load at L = e0 + load_offset with words accepted at every edge from e0 + first_word to e0 - 1
+  // RSP_ADDR load at L = e0 + load_offset with words accepted at every edge from e0 + first_word to e0
   // The word of L - 1 and the word of L go to one bank, the first of them into queue entry `entry`. The
   // block cut by the reset has read cycle first_read at e0 + 1, and reads_first and reads_second say
   // where it must read by the schedule.
@@ -1763,6 +1830,7 @@ module fdc_tb;
     logic [127:0] beat;
     logic [31:0] seen;
     string outcome;
+    int lost_index;
 
     // pick the old pointer and the loaded address in one bank
     // The two differ in bank address bit 2, so that a stray bit between the queue entries shows.
@@ -1790,7 +1858,7 @@ module fdc_tb;
     rsp_deferred.delete();
     rsp_defer = 1'b1;
     rsp_mode = RSP_LIST;
-    for (int offset = first_word; offset < 0; offset++) begin
+    for (int offset = first_word; offset <= 0; offset++) begin
       words.push_back(random96());
       queue_word(words[$], first_low + offset);
     end
@@ -1813,7 +1881,8 @@ module fdc_tb;
     if (block_reads_at(cut, first_low + 1) != reads_first || block_reads_at(cut, first_low + 3) != reads_second ||
         block_reads_at(load_case_block, first_low + 1) || block_reads_at(load_case_block, first_low + 3))
       fail("bench: bank reads not at the planned edges");
-    if (rsp_deferred.size() != words.size()) fail($sformatf("bench: %0d words accepted, %0d planned", rsp_deferred.size(), words.size()));
+    if (rsp_deferred.size() != words.size() - 1)
+      fail($sformatf("bench: %0d words accepted before e0, %0d planned", rsp_deferred.size(), words.size() - 1));
     accepts = "";
     for (int i = 0; i < rsp_deferred.size() && i < words.size(); i++) begin
       int address;
@@ -1823,6 +1892,15 @@ module fdc_tb;
       log_word(address, int'(rsp_deferred[i].edge_number), rsp_deferred[i].data);
       addresses.push_back(address);
       accepts = {accepts, $sformatf(" %0d (%03h)", rsp_deferred[i].edge_number, address)};
+    end
+
+    // place the word of e0 after the loaded address, where it must not be written
+    lost_index = lost_words.size() - 1;
+    if (lost_index < 0 || int'(lost_words[lost_index].edge_number) != first_low || lost_words[lost_index].data !== words[$]) begin
+      fail($sformatf("bench: no word accepted at e0 %0d", first_low));
+    end else begin
+      lost_address[lost_index] = (load_address - load_offset) % WORDS;
+      accepts = {accepts, $sformatf(" %0d (%03h, lost)", first_low, lost_address[lost_index])};
     end
     reads = "";
     for (int edge_number = first_low - 3; edge_number <= first_low + 3; edge_number++)
@@ -1870,6 +1948,8 @@ module fdc_tb;
     end
     wait_pending_clear();
     wait_idle(3000);
+    if (lost_index >= 0 && lost_state[lost_index] != 1)
+      fail($sformatf("bench: block %0d did not show whether the word of e0 %0d was lost", check.number, first_low));
     check_pointer();
     load_case_block = check;
   endtask
@@ -1968,6 +2048,12 @@ module fdc_tb;
     end
 
     repeat (20) @(tick);
+    if (lost_words.size() > 0) begin
+      int shown;
+      shown = 0;
+      foreach (lost_state[i]) if (lost_state[i] == 1) shown = shown + 1;
+      $display("fdc_tb: %0d words accepted at e0, %0d of them read back as lost", lost_words.size(), shown);
+    end
     $display("fdc_tb: %0d blocks and %0d out beats checked, %0d response words sent, %0d edges", blocks_checked,
              beats_checked, rsp_accepted, cycle);
     if (errors == 0) $display("BENCH PASS");
