@@ -66,13 +66,14 @@ endef
 .PHONY: FORCE
 FORCE:
 
-.PHONY: all synth-rx floorplan-rx place-rx cts-rx groute-rx route-rx final-rx abstract-rx \
-    synth-top floorplan-top place-top cts-top groute-top route-top final-top abstract-top pictures ci-flow \
+.PHONY: all synth-rx floorplan-rx spares-rx place-rx cts-rx groute-rx route-rx final-rx abstract-rx \
+    synth-top floorplan-top spares-top place-top cts-top groute-top route-top final-top abstract-top pictures ci-flow \
     clean-rx clean-top
 all: final-rx final-top
 
 synth-rx: $(RX)/synth/fdc_rx.v
 floorplan-rx: $(RX)/3_scan.odb
+spares-rx: $(RX)/4_spares.odb
 place-rx: $(RX)/5_place.odb
 cts-rx: $(RX)/6_cts.odb
 groute-rx: $(RX)/7_groute.odb
@@ -81,6 +82,7 @@ final-rx: $(RX)/final/fdc_rx.gds abstract-rx
 abstract-rx: $(call views,fdc_rx)
 synth-top: $(TOP)/synth/fdc_top.v
 floorplan-top: $(TOP)/3_scan.odb
+spares-top: $(TOP)/4_spares.odb
 place-top: $(TOP)/5_place.odb
 cts-top: $(TOP)/6_cts.odb
 groute-top: $(TOP)/7_groute.odb
@@ -131,13 +133,29 @@ $(BUILD)/%/3_scan.odb: $(BUILD)/%/scan.sha
 	$(call level_env,$*) $(call pnr,$(@D)/3_scan.log,flow/scan_swap.tcl)
 
 $(BUILD)/%/gplace.sha: $(BUILD)/%/3_scan.odb flow/global_place.tcl flow/scan_chains.py constraints/%.sdc FORCE
+
+# The partition's pins are those of release 1.1.
+$(RX)/gplace.sha: flow/pins/fdc_rx.tcl
 	$(call stamp,$(PNR_THREADS))
 
 $(BUILD)/%/4_gplace.odb: $(BUILD)/%/gplace.sha
 	@echo "== global placement and scan stitch of $*"
 	$(call level_env,$*) $(call pnr,$(@D)/4_gplace.log,flow/global_place.tcl)
 
-$(BUILD)/%/place.sha: $(BUILD)/%/4_gplace.odb flow/place.tcl constraints/%.sdc $(wildcard $(FLOW_HOOKS)/place_*.tcl) FORCE
+# Spare cells
+# The group counts give about 2% of each level's standard cells
+# (specification, section Release 1.3).
+SPARE_GROUPS_fdc_rx := 24
+SPARE_GROUPS_fdc_top := 21
+
+$(BUILD)/%/spares.sha: $(BUILD)/%/4_gplace.odb flow/spares.tcl flow/spare_sites.py FORCE
+	$(call stamp,$(PNR_THREADS) $(SPARE_GROUPS_$*))
+
+$(BUILD)/%/4_spares.odb: $(BUILD)/%/spares.sha
+	@echo "== spare cells of $*"
+	$(call level_env,$*) SPARE_GROUPS=$(SPARE_GROUPS_$*) $(call pnr,$(@D)/4_spares.log,flow/spares.tcl)
+
+$(BUILD)/%/place.sha: $(BUILD)/%/4_spares.odb flow/place.tcl constraints/%.sdc $(wildcard $(FLOW_HOOKS)/place_*.tcl) FORCE
 	$(call stamp,$(PNR_THREADS))
 
 $(BUILD)/%/5_place.odb: $(BUILD)/%/place.sha
@@ -269,7 +287,19 @@ VIEW_MODES := func shift
 sdc_views = $(foreach mode,$(VIEW_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
 
 .PHONY: views
-views: final-rx final-top $(call sdc_views,fdc_rx) $(call sdc_views,fdc_top)
+views: final-rx final-top $(call sdc_views,fdc_rx) $(call sdc_views,fdc_top) \
+    $(RX)/views/fdc_rx_spares.txt $(TOP)/views/fdc_top_spares.txt
+
+# Lists of the spare and revision cells, under flat names in each level's
+# frame, for a later metal-only change and for chip integration
+$(RX)/views/fdc_rx_spares.txt: $(RX)/final/done flow/spares_list.py
+	@mkdir -p $(@D)
+	python3 flow/spares_list.py --def $(RX)/final/fdc_rx.def --out $@
+
+$(TOP)/views/fdc_top_spares.txt: $(TOP)/final/done $(RX)/final/done $(RX)/views/fdc_rx.lef flow/spares_list.py
+	@mkdir -p $(@D)
+	python3 flow/spares_list.py --def $(TOP)/final/fdc_top.def --partition-def $(RX)/final/fdc_rx.def \
+	    --lefs $(CELL_LEFS) $(RX)/views/fdc_rx.lef --out $@
 
 $(BUILD)/%/sdc_view.sha: $(BUILD)/%/final/done flow/sdc_view.tcl flow/load.tcl constraints/%.sdc FORCE
 	$(call stamp,$(PNR_THREADS) $(ROUTED_CORNERS))
@@ -288,7 +318,15 @@ $(foreach level,fdc_rx fdc_top,$(eval $(call sdc_view_rules,$(level))))
 # small enough for the run records.
 PICTURE_RESOLUTION_fdc_rx := 0.3
 PICTURE_RESOLUTION_fdc_top := 0.6
-pictures: $(RX)/5_place.png $(TOP)/5_place.png $(RX)/final/fdc_rx.png $(TOP)/final/fdc_top.png
+pictures: $(RX)/5_place.png $(TOP)/5_place.png $(RX)/final/fdc_rx.png $(TOP)/final/fdc_top.png \
+    $(RX)/final/fdc_rx_spares.png $(TOP)/final/fdc_top_spares.png
+
+# Where the spare groups and revision pairs sit over the final level
+$(BUILD)/%_spares.png: $(BUILD)/$$(dir $$*)done flow/spare_picture.py flow/spare_sites.py
+	python3 flow/spare_picture.py --def $(BUILD)/$*.def --level $(*F) --lefs $(CELL_LEFS) $(MACRO_LEFS_$(*F)) \
+	    --scale $(SPARE_PICTURE_SCALE_$(*F)) --out $@
+SPARE_PICTURE_SCALE_fdc_rx := 6
+SPARE_PICTURE_SCALE_fdc_top := 4
 
 $(BUILD)/%/5_place.png: $(BUILD)/%/5_place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \

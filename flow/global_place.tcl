@@ -10,11 +10,11 @@ set block [ord::get_db_block]
 global_placement -skip_io -density 0.60
 
 # Place the pins
-# The partition's pins go on its port edge, where placement wants them. The
-# top's pins were fixed in the floorplan.
+# The partition keeps the pins of release 1.1 on its port edge, so that its
+# abstract keeps its pins and pin order. The top's pins were fixed in the
+# floorplan.
 if {$level eq "fdc_rx"} {
-    set_io_pin_constraint -region bottom:* -pin_names [lmap port [get_ports *] {get_name $port}]
-    place_pins -hor_layers M4 -ver_layers M5
+    source flow/pins/fdc_rx.tcl
 }
 
 # Place with timing

@@ -1,7 +1,7 @@
 # Placement and repair
 
 source flow/load.tcl
-read_db $results/4_gplace.odb
+read_db $results/4_spares.odb
 read_sdc constraints/$level.sdc
 source $platform/setRC.tcl
 if {[file exists $::env(FLOW_HOOKS)/place_pre.tcl]} {
