@@ -24,6 +24,12 @@ SLVT = re.compile(r"_SL$")
 # synthesis or repair. They are left out of both figures, which raises
 # each share. Tie cells stay in, because synthesis chooses their Vt.
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+# Spare groups are placed by rule as well and are left out in the same way
+# until a change uses them. A spare whose output has a load counts as a
+# design cell. Hold buffers are known by name alone, so a spare buffer that
+# a change puts on a hold path counts as a plain cell.
+SPARE = re.compile(r"^spare_\d\d_[a-z0-9_]+$")
+SPARE_TIE = re.compile(r"^spare_\d\d_tie_lo$")
 
 passed = 0
 failed = 0
@@ -46,11 +52,41 @@ class Mix:
         self.hold_area = 0.0
         self.slvt = 0
         self.physical = 0
+        self.spares = 0
+        self.used_spares = 0
         self.macros = 0
 
     def add(self, other, times=1):
         for name in vars(self):
             setattr(self, name, getattr(self, name) + times * getattr(other, name))
+
+
+def used_spares(text, kinds, masters):
+    """Spares whose output drives a pin. A group's own tie-low net counts only where it reaches a non-spare pin."""
+    body = layout.section(text, "NETS")
+    if body is None:
+        raise layout.LayoutError("no NETS section")
+    used = set()
+    for words in (part.split() for part in body.split(";") if "spare_" in part):
+        if words[0] != "-":
+            raise layout.LayoutError(f"unparsed net {' '.join(words[:6])}")
+        pins = []
+        index = 2
+        while index < len(words) and words[index] == "(":
+            pins.append((words[index + 1], words[index + 2]))
+            index = words.index(")", index) + 1
+        drivers = []
+        for name, pin in pins:
+            if name in kinds:
+                if pin not in masters[kinds[name]].pins:
+                    raise layout.LayoutError(f"{name} ({kinds[name]}) has no pin {pin}")
+                if masters[kinds[name]].pins[pin].direction == "OUTPUT":
+                    drivers.append((name, pin))
+        loads = [(name, pin) for name, pin in pins if (name, pin) not in drivers
+                 and not (SPARE_TIE.match(words[1]) and SPARE.match(name))]
+        if loads:
+            used.update(name for name, _pin in drivers)
+    return used
 
 
 def read_mix(level, def_file, masters):
@@ -64,12 +100,24 @@ def read_mix(level, def_file, masters):
     if body is None:
         raise layout.LayoutError(f"{def_file}: no COMPONENTS section")
 
-    # Sort every component by kind
-    mix = Mix()
+    # Find the spares in use
+    components = []
     for words in layout.statements(body):
         if words[0] != "-" or len(words) < 3:
             raise layout.LayoutError(f"{def_file}: unparsed component {' '.join(words[:6])}")
-        name, master_name = words[1], words[2]
+        components.append((words[1], words[2]))
+    kinds = {name: master_name for name, master_name in components if SPARE.match(name)}
+    for master_name in kinds.values():
+        if master_name not in masters:
+            raise layout.LayoutError(f"{def_file}: no LEF for master {master_name}")
+    try:
+        used = used_spares(text, kinds, masters)
+    except layout.LayoutError as error:
+        raise layout.LayoutError(f"{def_file}: {error}") from None
+
+    # Sort every component by kind
+    mix = Mix()
+    for name, master_name in components:
         master = masters.get(master_name)
         if master is None or master.width is None:
             raise layout.LayoutError(f"{def_file}: no LEF size for master {master_name}")
@@ -79,6 +127,11 @@ def read_mix(level, def_file, masters):
         if PHYSICAL.match(master_name):
             mix.physical += 1
             continue
+        if SPARE.match(name):
+            if name not in used:
+                mix.spares += 1
+                continue
+            mix.used_spares += 1
         area = master.width * master.height
         mix.cells += 1
         mix.area += area
@@ -95,15 +148,17 @@ def read_mix(level, def_file, masters):
 def judge_hold(item, mix):
     share = 100.0 * mix.hold_area / mix.area
     report(share < HOLD_AREA, f"{item} hold buffers",
-           f"{share:.1f}% of cell area ({mix.hold_cells} cells, {mix.hold_area:.1f} of {mix.area:.1f} um2)",
-           f"under {HOLD_AREA:.0f}%")
+           f"{share:.1f}% of cell area ({mix.hold_cells} cells, {mix.hold_area:.1f} of {mix.area:.1f} um2, "
+           f"{mix.used_spares} used spare cells counted as design cells; {mix.spares} unused spare cells not "
+           f"counted)", f"under {HOLD_AREA:.0f}%")
 
 
 def judge_slvt(item, mix):
     share = 100.0 * mix.slvt / mix.cells
     report(share <= SLVT_SHARE, f"{item} SLVT cells",
-           f"{share:.1f}% of cells ({mix.slvt} of {mix.cells}; {mix.physical} taps and fill and "
-           f"{mix.macros} macros not counted)", f"at most {SLVT_SHARE:.0f}%")
+           f"{share:.1f}% of cells ({mix.slvt} of {mix.cells}, {mix.used_spares} used spare cells among them; "
+           f"{mix.physical} taps and fill, {mix.spares} unused spare cells and {mix.macros} macros not counted)",
+           f"at most {SLVT_SHARE:.0f}%")
 
 
 def main():

@@ -53,6 +53,55 @@ TOP_LAYER = {"fdc_rx": "M6", "fdc_top": "M7"}
 SCAN_CHAINS = 4
 FIRST_CHAIN = {"fdc_rx": 0, "fdc_top": 16}
 
+# Specification, section Release 1.3: spare groups of each level and the
+# mix of one group, by kind
+SPARE_GROUPS = {"fdc_rx": 24, "fdc_top": 21}
+SPARE_MIX = {
+    "flop_0": "SDFHx1", "flop_1": "SDFHx1", "nand2_0": "NAND2x1", "nand2_1": "NAND2x1",
+    "nor2_0": "NOR2x1", "nor2_1": "NOR2x1", "aoi22": "AOI22x1", "oai22": "OAI22x1", "xor2": "XOR2x1",
+    "xnor2": "XNOR2x1", "inv2": "INVx2", "inv4": "INVx4", "buf2": "BUFx2", "buf4": "BUFx4", "tiehi": "TIEHIx1",
+    "tielo": "TIELOx1",
+}
+SPARE_VT = "_ASAP7_75t_L"
+SPARE_NAME = re.compile(r"^spare_(\d\d)_(\w+)$")
+SPARE_TIE = "spare_{group}_tie_lo"
+SPARE_SHARE = (1.5, 3.0)
+# A group's cells must fill this much of its bounding box. The flow packs
+# the two rows of a group at about 99%.
+SPARE_FILL = 80.0
+# Manhattan distance from a register to the centre of the nearest complete
+# group. The placed partition measures 22.4 um at most, and the bound leaves
+# some margin for a new placement.
+SPARE_DISTANCE = 30.0
+REGISTER = re.compile(r"^SDFH")
+TAP_CELLS = re.compile(r"^TAPCELL")
+# Groups keep clear of the SRAMs, not of the partitions
+SRAM_MASTERS = re.compile(r"^fake(ram|regfile)")
+SPARE_SRAM_CLEARANCE = 4.0
+
+# Register clocks, by root: the clk port, and at the top the output of the
+# cfg_clk root gate, found by its wrapper's name as the constraints find it
+MAIN_CLOCK = "clk"
+CFG_CLOCK = "cfg_clk"
+CFG_GATE = re.compile(r"^(.*\.)?u_cfg_gate\.")
+CLOCK_GATE = re.compile(r"^ICG")
+SPARE_FLOP_CLOCKS = {
+    "fdc_rx": {"flop_0": MAIN_CLOCK, "flop_1": MAIN_CLOCK},
+    "fdc_top": {"flop_0": MAIN_CLOCK, "flop_1": CFG_CLOCK},
+}
+# Manhattan distance at the top from a register to the nearest spare flop
+# on its own clock. The bound is set from the measured layout with margin:
+# the placed top measures 34.7 um on clk and 28.7 um on cfg_clk at most.
+SPARE_FLOP_DISTANCE = 60.0
+
+# Specification, section Release 1.3: revision field of the ID register,
+# whose value is the RTL's
+REVISION_SOURCE = "fdc_cfg.sv"
+REVISION_PARAMETER = re.compile(r"\bREVISION\s*=\s*8'h([0-9a-fA-F]{2})\b")
+REVISION_BITS = 8
+REVISION_CELL = "u_cfg.u_revision.g_bit[{bit}].u_{side}"
+REVISION_TIES = {"high": ("TIEHIx1_ASAP7_75t_R", "H"), "low": ("TIELOx1_ASAP7_75t_R", "L")}
+
 # Rows are on a 0.27 um pitch and the outline is not, so an edge counts as
 # against the band within one row.
 ROW_HEIGHT = 0.27
@@ -427,7 +476,9 @@ def check_layers(design, layers, level, flow_dir):
 # Scan chains
 def check_scan(design, masters, level):
     netlist = layout.Netlist(design, masters)
-    flops = set(layout.scan_flops(design, masters))
+    # Spare flops are on no chain, and the spare checks judge their pins
+    spares = spare_names(design)
+    flops = set(layout.scan_flops(design, masters)) - spares
     first = FIRST_CHAIN[level]
     on_chain = set()
     for chain in range(SCAN_CHAINS):
@@ -447,6 +498,7 @@ def check_scan(design, masters, level):
     figure = f"{len(off)} of {len(flops)}"
     if off:
         figure += f", first {plain(off[0])}"
+    figure += f" ({len(set(layout.scan_flops(design, masters)) & spares)} spare flops not counted)"
     report(not off and bool(flops), "scan flops on no chain", figure, "0")
 
     # Trace scan_en to every SE pin and partition
@@ -482,12 +534,462 @@ def check_partition_chains(design, masters):
             report(ok, item, f"reaches {reached}", f"{name}/scan_in[{chain}] and scan_out[{bit}]")
 
 
+# Spare cells
+def spare_groups(design):
+    """Spare cells as {group: {kind: component}}, and the names that break the scheme."""
+    groups = {}
+    odd = []
+    for name, component in design.components.items():
+        plain_name = plain(name)
+        if not plain_name.startswith("spare_"):
+            continue
+        match = SPARE_NAME.match(plain_name)
+        if not match or match.group(2) not in SPARE_MIX:
+            odd.append(f"{plain_name} is of no kind")
+            continue
+        group, kind = match.groups()
+        if component.master != SPARE_MIX[kind] + SPARE_VT:
+            odd.append(f"{plain_name} is {component.master}")
+        groups.setdefault(group, {})[kind] = component
+    return groups, odd
+
+
+def spare_flop(component):
+    return REGISTER.match(component.master) is not None
+
+
+def spare_names(design):
+    return {name for name in design.components if plain(name).startswith("spare_")}
+
+
+def listed(items, count=3):
+    return ", ".join(items[:count]) + (" ..." if len(items) > count else "")
+
+
+def clock_roots(design, level):
+    """Register clocks of the level, by the pin that drives the root of each tree."""
+    roots = {("PIN", MAIN_CLOCK): MAIN_CLOCK}
+    if level == "fdc_top":
+        gates = [name for name, component in design.components.items()
+                 if CLOCK_GATE.match(component.master) and CFG_GATE.match(plain(name))]
+        if len(gates) != 1:
+            raise layout.LayoutError(f"expected one {CFG_CLOCK} root gate, found {len(gates)}")
+        roots[(gates[0], "GCLK")] = CFG_CLOCK
+    return roots
+
+
+def clock_domain(netlist, roots, instance):
+    """Clock of a register, traced from its clock pin back through the tree's buffers and inverters."""
+    net = netlist.net_of.get((instance, "CLK"))
+    if net is None:
+        return None
+    source, _inversions = netlist.source(net)
+    return roots.get(source)
+
+
+def centre(box):
+    return (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
+
+
+def group_box(kinds, masters):
+    boxes = [layout.placed_box(component, masters) for component in kinds.values()]
+    return (min(box[0] for box in boxes), min(box[1] for box in boxes),
+            max(box[2] for box in boxes), max(box[3] for box in boxes))
+
+
+def check_spare_groups(design, masters, level):
+    groups, odd = spare_groups(design)
+    expected = SPARE_GROUPS[level]
+    cells = sum(len(kinds) for kinds in groups.values())
+    report(not odd and cells > 0, "spare cell names and masters",
+           f"{cells} cells in {len(groups)} groups" + (f", {listed(odd)}" if odd else ""),
+           f"spare_GG_KIND of the mix, {SPARE_VT[1:]}")
+
+    # Count every kind
+    counts = {kind: sum(1 for kinds in groups.values() if kind in kinds) for kind in SPARE_MIX}
+    report(all(count == expected for count in counts.values()), "spare cells by kind",
+           ", ".join(f"{kind} {count}" for kind, count in counts.items()), f"{expected} of each")
+
+    # Count complete groups against the numbering
+    complete = sorted(group for group, kinds in groups.items() if set(kinds) == set(SPARE_MIX))
+    missing = [f"{index:02d}" for index in range(expected) if f"{index:02d}" not in groups]
+    extra = sorted(group for group in groups if int(group) >= expected)
+    partial = [f"{group} lacks {listed(sorted(set(SPARE_MIX) - set(kinds)), 2)}"
+               for group, kinds in sorted(groups.items()) if set(kinds) != set(SPARE_MIX)]
+    figure = f"{len(complete)} complete of {len(groups)}"
+    if missing:
+        figure += f", group {listed(missing)} missing"
+    if extra:
+        figure += f", group {listed(extra)} beyond the count"
+    if partial:
+        figure += f", group {listed(partial, 2)}"
+    report(len(complete) == expected and not missing and not extra and not partial, "spare groups", figure,
+           f"{expected} complete, 00 to {expected - 1:02d}")
+
+    # Measure each group's box
+    faults = []
+    widest = 0.0
+    lowest = 100.0
+    for group, kinds in sorted(groups.items()):
+        boxes = [layout.placed_box(component, masters) for component in kinds.values()]
+        x0, y0 = min(box[0] for box in boxes), min(box[1] for box in boxes)
+        x1, y1 = max(box[2] for box in boxes), max(box[3] for box in boxes)
+        bottoms = sorted({round(box[1], 3) for box in boxes})
+        height = max(box[3] - box[1] for box in boxes)
+        fill = 100.0 * sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes) / ((x1 - x0) * (y1 - y0))
+        widest = max(widest, x1 - x0)
+        lowest = min(lowest, fill)
+        if len(bottoms) != 2 or abs(bottoms[1] - bottoms[0] - height) > EPSILON:
+            faults.append(f"{group} spans rows at {', '.join(f'{y:.3f}' for y in bottoms[:3])}")
+        elif fill < SPARE_FILL:
+            faults.append(f"{group} fills {fill:.0f}% of its box")
+    figure = f"{len(groups)} groups, widest {widest:.3f} um, least fill {lowest:.1f}%"
+    if faults:
+        figure += f", {listed(faults, 2)}"
+    report(not faults and bool(groups), "spare groups in two abutting rows", figure,
+           f"two rows, cells over box at least {SPARE_FILL:.0f}%")
+
+    # Check status and sites
+    spares = [component for kinds in groups.values() for component in kinds.values()]
+    loose = [plain(component.name) for component in spares if component.status != "FIXED"]
+    report(not loose and bool(spares), "spare cells FIXED",
+           f"{len(spares) - len(loose)} of {len(spares)}" + (f", not {listed(loose)}" if loose else ""), "all")
+    off = []
+    for component in spares:
+        box = layout.placed_box(component, masters)
+        on_site = False
+        for _site, x, y, count_x, _count_y, step_x, _step_y in design.rows:
+            if abs(y - box[1]) > EPSILON or box[0] < x - EPSILON or box[2] > x + count_x * step_x + EPSILON:
+                continue
+            steps = (box[0] - x) / step_x
+            on_site = abs(steps - round(steps)) * step_x <= EPSILON
+            break
+        if not on_site:
+            off.append(plain(component.name))
+    report(not off and bool(spares), "spare cells on row sites",
+           f"{len(spares) - len(off)} of {len(spares)}" + (f", off: {listed(off)}" if off else ""), "all")
+
+
+def check_spare_nets(design, masters, level):
+    netlist = layout.Netlist(design, masters)
+    groups, _odd = spare_groups(design)
+    spares = spare_names(design)
+
+    # Tie every input of a group to the group's own tie-low net
+    inputs = wrong = 0
+    misses = []
+    flop_pins = flop_tied = 0
+    for group, kinds in sorted(groups.items()):
+        tie = kinds.get("tielo")
+        net = netlist.net_of.get((tie.name, "L")) if tie else None
+        own = SPARE_TIE.format(group=group)
+        if net is None or plain(net) != own:
+            misses.append(f"group {group} tie-low on {plain(net) if net else 'no net'}")
+            net = None
+        group_pins = set()
+        for kind, component in kinds.items():
+            for pin_name, pin in masters[component.master].pins.items():
+                if pin.direction != "INPUT" or pin.use != "SIGNAL":
+                    continue
+                group_pins.add((component.name, pin_name))
+                inputs += 1
+                tied = net is not None and netlist.net_of.get((component.name, pin_name)) == net
+                if spare_flop(component):
+                    flop_pins += 1
+                    flop_tied += tied
+                if not tied:
+                    wrong += 1
+                    misses.append(f"{plain(component.name)}/{pin_name}")
+        if net is not None:
+            strangers = [f"{plain(instance)}/{pin}" for instance, pin in design.nets[net]
+                         if (instance, pin) not in group_pins and (instance, pin) != (tie.name, "L")]
+            if strangers:
+                misses.append(f"{own} also reaches {listed(strangers, 2)}")
+    figure = f"{inputs - wrong} of {inputs} inputs of {len(groups)} groups"
+    if misses:
+        figure += f", first misses {listed(misses)}"
+    report(not misses and inputs > 0, "spare inputs on their own group's tie-low net", figure, "all, nothing else")
+    report(flop_pins > 0 and flop_tied == flop_pins, "spare flop D, SI and SE tied low",
+           f"{flop_tied} of {flop_pins} pins", "all")
+
+    # Leave every output open
+    outputs = []
+    loaded = []
+    for name in sorted(spares):
+        master = masters[design.components[name].master]
+        for pin_name, pin in master.pins.items():
+            if pin.direction != "OUTPUT" or pin.use != "SIGNAL":
+                continue
+            if master.name.startswith("TIELO") and SPARE_NAME.match(plain(name)):
+                continue
+            outputs.append((name, pin_name))
+            net = netlist.net_of.get((name, pin_name))
+            if net is not None and len(design.nets[net]) > 1:
+                loaded.append(f"{plain(name)}/{pin_name} on {plain(net)}")
+    report(not loaded and bool(outputs), "spare outputs with a load",
+           f"{len(loaded)} of {len(outputs)}" + (f", {listed(loaded)}" if loaded else ""), "0")
+
+    # Clock flop_0 on clk and flop_1 on the level's second register clock
+    roots = clock_roots(design, level)
+    wanted = SPARE_FLOP_CLOCKS[level]
+    flops = [(kind, component) for kinds in groups.values() for kind, component in sorted(kinds.items())
+             if spare_flop(component)]
+    nets = set()
+    domains = {}
+    faults = {"without a clock": [], "on a tie": [], "on no register clock": [], "on the other clock": []}
+    for kind, component in flops:
+        name = plain(component.name)
+        net = netlist.net_of.get((component.name, "CLK"))
+        if net is None:
+            faults["without a clock"].append(name)
+            continue
+        source, _inversions = netlist.source(net)
+        driver = design.components.get(source[0]) if source and source[0] != "PIN" else None
+        if driver is not None and driver.master.startswith(("TIEHI", "TIELO")):
+            faults["on a tie"].append(f"{name} clocked by tie {plain(driver.name)}")
+            continue
+        domain = roots.get(source)
+        if domain is None:
+            faults["on no register clock"].append(f"{name} on {plain(net)}")
+            continue
+        if domain != wanted.get(kind):
+            faults["on the other clock"].append(f"{name} on {domain}")
+            continue
+        nets.add(net)
+        domains[(kind, domain)] = domains.get((kind, domain), 0) + 1
+    clocked = sum(domains.values())
+    figure = f"{clocked} of {len(flops)} flops on their clock"
+    if domains:
+        counts = ", ".join(f"{count} {kind} on {domain}" for (kind, domain), count in sorted(domains.items()))
+        figure += f" ({counts}, {len(nets)} nets)"
+    for fault, names in faults.items():
+        if names:
+            figure += f", {len(names)} {fault} (first {names[0]})"
+    report(clocked == len(flops) and bool(flops), "spare flop clocks", figure,
+           ", ".join(f"{kind} on {domain}" for kind, domain in sorted(wanted.items())) + ", traced to the root")
+
+
+def check_spare_keep_out(design, masters, level):
+    spares = sorted(spare_names(design))
+    zones = [(box, "placement blockage") for box in design.blockages]
+    halos = 0
+    for component in design.components.values():
+        if not masters[component.master].block:
+            continue
+        x0, y0, x1, y1 = layout.placed_box(component, masters)
+        left, bottom, right, top = component.halo or (0.0, 0.0, 0.0, 0.0)
+        halos += component.halo is not None
+        zones.append(((x0 - left, y0 - bottom, x1 + right, y1 + top), f"{plain(component.name)} or its halo"))
+    if not design.blockages:
+        report(False, "spare cells clear of blockages and halos", "no placement blockages read", "none inside")
+        return
+    inside = []
+    for name in spares:
+        box = layout.placed_box(design.components[name], masters)
+        for zone, what in zones:
+            if box[0] < zone[2] - EPSILON and zone[0] < box[2] - EPSILON and \
+                    box[1] < zone[3] - EPSILON and zone[1] < box[3] - EPSILON:
+                inside.append(f"{plain(name)} in {what}")
+                break
+    figure = (f"{len(inside)} of {len(spares)} cells inside, {len(design.blockages)} blockages and "
+              f"{len(zones) - len(design.blockages)} macros ({halos} with a halo)")
+    if inside:
+        figure += f", {listed(inside, 2)}"
+    report(not inside and bool(spares), "spare cells clear of blockages and halos", figure, "none inside")
+
+
+def check_spare_sram_clearance(design, masters, level):
+    groups, _odd = spare_groups(design)
+    srams = [component for component in design.components.values() if SRAM_MASTERS.match(component.master)]
+    bound = f"at least {SPARE_SRAM_CLEARANCE:.1f} um"
+    if not groups or not srams:
+        report(False, "spare groups clear of the SRAMs", f"{len(groups)} groups, {len(srams)} SRAMs", bound)
+        return
+
+    # Measure the gap along the axis that separates a group from an SRAM
+    nearest = None
+    for group, kinds in sorted(groups.items()):
+        box = group_box(kinds, masters)
+        for sram in srams:
+            other = layout.placed_box(sram, masters)
+            gap = max(other[0] - box[2], box[0] - other[2], other[1] - box[3], box[1] - other[3])
+            if nearest is None or gap < nearest[0]:
+                nearest = (gap, group, plain(sram.name))
+    gap, group, sram = nearest
+    report(gap >= SPARE_SRAM_CLEARANCE - EPSILON, "spare groups clear of the SRAMs",
+           f"least gap {gap:.3f} um (group {group} to {sram}), {len(groups)} groups, {len(srams)} SRAMs", bound)
+
+
+def check_spare_share(design, masters, level):
+    spares = spare_names(design)
+    cells = [name for name, component in design.components.items()
+             if not masters[component.master].block and not FILL_CELLS.match(component.master)
+             and not TAP_CELLS.match(component.master)]
+    share = 100.0 * len(spares) / len(cells)
+    low, high = SPARE_SHARE
+    report(low <= share <= high, "spare share of the standard cells",
+           f"{share:.2f}% ({len(spares)} of {len(cells)}; taps, fill and decaps not counted)",
+           f"{low} to {high:.0f}%")
+
+
+def check_spare_distance(design, masters, level):
+    groups, _odd = spare_groups(design)
+    centres = [centre(group_box(kinds, masters)) for kinds in groups.values() if set(kinds) == set(SPARE_MIX)]
+    spares = spare_names(design)
+    registers = [component for name, component in design.components.items()
+                 if REGISTER.match(component.master) and name not in spares]
+    bound = SPARE_DISTANCE
+    if not centres or not registers:
+        report(False, "register to the nearest spare group",
+               f"{len(registers)} registers, {len(centres)} complete groups", f"at most {bound} um")
+        return
+    farthest = (0.0, None)
+    total = 0.0
+    for component in registers:
+        x, y = centre(layout.placed_box(component, masters))
+        distance = min(abs(x - cx) + abs(y - cy) for cx, cy in centres)
+        total += distance
+        if distance > farthest[0]:
+            farthest = (distance, plain(component.name))
+    mean = total / len(registers)
+    report(farthest[0] <= bound, "register to the nearest spare group",
+           f"max {farthest[0]:.1f} um ({farthest[1]}), mean {mean:.1f} um, Manhattan, "
+           f"{len(registers)} registers to {len(centres)} complete groups", f"at most {bound} um")
+
+
+def check_spare_flop_distance(design, masters, level):
+    netlist = layout.Netlist(design, masters)
+    roots = clock_roots(design, level)
+    spares = spare_names(design)
+
+    # Sort registers and spare flops by the root of their clock
+    flops = {}
+    registers = {}
+    untraced = []
+    for name, component in design.components.items():
+        if not REGISTER.match(component.master):
+            continue
+        domain = clock_domain(netlist, roots, name)
+        point = centre(layout.placed_box(component, masters))
+        if name in spares:
+            if domain is not None:
+                flops.setdefault(domain, []).append(point)
+            continue
+        if domain is None:
+            untraced.append(plain(name))
+            continue
+        registers.setdefault(domain, []).append((point, plain(name)))
+    count = sum(len(points) for points in registers.values())
+    figure = f"{count} of {count + len(untraced)} registers, " + \
+             ", ".join(f"{len(registers.get(domain, []))} on {domain}" for domain in roots.values())
+    if untraced:
+        figure += f", not {listed(untraced)}"
+    report(not untraced and count > 0, "register clocks traced to a root", figure,
+           " or ".join(roots.values()))
+
+    # Measure each domain to its own spare flops
+    bound = SPARE_FLOP_DISTANCE
+    for domain in roots.values():
+        item = f"{domain} register to the nearest spare flop on {domain}"
+        points = flops.get(domain, [])
+        members = registers.get(domain, [])
+        if not points or not members:
+            report(False, item, f"{len(members)} registers, {len(points)} spare flops", f"at most {bound:.0f} um")
+            continue
+        farthest = (0.0, None)
+        total = 0.0
+        for (x, y), name in members:
+            distance = min(abs(x - fx) + abs(y - fy) for fx, fy in points)
+            total += distance
+            if distance > farthest[0]:
+                farthest = (distance, name)
+        report(farthest[0] <= bound, item,
+               f"max {farthest[0]:.1f} um ({farthest[1]}), mean {total / len(members):.1f} um, Manhattan, "
+               f"{len(members)} registers to {len(points)} spare flops", f"at most {bound:.0f} um")
+
+
+def rtl_revision(rtl):
+    """The REVISION value that the RTL gives the ID register."""
+    path = os.path.join(rtl, REVISION_SOURCE)
+    with open(path) as source:
+        text = re.sub(r"//.*", "", source.read())
+    values = {int(value, 16) for value in REVISION_PARAMETER.findall(text)}
+    if len(values) != 1:
+        raise layout.LayoutError(f"{len(values)} values of REVISION = 8'hXX in {path}")
+    return values.pop()
+
+
+# Revision field
+def check_revision(design, masters, rtl):
+    try:
+        expected = rtl_revision(rtl)
+    except (OSError, layout.LayoutError) as error:
+        report(False, "revision field", f"no value from the RTL ({error})", "the RTL's REVISION")
+        return
+    netlist = layout.Netlist(design, masters)
+    by_name = {plain(name): component for name, component in design.components.items()}
+    value = 0
+    known = True
+    for bit in range(REVISION_BITS):
+        want = "high" if expected >> bit & 1 else "low"
+        cells = {}
+        faults = []
+        for side, (master, pin) in REVISION_TIES.items():
+            name = REVISION_CELL.format(bit=bit, side=side)
+            component = by_name.get(name)
+            if component is None:
+                faults.append(f"u_{side} missing")
+                continue
+            if component.master != master:
+                faults.append(f"u_{side} is {component.master}")
+            net = netlist.net_of.get((component.name, pin))
+            readers = []
+            if net is not None:
+                readers = [f"{plain(instance)}/{load}" for instance, load, _steps in netlist.loads(net)
+                           if instance != "PIN" and not masters[design.components[instance].master].block]
+                others = [entry for entry in design.nets[net] if entry != (component.name, pin)]
+                if others and not readers:
+                    faults.append(f"u_{side} drives no gate")
+            cells[side] = (component, readers)
+        on = [side for side, (_component, readers) in cells.items() if readers]
+        if len(on) == 1:
+            value |= (on[0] == "high") << bit
+        else:
+            known = False
+        figure = f"on {' and '.join(f'u_{side}' for side in on) or 'neither cell'}"
+        if len(on) == 1:
+            readers = cells[on[0]][1]
+            figure += f", read by {listed(readers, 1)}"
+            figure += f", u_{'low' if on[0] == 'high' else 'high'} open"
+        if faults:
+            figure += f", {listed(faults, 2)}"
+        report(on == [want] and not faults, f"revision bit {bit}", figure, f"on u_{want}, the other open")
+
+        # Place the pair side by side
+        if len(cells) != 2:
+            report(False, f"revision pair {bit} placement", "pair incomplete", "FIXED, abutting in one row")
+            continue
+        boxes = {side: layout.placed_box(component, masters) for side, (component, _readers) in cells.items()}
+        high, low = boxes["high"], boxes["low"]
+        status = {cells[side][0].status for side in cells}
+        abutting = abs(high[1] - low[1]) <= EPSILON and (
+            abs(high[2] - low[0]) <= EPSILON or abs(low[2] - high[0]) <= EPSILON)
+        figure = f"{'/'.join(sorted(str(state) for state in status))}, u_high at ({high[0]:.3f}, {high[1]:.3f}), " \
+                 f"u_low at ({low[0]:.3f}, {low[1]:.3f})"
+        report(status == {"FIXED"} and abutting, f"revision pair {bit} placement", figure,
+               "FIXED, abutting in one row")
+
+    figure = f"8'h{value:02x}" if known else "unreadable, a bit on neither or both cells"
+    report(known and value == expected, "revision field", figure, f"8'h{expected:02x}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("level", choices=("fdc_rx", "fdc_top"))
     parser.add_argument("--def", dest="def_file", help="placed or routed DEF (default build/LEVEL/5_place.def)")
     parser.add_argument("--flow", default="flow", help="folder of the flow's scripts")
     parser.add_argument("--pin-order", default=PIN_ORDER)
+    parser.add_argument("--rtl", default="rtl", help="RTL folder the level was built from (default rtl)")
     args = parser.parse_args()
     def_file = args.def_file or f"build/{args.level}/5_place.def"
     print(f"checking {args.level} in {def_file}", flush=True)
@@ -517,6 +1019,15 @@ def main():
     run("scan chains", check_scan, design, masters, args.level)
     if args.level == "fdc_top":
         run("partition chains", check_partition_chains, design, masters)
+    run("spare groups", check_spare_groups, design, masters, args.level)
+    run("spare nets", check_spare_nets, design, masters, args.level)
+    run("spare keep-out", check_spare_keep_out, design, masters, args.level)
+    run("spare groups clear of the SRAMs", check_spare_sram_clearance, design, masters, args.level)
+    run("spare share", check_spare_share, design, masters, args.level)
+    run("spare distance", check_spare_distance, design, masters, args.level)
+    if args.level == "fdc_top":
+        run("spare flop distance", check_spare_flop_distance, design, masters, args.level)
+        run("revision field", check_revision, design, masters, args.rtl)
 
     print(f"{passed} passed, {failed} failed")
     return 1 if failed or not passed else 0

@@ -57,3 +57,60 @@ def test_missing_def_fails(tmp_path):
     code, items = run_script("cell_mix.py", "--top-def", str(tmp_path / "none.def"))
     assert code != 0
     assert items["fdc_top cells"][0] == "FAIL"
+
+
+def test_spares_are_not_counted(tmp_path):
+    text = open(built("build/fdc_rx/final/fdc_rx.def")).read()
+    path = tmp_path / "fdc_rx.def"
+    path.write_text(text)
+    _code, before = run_script("cell_mix.py", "--level", "fdc_rx", "--rx-def", str(path))
+
+    # Add a group's worth of SLVT cells named as spares, and as many named otherwise
+    start, end = components(text)
+    spares = "".join(f"    - spare_{group:02d}_inv2 INVx2_ASAP7_75t_SL + FIXED ( 0 0 ) N ;\n" for group in range(15))
+    others = "".join(f"    - extra_{index} INVx2_ASAP7_75t_SL + PLACED ( 0 0 ) N ;\n" for index in range(15))
+    count = int(start.group(1)) + 30
+    path.write_text(text[:start.start()] + f"COMPONENTS {count} ;\n" + text[start.end():end] + spares + others
+                    + text[end:])
+    _code, after = run_script("cell_mix.py", "--level", "fdc_rx", "--rx-def", str(path))
+
+    old = slvt_counts(before)
+    new = slvt_counts(after)
+    assert new == [old[0] + 15, old[1] + 15, old[2], old[3] + 15]
+    assert f"{old[3] + 15} unused spare cells not counted" in after["fdc_rx hold buffers"][1]
+
+
+def slvt_counts(items):
+    """SLVT cells, cells, used spares and unused spares of the SLVT figure."""
+    match = re.search(r"\((\d+) of (\d+), (\d+) used spare cells among them; \d+ taps and fill, (\d+) unused spare",
+                      items["fdc_rx SLVT cells"][1])
+    assert match, "no counts in the SLVT figure"
+    return [int(value) for value in match.groups()]
+
+
+def test_used_spares_are_counted(tmp_path):
+    text = open(built("build/fdc_rx/final/fdc_rx.def")).read()
+    path = tmp_path / "fdc_rx.def"
+    path.write_text(text)
+    _code, before = run_script("cell_mix.py", "--level", "fdc_rx", "--rx-def", str(path))
+
+    # Add three SLVT spares: the first drives the second, whose output is open,
+    # and a tie-low cell whose tie net reaches a design cell
+    start, end = components(text)
+    added = ("    - spare_90_inv2 INVx2_ASAP7_75t_SL + FIXED ( 0 0 ) N ;\n"
+             "    - spare_90_buf2 BUFx2_ASAP7_75t_SL + FIXED ( 0 0 ) N ;\n"
+             "    - spare_90_tielo TIELOx1_ASAP7_75t_SL + FIXED ( 0 0 ) N ;\n"
+             "    - extra_load INVx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;\n")
+    text = text[:start.start()] + f"COMPONENTS {int(start.group(1)) + 4} ;\n" + text[start.end():end] + added \
+        + text[end:]
+    nets = re.search(r"^NETS (\d+) ;\n", text, re.M)
+    added = ("    - spare_90_used ( spare_90_inv2 Y ) ( spare_90_buf2 A ) + USE SIGNAL ;\n"
+             "    - spare_90_tie_lo ( spare_90_tielo L ) ( spare_90_inv2 A ) ( extra_load A ) + USE SIGNAL ;\n")
+    text = text[:nets.start()] + f"NETS {int(nets.group(1)) + 2} ;\n" + added + text[nets.end():]
+    path.write_text(text)
+    _code, after = run_script("cell_mix.py", "--level", "fdc_rx", "--rx-def", str(path))
+
+    old = slvt_counts(before)
+    new = slvt_counts(after)
+    assert new == [old[0] + 2, old[1] + 3, old[2] + 2, old[3] + 1]
+    assert f"{old[2] + 2} used spare cells counted as design cells" in after["fdc_rx hold buffers"][1]

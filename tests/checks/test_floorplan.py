@@ -10,6 +10,7 @@ import pytest
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 sys.path.insert(0, os.path.join(ROOT, "checks"))
+import floorplan  # noqa: E402
 import layout  # noqa: E402
 
 SCRIPT = os.path.join(ROOT, "checks", "floorplan.py")
@@ -34,17 +35,23 @@ def flow_settings(folder, rx_layer, top_layer):
 
 
 def run_check(level, def_text, folder, flow):
+    code, items = run_check_figures(level, def_text, folder, flow)
+    return code, {item: state for item, (state, _figure) in items.items()}
+
+
+def run_check_figures(level, def_text, folder, flow, *options):
+    """Run the check. Returns its exit code and {item: (PASS or FAIL, figure)}."""
     path = os.path.join(folder, f"{level}.def")
     with open(path, "w") as out:
         out.write(def_text)
-    result = subprocess.run([sys.executable, SCRIPT, level, "--def", path, "--flow", flow],
+    result = subprocess.run([sys.executable, SCRIPT, level, "--def", path, "--flow", flow, *options],
                             cwd=ROOT, capture_output=True, text=True, timeout=300)
     print(result.stdout)
     items = {}
     for line in result.stdout.splitlines():
-        match = re.match(r"(PASS|FAIL) (.*?): ", line)
+        match = re.match(r"(PASS|FAIL) (.*?): (.*)$", line)
         if match:
-            items[match.group(2)] = match.group(1)
+            items[match.group(2)] = (match.group(1), match.group(3))
     lines = result.stdout.strip().splitlines()
     assert lines and re.fullmatch(r"\d+ passed, \d+ failed", lines[-1]), "no summary line"
     return result.returncode, items
@@ -347,3 +354,211 @@ def test_partition_chain_cut_fails(top_baseline, tmp_path):
 
 def layout_name(name):
     return name.replace("\\", "")
+
+
+def edit_nets(text, change):
+    """Apply change to every net statement, and drop the nets left with no pin."""
+    start = re.search(r"^NETS (\d+) ;\n", text, re.M)
+    end = text.index("END NETS", start.end())
+    nets = []
+    for statement in re.findall(r"    - .*?;\n", text[start.end():end], re.S):
+        statement = change(statement)
+        if re.match(r"    - \S+ \(", statement):
+            nets.append(statement)
+    return text[:start.start()] + f"NETS {len(nets)} ;\n" + "".join(nets) + text[end:]
+
+
+def drop_instances(text, pattern):
+    """The DEF without the components whose names match, and without their net pins."""
+    name = re.compile(pattern)
+    start = re.search(r"^COMPONENTS (\d+) ;\n", text, re.M)
+    end = text.index("END COMPONENTS", start.end())
+    kept = [line for line in text[start.end():end].splitlines(keepends=True)
+            if not (line.startswith("    - ") and name.fullmatch(layout_name(line.split()[1])))]
+    assert len(kept) < int(start.group(1)), f"no component matches {pattern}"
+    text = text[:start.start()] + f"COMPONENTS {len(kept)} ;\n" + "".join(kept) + text[end:]
+    return edit_nets(text, lambda statement: re.sub(
+        r" \( (\S+) \S+ \)", lambda m: "" if name.fullmatch(layout_name(m.group(1))) else m.group(0), statement))
+
+
+def def_name(name):
+    """Pattern of an instance name as the DEF writes it, with or without escapes."""
+    return "".join(rf"\\?{re.escape(char)}" if char in "[]" else re.escape(char) for char in name)
+
+
+@pytest.mark.parametrize("level", ["fdc_rx", "fdc_top"])
+def test_missing_spare_group_fails(level, tmp_path):
+    text = drop_instances(placed_def(level), r"spare_05_\w+")
+    assert "spare_05_" not in text
+    flow = flow_settings(tmp_path / "flow", "M6", "M7")
+    code, items = run_check_figures(level, text, tmp_path, flow)
+    assert code != 0
+    state, figure = items["spare groups"]
+    assert state == "FAIL" and "group 05 missing" in figure
+    state, figure = items["spare cells by kind"]
+    assert state == "FAIL" and f"flop_0 {floorplan.SPARE_GROUPS[level] - 1}," in figure
+
+
+def test_revision_bit_on_the_wrong_cell_fails(tmp_path):
+    text = placed_def("fdc_top")
+    high = def_name("u_cfg.u_revision.g_bit[0].u_high")
+    low = def_name("u_cfg.u_revision.g_bit[0].u_low")
+    match = re.search(rf"^    - ({low}) ", text, re.M)
+    assert match, "the placed top has no revision cells"
+    low_written = match.group(1)
+
+    # Free the tie-low cell's output, then move bit 0's net from the tie-high cell to it
+    text = edit_nets(text, lambda statement: re.sub(rf" \( {low} L \)", "", statement))
+    moved = []
+    text = edit_nets(text, lambda statement: re.sub(
+        rf" \( {high} H \)", lambda m: moved.append(1) or f" ( {low_written} L )", statement))
+    assert moved == [1]
+
+    flow = flow_settings(tmp_path / "flow", "M6", "M7")
+    code, items = run_check_figures("fdc_top", text, tmp_path, flow)
+    assert code != 0
+    state, figure = items["revision bit 0"]
+    assert state == "FAIL" and figure.startswith("on u_low,")
+    assert items["revision field"] == ("FAIL", "8'h02 (bound 8'h03)")
+    assert all(items[f"revision bit {bit}"][0] == "PASS" for bit in range(1, 8))
+
+
+def move_pin(text, pin, source, target):
+    """Take one instance pin off the net source and put it on the net target."""
+    text = edit_net(text, source, lambda statement: statement.replace(f" {pin}", "", 1))
+    return edit_net(text, target, lambda statement: statement.replace(" (", f" {pin} (", 1))
+
+
+def spare_clocked_by_tie(text):
+    text = edit_nets(text, lambda statement: statement.replace(" ( spare_03_flop_0 CLK )", ""))
+    return edit_net(text, "spare_03_tie_lo", lambda statement: statement.replace(" (", " ( spare_03_flop_0 CLK ) (", 1))
+
+
+def spare_output_used(text):
+    text = edit_net(text, "spare_03_tie_lo", lambda statement: statement.replace(" ( spare_03_buf2 A )", ""))
+    text = text.replace("\nEND NETS", "\n    - spare_03_used ( spare_03_inv2 Y ) ( spare_03_buf2 A ) + USE SIGNAL ;"
+                        "\nEND NETS", 1)
+    return edit_nets(text, lambda statement: statement)
+
+
+def spare_in_blockage(text):
+    x0, y0, x1, y1 = (int(value) for value in re.search(
+        r"^    - PLACEMENT RECT \( (\d+) (\d+) \) \( (\d+) (\d+) \)", text, re.M).groups())
+    return edit_component(text, "spare_03_xor2", lambda line: re.sub(
+        r"\( -?\d+ -?\d+ \)", f"( {(x0 + x1) // 2} {(y0 + y1) // 2} )", line, count=1))
+
+
+SPARE_FAULTS = {
+    "placed": (lambda text: edit_component(text, "spare_03_nand2_0", lambda line: line.replace("+ FIXED", "+ PLACED")),
+               "spare cells FIXED", "not spare_03_nand2_0"),
+    "out of its rows": (lambda text: move_component(text, "spare_03_xor2", dy=2700),
+                        "spare groups in two abutting rows", "03 spans rows"),
+    "in a blockage": (spare_in_blockage,
+                      "spare cells clear of blockages and halos", "spare_03_xor2 in "),
+    "on another tie": (lambda text: move_pin(text, "( spare_03_nand2_0 A )", "spare_03_tie_lo", "spare_04_tie_lo"),
+                       "spare inputs on their own group's tie-low net", "spare_04_tie_lo also reaches spare_03_nand2_0/A"),
+    "output used": (spare_output_used, "spare outputs with a load", "spare_03_inv2/Y on spare_03_used"),
+    "clocked by a tie": (spare_clocked_by_tie, "spare flop clocks", "spare_03_flop_0 clocked by tie spare_03_tielo"),
+}
+
+
+@pytest.mark.parametrize("fault", SPARE_FAULTS)
+def test_spare_fault_fails(fault, tmp_path):
+    change, item, message = SPARE_FAULTS[fault]
+    flow = flow_settings(tmp_path / "flow", "M6", "M7")
+    code, items = run_check_figures("fdc_rx", change(placed_def("fdc_rx")), tmp_path, flow)
+    assert code != 0
+    state, figure = items[item]
+    assert state == "FAIL" and message in figure
+
+
+def top_flops_moved_to_clk(text):
+    text = edit_nets(text, lambda statement: re.sub(r" \( spare_\d\d_flop_1 CLK \)", "", statement))
+    pins = "".join(f" ( spare_{group:02d}_flop_1 CLK )" for group in range(floorplan.SPARE_GROUPS["fdc_top"]))
+    clock = net_with(text, "( spare_00_flop_0 CLK )")
+    return edit_net(text, clock, lambda statement: statement.replace(" (", pins + " (", 1))
+
+
+def top_flops_unclocked_but_one(text):
+    return edit_nets(text, lambda statement: re.sub(r" \( spare_(0[1-9]|1\d|20)_flop_1 CLK \)", "", statement))
+
+
+TOP_CLOCK_FAULTS = {
+    "flop_1 on clk": (top_flops_moved_to_clk, "536 registers, 0 spare flops", "21 on the other clock"),
+    "one flop_1 on cfg_clk": (top_flops_unclocked_but_one, "to 1 spare flops", "20 without a clock"),
+}
+
+
+@pytest.mark.parametrize("fault", TOP_CLOCK_FAULTS)
+def test_spare_flop_distance_by_clock_fails(fault, tmp_path):
+    change, distance, clocks = TOP_CLOCK_FAULTS[fault]
+    text = placed_def("fdc_top")
+    assert re.search(r"\( u_clkrst\.u_cfg_gate\.u_cell GCLK \)[^;]*\( spare_00_flop_1 CLK \)", text), \
+        "the placed top has no flop_1 on cfg_clk"
+
+    flow = flow_settings(tmp_path / "flow", "M6", "M7")
+    code, items = run_check_figures("fdc_top", change(text), tmp_path, flow)
+    assert code != 0
+    state, figure = items["cfg_clk register to the nearest spare flop on cfg_clk"]
+    assert state == "FAIL" and distance in figure
+    if "max" in figure:
+        assert float(re.search(r"max (\S+) um", figure).group(1)) > floorplan.SPARE_FLOP_DISTANCE
+    state, figure = items["spare flop clocks"]
+    assert state == "FAIL" and clocks in figure
+    assert items["clk register to the nearest spare flop on clk"][0] == "PASS"
+    assert items["register clocks traced to a root"][0] == "PASS"
+
+
+def test_group_by_an_sram_fails(tmp_path):
+    text = placed_def("fdc_rx")
+    path = tmp_path / "placed.def"
+    path.write_text(text)
+    masters, _layers = layout.read_lefs(layout.CELL_LEFS + layout.MACRO_LEFS["fdc_rx"])
+    design = layout.read_def(str(path))
+    groups, _odd = floorplan.spare_groups(design)
+    box = floorplan.group_box(groups["03"], masters)
+    srams = sorted(layout.placed_box(c, masters) for c in design.components.values()
+                   if floorplan.SRAM_MASTERS.match(c.master))
+
+    # Move group 03 to 2 um east of the west SRAM that is lowest, two rows at a time
+    sram = srams[0]
+    units = int(design.units)
+    dx = round((sram[2] + 2.0 - box[0]) * units / 54) * 54
+    dy = round((sram[1] + 5.0 - box[1]) * units / 540) * 540
+    for kind in floorplan.SPARE_MIX:
+        text = move_component(text, f"spare_03_{kind}", dx=dx, dy=dy)
+
+    flow = flow_settings(tmp_path / "flow", "M6", "M7")
+    code, items = run_check_figures("fdc_rx", text, tmp_path, flow)
+    assert code != 0
+    state, figure = items["spare groups clear of the SRAMs"]
+    assert state == "FAIL" and "(group 03 to " in figure
+    assert float(re.search(r"least gap (\S+) um", figure).group(1)) < floorplan.SPARE_SRAM_CLEARANCE
+
+
+def revision_rtl(folder, line):
+    """A copy of the register block's RTL with its REVISION line replaced."""
+    os.makedirs(folder, exist_ok=True)
+    source = open(os.path.join(ROOT, "rtl", floorplan.REVISION_SOURCE)).read()
+    changed, count = re.subn(r"^.*\bREVISION = 8'h\w+;.*$", line, source, flags=re.M)
+    assert count == 1, "no REVISION line in the RTL"
+    (folder / floorplan.REVISION_SOURCE).write_text(changed)
+    return str(folder)
+
+
+def test_revision_is_read_from_the_rtl(tmp_path):
+    flow = flow_settings(tmp_path / "flow", "M6", "M7")
+
+    # Drop the value from the RTL
+    rtl = revision_rtl(tmp_path / "none", "  localparam logic [7:0] REVISION_UNSET = 0;")
+    code, items = run_check_figures("fdc_top", placed_def("fdc_top"), tmp_path, flow, "--rtl", rtl)
+    assert code != 0
+    state, figure = items["revision field"]
+    assert state == "FAIL" and figure.startswith("no value from the RTL (0 values of REVISION")
+
+    # Ask for another value than the layout holds
+    rtl = revision_rtl(tmp_path / "other", "  localparam logic [7:0] REVISION = 8'h04;")
+    code, items = run_check_figures("fdc_top", placed_def("fdc_top"), tmp_path, flow, "--rtl", rtl)
+    assert code != 0
+    assert items["revision field"] == ("FAIL", "8'h03 (bound 8'h04)")
+    assert [bit for bit in range(8) if items[f"revision bit {bit}"][0] == "FAIL"] == [0, 1, 2]
