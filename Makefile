@@ -132,10 +132,10 @@ $(BUILD)/%/3_scan.odb: $(BUILD)/%/scan.sha
 	@echo "== scan flop swap of $*"
 	$(call level_env,$*) $(call pnr,$(@D)/3_scan.log,flow/scan_swap.tcl)
 
-$(BUILD)/%/gplace.sha: $(BUILD)/%/3_scan.odb flow/global_place.tcl flow/scan_chains.py constraints/%.sdc FORCE
-
 # The partition's pins are those of release 1.1.
-$(RX)/gplace.sha: flow/pins/fdc_rx.tcl
+PINS_fdc_rx := flow/pins/fdc_rx.tcl
+
+$(BUILD)/%/gplace.sha: $(BUILD)/%/3_scan.odb flow/global_place.tcl flow/scan_chains.py constraints/%.sdc $$(PINS_$$*) FORCE
 	$(call stamp,$(PNR_THREADS))
 
 $(BUILD)/%/4_gplace.odb: $(BUILD)/%/gplace.sha
@@ -235,6 +235,11 @@ $(BUILD)/%/final/done: $(BUILD)/%/final.sha
 sram-paths-rx: $(RX)/final/done flow/sram_paths.tcl flow/clock_report.tcl
 	$(call routed_env,fdc_rx) SRAM_PATHS=$(RX)/sram_paths.rpt $(call pnr,$(RX)/sram_paths.log,flow/sram_paths.tcl)
 
+# Paths through the ID's revision read gates, for the run records
+.PHONY: revision-paths
+revision-paths: $(TOP)/final/done flow/revision_paths.tcl
+	$(call routed_env,fdc_top) REVISION_PATHS=$(TOP)/revision_paths.rpt $(call pnr,$(TOP)/revision_paths.log,flow/revision_paths.tcl)
+
 # Arrivals along the partition's gated SRAM clock branches, for the run records
 .PHONY: branch-delays-rx
 BRANCH_DB ?= 8_route.odb
@@ -324,9 +329,11 @@ pictures: $(RX)/5_place.png $(TOP)/5_place.png $(RX)/final/fdc_rx.png $(TOP)/fin
 # Where the spare groups and revision pairs sit over the final level
 $(BUILD)/%_spares.png: $(BUILD)/$$(dir $$*)done flow/spare_picture.py flow/spare_sites.py
 	python3 flow/spare_picture.py --def $(BUILD)/$*.def --level $(*F) --lefs $(CELL_LEFS) $(MACRO_LEFS_$(*F)) \
-	    --scale $(SPARE_PICTURE_SCALE_$(*F)) --out $@
+	    --scale $(SPARE_PICTURE_SCALE_$(*F)) $(SPARE_PICTURE_WINDOW_$(*F)) --out $@
 SPARE_PICTURE_SCALE_fdc_rx := 6
-SPARE_PICTURE_SCALE_fdc_top := 4
+SPARE_PICTURE_SCALE_fdc_top := 5
+# The top's picture shows its band, where all its cells are.
+SPARE_PICTURE_WINDOW_fdc_top := --window 0 172 203.472 235
 
 $(BUILD)/%/5_place.png: $(BUILD)/%/5_place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \

@@ -82,12 +82,16 @@ def main():
     parser.add_argument("--level", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
     parser.add_argument("--scale", type=float, default=8.0, help="pixels per micron")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="draw only this part of the die, in microns")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
     sizes = lef_sizes(args.lefs)
     units, die, components = read_def(args.def_file)
     key = re.compile(KEY_REGISTERS[args.level])
+    if args.window:
+        die = tuple(round(v * units) for v in args.window)
     width = int((die[2] - die[0]) / units * args.scale) + 1
     height = int((die[3] - die[1]) / units * args.scale) + 1
     pixels = bytearray(COLOURS["background"] * (width * height))

@@ -207,6 +207,9 @@ if {$level eq "fdc_top"} {
         }
     }
 }
+# Join the new cells' supply pins to the grid's nets
+global_connect
+
 set_dont_touch [get_cells $kept_cells]
 set_dont_touch [get_nets $kept_nets]
 puts "spares: [dict size $groups] groups, [llength [concat {*}[dict values $groups]]] cells"
