@@ -15,6 +15,27 @@ if {[file exists $::env(FLOW_HOOKS)/detail_route_pre.tcl]} {
 set top_layer [dict get {fdc_rx M6 fdc_top M7} $level]
 set route_options [list -bottom_routing_layer M2 -top_routing_layer $top_layer \
     -output_drc $results/8_route_drc.rpt -droute_time_limit $::env(ROUTE_TIME_LIMIT) -verbose 1]
+# Route the store SRAMs' nets first
+# Their pins face each other across the narrow channels between SRAM pairs,
+# and routed among the rest the write-data nets of a pair kept shorts and
+# cut-spacing faults at the pin edges through every rip-up pass. Routed first,
+# they give way last, and the rest route round them.
+set first_nets {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match fakeregfile* [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            dict set first_nets [$net getName] 1
+        }
+    }
+}
+if {[dict size $first_nets] > 0} {
+    puts "detailed route: [dict size $first_nets] store SRAM nets first"
+    lappend route_options -first_nets [dict keys $first_nets]
+}
 detailed_route {*}$route_options
 
 if {[file exists $::env(FLOW_HOOKS)/detail_route_post.tcl]} {
