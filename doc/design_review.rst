@@ -7,9 +7,12 @@ requirements, by working concrete cases through it. A second review of the
 revised plan found four more cases (S1 to S4), and tests and the power
 report of the first signed-off layout found M17 to M20. The core-reset rule
 of release 1.2 and its ECO plan were reviewed in the same way (E1 to E8,
-at the end), and writing its tests found E9 and E10. Every fix below is in
-the specification and the interface description, or, where a row says so,
-in the testbench patch or the make rules.
+at the end), and writing its tests found E9 and E10. The spare cells and
+revision field of release 1.3 were reviewed in the same way, with the placed
+layouts (T1 to T15, at the end). Every fix below is in the specification and
+the interface description, or, where a row says so, in the testbench patch,
+the flow, the checks or the make rules; the rows of 1.3 that stay open say
+so.
 
 Bench runs are named by their testbench run names, model tests by their
 function in the model's self-test, and runs by the project's own scripts or
@@ -376,3 +379,238 @@ The rule held at the top in every case. The findings are these.
      - The partition's port section states it.
      - top testbench out beats (core_reset); not checked at the partition's
        ports (open)
+
+
+Release 1.3 review
+==================
+
+The plan was read against the requirements: the section Release 1.3 of the
+specification, the ID register and its revision field in the interface
+description, the spare cells in the integration notes, the revision wrapper,
+the synthesis script, the spare stage and its site choice, and the placed
+partition with its spares (the flow was not run for this review; the site
+choice was rerun on the top's own dump). These cases were worked: a change of
+about ten gates and one flop beside a bank queue (head, tail, occupancy), in
+the lane control, at the crossbar's control and in the AXI register block; a
+change of every revision bit from 8'h03 to 8'hFC; and the spares' effect on
+utilization, cell ceilings, hold buffers, SLVT share, power, IR drop, scan,
+the four-state check, equivalence and the sign-off structure check. In the
+placed partition the bank-queue and lane-control registers lie within
+13.5 um of a group, and the utilization (54.4% at placement, 0.3 points of
+it spares), the cell ceilings (the size check counts the synthesized
+netlist, which has no spares) and the SLVT share held. The power of 48
+clocked spare flops and their leaves was estimated from Liberty at about
+0.1 mW, against 1.1 mW of margin. The findings are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - T1
+     - The top's spare stage stops with "no site for spare group 0"
+       (build/fdc_top/4_spares.log). The band's register strips are 10.09 um
+       tall, between the partitions (y 176.58 and 230.36 um) and the SRAM row
+       (186.67 to 220.27 um). A 4 um clearance on both sides leaves 2.09 um
+       of rows, and a group needs 0.54 um plus 1 um on each side. The gaps
+       between SRAM pairs are 7.2 um wide. The site choice, rerun on the same
+       dump with 2 um, places all 21 groups and the eight revision pairs.
+       With 4 um the pairs were pushed up to 20.1 um from their readers.
+     - serious
+     - Fixed in the site choice: the 4 um clearance applies to SRAMs only
+       (pin channels and pin edges), not to the partitions, whose channels
+       have no rows. The specification gives the reason. All 21 groups
+       then fit at 4 um.
+     - The spare stage of fdc_top (spares-top) and the floorplan check's
+       spare items on the placed top. Neither is in CI, which places only
+       the partition.
+   * - T2
+     - No spare flop has a clock. flow/spares.tcl skips every input whose
+       signal type is not SIGNAL before it reaches the CLK branch, and the
+       kit's LEF gives CLK "USE CLOCK". In build/fdc_rx/4_spares.def,
+       5_place.def and final/fdc_rx.def all 48 flops have D, SE and SI on
+       their tie nets and CLK on no net, and the final clock report counts
+       2,506 flops, the design's alone. A change that uses a spare flop
+       would have to add an unbalanced clock branch, and the flops' clock
+       inputs float in silicon.
+     - serious
+     - Fixed in the spare stage: CLOCK inputs are taken too, and CLK goes
+       to the chosen clock net. The partition's final clock report counts
+       2,554 flops.
+     - The floorplan check's "spare flop clocks" item, which reports these
+       flops "without a clock". The clock report must count 2,554 flops in
+       the partition.
+   * - T3
+     - At the top, both flops of a group take the clock of the register
+       nearest the group. In the 2 um rerun of T1, 9 of the 21 groups are on
+       cfg_clk and 12 on clk. A crossbar control register is up to 50.7 um
+       (mean 17.0 um) from a group with clk flops, the response pointer
+       36.8 um (mean 28.2 um), and an fdc_cfg register 29.3 um from a group
+       with cfg_clk flops. A flop on the other clock can't be used. An
+       fdc_cfg bit clocked by clk would change twice in each cfg_clk period,
+       and an fdc_xbar bit on cfg_clk would hold for two cycles. A new
+       fdc_cfg flop also needs cfg_rst_n's piped net, and an fdc_xbar flop
+       needs rst_n's, both as a NOR2 before D (the design's resets are
+       synchronous).
+     - serious
+     - Fixed: flop_0 of every group is on clk and flop_1 on the level's
+       second register clock, cfg_clk at the top (clk in the partition).
+       The floorplan check measures the distance from each top register to
+       the nearest spare flop of its own clock (bound 60 um).
+     - The floorplan check's distance item by clock, and its test with the
+       flop_1 cells moved to clk
+   * - T4
+     - The distance bound is not enforced, and its metric is not stated.
+       checks/floorplan.py sets SPARE_DISTANCE to 1000 um at both levels
+       against the specification's 25 um, and measures Manhattan distance.
+       On the placed partition the farthest register (xb_bin_q) is 19.8 um
+       from a group centre in a straight line and about 27 um Manhattan, so
+       the stated bound passes or fails depending on the metric. At the top,
+       the 2 um rerun gives 27.2 um Manhattan.
+     - minor
+     - The specification states Manhattan distance from centre to centre,
+       gives the measured figures of both final layouts, and sets the bound
+       at 30 um, the check's.
+     - The floorplan check's distance item, seen to fail once above the
+       bound.
+   * - T5
+     - The plan's base is for metal-only changes, but no flow can make one.
+       The only ECO flow (make eco) copies cones from the patched netlist as
+       new cells, makes new TIEHIx1 and TIELOx1 cells for constants, places
+       them in gaps, takes the fill out and puts it back, and runs
+       repair_design and setup and hold repair, which add buffers. Its
+       targets allow 200 and 40 added cells. The plan does not say how a
+       change is mapped onto spares, what happens to the inputs of a gate
+       that a change leaves without a load, how timing is closed without
+       sizing or new cells, or which frozen keys the ECO's sign-off uses.
+     - serious
+     - Not in release 1.3, whose scope is the base; the metal-only mode
+       belongs to the release that first needs it, and the README lists it
+       open. That mode maps each new gate and flop onto the nearest free
+       spare of the right kind and clock, moves freed inputs onto the
+       group's tie nets, reroutes only and repairs nothing, and its sign-off
+       keeps the base layers, placement and clock tree frozen with no added
+       cells; it is to be proved first on a revision change to 8'h04.
+     - Open: the sign-off of that trial ECO, with the bench and the
+       floorplan check on its layout.
+   * - T6
+     - One group does not hold ten gates and a flop. It has nine logic cells
+       and two buffers. SDFHx1 has QN alone, so the design puts an INVx1 or
+       a NOR2 before each D (start_d3 to start_d4 through INVx1; finish_d2
+       through a NOR2x1 with the reset). A new reset state bit next to
+       fdc_bank's head or occupancy therefore spends a NOR2 and often an
+       inverter, which leaves about seven gates. A change to the 2-bit
+       occupancy count needs two XOR terms, and the group has one XOR2.
+     - minor
+     - An XNOR2x1 joins the mix (16 cells, twelve gates), which leaves
+       about ten gates and one flop after a new state bit's reset gate and
+       inverter. The counts stay at 24 and 21 groups, 2.2% of each level.
+     - The trial ECO of T5 (open).
+   * - T7
+     - The mix table's reduced forms are swapped. AOI22 with one input tied
+       low is a NAND2, and it takes an input on the tie-high cell to make an
+       AOI21. OAI22 with one input tied high is a NOR2, and it takes an
+       input tied low to make an OAI21.
+     - minor
+     - Corrected in the specification's mix table.
+     - None (a statement of cell functions).
+   * - T8
+     - Hold can't be repaired with the group's buffers. An LVT BUFx2 or
+       BUFx4 delays about 11 or 16 ps at FF (Liberty, 5 ps slew, light
+       load). The partition's hold repair placed 1,025 buffers, among them
+       326 HB3xp67 and 81 HB4xp67 (RVT, about 26 and 34 ps). A spare flop
+       put into a chain by metal adds two shift-mode hops. Its QN also
+       inverts the data of the rest of the chain and lengthens it, which the
+       scan shift simulation and the chain list must then know.
+     - minor
+     - No delay cell joins the mix: the specification states that the
+       group's two buffers in series give about 27 ps at FF and that more
+       takes a second group, and that a spare flop put into a chain adds a
+       hop and an inversion that the scan check's chain list must follow.
+     - FF hold in shift mode and the scan shift simulation on the trial ECO
+       (open).
+   * - T9
+     - The reason given for LVT is wrong. The final partition has 6,665 LVT,
+       9,147 RVT and 2,230 SLVT cells, and the top (1.2 placement) 4,832 LVT
+       and 9,005 RVT. The tree and hold buffers are RVT. Only the flops are
+       all LVT.
+     - minor
+     - The specification gives the reason: the gates match the flops' Vt,
+       the faster of the two flavours that the logic mostly uses, since a
+       metal-only change can't resize what it lands on.
+     - None (a statement in the plan).
+   * - T10
+     - The timer takes the tie cells as constants and drops the arcs that
+       they block (a two-gate trial with TIELOx1 on an AND2 gives "No paths
+       found"). With 8'h03, bits 2 to 7 reach the ID read mux on the A2 pins
+       of AO221x1 gates (u_cfg, _12789_ and others), so their address-to-
+       rdata paths are never timed or repaired. A metal change to 8'hFC makes
+       six untimed paths live on cfg_clk.
+     - minor
+     - Not changed in the constraints. The specification states that the
+       released arc runs from the read decode through the same AO221 gates
+       as the timed tie-high bits, on cfg_clk at twice clk's period; the
+       release record gives the slack of the timed bits. Timing a swapped
+       copy stays open, for the first metal-only release.
+     - Release 1.3 run record (slack through the bit 0 and bit 1 read
+       gates); swapped-copy timing open
+   * - T11
+     - The four-state check can't elaborate 1.3. checks/four_state.sh puts
+       only asap7sc7p5t_SEQ_RVT_TT_220101.v ahead of the RTL, and
+       TIEHIx1_ASAP7_75t_R and TIELOx1_ASAP7_75t_R are defined in
+       asap7sc7p5t_SIMPLE_RVT_TT_201020.v. fdc_revision instantiates them,
+       so the run stops and the check fails.
+     - serious
+     - Fixed: the four-state check reads the kit's SIMPLE models too.
+     - Four-state check on the 1.3 RTL, with the ID read after both resets.
+   * - T12
+     - The revision value is held in four places: REVISION in fdc_cfg.sv,
+       ID_VALUE in tb/fdc_ref_pkg.sv, REVISION in checks/floorplan.py and the
+       documents. A metal change patches the first two in eco/. The
+       floorplan check would still expect 8'h03 on the ECO's layout, as the
+       bench did in E1.
+     - minor
+     - Fixed: the floorplan check reads REVISION from the RTL that the level
+       was built from (an option names another RTL folder).
+     - Floorplan check on the trial ECO of T5 (open).
+   * - T13
+     - The checkers' view of the spares is not planned. The spare flops are
+       registers that neither the RTL nor the synthesized netlist has. The
+       project's equivalence check of the placed partition has not been run
+       on 1.3 (its last run is of 1.2), and the sign-off configurations
+       list no setting or reason for them in equiv, rtl or structure. The
+       revision field is in no project equivalence check, since that check
+       covers fdc_rx alone.
+     - minor
+     - The specification says how each check treats the spares, and the
+       release record gives the results of the project's equivalence check
+       and of the sign-off equiv, rtl and structure checks on both levels
+       with their spares.
+     - equivalence-rx, equivalence-rx-final, and sign-off equiv, rtl and
+       structure of both levels
+   * - T14
+     - The hierarchy is left out. The four placements share one GDS, so a
+       metal change in fdc_rx lands in all four, and no single receiver can
+       be changed alone. The chip holds 4 x 360 + 315 spares, while the
+       plan counts each level alone. The group list (spares.rpt) stays in
+       build/ and is not a hand-off view. The flat names (u_rx0/spare_00_*)
+       and their places in the top's frame, R0 or MX, are given nowhere.
+     - minor
+     - The specification states it. make views writes a spares list for
+       each level (flat names, master, group, kind, clock net, place and
+       orientation in the level's frame, the top's with every placement of
+       the partition), and the integration notes point to it.
+     - Floorplan check's spare count at the top, which sees 4 x 24 + 21
+       groups through the abstract (open).
+   * - T15
+     - checks/cell_mix.py leaves spares out of the hold-buffer and SLVT
+       figures for good, even after an ECO wires a spare BUFx2 in as a hold
+       buffer. The hold share of an ECO'd layout is then understated.
+     - minor
+     - Fixed: the cell mix check counts a spare whose output has a load as
+       a design cell, and as a hold buffer when it is one.
+     - Cell mix check on the trial ECO (open).

@@ -12,11 +12,13 @@ is given in the interface description, and the function, floorplan and budgets
 in the specification.
 
 Every measured figure below names the run and the report that gave it. The
-release run is the clean build of both levels at commit ``351b26e`` that was
-signed off for release 1.1, and the reports named are those of the project's
-own checks and flow on that build. Release 1.0 (commit ``778d2df``) differs
-in the partition's response SRAM clocks, and where a figure moved, the 1.0
-figure is given beside it.
+clock-latency figures are those of release 1.3 (the build recorded in the
+run record ``spares-1.3`` and the release run ``release-1.3``); the other
+figures are those of the clean build at commit ``351b26e`` that was signed
+off for release 1.1, where they have not been measured again, and the
+reports named are those of the project's own checks and flow on that build.
+Release 1.0 (commit ``778d2df``) differs in the partition's response SRAM
+clocks, and where a figure moved, the 1.0 figure is given beside it.
 
 
 Hand-off views
@@ -124,6 +126,13 @@ figures below hold for both releases. In the release 1.2 run the ECO moved
 two of them by 0.1 ps, the partitions' SRAM clock pins at SS (10.3 to
 10.4 ps after the earliest flop) and the flat skew at FF (33.3 to 33.4 ps),
 and no other.
+
+Release 1.3 is a new build of both levels from sources that hold the 1.2
+function; take its views from ``build/fdc_rx/`` and ``build/fdc_top/`` again.
+Every cell's place and the clock trees are new. The partition's outline,
+pins, pin order and layers are those of 1.1, and so are the top's. Both
+levels now carry spare cells, and the top's ID register a revision field on
+tie cells (section Spare cells and revision field).
 
 Timing through an SRAM rests on the PDK's typical-only Liberty views of both
 macros, which the constraints derate by 10% at every corner. Every such path
@@ -258,26 +267,28 @@ are judged at SS only.
 =======================================  ==========================  ===============  ===============
 Item                                     Budget                      SS               FF
 =======================================  ==========================  ===============  ===============
-Insertion to flops and macros on clk     at most 595 ps              417.9 ps         234.4 ps
-Insertion to flops on cfg_clk            at most 714 ps              422.9 ps         218.8 ps
-``fdc_rx`` clk pins                      200 +/- 10 ps               198.2 to         not judged
-                                                                     200.4 ps
-Sinks inside ``fdc_rx``, after its       180 to 230 ps               200.1 to         not judged
-clk pin                                                              212.1 ps
-Top clk flops, mean                      about 420 ps (plan)         405.0 ps         215.3 ps
-Store SRAM clock pins, earliest          at most 30 ps before the    15.1 ps before   12.5 ps before
+Insertion to flops and macros on clk     at most 595 ps              428.1 ps         237.1 ps
+Insertion to flops on cfg_clk            at most 714 ps              436.8 ps         232.6 ps
+``fdc_rx`` clk pins                      200 +/- 10 ps               195.2 to         not judged
+                                                                     195.8 ps
+Sinks inside ``fdc_rx``, after its       180 to 230 ps               214.5 to         not judged
+clk pin                                                              228.3 ps
+Top clk flops, mean                      about 420 ps (plan)         414.7 ps         220.5 ps
+Store SRAM clock pins, earliest          at most 30 ps before the    15.0 ps before   15.8 ps before
                                          top clk flops' mean
-Flops on cfg_clk, farthest               within 30 ps of the top     17.9 ps after    3.8 ps before
+Flops on cfg_clk, farthest               within 30 ps of the top     22.2 ps after    12.0 ps after
                                          clk flops' mean
-Partition SRAM clock pins, earliest      not before the partition's  10.3 ps after    5.9 ps after
+Partition SRAM clock pins, earliest      not before the partition's  9.2 ps after     4.9 ps after
                                          earliest flop
-Skew in each partition                   at most 80 ps               12.0 ps          10.3 ps
-Skew over the whole block                at most 100 ps              33.0 ps          33.3 ps
+Skew in each partition                   at most 80 ps               13.8 ps          9.6 ps
+Skew over the whole block                at most 100 ps              37.2 ps          32.3 ps
 =======================================  ==========================  ===============  ===============
 
-The partition's own insertion moved in release 1.1: its flops come 200.1 to
+The partition's own insertion moved in release 1.1: its flops came 200.1 to
 212.1 ps after its clk pin at SS (mean 206.9 ps in the routed partition's
-clock report), against 195.2 to 206.3 ps (mean 200.9 ps) at 1.0. The
+clock report), against 195.2 to 206.3 ps (mean 200.9 ps) at 1.0. In release
+1.3, with a new tree around the spare groups, they come 214.5 to 228.3 ps
+after it, inside the 180 to 230 ps window. The
 partition clock pin budget was derived again from these figures. The top
 lines its own flops up with the partitions' flops, at the pin's arrival plus
 the partition's mean, so the pin's budget sets the block's insertion: with
@@ -390,3 +401,37 @@ At power-up, follow this order:
 The cfg_clk divider has no ordinary reset and leaves its unknown state only at
 the release of the core reset. Releasing cfg_rst_n later lets the
 configuration logic see its reset on a running cfg_clk.
+
+
+Spare cells and revision field
+==============================
+
+Both levels carry groups of spare cells for a later metal-only change, and
+the top's ID register takes its low byte, the revision field, from pairs of
+tie cells (specification, section Release 1.3).
+
+- Spares are named ``spare_<GG>_<kind>``: ``get_cells spare_*`` finds all of
+  them in a level, ``spare_<GG>_*`` one group. Each group holds two SDFHx1
+  flops, INVx2, INVx4, BUFx2, BUFx4, two NAND2x1, two NOR2x1, AOI22x1,
+  OAI22x1, XOR2x1, XNOR2x1, TIEHIx1 and TIELOx1, all LVT, in two abutting
+  rows. The partition has 24 groups (384 cells) and the top 21 (336); every
+  placement of the partition carries its own 24, and a metal change inside
+  the partition lands in all four.
+- Their inputs are on the group's tie-low net ``spare_<GG>_tie_lo``, their
+  outputs are open, and the spare flops are clocked by the tree (flop_0 on
+  clk; flop_1 on cfg_clk at the top) and out of the scan chains.
+- ``build/fdc_rx/views/fdc_rx_spares.txt`` and
+  ``build/fdc_top/views/fdc_top_spares.txt`` list every spare and revision
+  cell with its flat name, master, group, kind, clock net, and place and
+  orientation in the level's frame; the top's list holds the spares of each
+  placement of the partition under ``u_rxN/``.
+- The revision pairs are ``u_cfg.u_revision.g_bit[i].u_high`` (TIEHIx1) and
+  ``u_cfg.u_revision.g_bit[i].u_low`` (TIELOx1), side by side next to the
+  ID's read path. Bit *i* of ID is on one cell of its pair.
+- Every spare and revision cell is placed FIXED, and the gates, ties and tie
+  nets are dont_touch in the delivered databases. No top-level or chip-level
+  optimization may remove, resize, move or buffer them, or take the open
+  outputs or tied inputs as dead logic: a chip flow that sweeps unloaded
+  cells must keep ``spare_*`` and ``u_cfg.u_revision.*``. An equivalence
+  check against the RTL sees the spare flops as extra registers that nothing
+  reads.

@@ -142,8 +142,13 @@ aligned, and the low two address bits are ignored.
 ==========  ========  ======  ===================================================
 Address     Name      Access  Fields
 ==========  ========  ======  ===================================================
-0x000       ID        RO      32'h4644_4302 (release 1.2). Parts of release 1.1
-                              read 32'h4644_4301, see `Release 1.1 parts`_.
+0x000       ID        RO      32'h4644_4303 (release 1.3). [31:8] 24'h46_4443,
+                              fixed. [7:0] revision field, 8'h03 in release 1.3,
+                              which a metal-only change may set (see `Revision
+                              field`_). Parts of release 1.2 read
+                              32'h4644_4302 and behave as 1.3; parts of
+                              release 1.1 read 32'h4644_4301, see `Release 1.1
+                              parts`_.
 0x004       COMMIT    RW      write bit 0 = 1 requests a copy of the staging set
                               at the next block start, and bit 0 = 0 has no
                               effect. Read bit 0 is PENDING.
@@ -305,6 +310,16 @@ The toggle of the cfg_clk divider is loaded with 0 at the release edge *e1*.
 cfg_clk then rises at edges *e1* + 2, *e1* + 4 and so on, and the cfg_clk
 period that contains *e1* can last three clk cycles. cfg_phase follows the same
 rule, so a master that tracks cfg_phase needs no other notice of the reset.
+
+Revision field
+--------------
+
+The low byte of ID is the revision field. Its bits come from tie cells that a
+metal-only change can rewire, so a part of a later release made by changing
+metal alone reads its own value there, while ID[31:8] stays 24'h46_4443.
+Software tells releases apart by the whole word: 32'h4644_4301 (1.1),
+32'h4644_4302 (1.2) and 32'h4644_4303 (1.3). A write to ID is answered with
+SLVERR, as for every read-only register, and changes nothing.
 
 Release 1.1 parts
 -----------------

@@ -673,17 +673,18 @@ partition's other registers are reset.
 The ID register reads 32'h4644_4302, so that software can tell 1.2 parts from
 1.1 parts.
 
-=========  ================================================  ==============
-Level      Change                                            RTL
-=========  ================================================  ==============
-fdc_rx     reset of the four bank queues taken from rw_ready ``fdc_rx.sv``
-fdc_top    ID value, and the partition's new views           ``fdc_cfg.sv``
-=========  ================================================  ==============
+=========  ==================================================  ==============
+Level      Change                                              RTL
+=========  ==================================================  ==============
+fdc_rx     reset of the four bank queues taken from rw_ready   ``fdc_rx.sv``
+fdc_top    ID value, and the partition's new views             ``fdc_cfg.sv``
+=========  ==================================================  ==============
 
 The frozen RTL, testbenches, model, constraints and flow of 1.1 stay as they
 are, and make still rebuilds the 1.1 databases from them. Every change to the
 RTL, the testbenches and the model is a patch in ``eco/``, which make applies
-to a copy under ``build/eco/src``.
+to a copy under ``build/eco/src``. Release 1.3 folds these patches into the
+sources (section Release 1.3); release 1.2 is built from its own commit.
 
 ECO flow
 --------
@@ -725,3 +726,238 @@ Cells removed     recorded                    recorded
 Cells moved       recorded                    recorded
 Nets rerouted     recorded                    recorded
 ================  ==========================  =========================
+
+
+Release 1.3
+===========
+
+Release 1.3 takes the function of release 1.2 into the sources, so that one
+source builds the design again, and builds a new base for every layer that is
+ready for metal-only changes: spare cells at both levels, and an ID register
+whose revision byte can be set by rewiring metal alone. A later release that
+changes the function by metal alone keeps the base layers of this one, and
+the spares are sized and spread for the changes that such a release must be
+able to make. The function is that of 1.2 but for the ID, which reads
+32'h4644_4303.
+
+Sources
+-------
+
+The 1.2 patches to the RTL, the testbenches and the model are part of
+``rtl/``, ``tb/`` and ``model/``. ``make`` builds the 1.3 design from them, and
+``make signoff`` signs off the partition and the top. The functional ECO of
+1.2 stays as a flow (``make eco``) that starts from a routed database named
+by a variable, for a later release that needs one.
+
+Spare cells
+-----------
+
+Each level carries groups of spare cells of one fixed mix. Every cell is of
+the LVT flavour, the flavour of every flop of the design. A metal-only change
+can't change a cell's threshold voltage, and it lands on paths that it can
+no longer resize, so its gates come in the faster of the two flavours that
+the logic mostly uses (RVT and LVT). Their leakage and the clock pins of the
+spare flops cost little: the partition's workload power is 29.0 mW in 1.3
+against 28.9 mW in 1.2 (sign-off power), inside its 30.0 mW goal.
+
+==========  =========  =====  ===============================================
+Kind        Cell       Count  Why
+==========  =========  =====  ===============================================
+inv2, inv4  INVx2,     1 + 1  polarity and small fan-out; two strengths, so
+            INVx4             that a change can drive a longer wire
+buf2, buf4  BUFx2,     1 + 1  a delay for hold, or a second driver for a net
+            BUFx4             that a change loads
+nand2       NAND2x1    2      any small function with the inverters; two, so
+                              that a group can build a set-reset pair
+nor2        NOR2x1     2      as the NAND2
+aoi22       AOI22x1    1      an and-or term or a two-input mux in one cell;
+                              with one input tied low it is a NAND2 of the
+                              other pair, with one input on the tie-high
+                              cell an AOI21
+oai22       OAI22x1    1      the or-and dual; with one input tied low it is
+                              an OAI21, with one on the tie-high cell a NOR2
+xor2,       XOR2x1,    1 + 1  compare and parity: a two-bit count or pointer
+xnor2       XNOR2x1           step takes one of each
+flop        SDFHx1     2      a register for a new state bit or a retimed
+                              signal, the flop that the design uses
+tiehi,      TIEHIx1,   1 + 1  the group's constants: the tie-low cell ties
+tielo       TIELOx1           every input of the group, the tie-high cell is
+                              free for a change
+==========  =========  =====  ===============================================
+
+A group of 16 cells gives twelve gates, two flops and two constants. A new
+state bit spends one or two gates of them, since SDFHx1 has only QN and the
+design's resets are synchronous (an INVx1 or a NOR2 with the reset ahead of
+D), which leaves about ten gates and one flop for a change from one group;
+the change can take more from the next group. A hold repair of up to about
+27 ps at FF takes both buffers of a group in series (BUFx2 and BUFx4, about
+11 and 16 ps), and more takes a second group. A group takes two abutting
+rows, 4.0 um wide, and 2.1 um2 of cell area.
+
+The count is about 2% of each level's standard cells: 24 groups (384 cells)
+in the partition and 21 groups (336 cells) at the top. The share lies
+between 1.5% and 3%. Below 1.5%, the groups would stand too far apart for a
+change to find a complete group next to the logic it changes; above 3%, the
+leakage and area would buy little, since a metal-only change of more than a
+few groups' worth is better made as a new base. At 2% they add about 2.0% to
+the partition's cell area and 1.9% to the top's, well inside the
+floorplan's utilization band. The measured shares and areas of the final
+layouts are in the table below.
+
+Spread. The groups are placed after global placement, from the placed data
+flow, by ``flow/spares.tcl`` and ``flow/spare_sites.py``, which find every
+cell, row, tap, macro and blockage by query:
+
+- 40% of the groups (10 in the partition, 8 at the top) are centred by
+  k-means on the registers of the logic most likely to change: in the
+  partition the bank queues (head, tail, occupancy, read_pending and the
+  queued addresses) and the lane control (start, finish, odd, pending,
+  rw_ready, the reset register and the crossbar's control inputs); at the top
+  the crossbar's control (cycle, slot, group, shift, current and valid
+  registers), the AXI register block (every register of ``fdc_cfg``), the
+  response pointer and its write control, and the store's write control.
+- The rest are centred by k-means on all placed cells, so that they follow
+  the data flow's density. Where a register then lies more than 24 um from
+  every group, the data-flow group whose move leaves the smallest worst
+  distance moves to that register, for up to eight rounds, and the
+  placement with the smallest worst distance is kept. At the top this moved
+  three groups in four moves, two groups ending at the band's west end
+  beside the first store SRAM; the partition needed none.
+- Each group takes the nearest free site of two abutting rows. It keeps
+  4 um clear of every SRAM, which keeps it out of the pin channels between
+  the store SRAM pairs and off every SRAM pin edge, stays out of every
+  placement blockage (the SRAM halos), off the taps, and 1 um clear of every
+  other group and revision pair. The top has rows only in its band, so no group sits in a
+  channel around the partitions; the band's strips beside the partitions'
+  port edges are register area and take groups.
+
+The Manhattan distance from the centre of every register to the centre of
+its nearest complete group is measured on the final layout by the floorplan
+and scan check (section Verification): at most 23.6 um and 8.4 um on
+average in the partition, at most 25.5 um and 9.2 um on average at
+the top. The check fails above 30 um at either level. At the top it also
+measures the distance from each register to the nearest spare flop of its
+own clock: at most 26.0 um for clk and 23.4 um for cfg_clk, with a
+bound of 60 um.
+
+Ties and outputs. Every signal input of a group's gates, and each spare
+flop's D, SI and SE, is on the group's own tie-low net
+``spare_<GG>_tie_lo``. Every output, the tie-high cell's among them, is left
+open. A change that uses a cell moves its inputs from the tie net to the
+changed nets and connects its output, in metal only.
+
+Names. Cells are named ``spare_<GG>_<kind>``, with ``GG`` the two-digit group
+index and the kinds of the table (``nand2_0``, ``nand2_1``, ``flop_0`` and so
+on). ``get_cells spare_*`` finds them, and ``spare_<GG>_*`` one group. The
+flow writes each group's place and purpose to ``build/<level>/spares.rpt``,
+and ``make views`` a list of every spare and revision cell with its flat
+name, master, group, kind, clock net, place and orientation
+(``build/<level>/views/<level>_spares.txt``; the top's list holds the spares
+of every placement of the partition).
+
+Kept. The spares are placed with status FIXED, so no later placement, the
+tree's legalization, repair, fill or an ECO's legalization moves them, and
+the fill is placed around them. Their gates, tie cells and tie nets are
+dont_touch, so no repair sizes, buffers or removes them, and the tie repair,
+which gives every tied pin its own tie cell, passes them by. The flops are
+not dont_touch, because the tree builder stops at a dont_touch register; no
+repair removes a register, and being FIXED they keep their sites.
+
+Spare flops' clock and scan pins. A spare flop's clock pin is on a register
+clock: ``flop_0`` of every group on ``clk``, and ``flop_1`` on ``cfg_clk`` at
+the top and on ``clk`` in the partition, so that every top group has a flop
+for either domain. The tree builder gives each a leaf and balances it as it
+does every other register. A
+metal-only change that uses the flop then wires only its data pin and
+output: it could not add a balanced clock branch without new buffers. The
+cost is each flop's clock-pin power. D, SI and SE are tied low, so the flop
+holds 0 in both modes, and the flops are in no scan chain: the chains and
+their lengths stay those of the logic, and a change that uses a spare flop
+can put it into the nearest chain by metal (SI from a neighbour's output, SE
+on scan_en). Such a flop adds a hop and, with its QN, an inversion to the
+chain, which the chain list of the scan check must then follow.
+
+Hierarchy. The four placements of the partition share one layout, so a
+metal-only change inside the partition lands in all four receivers, and
+each placement carries its own 24 groups: the chip holds 4 x 384 + 336
+spare cells. A change that one receiver alone needs is made at the top, or
+in the partition behind a configuration bit.
+
+Revision field
+--------------
+
+The ID register's low byte is the revision field. It comes from the wrapper
+``fdc_revision`` in the AXI register block, which holds, for each of its eight
+bits, a tie-high cell ``u_revision.g_bit[i].u_high`` (TIEHIx1) and a tie-low
+cell ``u_revision.g_bit[i].u_low`` (TIELOx1). The bit's net is on one of the
+two; the other's output is left open. Like the SRAM and clock-gate wrappers,
+the wrapper instantiates the cells, and synthesis keeps them (dont_touch), so
+no constant is folded into the read path: the gate of the ID's read mux that
+reads a bit reads its tie cell's net. Release 1.3 reads 8'h03, so bits 0 and
+1 are on their tie-high cells and bits 2 to 7 on their tie-low cells.
+
+The flow places each pair side by side in one row, fixed, next to the gate
+that reads the bit (at most 1.73 um from it, Manhattan, in the final
+layout), and keeps both cells and
+the bit's net dont_touch. A metal-only change moves a bit by disconnecting
+the bit's net from the pin of one cell and connecting it to the pin of the
+other, a few microns of first and second metal; both cells are already in the
+base layers. A later release sets the field to its own value, for example
+8'h04, which moves bits 0 to 2.
+
+Timing of the revision bits. The timer takes a tie cell's output as a
+constant, so the arc that a tie-low bit blocks in its read gate is not
+timed in the base. The path that a change releases runs from the read
+decode through the same AO221 gate as the bits on tie-high cells, whose
+paths are timed, on cfg_clk at twice the period of clk. In the final top of
+release 1.3 the worst setup path through each of the eight read gates' outputs
+has 156.1 to 382.1 ps of slack at SS (``make revision-paths``), and the
+pairs lie 0.16 to 1.73 um from their read gates.
+
+Checks of the other tools. The spare flops are registers that neither the
+RTL nor the synthesized netlist has, and nothing reads them. The project's
+equivalence check of the final partition compares the RTL's outputs and
+registers with the netlist and sees the spares as unread logic; the
+sign-off checks of the final netlist (equivalence with the synthesized
+netlist, the match with the RTL, and structure) run on the levels with their
+spares, and the release record gives their result.
+
+Checks
+------
+
+The floorplan and scan check (section Verification) holds the spares and the
+revision pairs on the placed design in CI and on the final layouts in
+``make checks``: the count of each kind per level, every group complete in
+one two-row box, every spare fixed, every input on its own group's tie-low
+net, no output connected, spare flops clocked and out of the chains, no spare
+in a blockage or halo, the spare share between 1.5% and 3%, the distance from
+every register to a complete group and, at the top, to a spare flop of its
+own clock, and for each revision bit its net on one cell of its pair, the
+other cell present and open, side by side and fixed, with the pattern that
+the RTL's REVISION gives (8'h03 in 1.3).
+
+Targets
+-------
+
+Every figure of release 1.2 holds for 1.3 (section Budgets and section
+Release 1.2 ECO): setup and hold at SS and FF in both modes, flat setup, hold
+and skew, insertion delay, the partition clock pins at 200 +/- 10 ps, SRAM
+clock pins not before the earliest flop, the hold-buffer and SLVT shares,
+utilization inside the floorplan check's band, channels, layers, IR drop, the
+die-area goals, and power at most 30.0 mW in the partition and 200 mW at the
+top. The partition's LEF keeps 1.1's outline, pins and pin order.
+
+The figures of the final layouts of release 1.3 (floorplan and scan check
+and cell mix check in ``make checks``; run record ``spares-1.3``):
+
+=============================  ====================  ====================
+Figure (final layout)          fdc_rx                fdc_top
+=============================  ====================  ====================
+Spare groups                   24                    21
+Spare cells                    384                   336
+Share of standard cells        2.16% (of 17,806)     2.17% (of 15,480)
+Spare cell area                51.1 um2 (2.0%)       44.7 um2 (1.9%)
+Register to group, max / mean  23.6 / 8.4 um         25.5 / 9.2 um
+Spare flop of own clock, max   as to a group (clk)   26.0 um (clk),
+                                                     23.4 um (cfg_clk)
+=============================  ====================  ====================

@@ -8,39 +8,55 @@ Area is the router's design area in um2 (cells, taps and SRAMs, fill left
 out). Overflow is that of global routing and DRC the detailed router's
 count at the end of its run. The record of each run has the detail.
 
-===================  =========================================  =========  =====  ======  =====  ========  ====  =====
-Run                  Change                                     Stage      WNS    TNS     Hold   Overflow  DRC   Area
-===================  =========================================  =========  =====  ======  =====  ========  ====  =====
-``rx-ties``          own tie cell for each tied pin             placement  +41.1  0       n/a    n/a       n/a   8132
-``rx-lvt-tree``      LVT clock tree, M5 clock wires             final      +19.5  0       +8.6   0         0     8257
-``rx-lvt-small``     LVT tree of BUFx4f to BUFx8 only           final      +22.5  0       +9.6   0         0     8266
-``rx-rvt-tree``      RVT clock tree                             final      +16.3  0       +9.6   0         0     8259
-``rx-outline``       54% core, SRAM keep-outs, die margin       final      +23.1  0       +5.7   0         0     8202
-``top-first-route``  first route of the top                     route      +35.7  0       +10.0  0         8618  67871
-``top-channels``     R0 SRAMs off grid, wider pin channels      route      n/a    n/a     n/a    0         0     n/a
-``top-crosstalk``    crosstalk cures off                        route      n/a    n/a     n/a    0         485   n/a
-``top-clock``        own clock structure, M7 clock estimate     final      +43.5  0       +8.5   0         0     n/a
-``top-hold``         hold on placement estimates, corner views  final      +76.7  0       +5.4   0         0     n/a
-``top-ir``           four M5 straps over each store SRAM        final      +22.5  0       +6.3   0         0     67317
-``top-band``         54 um band, rip-up passes                  final      +89.4  0       +6.6   0         0     67318
-``release``          clean rebuild, sign-off of both levels     final      +97.6  0       +6.6   0         0     67318
-``top-power``        store SRAM port clocks gated               final      +68.2  0       +5.5   0         0     67377
-``release-1.0``      clean rebuild, --release of both levels    final      +68.2  0       +5.5   0         0     67377
-``rx-gate-hung``     response SRAM gates hung from tree nets    tree       +20.5  0       n/a    n/a       n/a   n/a
-``rx-gate-taps``     a tap buffer for each gate                 route      n/a    n/a     n/a    0         0     n/a
-``rx-gate-locked``   gates locked by their SRAM pins, LVT       final      n/a    n/a     n/a    0         0     n/a
-``rx-power``         a buffer at the clk port                   final      +29.5  0       +5.9   0         0     8198
-``release-1.1``      clean rebuild, --release of both levels    final      +80.7  0       +6.5   0         0     67328
-``eco-rx-cone``      ECO: whole cones copied, placed at means   final      -627   -2135    n/a    n/a       0     n/a
-``eco-rx-hold``      ECO: anchored places, 10 ps hold margin    final      n/a    -229    n/a    n/a       0     n/a
-``eco-rx-reuse``     ECO: nets reused by value, hold margin 0   final      n/a    0       n/a    n/a       0     n/a
-``eco-rx-margin``    ECO: hold margin -0.1 ps                   final      +34.0  0       +5.7   n/a       0     n/a
-``eco-rx-anchor``    ECO: no anchors from wide nets             final      +29.5  0       +6.0   n/a       0     n/a
-``eco-rx``           ECO: start cells locked before repair      final      +29.5  0       +6.0   n/a       0     8199
-``eco-top``          ECO: one-gate mend of the ID read          final      +66.7  0       +7.1   n/a       0     67328
-``release-1.2``      clean rebuild, --release of all four       final      +80.7  0       +6.5   0         0     67328
-===================  =========================================  =========  =====  ======  =====  ========  ====  =====
+======================  =========================================  =========  =====  ======  =====  ========  ====  =====
+Run                     Change                                     Stage      WNS    TNS     Hold   Overflow  DRC   Area
+======================  =========================================  =========  =====  ======  =====  ========  ====  =====
+``rx-ties``             own tie cell for each tied pin             placement  +41.1  0       n/a    n/a       n/a   8132
+``rx-lvt-tree``         LVT clock tree, M5 clock wires             final      +19.5  0       +8.6   0         0     8257
+``rx-lvt-small``        LVT tree of BUFx4f to BUFx8 only           final      +22.5  0       +9.6   0         0     8266
+``rx-rvt-tree``         RVT clock tree                             final      +16.3  0       +9.6   0         0     8259
+``rx-outline``          54% core, SRAM keep-outs, die margin       final      +23.1  0       +5.7   0         0     8202
+``top-first-route``     first route of the top                     route      +35.7  0       +10.0  0         8618  67871
+``top-channels``        R0 SRAMs off grid, wider pin channels      route      n/a    n/a     n/a    0         0     n/a
+``top-crosstalk``       crosstalk cures off                        route      n/a    n/a     n/a    0         485   n/a
+``top-clock``           own clock structure, M7 clock estimate     final      +43.5  0       +8.5   0         0     n/a
+``top-hold``            hold on placement estimates, corner views  final      +76.7  0       +5.4   0         0     n/a
+``top-ir``              four M5 straps over each store SRAM        final      +22.5  0       +6.3   0         0     67317
+``top-band``            54 um band, rip-up passes                  final      +89.4  0       +6.6   0         0     67318
+``release``             clean rebuild, sign-off of both levels     final      +97.6  0       +6.6   0         0     67318
+``top-power``           store SRAM port clocks gated               final      +68.2  0       +5.5   0         0     67377
+``release-1.0``         clean rebuild, --release of both levels    final      +68.2  0       +5.5   0         0     67377
+``rx-gate-hung``        response SRAM gates hung from tree nets    tree       +20.5  0       n/a    n/a       n/a   n/a
+``rx-gate-taps``        a tap buffer for each gate                 route      n/a    n/a     n/a    0         0     n/a
+``rx-gate-locked``      gates locked by their SRAM pins, LVT       final      n/a    n/a     n/a    0         0     n/a
+``rx-power``            a buffer at the clk port                   final      +29.5  0       +5.9   0         0     8198
+``release-1.1``         clean rebuild, --release of both levels    final      +80.7  0       +6.5   0         0     67328
+``eco-rx-cone``         ECO: whole cones copied, placed at means   final      -627   -2135    n/a    n/a       0     n/a
+``eco-rx-hold``         ECO: anchored places, 10 ps hold margin    final      n/a    -229    n/a    n/a       0     n/a
+``eco-rx-reuse``        ECO: nets reused by value, hold margin 0   final      n/a    0       n/a    n/a       0     n/a
+``eco-rx-margin``       ECO: hold margin -0.1 ps                   final      +34.0  0       +5.7   n/a       0     n/a
+``eco-rx-anchor``       ECO: no anchors from wide nets             final      +29.5  0       +6.0   n/a       0     n/a
+``eco-rx``              ECO: start cells locked before repair      final      +29.5  0       +6.0   n/a       0     8199
+``eco-top``             ECO: one-gate mend of the ID read          final      +66.7  0       +7.1   n/a       0     67328
+``release-1.2``         clean rebuild, --release of all four       final      +80.7  0       +6.5   0         0     67328
+``spares-top-clear``    spares 4 um clear of every macro           spares     n/a    n/a     n/a    n/a       n/a   n/a
+``spares-rx-pins``      spares, pins from the pin placer           final      +26.1  0       +7.1   0         0     n/a
+``spares-top-route``    spares without coverage rounds             route      n/a    n/a     n/a    1         8     n/a
+``spares-rx``           spares, 1.1 pins kept                      final      +19.4  0       +3.8   0         0     8257
+``spares-top-stale``    top placed on a stale partition abstract   final      +83.7  0       +10.1  1         0     67398
+``spares-top-pass``     clean build, eight rip-up passes           route      n/a    n/a     n/a    1         32    n/a
+``spares-top``          store SRAM nets routed first               final      +88.9  0       +6.5   1         0     67378
+======================  =========================================  =========  =====  ======  =====  ========  ====  =====
 
+The ``spares-*`` rows are the layouts of release 1.3 (record
+``spares-1.3.rst``): the top's spare stage stopped with 4 um kept from every
+macro; the partition whose pins came from the pin placer changed its LEF
+(its slack is sign-off's, from a trial run); the top without coverage
+rounds left registers 35.9 um from a group and 8 route violations; a top
+that routed clean had been placed on the partition's earlier abstract,
+because its placement stamp had lost its rule; and a clean build of the top
+kept 32 violations at the store SRAMs' pin edges until their nets were
+routed first. ``spares-rx`` and ``spares-top`` are the kept layouts.
 The ``eco-*`` rows are the layouts of the 1.2 ECO on the 1.1 databases
 (record ``eco-1.2.rst``). Overflow is n/a there, since only the touched
 nets are routed again. Their slack is the flow's on extracted parasitics,
@@ -59,5 +75,6 @@ top's sign-off slack (``release-1.2``: of the ECO'd top). The record of
 levels. The earlier ``release`` record is in the history of that file, at
 commit ``78299a4``. The layouts of the routed partition and
 top are in ``fdc_rx_routed.png`` and ``fdc_top_routed.png``, drawn from the
-ECO'd levels of release 1.2 (``make build/eco/LEVEL/final/LEVEL.png``); the
-pictures of 1.1 are in the history of those files.
+levels of release 1.3 (``make build/LEVEL/final/LEVEL.png``), and the spare
+groups in ``fdc_rx_spares.png`` and ``fdc_top_spares.png``; the pictures of
+1.1 and 1.2 are in the history of those files.
