@@ -43,13 +43,32 @@ step model /usr/bin/python3 -m pytest -q model
 step flow make ci-flow place-rx
 step equivalence make equivalence-rx
 step place-top make place-top abstract-rx
+
+# Start the scan shift tests, the longest of the negative tests, beside the
+# steps that follow; they read only the placed levels and work in folders of
+# their own.
+echo "== scan shift tests start in the background"
+/usr/bin/python3 -m pytest -q tests/checks/test_scan_shift.py >"$out/check-tests-scan.log" 2>&1 &
+scan_tests_pid=$!
 step early-rx signoff run signoff/fdc_rx.toml --early build/fdc_rx/5_place.def --out "$out/fdc_rx.early"
 step early-top signoff run signoff/fdc_top.toml --early build/fdc_top/5_place.def --out "$out/fdc_top.early"
 step floorplan-rx python3 checks/floorplan.py fdc_rx
 step floorplan-top python3 checks/floorplan.py fdc_top
 step four-state bash checks/four_state.sh
 step property make property-bank
-step check-tests /usr/bin/python3 -m pytest -q tests/checks
+step check-tests /usr/bin/python3 -m pytest -q tests/checks --ignore=tests/checks/test_scan_shift.py
+
+# Collect the scan shift tests
+echo "== check-tests-scan: /usr/bin/python3 -m pytest -q tests/checks/test_scan_shift.py"
+if wait "$scan_tests_pid"; then
+  passed=$((passed + 1))
+  echo "   pass"
+else
+  failed=$((failed + 1))
+  failures+=("check-tests-scan")
+  echo "   FAIL, last lines of $out/check-tests-scan.log:"
+  tail -n 25 "$out/check-tests-scan.log" | sed 's/^/   | /'
+fi
 
 # Collect the function checks
 for level in fdc_top fdc_rx; do
