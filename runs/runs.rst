@@ -46,6 +46,7 @@ Run                     Change                                     Stage      WN
 ``spares-top-stale``    top placed on a stale partition abstract   final      +83.7  0       +10.1  1         0     67398
 ``spares-top-pass``     clean build, eight rip-up passes           route      n/a    n/a     n/a    1         32    n/a
 ``spares-top``          store SRAM nets routed first               final      +88.9  0       +6.5   1         0     67378
+``release-1.3``         clean rebuild, --release of both levels    final      +34.1  0       +2.7   1         0     67378
 ======================  =========================================  =========  =====  ======  =====  ========  ====  =====
 
 The ``spares-*`` rows are the layouts of release 1.3 (record
@@ -70,7 +71,8 @@ SRAM clocks: the first spread the flops to 43.5 ps at the tree, the second
 routed two SRAM clock pins up to 12.9 ps before the earliest flop, and the
 third put the flops under the plan's window (177.8 ps); their record, and
 that of the kept layout, is ``rx-power.rst``. The release rows give the
-top's sign-off slack (``release-1.2``: of the ECO'd top). The record of
+top's sign-off slack (``release-1.2``: of the ECO'd top; ``release-1.3``: the
+overflow is that of the top's global route). The record of
 ``release-1.0`` (``release.rst``) holds the sign-off excerpts of both
 levels. The earlier ``release`` record is in the history of that file, at
 commit ``78299a4``. The layouts of the routed partition and

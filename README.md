@@ -42,16 +42,19 @@ section Release 1.3; record [runs/spares-1.3.rst](runs/spares-1.3.rst)):
 - The partition keeps the outline, pins and pin order of 1.1: its LEF is byte
   for byte that of 1.1.
 
-Both levels were built from RTL at commit `6d55cd3` (`make views`) and
-signed off one at a time with `signoff run signoff/LEVEL.toml --record`:
-**SIGNOFF PASS** for `fdc_rx` (28 passed) and `fdc_top` (29 passed, levels
-included), with none open, and every check of `make checks` passed on the
-same build (record [runs/spares-1.3.rst](runs/spares-1.3.rst)). The
-`--release` run from a fresh clone has not been recorded yet.
+Release 1.3 is commit `78f5e12`. A fresh clone of it, with `build/` an
+empty link to a cache folder, ran `make signoff SIGNOFF_OPTIONS=--release`
+in 43 min 24 s: both levels from RTL to GDS with every view, then
+**SIGNOFF PASS** for `fdc_rx` (29 passed) and `fdc_top` (30 passed, levels
+included) with `--release`, each record check 15 of 15 against the figures
+recorded at `6d55cd3`, none open, and every check of `make checks` passed
+(record [runs/release-1.3.rst](runs/release-1.3.rst), with the sign-off
+excerpts). Later commits change only documents and records.
 
 ## Targets against results
 
-Figures are those of the build of `6d55cd3` and its sign-off runs. Paths
+Figures are those of the release run of `78f5e12` (equal to the recorded
+sign-off of the build of `6d55cd3`). Paths
 through the SRAMs, and the power and IR drop, rest on the SRAMs'
 typical-only views (derated by 10%) and are estimates.
 
@@ -136,7 +139,7 @@ every register.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: what CI runs (20 min 4 s, 13 passed, on a clean clone of `6d55cd3` with an empty HOME, beside a sign-off run) |
+| `make ci` | The test command: what CI runs (10 min 6 s, 14 passed, 0 failed, on a clean clone of `78f5e12` with an empty HOME, beside the release run) |
 | `make views` | Both levels from RTL to GDS with every hand-off view and the spares lists, under `build/` |
 | `make signoff` | Every view, then the sign-off command on both levels and the project's own checks; `SIGNOFF_OPTIONS=--release` for a release |
 | `make checks` | The project's own checks on the built levels |
