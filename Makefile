@@ -388,6 +388,9 @@ clean-top:
 
 # Functional ECO on a routed database
 include eco/eco.mk
+include eco/metal.mk
+include eco/bench.mk
+include flow/revision.mk
 
 # Project checks and CI
 -include checks/checks.mk

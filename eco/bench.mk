@@ -1,0 +1,1 @@
+# Release 1.4 negative bench runs
