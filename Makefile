@@ -343,6 +343,20 @@ $(BUILD)/%.png: $(BUILD)/$$(dir $$*)done flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(*F)) \
 	MACRO_LEFS="$(MACRO_LEFS_$(*F))" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
+# GDS layers of the release 1.4 top and its partition against release 1.3
+.PHONY: gds-layers
+gds-layers: $(BUILD)/metal/fdc_top/gds_layers.rpt
+
+$(BUILD)/metal/fdc_top/gds_layers.rpt: $(TOP)/final/fdc_top.gds $(BUILD)/metal/fdc_top/final/fdc_top.gds flow/gds_layers.py
+	@echo "== GDS layers of the 1.4 top against 1.3"
+	python3 flow/gds_layers.py $(TOP)/final/fdc_top.gds $(BUILD)/metal/fdc_top/final/fdc_top.gds \
+	    --properties $(PLATFORM_DIR)/KLayout/asap7.lyp > $@.tmp
+	@echo "== the partition's cell in both top GDS files"
+	python3 flow/gds_layers.py $(TOP)/final/fdc_top.gds $(BUILD)/metal/fdc_top/final/fdc_top.gds --cell fdc_rx \
+	    --properties $(PLATFORM_DIR)/KLayout/asap7.lyp >> $@.tmp
+	mv $@.tmp $@
+	@grep "layers changed" $@
+
 # Sign-off
 # Both levels are rebuilt with all their views, then judged one at a time,
 # partition first, since the top's power and IR take the partition's power
