@@ -142,16 +142,18 @@ aligned, and the low two address bits are ignored.
 ==========  ========  ======  ===================================================
 Address     Name      Access  Fields
 ==========  ========  ======  ===================================================
-0x000       ID        RO      32'h4644_4303 (release 1.3). [31:8] 24'h46_4443,
-                              fixed. [7:0] revision field, 8'h03 in release 1.3,
+0x000       ID        RO      32'h4644_4304 (release 1.4). [31:8] 24'h46_4443,
+                              fixed. [7:0] revision field, 8'h04 in release 1.4,
                               which a metal-only change may set (see `Revision
-                              field`_). Parts of release 1.2 read
-                              32'h4644_4302 and behave as 1.3; parts of
+                              field`_). Parts of releases 1.3 and 1.2 read
+                              32'h4644_4303 and 32'h4644_4302 and have no
+                              withdraw, see `Release 1.3 parts`_; parts of
                               release 1.1 read 32'h4644_4301, see `Release 1.1
                               parts`_.
-0x004       COMMIT    RW      write bit 0 = 1 requests a copy of the staging set
-                              at the next block start, and bit 0 = 0 has no
-                              effect. Read bit 0 is PENDING.
+0x004       COMMIT    RW      write [1:0] = 2'b01 or 2'b11 requests a copy of
+                              the staging set at the next block start, 2'b10
+                              withdraws a pending request (see `Withdraw`_),
+                              and 2'b00 has no effect. Read bit 0 is PENDING.
 0x008       RSP_ADDR  RW      [11:0] response pointer. A write loads it, and a
                               read returns the address of the next accepted
                               word.
@@ -166,6 +168,8 @@ Code    Name    Returned for
 2'b00   OKAY    every other access
 2'b10   SLVERR  a write to ID, a write with any wstrb bit 0 to a mapped
                 register, a write to LINK or COMMIT while PENDING reads 1
+                other than a withdraw, and a withdraw that finds no COMMIT
+                that it can take back
 2'b11   DECERR  an access to an unmapped address, with read data 0
 ======  ======  ===========================================================
 
@@ -206,8 +210,69 @@ block start *S_m* the active set is loaded from the staging set if PENDING is
 * every block is read entirely with one active set.
 
 While PENDING reads 1, every write to a LINK register or to COMMIT gets SLVERR
-and changes nothing. Writes to RSP_ADDR are not affected. A COMMIT stays
-pending until a block arrives.
+and changes nothing, except a withdraw. Writes to RSP_ADDR are not affected. A
+COMMIT stays pending until a block arrives or you withdraw it.
+
+Each write to COMMIT (with every wstrb bit 1) is decoded from wdata[1:0], and
+wdata[31:2] is ignored.
+
+==========  ===========  =======================  ===========================
+wdata[1:0]  Request      PENDING reads 0          PENDING reads 1
+==========  ===========  =======================  ===========================
+2'b01       COMMIT       OKAY, PENDING is set     SLVERR, no effect
+2'b11       COMMIT       OKAY, PENDING is set     SLVERR, no effect
+2'b00       none         OKAY, no effect          SLVERR, no effect
+2'b10       withdraw     SLVERR, no effect        see `Withdraw`_
+==========  ===========  =======================  ===========================
+
+Every write with bit 1 = 0 has the outcome that it had in release 1.3.
+
+Withdraw
+--------
+
+A withdraw takes back a COMMIT that no block has used yet, so that you can
+correct the staging set and commit it again. It is a COMMIT write with
+wdata[1:0] = 2'b10, and its handshake edge *h* decides the outcome. The
+withdraw is accepted (OKAY) if PENDING is 1 just before *h*, the core has not
+yet taken the copy, and no block start takes it at *h*. PENDING is then
+cleared at *h*, the staging set is kept as written, and the active set is not
+changed. In every other case the withdraw gets SLVERR and changes nothing.
+Where a block start and a withdraw fall on the same edge, the block start
+wins.
+
+For a COMMIT that is pending for block *m*, the outcome depends on *h* against
+the block start *S_m* = *a_m* + 2. A read of COMMIT whose handshake is also at
+*h* returns PENDING as it stood before the withdraw.
+
+====================================  ============  =======  ==================
+Withdraw handshake *h*                PENDING       bresp    Block *m* reads
+                                      read at *h*
+====================================  ============  =======  ==================
+*h* <= *S_m* - 1, that is *a_m* + 1   1             OKAY     the active set
+                                                             before the COMMIT
+*h* = *S_m* (a cfg_clk edge)          1             SLVERR   the committed set
+*S_m* < *h* <= *S_m* + ``T_PEND``     1             SLVERR   the committed set
+*h* > *S_m* + ``T_PEND``              0             SLVERR   the committed set
+====================================  ============  =======  ==================
+
+A withdraw is thus accepted at exactly the edges at which a COMMIT would still
+apply to block *m*. At the edges from *S_m* to *S_m* + ``T_PEND`` PENDING still
+reads 1, but the copy has been taken and the withdraw is refused. A withdraw
+with nothing pending, or with any wstrb bit 0, also gets SLVERR. A withdraw
+never changes the active set, so every block is still read entirely with one
+active set.
+
+The response tells you the outcome:
+
+* OKAY: the set was withdrawn, and no block reads it. PENDING reads 0, so LINK
+  writes get OKAY, and a new COMMIT gets OKAY and applies by the rule of
+  `COMMIT and the block start`_.
+* SLVERR: nothing was withdrawn. Either a block start took the set, and block
+  *m* and the blocks after it read it until another COMMIT is applied, or
+  nothing was pending, or the write had a wstrb bit 0. After a refused
+  withdraw of a taken set PENDING has cleared (at *S_m* + ``T_PEND`` <= *h* +
+  2) before the next write can be accepted, so the LINK and COMMIT writes that
+  follow get OKAY and apply to a later block.
 
 Response address load
 ---------------------
@@ -306,6 +371,16 @@ the active set, and the active set stays zero until the next COMMIT is applied.
 A COMMIT that is still pending after *e0* + 1 is applied at the first block
 start after the reset.
 
+PENDING is kept by the reset, so the rule of `Withdraw`_ holds through it. If
+a block starts at *S_m* <= *e0* + 1, a withdraw gets OKAY up to *S_m* - 1 and
+SLVERR from *S_m* on, as outside a reset, and the reset then clears the set
+that the block took. A COMMIT that no block has taken can be withdrawn at any
+cfg_clk edge during the reset, just before *e1* and in the first cfg_clk cycle
+after it (at *e1* when *e1* is a cfg_clk edge, and at *e1* + 2 otherwise), and
+the withdraw gets OKAY. The first block after the reset is then read with the
+cleared active set, unless you commit again. LINK and COMMIT writes during the
+reset follow the usual rules.
+
 The toggle of the cfg_clk divider is loaded with 0 at the release edge *e1*.
 cfg_clk then rises at edges *e1* + 2, *e1* + 4 and so on, and the cfg_clk
 period that contains *e1* can last three clk cycles. cfg_phase follows the same
@@ -318,8 +393,21 @@ The low byte of ID is the revision field. Its bits come from tie cells that a
 metal-only change can rewire, so a part of a later release made by changing
 metal alone reads its own value there, while ID[31:8] stays 24'h46_4443.
 Software tells releases apart by the whole word: 32'h4644_4301 (1.1),
-32'h4644_4302 (1.2) and 32'h4644_4303 (1.3). A write to ID is answered with
-SLVERR, as for every read-only register, and changes nothing.
+32'h4644_4302 (1.2), 32'h4644_4303 (1.3) and 32'h4644_4304 (1.4). Release 1.4
+is a metal-only change of 1.3, in which bits 0 and 1 of the field move from
+their tie-high to their tie-low cell and bit 2 from its tie-low to its
+tie-high cell. A write to ID is answered with SLVERR, as for every read-only
+register, and changes nothing.
+
+Release 1.3 parts
+-----------------
+
+Parts that read ID 32'h4644_4303 or 32'h4644_4302 have no withdraw. They
+ignore bit 1 of a COMMIT write, so 2'b10 is a write with no effect: OKAY while
+PENDING reads 0, and SLVERR while it reads 1, and the COMMIT stays pending
+until a block takes it or a cfg reset drops it. Every other rule here holds
+for them. Read ID before you use the withdraw, since on such a part an OKAY
+for 2'b10 means only that nothing was pending.
 
 Release 1.1 parts
 -----------------
@@ -343,6 +431,13 @@ The AXI logic, the staging set and PENDING are cleared at cfg_clk edge *f0* +
 effect is then cleared. awready, wready, arready, bvalid and rvalid are 0 from
 that edge until the slave accepts again. A COMMIT that is pending is applied
 to block *m* if the clearing edge is at or after *S_m*, and dropped otherwise.
+
+A withdraw that completes before the clearing edge has its effect cleared like
+any other transfer, and PENDING reads 0 after the reset either way. A withdraw
+that you offer during the reset, up to its last cfg_clk cycle, or in the first
+cfg_clk cycle after it, is accepted at *f1* + ``T_AXI_ON`` at the earliest. It
+then finds nothing pending, because the reset dropped every COMMIT, and gets
+SLVERR.
 
 
 Partition ports
