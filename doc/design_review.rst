@@ -9,8 +9,9 @@ report of the first signed-off layout found M17 to M20. The core-reset rule
 of release 1.2 and its ECO plan were reviewed in the same way (E1 to E8,
 at the end), and writing its tests found E9 and E10. The spare cells and
 revision field of release 1.3 were reviewed in the same way, with the placed
-layouts (T1 to T15, at the end). Every fix below is in the specification and
-the interface description, or, where a row says so, in the testbench patch,
+layouts (T1 to T15), and the withdraw rule and metal-only ECO of release 1.4
+with the routed ECO database (W1 to W6, at the end). Every fix below is in
+the specification and the interface description, or, where a row says so, in the testbench patch,
 the flow, the checks or the make rules; the rows of 1.3 that stay open say
 so.
 
@@ -614,3 +615,153 @@ clocked spare flops and their leaves was estimated from Liberty at about
      - Fixed: the cell mix check counts a spare whose output has a load as
        a design cell, and as a hold buffer when it is one.
      - Cell mix check on the trial ECO (open).
+
+
+Release 1.4 review
+==================
+
+The withdraw rule and the metal-only ECO were read against the requirements:
+the sections Withdraw, COMMIT and the block start, Core reset, cfg reset and
+Revision field of the interface description, the section Release 1.4 of the
+specification, the RTL patch, the new directed tests, the metal-only scripts
+and the outputs of one run of them (the gate list and rewiring, the routing
+and timing logs, and the routed database ``build/metal/fdc_top/8_route``).
+These cases were worked edge by edge on the patched RTL: a withdraw at every
+cfg_clk edge from before *S_m* - 1 to after *S_m* + ``T_PEND``, with *S_m* on
+a cfg_clk edge and between two, a read of COMMIT at the same edge, a core
+reset with *S_m* <= *e0* + 1 and with no block, a cfg reset before and after
+*S_m*, and the first access after each reset (*e1*, *e1* + 2 and *f1* +
+``T_AXI_ON``). The interface text matched the RTL in each of them, except for
+W1. The new runs ``withdraw_edge``, ``withdraw_core_reset`` and
+``withdraw_cfg_reset`` pass on the patched RTL and fail on the 1.3 RTL and on
+both wrong patches in ``eco/negative/``.
+
+The gate-level change was checked apart from the flow's own proof. The cone
+of each changed register input was cut at the registers and ports of the
+routed ECO database and proved equal, by SAT on the kit's cell functions, to
+the patched RTL's next state of PENDING and of bresp[1], written by hand from
+``fdc_cfg.sv``. The same cut of the 1.3 database gives 1.3's equations, and
+a version of the equations without the block-start term fails with a withdraw
+at *S_m*. With a read of address 0 under way, the inputs of axi_rdata[9:0]
+read 10'h304 on the ECO database and 10'h303 on the base, so the three tie
+pairs now give 8'h04. The new paths close with no repair: 257.1 ps of setup
+slack at SS, on the path that starts at the store's clk register valid_q2 and
+reaches bresp[1] on cfg_clk one clk period later through commit_load, and
+34.3 ps of hold slack at FF with the 8 ps hold uncertainty. No hold buffer
+was used. No spare flop is used, and the rewired pins are functional D
+inputs of two scan flops, whose SI and chain order are unchanged. One net
+that gained a spare load (commit_done's output) also feeds a chain through a
+hold buffer, and the added load only slows that shift path. Every spare gate
+lies 3.1 to 19.4 um from its reference point, within the 30 um bound.
+
+The metal-only mode now exists, but neither its sign-off nor the floorplan,
+cell mix and scan checks have run on the ECO database yet, so T5, T8, T10,
+T12, T14 and T15 stay open. The findings are these.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - W1
+     - The cfg reset section says that a withdraw completing before the
+       clearing edge has its effect cleared like any other transfer. A
+       COMMIT is pending for block *m*, a withdraw gets OKAY at *h* = *f0*,
+       and *S_m* = *f0* + 1. Without the withdraw the clearing edge
+       (*f0* + 4) falls after *S_m* and block *m* takes the set. With it,
+       PENDING is 0 at *S_m*, so block *m* and the blocks after it read the
+       old set, and the reset cannot undo that. bvalid is cleared at the
+       clearing edge, so with bready low the master never learns which set
+       is active.
+     - minor
+     - Fixed in the interface description, section cfg reset: an accepted
+       withdraw keeps its effect on a block start before the clearing edge,
+       its response can be lost like that of any transfer under way, and
+       software writes the links and COMMIT again after a cfg reset.
+     - None: ``withdraw_cfg_reset`` withdraws only with no block coming, and
+       no run puts a block start between a withdraw and the clearing edge.
+   * - W2
+     - The flow's timing step (``flow/metal_timing.tcl``) reports only paths
+       through the outputs of used spares, in func mode. It leaves out the
+       arc that the revision change releases and the old paths of the 11
+       nets that only gained loads. A timing run on the routed ECO database,
+       with the flow's extraction and constraints, finds the path from
+       axi_araddr through bit 2's read gate (``_12789_`` A1) to axi_rdata[2]
+       with 397.5 ps of setup slack at SS and 83.7 ps of hold slack at FF.
+       The base has no such path. Old paths through the extended nets lose
+       up to 31.3 ps of setup at SS and keep at least 226.8 ps (net8928 to
+       the staging registers, 1093.1 to 1061.8 ps, and ``_05628_`` to them,
+       242.2 to 226.8 ps). The worst hold path through each of them gets no
+       worse at FF, except where it ends at one of the two changed
+       registers.
+     - minor
+     - No path fails, so the fix does not hold up the release. Proposed: the
+       step also reports the paths through the read gates of the moved
+       revision bits and through every extended net, in both modes, and the
+       run record gives them. This closes T10 once it is run.
+     - Sign-off slack of the ECO configuration in func and shift mode
+       (open). T10 stays open until the step reports the released arc.
+   * - W3
+     - The ECO routes signal wires at default spacing beside two clock
+       trunk nets that carry the tree's non-default rule (double spacing).
+       On M4, ``spare_11_nor2_1_out`` runs beside clknet_2_1_0_clk and
+       ``_06416_`` beside clknet_3_1__f_clk, with edges 24 nm apart against
+       the rule's 48 nm, over runs of 39 nm. The router's own check of the
+       spliced database warns of metal inside a non-default rule's spacing
+       at three places, and of none on the base. The splice step counts
+       only violations, so it passes. The frozen clock tree keeps its wires
+       but not the clearance that the rule gives them.
+     - minor
+     - Proposed: the scratch route keeps the clock nets' rule when it holds
+       them as fixed shapes, and the splice step stops on that warning as
+       it does on a violation. The coupling of 39 nm runs is small, so the
+       extracted timing of the clock tree covers the case until then.
+     - Open. The splice step's check on the next ECO run.
+   * - W4
+     - The flow's proof (``flow/metal_patch.py``) takes the revision bits
+       as free inputs and compares only the two changed sinks, so nothing
+       in the flow proves that the moved tie pairs read 8'h04. The ID's
+       value on the layout rests on the sign-off equivalence check and on
+       the floorplan check's revision pattern, and neither has run on the
+       ECO database.
+     - minor
+     - Proposed: after the rewiring, the patch step proves the inputs of
+       axi_rdata[7:0] equal to the patched netlist with the tie cells as
+       constants, for an ID read.
+     - Sign-off equiv of the ECO configuration and the floorplan check on
+       the ECO layout (open, T12).
+   * - W5
+     - The reviewed database ties B1 and B2 of ``spare_11_oai22``, used as
+       a NOR2, to group 11's tie-high cell, which thereby gets a new net
+       (``spare_11_tie_hi``). The patch script says that nothing may go on
+       a tie-high cell, because the sign-off counts the cell as added once
+       it gets a connection, against the goal of no added cell. The
+       specification's mix table calls the same cell free for a change.
+       The script as it now stands writes other patches (17 gates with an
+       AOI22 tied low and an XNOR2 in ``metal_patch.tcl``, and 18 gates
+       with ``spare_15_nand2_0`` in a fresh run), so the routing, timing,
+       DRC and proof results of this review belong to a patch that the
+       flow no longer writes.
+     - serious
+     - Proposed: the specification and the script agree on the tie-high
+       cell. eco-metal is then run again from the current script, and the
+       checks of this review (cone proof, new and extended paths, clock
+       spacing) are repeated on that database before the sign-off.
+     - Open. The next eco-metal run and the sign-off of the ECO
+       configuration (cells added 0).
+   * - W6
+     - The specification, section Release 1.4, says that the change reads
+       three nets that the logic of PENDING and bresp[1] did not read
+       before: wdata[1], commit_done and commit_load. PENDING's next state
+       already read commit_done in 1.3. At gate level the patch reads 15
+       existing nets, which carry among others the block start's terms
+       from the store (valid_q2, the beat count and the store's reset) and
+       the piped cfg reset.
+     - minor
+     - Fixed: the specification names wdata[1] and commit_load as new to
+       that logic and commit_done as new to bresp[1] alone.
+     - None (a statement in the plan).

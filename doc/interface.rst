@@ -432,12 +432,16 @@ effect is then cleared. awready, wready, arready, bvalid and rvalid are 0 from
 that edge until the slave accepts again. A COMMIT that is pending is applied
 to block *m* if the clearing edge is at or after *S_m*, and dropped otherwise.
 
-A withdraw that completes before the clearing edge has its effect cleared like
-any other transfer, and PENDING reads 0 after the reset either way. A withdraw
-that you offer during the reset, up to its last cfg_clk cycle, or in the first
-cfg_clk cycle after it, is accepted at *f1* + ``T_AXI_ON`` at the earliest. It
-then finds nothing pending, because the reset dropped every COMMIT, and gets
-SLVERR.
+A withdraw that is accepted before the clearing edge clears PENDING at once,
+as outside a reset. A block that starts after the withdraw and before the
+clearing edge therefore reads the old active set, and so do the blocks after
+it until another COMMIT is applied, which the reset does not undo. The
+withdraw's response can be lost like that of any transfer under way, so
+after a cfg reset write the links and COMMIT again rather than rely on it.
+PENDING reads 0 after the reset either way. A withdraw that you offer during
+the reset, up to its last cfg_clk cycle, or in the first cfg_clk cycle after
+it, is accepted at *f1* + ``T_AXI_ON`` at the earliest. It then finds nothing
+pending, because the reset dropped every COMMIT, and gets SLVERR.
 
 
 Partition ports

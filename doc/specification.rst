@@ -961,3 +961,110 @@ Register to group, max / mean  23.6 / 8.4 um         25.5 / 9.2 um
 Spare flop of own clock, max   as to a group (clk)   26.0 um (clk),
                                                      23.4 um (cfg_clk)
 =============================  ====================  ====================
+
+
+Release 1.4
+===========
+
+Release 1.4 lets software withdraw a pending COMMIT, so that a staging set
+that was committed while no block arrives can be corrected and committed
+again without a cfg reset (interface description, section COMMIT and the
+block start). The ID reads 32'h4644_4304. It is the first metal-only change
+on the base of release 1.3: the 1.4 top keeps every cell of the 1.3 top in
+its place, fill and spares included, and every wire and via on M5 and above,
+and changes only wiring on M1 to M4 and the vias V1 to V3. The partition is
+that of release 1.3, unchanged, so its GDS, LEF and Liberty views are 1.3's.
+
+The change
+----------
+
+A write of 2'b10 to COMMIT is a withdraw. The register block clears PENDING
+at the write's handshake edge if PENDING is 1, the core has not yet taken the
+copy, and no block start takes it at the same edge, and answers OKAY.
+Otherwise it answers SLVERR and changes nothing. The block start wins at a
+shared edge because it is decided on clk and the copy is taken there; a
+withdraw that ignored it would answer OKAY for a set that block *m* reads.
+The change adds no flop. It changes the next state of two registers of the
+AXI register block, PENDING and bit 1 of the write response. Their logic
+now reads write data bit 1 and the block start's load strobe (commit_load),
+and bit 1 of the response also reads the core's acknowledge (commit_done),
+which PENDING read already.
+
+=========  ===================================================  ===============
+Level      Change                                               RTL
+=========  ===================================================  ===============
+fdc_rx     none, the 1.3 layout and views                       none
+fdc_top    withdraw in COMMIT, revision field 8'h04             ``fdc_cfg.sv``
+=========  ===================================================  ===============
+
+The RTL, testbenches, model, constraints and flow of 1.3 stay as they are,
+and ``make`` still builds the 1.3 databases from them. The changes to the RTL,
+the top testbench and the reference package are patches in ``eco/``, which
+make applies to a copy under ``build/metal/src``; the 1.4 sign-off and checks
+read that copy.
+
+Layers
+------
+
+The change may alter M1 to M4 and the vias V1 to V3. The spares' and the
+revision cells' pins are on M1, and every gate that the change joins lies
+within the spares' 30 um bound, so the new wiring is local and fits the
+lower layers, which carry most of the top's short signal routes. M5 to M7
+hold the power grid's straps (M5 and M6 over the band, M7 over the whole
+die), the partitions' and SRAMs' supply, the long routes across the band and
+the clock trunks. Keeping them, and V4 and above, unchanged keeps the power
+grid, its IR drop and the clock tree of 1.3, and leaves those masks as they
+are. The M1 and M2 supply rails are not touched either, although they lie
+on layers that the change alters.
+
+Metal-only ECO flow
+-------------------
+
+``make eco-metal`` builds the 1.4 top from the routed 1.3 top. The level is
+a make variable, so the same flow serves a later change of the partition;
+only the top is changed in 1.4, and the mode has not been run on the
+partition. Its steps:
+
+1. Synthesis of the patched RTL with the settings of 1.3. That netlist is the
+   reference of the sign-off equivalence check.
+2. The registers and outputs whose next state differs from the base are
+   found, and the logic that computes the new function is taken from the
+   patched netlist down to the nets that already exist in the base layout.
+3. That logic is mapped onto the kinds of the spare mix, and each gate onto
+   the nearest free spare of its kind within 30 um of the pins that it joins.
+   A new flop would take a spare flop of its own clock, whose clock pin is on
+   the tree. The flow stops with an error where no fitting spare lies within
+   the bound.
+4. The spares' inputs move from their group's tie-low net to the changed
+   nets and their outputs to the new nets. Every base gate that the change
+   leaves without a load has its inputs moved onto its nearest group's
+   tie-low net, so that it no longer switches. Each revision bit that changes
+   moves to the other cell of its pair.
+5. Only the touched nets are rerouted, on M1 to M4, with every other net held
+   as it is. No cell is added, removed, resized or moved, and no repair runs.
+6. A new path that misses hold is mended with the group's spare buffers,
+   never with new cells (design review T8).
+7. Extraction, the hand-off views, and a spares list that marks each used
+   spare and what it now does.
+
+Targets
+-------
+
+The 1.4 top has a sign-off configuration of its own (``fdc_top_eco``) with
+the top's limits and goals, the patched copy as its design, the resynthesized
+patched netlist as its reference, the 1.3 partition views, and a frozen table
+against the 1.3 top's final layout that keeps the base layers, ports, pins,
+pin order, outline and clock tree, and the layers M5 to M9 and V4 to V8.
+Every figure of release 1.3 (section Release 1.3, Targets) holds on the 1.4
+top.
+
+================  ==================
+Figure            fdc_top
+================  ==================
+Cells added       0
+Cells removed     0
+Cells resized     0
+Cells moved       0
+Nets rerouted     recorded
+Layers changed    M1 to M4, V1 to V3
+================  ==================
