@@ -26,10 +26,13 @@ SLVT = re.compile(r"_SL$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 # Spare groups are placed by rule as well and are left out in the same way
 # until a change uses them. A spare whose output has a load counts as a
-# design cell. Hold buffers are known by name alone, so a spare buffer that
-# a change puts on a hold path counts as a plain cell.
+# design cell.
 SPARE = re.compile(r"^spare_\d\d_[a-z0-9_]+$")
 SPARE_TIE = re.compile(r"^spare_\d\d_tie_lo$")
+# A used spare buffer counts as a hold buffer. The group's buffers serve as
+# hold delay or as a second driver, and the layout does not tell the two
+# apart, so the check takes the larger hold figure.
+SPARE_BUFFER = re.compile(r"^(BUF|HB)")
 
 passed = 0
 failed = 0
@@ -54,6 +57,7 @@ class Mix:
         self.physical = 0
         self.spares = 0
         self.used_spares = 0
+        self.spare_hold_cells = 0
         self.macros = 0
 
     def add(self, other, times=1):
@@ -127,7 +131,8 @@ def read_mix(level, def_file, masters):
         if PHYSICAL.match(master_name):
             mix.physical += 1
             continue
-        if SPARE.match(name):
+        spare = SPARE.match(name) is not None
+        if spare:
             if name not in used:
                 mix.spares += 1
                 continue
@@ -135,9 +140,10 @@ def read_mix(level, def_file, masters):
         area = master.width * master.height
         mix.cells += 1
         mix.area += area
-        if HOLD_BUFFER.match(name.replace("\\", "")):
+        if HOLD_BUFFER.match(name.replace("\\", "")) or (spare and SPARE_BUFFER.match(master_name)):
             mix.hold_cells += 1
             mix.hold_area += area
+            mix.spare_hold_cells += spare
         if SLVT.search(master_name):
             mix.slvt += 1
     if not mix.cells:
@@ -148,9 +154,9 @@ def read_mix(level, def_file, masters):
 def judge_hold(item, mix):
     share = 100.0 * mix.hold_area / mix.area
     report(share < HOLD_AREA, f"{item} hold buffers",
-           f"{share:.1f}% of cell area ({mix.hold_cells} cells, {mix.hold_area:.1f} of {mix.area:.1f} um2, "
-           f"{mix.used_spares} used spare cells counted as design cells; {mix.spares} unused spare cells not "
-           f"counted)", f"under {HOLD_AREA:.0f}%")
+           f"{share:.1f}% of cell area ({mix.hold_cells} cells, {mix.spare_hold_cells} used spare buffers among "
+           f"them, {mix.hold_area:.1f} of {mix.area:.1f} um2, {mix.used_spares} used spare cells counted as design "
+           f"cells; {mix.spares} unused spare cells not counted)", f"under {HOLD_AREA:.0f}%")
 
 
 def judge_slvt(item, mix):

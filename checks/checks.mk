@@ -4,21 +4,42 @@ PYTHON ?= python3
 
 .PHONY: checks ci
 
+# Levels to judge
+# Release 1.4 ships the partition of 1.3 and the top of the metal-only
+# change, which is judged with the patched RTL and may use spares. Pass
+# TOP_DIR=build/fdc_top to judge the 1.3 top as a base instead.
+TOP_DIR ?= $(BUILD)/metal/fdc_top
+ifeq ($(abspath $(TOP_DIR)),$(abspath $(TOP)))
+TOP_RTL_DIR ?= rtl
+TOP_CHANGE :=
+else
+TOP_RTL_DIR ?= $(BUILD)/metal/src/rtl
+TOP_CHANGE := --eco
+endif
+TOP_TAG := $(subst /,_,$(patsubst $(BUILD)/%,%,$(TOP_DIR)))
+
+# Run two timing sessions of two threads each
+TIMING_OPTIONS := --top-dir $(TOP_DIR) --jobs 2 --threads 2 --out $(BUILD)/checks2/$(TOP_TAG)
+
 # Run the project's own checks on the built levels
-# Every check runs, and the target fails if any of them failed.
+# Every check runs, and the target fails if any of them failed. A base has
+# a placed top, a metal-only change has only its final layout.
 checks:
-	@status=0; \
+	@echo "== checks of $(RX) and $(TOP_DIR)"; \
+	status=0; \
 	for check in \
 	    "$(PYTHON) checks/floorplan.py fdc_rx" \
-	    "$(PYTHON) checks/floorplan.py fdc_top" \
-	    "$(PYTHON) checks/floorplan.py fdc_rx --def $(BUILD)/fdc_rx/final/fdc_rx.def" \
-	    "$(PYTHON) checks/floorplan.py fdc_top --def $(BUILD)/fdc_top/final/fdc_top.def" \
+	    "$(PYTHON) checks/floorplan.py fdc_rx --def $(RX)/final/fdc_rx.def" \
+	    $(if $(TOP_CHANGE),,"$(PYTHON) checks/floorplan.py fdc_top --def $(TOP_DIR)/5_place.def") \
+	    "$(PYTHON) checks/floorplan.py fdc_top --def $(TOP_DIR)/final/fdc_top.def --rtl $(TOP_RTL_DIR) \
+	        --partition-def $(RX)/final/fdc_rx.def $(TOP_CHANGE)" \
 	    "$(PYTHON) checks/scan_shift.py fdc_rx" \
-	    "$(PYTHON) checks/scan_shift.py fdc_top" \
-	    "bash checks/four_state.sh" \
-	    "$(PYTHON) checks/flat_timing.py" \
-	    "$(PYTHON) checks/clock_budget.py" \
-	    "$(PYTHON) checks/cell_mix.py" \
+	    "$(PYTHON) checks/scan_shift.py fdc_top --def $(TOP_DIR)/final/fdc_top.def \
+	        --work $(BUILD)/checks/scan_$(TOP_TAG)" \
+	    "bash checks/four_state.sh --rtl $(TOP_RTL_DIR) --work $(BUILD)/checks/four_state_$(TOP_TAG)" \
+	    "$(PYTHON) checks/flat_timing.py $(TIMING_OPTIONS)" \
+	    "$(PYTHON) checks/clock_budget.py $(TIMING_OPTIONS)" \
+	    "$(PYTHON) checks/cell_mix.py --top-def $(TOP_DIR)/final/fdc_top.def" \
 	    "$(MAKE) --no-print-directory equivalence-rx-final"; do \
 	  echo "== $$check"; \
 	  $$check || { status=1; echo "== FAILED: $$check"; }; \

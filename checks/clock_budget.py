@@ -161,6 +161,7 @@ def main():
         setups.insert(0, session.setup_from(args, "fdc_top"))
     print(f"clock budgets at {', '.join(args.corners)}, sessions in {', '.join(setup.out for setup in setups)}",
           flush=True)
+    print(f"netlists {' '.join(setups[0].netlists)}, parasitics {setups[0].spef}", flush=True)
 
     tally = session.Tally()
     results = session.run_sessions([(setup, corner) for setup in setups for corner in args.corners], args.jobs)

@@ -76,6 +76,7 @@ def main():
     setup = session.setup_from(args, args.level)
     what = "both levels flat" if args.level == "fdc_top" else "fdc_rx alone"
     print(f"timing {what} at {', '.join(args.corners)}, results in {setup.out}", flush=True)
+    print(f"netlists {' '.join(setup.netlists)}, parasitics {setup.spef}", flush=True)
 
     tally = session.Tally()
     results = session.run_sessions([(setup, corner) for corner in args.corners], args.jobs)

@@ -48,6 +48,9 @@ PIN_ORDER = "flow/pins/fdc_top.csv"
 
 # Specification, section Floorplan, Layers
 TOP_LAYER = {"fdc_rx": "M6", "fdc_top": "M7"}
+# A metal-only change reroutes its nets below the layers that it keeps, so
+# its scripts may stop under the level's top layer.
+CHANGE_SCRIPTS = re.compile(r"^metal_\w+\.tcl$")
 
 # Interface description, sections Top-level ports and Partition ports
 SCAN_CHAINS = 4
@@ -421,9 +424,22 @@ def check_channels(design, masters):
 
 
 # Routing layers
+def make_settings(flow_dir):
+    """Layer settings of the make files beside the flow's folder, as {name: layer}."""
+    root = os.path.dirname(os.path.abspath(flow_dir))
+    paths = [os.path.join(root, "Makefile")] + sorted(glob.glob(os.path.join(root, "*", "*.mk")))
+    settings = {}
+    for path in paths:
+        if os.path.exists(path):
+            for name, value in re.findall(r"^(\w+)\s*[:?]?=\s*(M\d+)\s*$", open(path).read(), re.M):
+                settings[name] = value
+    return settings
+
+
 def flow_top_layers(level, flow_dir):
     """Highest layer of each routing command in the flow's scripts, for a level."""
     found = []
+    settings = make_settings(flow_dir)
     paths = sorted(glob.glob(os.path.join(flow_dir, level, "*.tcl"))) + sorted(glob.glob(os.path.join(flow_dir, "*.tcl")))
     for path in paths:
         text = open(path).read()
@@ -437,6 +453,9 @@ def flow_top_layers(level, flow_dir):
                 values[name] = pairs[level]
         for name, value in re.findall(r"^\s*set (\w+) (M\d+)\s*$", text, re.M):
             values[name] = value
+        for name, variable in re.findall(r"^\s*set (\w+) \$::env\((\w+)\)\s*$", text, re.M):
+            if variable in settings:
+                values[name] = settings[variable]
 
         def resolve(word):
             return re.sub(r"\$(\w+)", lambda match: values.get(match.group(1), match.group(0)), word)
@@ -454,6 +473,11 @@ def check_layers(design, layers, level, flow_dir):
     if not found:
         report(False, "highest routing layer in the flow", f"no routing layers set in {flow_dir}", top)
     for path, option, highest in found:
+        if CHANGE_SCRIPTS.match(os.path.basename(path)):
+            ok = highest in layers and layers.index(highest) <= layers.index(top)
+            report(ok, "highest routing layer of the metal-only change", f"{highest} by {option} in {path}",
+                   f"at most {top}")
+            continue
         report(highest == top, "highest routing layer in the flow", f"{highest} by {option} in {path}", top)
     limit = layers.index(top)
     above = {}
@@ -476,9 +500,14 @@ def check_layers(design, layers, level, flow_dir):
 # Scan chains
 def check_scan(design, masters, level):
     netlist = layout.Netlist(design, masters)
-    # Spare flops are on no chain, and the spare checks judge their pins
+    # Spare flops are on no chain until a change puts one in by its SI, and
+    # the spare checks judge their pins
     spares = spare_names(design)
-    flops = set(layout.scan_flops(design, masters)) - spares
+    groups, _odd = spare_groups(design)
+    ties = tie_nets(netlist, groups)
+    chained = {name for name in spares & set(layout.scan_flops(design, masters))
+               if netlist.net_of.get((name, "SI")) not in ties and netlist.net_of.get((name, "SI")) is not None}
+    flops = (set(layout.scan_flops(design, masters)) - spares) | chained
     first = FIRST_CHAIN[level]
     on_chain = set()
     for chain in range(SCAN_CHAINS):
@@ -498,7 +527,7 @@ def check_scan(design, masters, level):
     figure = f"{len(off)} of {len(flops)}"
     if off:
         figure += f", first {plain(off[0])}"
-    figure += f" ({len(set(layout.scan_flops(design, masters)) & spares)} spare flops not counted)"
+    figure += f" ({len(set(layout.scan_flops(design, masters)) & spares - chained)} spare flops not counted)"
     report(not off and bool(flops), "scan flops on no chain", figure, "0")
 
     # Trace scan_en to every SE pin and partition
@@ -560,6 +589,10 @@ def spare_flop(component):
 
 def spare_names(design):
     return {name for name in design.components if plain(name).startswith("spare_")}
+
+
+def counted(number, noun):
+    return f"{number} {noun}" + ("" if number == 1 else "s")
 
 
 def listed(items, count=3):
@@ -670,12 +703,67 @@ def check_spare_groups(design, masters, level):
            f"{len(spares) - len(off)} of {len(spares)}" + (f", off: {listed(off)}" if off else ""), "all")
 
 
-def check_spare_nets(design, masters, level):
+class SpareState:
+    """How a spare cell is wired: its inputs' nets and whether its output has a load."""
+
+    def __init__(self, group, kind, component):
+        self.group = group
+        self.kind = kind
+        self.component = component
+        self.inputs = {}
+        self.used = False
+
+
+def signal_pins(master, direction):
+    return [name for name, pin in master.pins.items() if pin.direction == direction and pin.use == "SIGNAL"]
+
+
+def net_loads(design, netlist, net, driver):
+    return [entry for entry in design.nets.get(net, []) if entry != driver]
+
+
+def spare_states(design, masters, netlist, groups):
+    """Every spare but the tie-low cells, by name, with its inputs' nets and its output load."""
+    states = {}
+    for group, kinds in groups.items():
+        for kind, component in kinds.items():
+            if kind == "tielo":
+                continue
+            state = SpareState(group, kind, component)
+            master = masters[component.master]
+            for pin in signal_pins(master, "INPUT"):
+                state.inputs[pin] = netlist.net_of.get((component.name, pin))
+            for pin in signal_pins(master, "OUTPUT"):
+                net = netlist.net_of.get((component.name, pin))
+                if net is not None and net_loads(design, netlist, net, (component.name, pin)):
+                    state.used = True
+            states[component.name] = state
+    return states
+
+
+def tie_nets(netlist, groups):
+    """Each group's tie-low and tie-high nets, as {net: (group, kind)}."""
+    nets = {}
+    for group, kinds in groups.items():
+        for kind, pin in (("tielo", "L"), ("tiehi", "H")):
+            if kind in kinds:
+                net = netlist.net_of.get((kinds[kind].name, pin))
+                if net is not None:
+                    nets[net] = (group, kind)
+    return nets
+
+
+def check_spare_nets(design, masters, level, eco=False):
     netlist = layout.Netlist(design, masters)
     groups, _odd = spare_groups(design)
     spares = spare_names(design)
+    states = spare_states(design, masters, netlist, groups)
+    freed = freed_gates(design, masters, netlist, groups) if eco else {}
 
     # Tie every input of a group to the group's own tie-low net
+    # After a metal-only change a used spare keeps only those inputs on the
+    # tie that its function needs, and a freed gate of the logic may join
+    # any group's tie, so both are judged by items of their own.
     inputs = wrong = 0
     misses = []
     flop_pins = flop_tied = 0
@@ -688,10 +776,13 @@ def check_spare_nets(design, masters, level):
             net = None
         group_pins = set()
         for kind, component in kinds.items():
+            state = states.get(component.name)
             for pin_name, pin in masters[component.master].pins.items():
                 if pin.direction != "INPUT" or pin.use != "SIGNAL":
                     continue
                 group_pins.add((component.name, pin_name))
+                if eco and state is not None and state.used:
+                    continue
                 inputs += 1
                 tied = net is not None and netlist.net_of.get((component.name, pin_name)) == net
                 if spare_flop(component):
@@ -702,32 +793,39 @@ def check_spare_nets(design, masters, level):
                     misses.append(f"{plain(component.name)}/{pin_name}")
         if net is not None:
             strangers = [f"{plain(instance)}/{pin}" for instance, pin in design.nets[net]
-                         if (instance, pin) not in group_pins and (instance, pin) != (tie.name, "L")]
+                         if (instance, pin) not in group_pins and (instance, pin) != (tie.name, "L")
+                         and instance not in freed]
             if strangers:
                 misses.append(f"{own} also reaches {listed(strangers, 2)}")
+    used = sorted(name for name, state in states.items() if state.used)
     figure = f"{inputs - wrong} of {inputs} inputs of {len(groups)} groups"
+    if eco:
+        figure += f" ({counted(len(used), 'used spare')} and {counted(len(freed), 'freed gate')} judged apart)"
     if misses:
         figure += f", first misses {listed(misses)}"
-    report(not misses and inputs > 0, "spare inputs on their own group's tie-low net", figure, "all, nothing else")
+    report(not misses and inputs > 0, "spare inputs on their own group's tie-low net", figure,
+           "all of every unused spare, nothing else" if eco else "all, nothing else")
     report(flop_pins > 0 and flop_tied == flop_pins, "spare flop D, SI and SE tied low",
-           f"{flop_tied} of {flop_pins} pins", "all")
+           f"{flop_tied} of {flop_pins} pins" + (" of the unused flops" if eco else ""), "all")
 
     # Leave every output open
-    outputs = []
-    loaded = []
-    for name in sorted(spares):
-        master = masters[design.components[name].master]
-        for pin_name, pin in master.pins.items():
-            if pin.direction != "OUTPUT" or pin.use != "SIGNAL":
-                continue
-            if master.name.startswith("TIELO") and SPARE_NAME.match(plain(name)):
-                continue
-            outputs.append((name, pin_name))
-            net = netlist.net_of.get((name, pin_name))
-            if net is not None and len(design.nets[net]) > 1:
-                loaded.append(f"{plain(name)}/{pin_name} on {plain(net)}")
-    report(not loaded and bool(outputs), "spare outputs with a load",
-           f"{len(loaded)} of {len(outputs)}" + (f", {listed(loaded)}" if loaded else ""), "0")
+    if not eco:
+        outputs = []
+        loaded = []
+        for name in sorted(spares):
+            master = masters[design.components[name].master]
+            for pin_name in signal_pins(master, "OUTPUT"):
+                if master.name.startswith("TIELO") and SPARE_NAME.match(plain(name)):
+                    continue
+                outputs.append((name, pin_name))
+                net = netlist.net_of.get((name, pin_name))
+                if net is not None and len(design.nets[net]) > 1:
+                    loaded.append(f"{plain(name)}/{pin_name} on {plain(net)}")
+        report(not loaded and bool(outputs), "spare outputs with a load",
+               f"{len(loaded)} of {len(outputs)}" + (f", {listed(loaded)}" if loaded else ""), "0")
+    else:
+        check_used_spares(design, masters, netlist, groups, states)
+        check_freed_gates(design, masters, netlist, groups, freed)
 
     # Clock flop_0 on clk and flop_1 on the level's second register clock
     roots = clock_roots(design, level)
@@ -767,6 +865,230 @@ def check_spare_nets(design, masters, level):
             figure += f", {len(names)} {fault} (first {names[0]})"
     report(clocked == len(flops) and bool(flops), "spare flop clocks", figure,
            ", ".join(f"{kind} on {domain}" for kind, domain in sorted(wanted.items())) + ", traced to the root")
+
+
+def freed_gates(design, masters, netlist, groups):
+    """Cells of the logic with a pin on a group's tie-low net, as {instance: [(pin, group)]}."""
+    gates = {}
+    for net, (group, kind) in tie_nets(netlist, groups).items():
+        if kind != "tielo":
+            continue
+        for instance, pin in design.nets[net]:
+            if instance != "PIN" and not plain(instance).startswith("spare_"):
+                gates.setdefault(instance, []).append((pin, group))
+    return gates
+
+
+def check_used_spares(design, masters, netlist, groups, states):
+    ties = tie_nets(netlist, groups)
+    used = {name: state for name, state in states.items() if state.used}
+    faults = []
+    kept = 0
+    distances = []
+    for name, state in sorted(used.items()):
+        label = plain(name)
+
+        # Keep the tie-high cell for the group's own used gates
+        if state.kind == "tiehi":
+            net = netlist.net_of.get((name, "H"))
+            for instance, pin in net_loads(design, netlist, net, (name, "H")):
+                other = states.get(instance)
+                if other is None or other.group != state.group or not other.used:
+                    faults.append(f"{label} drives {plain(instance)}/{pin}")
+            continue
+
+        # Take the inputs from the logic, and a constant only from the own group
+        on_ties = 0
+        for pin, net in sorted(state.inputs.items()):
+            if net is None:
+                faults.append(f"{label}/{pin} open")
+            elif net in ties:
+                on_ties += 1
+                if ties[net][0] != state.group:
+                    faults.append(f"{label}/{pin} on {plain(net)}")
+                elif spare_flop(state.component) and pin == "D":
+                    faults.append(f"{label}/D tied")
+        kept += on_ties
+        if state.inputs and on_ties == len(state.inputs):
+            faults.append(f"{label} has every input tied")
+
+        # Measure from the cell to the centroid of the cells it joins
+        # A spare taps a net it reads wherever the net passes, so only the
+        # nearest cell of each such net counts, and every cell it drives.
+        cx, cy = centre(layout.placed_box(state.component, masters))
+        points = []
+        for pin, net in state.inputs.items():
+            if net is not None and net not in ties:
+                others = [instance_point(design, masters, instance, other)
+                          for instance, other in design.nets[net] if instance != name]
+                if others:
+                    points.append(min(others, key=lambda point: abs(point[0] - cx) + abs(point[1] - cy)))
+        for pin in signal_pins(masters[state.component.master], "OUTPUT"):
+            net = netlist.net_of.get((name, pin))
+            if net is not None:
+                points += [instance_point(design, masters, instance, other)
+                           for instance, other in net_loads(design, netlist, net, (name, pin))]
+        if points:
+            x = sum(point[0] for point in points) / len(points)
+            y = sum(point[1] for point in points) / len(points)
+            distances.append((abs(cx - x) + abs(cy - y), label))
+    kinds = {}
+    for state in used.values():
+        kinds[state.kind] = kinds.get(state.kind, 0) + 1
+    figure = f"{len(used)} used" + (f" ({', '.join(f'{count} {kind}' for kind, count in sorted(kinds.items()))})"
+                                    if kinds else "")
+    figure += f", {kept} inputs kept on their group's tie"
+    if faults:
+        figure += f", {len(faults)} faults, first {listed(faults)}"
+    report(not faults, "used spares", figure,
+           "inputs on the logic, ties only of the own group, not every input tied")
+
+    bound = SPARE_DISTANCE
+    if distances:
+        farthest = max(distances)
+        figure = f"max {farthest[0]:.1f} um ({farthest[1]}) over {counted(len(distances), 'cell')}, Manhattan"
+        report(farthest[0] <= bound, "used spare to the cells it connects", figure,
+               f"at most {bound} um from the centroid of the cells joined")
+    else:
+        report(True, "used spare to the cells it connects", "no gate or flop in use",
+               f"at most {bound} um from the centroid of the cells joined")
+
+
+def instance_point(design, masters, instance, pin):
+    if instance == "PIN":
+        return centre(layout.pin_box(design.pins[pin]))
+    return centre(layout.placed_box(design.components[instance], masters))
+
+
+def check_freed_gates(design, masters, netlist, groups, freed):
+    ties = {net for net, (_group, kind) in tie_nets(netlist, groups).items() if kind == "tielo"}
+    centres = {group: centre(group_box(kinds, masters)) for group, kinds in groups.items()}
+    faults = []
+    farthest = (0.0, None)
+    for instance, pins in sorted(freed.items()):
+        label = plain(instance)
+        master = masters[design.components[instance].master]
+        loose = [pin for pin in signal_pins(master, "INPUT") if netlist.net_of.get((instance, pin)) not in ties]
+        if loose:
+            faults.append(f"{label}/{loose[0]} off the tie")
+        for pin in signal_pins(master, "OUTPUT"):
+            net = netlist.net_of.get((instance, pin))
+            if net is not None and net_loads(design, netlist, net, (instance, pin)):
+                faults.append(f"{label}/{pin} drives {plain(net)}")
+        x, y = centre(layout.placed_box(design.components[instance], masters))
+        for _pin, group in pins:
+            gx, gy = centres[group]
+            if abs(x - gx) + abs(y - gy) > farthest[0]:
+                farthest = (abs(x - gx) + abs(y - gy), f"{label} to group {group}")
+    figure = counted(len(freed), "cell")
+    if freed:
+        figure += f" ({listed([plain(name) for name in sorted(freed)])}), farthest {farthest[0]:.1f} um ({farthest[1]})"
+    if faults:
+        figure += f", {len(faults)} faults, first {listed(faults)}"
+    report(not faults, "freed gates on tie-low nets", figure, "every input tied low, output open")
+
+
+def check_dead_gates(design, masters, level):
+    """Cells of the logic that load a net of the logic and drive nothing."""
+    netlist = layout.Netlist(design, masters)
+    groups, _odd = spare_groups(design)
+    ties = tie_nets(netlist, groups)
+    dead = []
+    for name, component in sorted(design.components.items()):
+        master = masters[component.master]
+        if master.block or plain(name).startswith("spare_"):
+            continue
+        outputs = signal_pins(master, "OUTPUT")
+        nets = [netlist.net_of.get((name, pin)) for pin in signal_pins(master, "INPUT")]
+        if not outputs or not any(net is not None and net not in ties for net in nets):
+            continue
+        if all(not net_loads(design, netlist, netlist.net_of.get((name, pin)), (name, pin)) for pin in outputs):
+            dead.append(f"{plain(name)} ({component.master})")
+    report(not dead, "logic cells that drive nothing", f"{len(dead)}" + (f", {listed(dead)}" if dead else ""),
+           "0; a freed gate has every input tied low")
+
+
+def spare_count(design, masters):
+    """Groups, cells, complete groups and the used cells of a level, by kind."""
+    netlist = layout.Netlist(design, masters)
+    groups, _odd = spare_groups(design)
+    states = spare_states(design, masters, netlist, groups)
+    used = {name: state.kind for name, state in states.items() if state.used}
+
+    # Count a tie-low cell as used where its net reaches a cell of the logic
+    freed = freed_gates(design, masters, netlist, groups)
+    for _instance, pins in freed.items():
+        for _pin, group in pins:
+            used[groups[group]["tielo"].name] = "tielo"
+    cells = {component.name: kind for kinds in groups.values() for kind, component in kinds.items()}
+    complete = sum(1 for kinds in groups.values() if set(kinds) == set(SPARE_MIX))
+    return groups, cells, complete, used
+
+
+def by_kind(used):
+    counts = {}
+    for kind in used.values():
+        counts[kind] = counts.get(kind, 0) + 1
+    return ", ".join(f"{kind} {counts[kind]}" for kind in SPARE_MIX if kind in counts)
+
+
+def check_spare_use(design, masters, level, eco=False):
+    groups, cells, _complete, used = spare_count(design, masters)
+
+    # List the use of every group that has a used cell
+    for group, kinds in sorted(groups.items()):
+        names = [kind for kind, component in sorted(kinds.items()) if component.name in used]
+        if names:
+            print(f"  group {group}: {len(names)} used ({', '.join(names)}), {len(kinds) - len(names)} free",
+                  flush=True)
+    touched = sum(1 for kinds in groups.values() if any(component.name in used for component in kinds.values()))
+    figure = (f"{len(used)} used and {len(cells) - len(used)} free of {len(cells)}, "
+              f"{touched} of {len(groups)} groups touched")
+    if used:
+        figure += f"; used by kind: {by_kind(used)}"
+    report(bool(cells) and (eco or not used), "spare use", figure,
+           "any, each judged by its wiring" if eco else "none used")
+
+
+def check_spare_hierarchy(design, masters, partition_def):
+    """Spares of the top, of each placement of the partition through the partition's DEF, and of the chip."""
+    rx_masters, _layers = layout.read_lefs(layout.CELL_LEFS + layout.MACRO_LEFS[PARTITION])
+    partition = layout.read_def(partition_def)
+    if partition.name != PARTITION:
+        raise layout.LayoutError(f"{partition_def} holds {partition.name}, not {PARTITION}")
+    rx_groups, rx_cells, rx_complete, rx_used = spare_count(partition, rx_masters)
+    _groups, top_cells, _complete, top_used = spare_count(design, masters)
+    per_group = len(SPARE_MIX)
+    rx_expected = SPARE_GROUPS[PARTITION] * per_group
+    top_expected = SPARE_GROUPS["fdc_top"] * per_group
+
+    # Match the partition's DEF with the abstract the top places
+    abstract = masters.get(PARTITION)
+    width = partition.die[2] - partition.die[0]
+    height = partition.die[3] - partition.die[1]
+    same = abstract is not None and abs(abstract.width - width) <= EPSILON and abs(abstract.height - height) <= EPSILON
+    outline = f"{width:.3f} x {height:.3f} um" + ("" if same else ", not the abstract's size")
+
+    # Count each placement
+    placements = sorted(name for name, component in design.components.items() if component.master == PARTITION)
+    for name in placements:
+        figure = (f"{len(rx_cells)} in {rx_complete} complete of {len(rx_groups)} groups, {len(rx_used)} used, "
+                  f"{len(rx_cells) - len(rx_used)} free ({outline})")
+        report(same and len(rx_cells) == rx_expected and rx_complete == SPARE_GROUPS[PARTITION],
+               f"spare cells of {plain(name)} through the partition's DEF", figure,
+               f"{rx_expected} in {SPARE_GROUPS[PARTITION]} complete groups")
+
+    # Count the chip
+    total = len(placements) * len(rx_cells) + len(top_cells)
+    used = len(placements) * len(rx_used) + len(top_used)
+    figure = (f"{total} ({len(placements)} x {len(rx_cells)} + {len(top_cells)}), {used} used, {total - used} free")
+    if top_used:
+        figure += f"; top used by kind: {by_kind(top_used)}"
+    if rx_used:
+        figure += f"; partition used by kind, each placement: {by_kind(rx_used)}"
+    expected = len(PARTITIONS) * rx_expected + top_expected
+    report(same and total == expected and len(placements) == len(PARTITIONS), "spare cells of the chip", figure,
+           f"{len(PARTITIONS)} x {rx_expected} + {top_expected} = {expected}")
 
 
 def check_spare_keep_out(design, masters, level):
@@ -990,9 +1312,13 @@ def main():
     parser.add_argument("--flow", default="flow", help="folder of the flow's scripts")
     parser.add_argument("--pin-order", default=PIN_ORDER)
     parser.add_argument("--rtl", default="rtl", help="RTL folder the level was built from (default rtl)")
+    parser.add_argument("--eco", action="store_true",
+                        help="the layout is a metal-only change of its base, so spares may be in use")
+    parser.add_argument("--partition-def", default=f"build/{PARTITION}/final/{PARTITION}.def",
+                        help="the partition's DEF, whose spares the top counts in every placement")
     args = parser.parse_args()
     def_file = args.def_file or f"build/{args.level}/5_place.def"
-    print(f"checking {args.level} in {def_file}", flush=True)
+    print(f"checking {args.level} in {def_file}" + (" as a metal-only change" if args.eco else ""), flush=True)
 
     try:
         masters, layers = layout.read_lefs(layout.CELL_LEFS + layout.MACRO_LEFS[args.level])
@@ -1020,7 +1346,11 @@ def main():
     if args.level == "fdc_top":
         run("partition chains", check_partition_chains, design, masters)
     run("spare groups", check_spare_groups, design, masters, args.level)
-    run("spare nets", check_spare_nets, design, masters, args.level)
+    run("spare nets", check_spare_nets, design, masters, args.level, args.eco)
+    run("spare use", check_spare_use, design, masters, args.level, args.eco)
+    run("logic cells that drive nothing", check_dead_gates, design, masters, args.level)
+    if args.level == "fdc_top":
+        run("spare cells through the hierarchy", check_spare_hierarchy, design, masters, args.partition_def)
     run("spare keep-out", check_spare_keep_out, design, masters, args.level)
     run("spare groups clear of the SRAMs", check_spare_sram_clearance, design, masters, args.level)
     run("spare share", check_spare_share, design, masters, args.level)

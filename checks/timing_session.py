@@ -269,6 +269,9 @@ class Tally:
 def add_arguments(parser, level_help):
     parser.add_argument("--level", choices=("fdc_top", PARTITION), default="fdc_top", help=level_help)
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
+    parser.add_argument("--top-dir", help="folder of the top's build, whose final/ gives its netlist and parasitics "
+                        "(default build/fdc_top)")
+    parser.add_argument("--rx-dir", help=f"folder of the partition's build (default build/{PARTITION})")
     parser.add_argument("--top-netlist")
     parser.add_argument("--top-spef")
     parser.add_argument("--rx-netlist")
@@ -280,7 +283,18 @@ def add_arguments(parser, level_help):
     parser.add_argument("--threads", type=int, default=4, help="threads of each session")
 
 
+def level_file(folder, name, given):
+    """A file given on the command line, or the one in a level's build folder."""
+    if given or not folder:
+        return given
+    return os.path.join(os.path.abspath(folder), "final", name)
+
+
 def setup_from(args, level):
     out = path(args.out, os.path.join("build", "checks2"))
-    return Setup(level, out, top_netlist=args.top_netlist, top_spef=args.top_spef, rx_netlist=args.rx_netlist,
-                 rx_spef=args.rx_spef, top_sdc=args.top_sdc, rx_sdc=args.rx_sdc, threads=args.threads)
+    top_netlist = level_file(args.top_dir, "fdc_top.v", args.top_netlist)
+    top_spef = level_file(args.top_dir, "fdc_top.spef", args.top_spef)
+    rx_netlist = level_file(args.rx_dir, f"{PARTITION}.v", args.rx_netlist)
+    rx_spef = level_file(args.rx_dir, f"{PARTITION}.spef", args.rx_spef)
+    return Setup(level, out, top_netlist=top_netlist, top_spef=top_spef, rx_netlist=rx_netlist,
+                 rx_spef=rx_spef, top_sdc=args.top_sdc, rx_sdc=args.rx_sdc, threads=args.threads)

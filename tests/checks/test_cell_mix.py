@@ -114,3 +114,53 @@ def test_used_spares_are_counted(tmp_path):
     new = slvt_counts(after)
     assert new == [old[0] + 2, old[1] + 3, old[2] + 2, old[3] + 1]
     assert f"{old[2] + 2} used spare cells counted as design cells" in after["fdc_rx hold buffers"][1]
+
+
+def with_spare_buffers(text, count, master="BUFx2_ASAP7_75t_R"):
+    """The DEF with a chain of count used spare buffers into one design cell."""
+    start, end = components(text)
+    added = "".join(f"    - spare_90_buf_{index} {master} + FIXED ( 0 0 ) N ;\n" for index in range(count))
+    added += "    - extra_load INVx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;\n"
+    text = text[:start.start()] + f"COMPONENTS {int(start.group(1)) + count + 1} ;\n" + text[start.end():end] \
+        + added + text[end:]
+    nets = re.search(r"^NETS (\d+) ;\n", text, re.M)
+    added = "".join(f"    - spare_90_hop_{index} ( spare_90_buf_{index} Y ) ( spare_90_buf_{index + 1} A ) "
+                    "+ USE SIGNAL ;\n" for index in range(count - 1))
+    added += f"    - spare_90_end ( spare_90_buf_{count - 1} Y ) ( extra_load A ) + USE SIGNAL ;\n"
+    return text[:nets.start()] + f"NETS {int(nets.group(1)) + count} ;\n" + added + text[nets.end():]
+
+
+def hold_counts(items):
+    """Hold cells and used spare buffers among them, of the partition's hold figure."""
+    match = re.search(r"\((\d+) cells, (\d+) used spare buffers among them", items["fdc_rx hold buffers"][1])
+    assert match, "no counts in the hold figure"
+    return [int(value) for value in match.groups()]
+
+
+def test_used_spare_buffer_is_a_hold_buffer(tmp_path):
+    text = open(built("build/fdc_rx/final/fdc_rx.def")).read()
+    path = tmp_path / "fdc_rx.def"
+    path.write_text(text)
+    _code, before = run_script("cell_mix.py", "--level", "fdc_rx", "--rx-def", str(path))
+
+    path.write_text(with_spare_buffers(text, 2))
+    _code, after = run_script("cell_mix.py", "--level", "fdc_rx", "--rx-def", str(path))
+    old = hold_counts(before)
+    assert hold_counts(after) == [old[0] + 2, old[1] + 2]
+
+
+def test_used_spare_buffers_fail_the_hold_share(tmp_path):
+    # Wire in a spare buffer for every three logic cells, which takes the
+    # hold share over its bound only if they count as hold buffers
+    text = open(built("build/fdc_rx/final/fdc_rx.def")).read()
+    start, end = components(text)
+    masters = re.findall(r"^    - \S+ (\S+)", text[start.end():end], re.M)
+    count = sum(1 for master in masters if not PHYSICAL.match(master)) // 3
+    path = tmp_path / "fdc_rx.def"
+    path.write_text(with_spare_buffers(text, count, "BUFx4_ASAP7_75t_R"))
+
+    code, items = run_script("cell_mix.py", "--level", "fdc_rx", "--rx-def", str(path))
+    assert code != 0
+    state, figure = items["fdc_rx hold buffers"]
+    assert state == "FAIL" and f", {count} used spare buffers among them" in figure
+    assert items["fdc_rx SLVT cells"][0] == "PASS"

@@ -57,3 +57,13 @@ def test_missing_netlist_fails(tmp_path):
     code, items = run_script("clock_budget.py", "--rx-netlist", str(tmp_path / "none.v"), "--out", str(tmp_path))
     assert code != 0
     assert items["SS flat session"][0] == "FAIL" and items["SS fdc_rx alone session"][0] == "FAIL"
+
+
+def test_missing_top_folder_fails(tmp_path):
+    code, items = run_script("clock_budget.py", "--top-dir", str(tmp_path / "none"), "--rx-dir", str(tmp_path / "none"),
+                             "--out", str(tmp_path))
+    assert code != 0
+    state, figure = items["SS flat session"]
+    assert state == "FAIL" and str(tmp_path / "none" / "final" / "fdc_top.spef") in figure
+    state, figure = items["SS fdc_rx alone session"]
+    assert state == "FAIL" and str(tmp_path / "none" / "final" / "fdc_rx.v") in figure

@@ -19,3 +19,10 @@ def test_missing_parasitics_fail(tmp_path):
     assert code != 0
     assert items["SS session"][0] == "FAIL" and "none.spef" in items["SS session"][1]
     assert items["FF session"][0] == "FAIL"
+
+
+def test_missing_top_folder_fails(tmp_path):
+    code, items = run_script("flat_timing.py", "--top-dir", str(tmp_path / "none"), "--out", str(tmp_path))
+    assert code != 0
+    state, figure = items["SS session"]
+    assert state == "FAIL" and str(tmp_path / "none" / "final" / "fdc_top.v") in figure

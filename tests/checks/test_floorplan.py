@@ -562,3 +562,214 @@ def test_revision_is_read_from_the_rtl(tmp_path):
     assert code != 0
     assert items["revision field"] == ("FAIL", "8'h03 (bound 8'h04)")
     assert [bit for bit in range(8) if items[f"revision bit {bit}"][0] == "FAIL"] == [0, 1, 2]
+
+
+def metal_change(text, folder, group="03", near=None, free=True):
+    """The placed top after a change made by metal alone.
+
+    A spare NAND2 of group takes two nets of the logic near group near and
+    drives one gate input there in place of that input's own driver. The
+    freed driver's inputs go onto the spare's tie-low net (unless free is
+    False), and revision bits 0 to 2 move to the other cell of their pairs.
+    Returns the DEF text and the names of the sink and the freed gate.
+    """
+    near = near or group
+    path = os.path.join(folder, "base.def")
+    with open(path, "w") as out:
+        out.write(text)
+    masters, _layers = layout.read_lefs(layout.CELL_LEFS + layout.MACRO_LEFS["fdc_top"])
+    design = layout.read_def(path)
+    netlist = layout.Netlist(design, masters)
+    spare = f"spare_{group}_nand2_0"
+    groups, _odd = floorplan.spare_groups(design)
+    cx, cy = floorplan.centre(floorplan.group_box(groups[near], masters))
+
+    def distance(name):
+        x, y = floorplan.centre(layout.placed_box(design.components[name], masters))
+        return abs(x - cx) + abs(y - cy)
+
+    def logic(name):
+        return name != "PIN" and not name.startswith(("spare_", "u_cfg.u_revision")) and \
+            re.match(r"^(NAND|NOR|AND|OR|AO|OA|XOR|XNOR)\d", design.components[name].master)
+
+    def inputs(name):
+        return [pin for pin, info in masters[design.components[name].master].pins.items()
+                if info.direction == "INPUT" and info.use == "SIGNAL"]
+
+    # Find the nearest gate input whose driver can be freed alone
+    sinks = []
+    for net, pins in design.nets.items():
+        drivers = [instance for instance, pin in pins if netlist.direction(instance, pin) == "OUTPUT"]
+        loads = [(instance, pin) for instance, pin in pins if netlist.direction(instance, pin) == "INPUT"]
+        if len(drivers) != 1 or len(loads) != 1 or not logic(drivers[0]) or not logic(loads[0][0]):
+            continue
+        if all(len(design.nets[netlist.net_of[(drivers[0], pin)]]) > 2 for pin in inputs(drivers[0])):
+            sinks.append((distance(loads[0][0]), net, drivers[0], loads[0]))
+    _distance, sink_net, freed, (sink, sink_pin) = min(sinks)
+    sources = sorted((distance(instance), net) for net, pins in design.nets.items() if net != sink_net
+                     for instance, pin in pins if netlist.direction(instance, pin) == "OUTPUT" and logic(instance)
+                     and instance not in (freed, sink))
+    tie = f"spare_{group}_tie_lo"
+
+    # Rewire the spare and free the old driver
+    text = edit_net(text, tie, lambda statement: re.sub(rf" \( {spare} [AB] \)", "", statement))
+    text = edit_net(text, sources[0][1], lambda statement: statement.replace(" (", f" ( {spare} A ) (", 1))
+    text = edit_net(text, sources[1][1], lambda statement: statement.replace(" (", f" ( {spare} B ) (", 1))
+    text = edit_net(text, sink_net, lambda statement: statement.replace(f" ( {sink} {sink_pin} )", ""))
+    text = text.replace("\nEND NETS", f"\n    - eco_y ( {spare} Y ) ( {sink} {sink_pin} ) + USE SIGNAL ;\nEND NETS", 1)
+    if free:
+        for pin in inputs(freed):
+            text = edit_net(text, netlist.net_of[(freed, pin)],
+                            lambda statement: statement.replace(f" ( {freed} {pin} )", "", 1))
+            text = edit_net(text, tie, lambda statement: statement.replace(" (", f" ( {freed} {pin} ) (", 1))
+
+    # Swap revision bits 0 to 2
+    for bit in range(3):
+        high = f" ( u_cfg.u_revision.g_bit\\[{bit}\\].u_high H )"
+        low = f" ( u_cfg.u_revision.g_bit\\[{bit}\\].u_low L )"
+        assert text.count(high) == 1 and text.count(low) == 1, f"revision pair {bit} not found"
+        text = text.replace(high, " @").replace(low, high).replace(" @", low)
+    return edit_nets(text, lambda statement: statement), sink, freed
+
+
+@pytest.fixture(scope="module")
+def metal_top(tmp_path_factory):
+    folder = tmp_path_factory.mktemp("metal")
+    text, sink, freed = metal_change(placed_def("fdc_top"), str(folder))
+    rtl = revision_rtl(folder / "rtl", "  localparam logic [7:0] REVISION = 8'h04;")
+    flow = flow_settings(folder / "flow", "M6", "M7")
+    return text, sink, freed, rtl, flow
+
+
+def test_metal_change_passes(metal_top, tmp_path):
+    text, _sink, freed, rtl, flow = metal_top
+    code, items = run_check_figures("fdc_top", text, tmp_path, flow, "--eco", "--rtl", rtl)
+    assert code == 0
+    assert items["used spares"][1].startswith("1 used (1 nand2_0)")
+    assert items["freed gates on tie-low nets"][1].startswith(f"1 cell ({layout_name(freed)})")
+    assert "used by kind: nand2_0 1, tielo 1" in items["spare use"][1]
+    assert items["spare cells of the chip"][1].startswith("1872 (4 x 384 + 336), 2 used, 1870 free")
+    assert items["revision field"][1] == "8'h04 (bound 8'h04)"
+
+
+def test_metal_change_fails_as_a_base(metal_top, tmp_path):
+    text, _sink, _freed, _rtl, flow = metal_top
+    code, items = run_check_figures("fdc_top", text, tmp_path, flow)
+    assert code != 0
+    assert sorted(item for item, (state, _figure) in items.items() if state == "FAIL") == [
+        "revision bit 0", "revision bit 1", "revision bit 2", "revision field",
+        "spare inputs on their own group's tie-low net", "spare outputs with a load", "spare use"]
+
+
+def input_on_another_tie(text, sink):
+    text = edit_nets(text, lambda statement: statement.replace(" ( spare_03_nand2_0 B )", ""))
+    return edit_net(text, "spare_04_tie_lo", lambda statement: statement.replace(" (", " ( spare_03_nand2_0 B ) (", 1))
+
+
+def sink_input_tied(text, sink):
+    pin = next(pin for pin in ("A", "A1", "A2", "B", "B1", "C") if f"( {sink} {pin} )" in text
+               and not re.search(rf"- eco_y [^;]*\( {re.escape(sink)} {pin} \)", text))
+    text = edit_nets(text, lambda statement: statement.replace(f" ( {sink} {pin} )", ""))
+    return edit_net(text, "spare_03_tie_lo", lambda statement: statement.replace(" (", f" ( {sink} {pin} ) (", 1))
+
+
+METAL_FAULTS = {
+    "a used spare with every input tied": (lambda text, _sink: spare_output_used(text), "used spares",
+                                           "spare_03_inv2 has every input tied"),
+    "an input on another group's tie": (input_on_another_tie, "used spares", "spare_03_nand2_0/B on spare_04_tie_lo"),
+    "a gate on a tie that still drives": (sink_input_tied, "freed gates on tie-low nets", " drives "),
+}
+
+
+@pytest.mark.parametrize("fault", METAL_FAULTS)
+def test_metal_fault_fails(fault, metal_top, tmp_path):
+    text, sink, _freed, rtl, flow = metal_top
+    change, item, message = METAL_FAULTS[fault]
+    code, items = run_check_figures("fdc_top", change(text, sink), tmp_path, flow, "--eco", "--rtl", rtl)
+    assert code != 0
+    state, figure = items[item]
+    assert state == "FAIL" and message in figure
+
+
+def test_driver_left_on_the_logic_fails(tmp_path):
+    text, _sink, freed = metal_change(placed_def("fdc_top"), str(tmp_path), free=False)
+    rtl = revision_rtl(tmp_path / "rtl", "  localparam logic [7:0] REVISION = 8'h04;")
+    flow = flow_settings(tmp_path / "flow", "M6", "M7")
+    code, items = run_check_figures("fdc_top", text, tmp_path, flow, "--eco", "--rtl", rtl)
+    assert code != 0
+    state, figure = items["logic cells that drive nothing"]
+    assert state == "FAIL" and figure.startswith(f"1, {layout_name(freed)} (")
+
+
+def test_far_spare_fails(tmp_path):
+    # Take the spare of the group farthest from the logic it connects
+    text = placed_def("fdc_top")
+    path = tmp_path / "placed.def"
+    path.write_text(text)
+    masters, _layers = layout.read_lefs(layout.CELL_LEFS + layout.MACRO_LEFS["fdc_top"])
+    groups, _odd = floorplan.spare_groups(layout.read_def(str(path)))
+    centres = {group: floorplan.centre(floorplan.group_box(kinds, masters)) for group, kinds in groups.items()}
+    far = max(centres, key=lambda group: abs(centres[group][0] - centres["03"][0])
+              + abs(centres[group][1] - centres["03"][1]))
+    text, _sink, _freed = metal_change(text, str(tmp_path), group=far, near="03")
+    rtl = revision_rtl(tmp_path / "rtl", "  localparam logic [7:0] REVISION = 8'h04;")
+    flow = flow_settings(tmp_path / "flow", "M6", "M7")
+    code, items = run_check_figures("fdc_top", text, tmp_path, flow, "--eco", "--rtl", rtl)
+    assert code != 0
+    state, figure = items["used spare to the cells it connects"]
+    assert state == "FAIL" and f"(spare_{far}_nand2_0)" in figure
+    assert float(re.search(r"max (\S+) um", figure).group(1)) > floorplan.SPARE_DISTANCE
+
+
+def test_partition_spares_through_the_hierarchy(tmp_path):
+    flow = flow_settings(tmp_path / "flow", "M6", "M7")
+    partition = tmp_path / "fdc_rx.def"
+    partition.write_text(placed_def("fdc_rx"))
+    code, items = run_check_figures("fdc_top", placed_def("fdc_top"), tmp_path, flow,
+                                    "--partition-def", str(partition))
+    assert code == 0
+    assert items["spare cells of u_rx2 through the partition's DEF"][0] == "PASS"
+
+    # Drop one group of the partition, which every placement then lacks
+    partition.write_text(drop_instances(placed_def("fdc_rx"), r"spare_05_\w+"))
+    code, items = run_check_figures("fdc_top", placed_def("fdc_top"), tmp_path, flow,
+                                    "--partition-def", str(partition))
+    assert code != 0
+    for name in floorplan.PARTITIONS:
+        state, figure = items[f"spare cells of {name} through the partition's DEF"]
+        assert state == "FAIL" and figure.startswith("368 in 23 complete of 23 groups")
+    state, figure = items["spare cells of the chip"]
+    assert state == "FAIL" and figure.startswith("1808 (4 x 368 + 336)")
+
+    # Give a layout of another design
+    code, items = run_check_figures("fdc_top", placed_def("fdc_top"), tmp_path, flow,
+                                    "--partition-def", os.path.join(ROOT, "build", "fdc_top", "5_place.def"))
+    assert code != 0
+    state, figure = items["spare cells through the hierarchy"]
+    assert state == "FAIL" and "holds fdc_top, not fdc_rx" in figure
+
+
+def test_metal_route_above_the_top_layer_fails(top_baseline, tmp_path):
+    text, _flow = top_baseline
+    flow = flow_settings(tmp_path / "flow", "M6", "M7")
+
+    # Take the change's layer from a make setting, as the flow does
+    (tmp_path / "eco").mkdir()
+    (tmp_path / "eco" / "metal.mk").write_text("METAL_TOP_LAYER := M4\n")
+    script = tmp_path / "flow" / "metal_route.tcl"
+    script.write_text("set top_layer $::env(METAL_TOP_LAYER)\n"
+                      "detailed_route -bottom_routing_layer M2 -top_routing_layer $top_layer\n")
+    code, items = run_check_figures("fdc_top", text, tmp_path, flow)
+    assert code == 0
+    assert items["highest routing layer of the metal-only change"][1].startswith("M4 by -top_routing_layer")
+
+    # Route the change above the top's layer, then from a setting that no make file gives
+    (tmp_path / "eco" / "metal.mk").write_text("METAL_TOP_LAYER := M8\n")
+    code, items = run_check_figures("fdc_top", text, tmp_path, flow)
+    assert code != 0
+    assert items["highest routing layer of the metal-only change"][0] == "FAIL"
+    (tmp_path / "eco" / "metal.mk").unlink()
+    code, items = run_check_figures("fdc_top", text, tmp_path, flow)
+    assert code != 0
+    state, figure = items["highest routing layer of the metal-only change"]
+    assert state == "FAIL" and figure.startswith("$top_layer by ")
