@@ -293,7 +293,7 @@ sdc_views = $(foreach mode,$(VIEW_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
 
 .PHONY: views
 views: final-rx final-top $(call sdc_views,fdc_rx) $(call sdc_views,fdc_top) \
-    $(RX)/views/fdc_rx_spares.txt $(TOP)/views/fdc_top_spares.txt
+    $(RX)/views/fdc_rx_spares.txt $(TOP)/views/fdc_top_spares.txt eco-metal
 
 # Lists of the spare and revision cells, under flat names in each level's
 # frame, for a later metal-only change and for chip integration
@@ -358,12 +358,13 @@ $(BUILD)/metal/fdc_top/gds_layers.rpt: $(TOP)/final/fdc_top.gds $(BUILD)/metal/f
 	@grep "layers changed" $@
 
 # Sign-off
-# Both levels are rebuilt with all their views, then judged one at a time,
-# partition first, since the top's power and IR take the partition's power
-# from its own run. A failing level does not stop the next one, but fails
-# the target. A release run passes SIGNOFF_OPTIONS=--release.
+# Both levels of 1.3 and the 1.4 top are rebuilt with all their views, then
+# judged one at a time, partition first, since the tops' power and IR take
+# the partition's power from its own run. A failing level does not stop the
+# next one, but fails the target. A release run passes
+# SIGNOFF_OPTIONS=--release.
 SIGNOFF_OPTIONS ?=
-SIGNOFF_LEVELS := fdc_rx fdc_top
+SIGNOFF_LEVELS := fdc_rx fdc_top fdc_top_eco
 .PHONY: signoff
 signoff: views
 	@status=0; \

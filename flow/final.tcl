@@ -10,8 +10,10 @@ source $platform/setRC.tcl
 
 # Fill the rows
 # Plain fillers only, because decaps dropped between routed wires can break
-# spacing on M1.
-filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+# spacing on M1. A metal-only change keeps the fill of its base (FILL=0).
+if {![info exists ::env(FILL)] || $::env(FILL)} {
+    filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+}
 global_connect
 check_placement -verbose
 

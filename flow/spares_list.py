@@ -6,7 +6,8 @@ the top's own spares and revision cells and, for each placement of the
 partition, the partition's spares under their flat names, in the top's frame.
 Each line gives the flat name, the master, the group, the kind, the clock net
 of a spare flop (the level's net name), and the cell's lower-left corner and
-orientation in microns. Written by flow/spares_list.py.
+orientation in microns. Written by flow/spares_list.py. With --uses, a last
+column tells what each spare does after a metal-only change, or "free".
 """
 
 import argparse
@@ -61,7 +62,7 @@ def lef_sizes(paths):
     return sizes
 
 
-def spare_lines(components, clocks, units, prefix="", transform=None):
+def spare_lines(components, clocks, units, prefix="", transform=None, uses=None):
     lines = []
     for name in sorted(components):
         plain = name.replace("\\", "")
@@ -74,7 +75,10 @@ def spare_lines(components, clocks, units, prefix="", transform=None):
             x, y, orient = transform(x, y, master, orient)
         group, kind = (spare.group(1), spare.group(2)) if spare else ("rev" + revision.group(1), revision.group(2))
         clock = clocks.get(name, "-")
-        lines.append(f"{prefix}{plain} {master} {group} {kind} {clock} {x / units:.3f} {y / units:.3f} {orient} {status}")
+        line = f"{prefix}{plain} {master} {group} {kind} {clock} {x / units:.3f} {y / units:.3f} {orient} {status}"
+        if uses is not None:
+            line += " " + uses.get(prefix + plain, "free")
+        lines.append(line)
     return lines
 
 
@@ -84,15 +88,25 @@ def main():
     parser.add_argument("--partition-def", help="the partition's final DEF, for the top's list")
     parser.add_argument("--partition", default="fdc_rx")
     parser.add_argument("--lefs", nargs="*", default=[])
+    parser.add_argument("--uses", help="what each spare does after a metal-only change: lines of name and use")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    uses = None
+    if args.uses:
+        uses = {}
+        with open(args.uses) as handle:
+            for line in handle:
+                if line.strip() and not line.startswith("#"):
+                    name, use = line.split(None, 1)
+                    uses[name] = use.strip().replace(" ", "_")
 
     units, die, components, clocks = read_def(args.def_file)
     header = [
         "# Spare cells and revision cells, written by flow/spares_list.py from " + args.def_file,
-        "# name master group kind clock_net x_um y_um orient status (lower-left corner, this level's frame)",
+        "# name master group kind clock_net x_um y_um orient status (lower-left corner, this level's frame)"
+        + (" use" if uses is not None else ""),
     ]
-    lines = spare_lines(components, clocks, units)
+    lines = spare_lines(components, clocks, units, uses=uses)
     if args.partition_def:
         sizes = lef_sizes(args.lefs)
         if args.partition not in sizes:
@@ -119,7 +133,7 @@ def main():
                 return px + x, py + height - y - cell_height, flipped
 
             lines += spare_lines(part_components, part_clocks, part_units, placement.replace("\\", "") + "/",
-                                 transform)
+                                 transform, uses)
         header.append(f"# the partition's spares appear once for each of {', '.join(placements)}")
     if not lines:
         raise SystemExit("no spare cells found")
