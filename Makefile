@@ -343,6 +343,24 @@ $(BUILD)/%.png: $(BUILD)/$$(dir $$*)done flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(*F)) \
 	MACRO_LEFS="$(MACRO_LEFS_$(*F))" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
+# Setup and hold to each register input that the 1.4 change rewires, on the
+# 1.3 top and on the 1.4 top
+.PHONY: metal-paths
+metal-paths: $(TOP)/final/done $(BUILD)/metal/fdc_top/final/done flow/eco_paths.tcl
+	pins=$$(sed -n 's/.* rewired at \(.*\) \([A-Z]*\), now from.*/\1\/\2/p' $(BUILD)/metal/fdc_top/eco.rpt); \
+	test -n "$$pins" || { echo "no rewired input in $(BUILD)/metal/fdc_top/eco.rpt"; exit 1; }; \
+	for stage in start eco; do \
+	    db=$$([ $$stage = start ] && echo $(TOP) || echo $(BUILD)/metal/fdc_top)/final/fdc_top.odb; \
+	    $(call routed_env,fdc_top) PATHS_DB=$$db PATHS_PINS="$$pins" PATHS_REPORT=$(BUILD)/metal/fdc_top/paths_$$stage.rpt \
+	        $(call pnr,$(BUILD)/metal/fdc_top/paths_$$stage.log,flow/eco_paths.tcl) || exit 1; \
+	done
+
+# Where the spares that the 1.4 change uses sit against the cells they join
+$(BUILD)/metal/fdc_top/final/fdc_top_used_spares.png: $(BUILD)/metal/fdc_top/final/done flow/metal_picture.py flow/spare_picture.py
+	python3 flow/metal_picture.py --def $(BUILD)/metal/fdc_top/final/fdc_top.def --lefs $(CELL_LEFS) $(MACRO_LEFS_fdc_top) \
+	    --uses $(BUILD)/metal/fdc_top/eco_uses.txt --out $@
+pictures: $(BUILD)/metal/fdc_top/final/fdc_top_used_spares.png
+
 # GDS layers of the release 1.4 top and its partition against release 1.3
 .PHONY: gds-layers
 gds-layers: $(BUILD)/metal/fdc_top/gds_layers.rpt

@@ -496,8 +496,11 @@ clocked spare flops and their leaves was estimated from Liberty at about
        group's tie nets, reroutes only and repairs nothing, and its sign-off
        keeps the base layers, placement and clock tree frozen with no added
        cells; it is to be proved first on a revision change to 8'h04.
-     - Open: the sign-off of that trial ECO, with the bench and the
-       floorplan check on its layout.
+     - Closed by release 1.4: the metal-only mode (``make eco-metal``)
+       made the withdraw change on the 1.3 top with 18 spares and no cell
+       added, removed, resized or moved. Sign-off of ``fdc_top_eco`` with
+       its frozen table, the bench and the floorplan check on its layout
+       (run records ``metal-1.4`` and ``release-1.4``).
    * - T6
      - One group does not hold ten gates and a flop. It has nine logic cells
        and two buffers. SDFHx1 has QN alone, so the design puts an INVx1 or
@@ -532,8 +535,12 @@ clocked spare flops and their leaves was estimated from Liberty at about
        group's two buffers in series give about 27 ps at FF and that more
        takes a second group, and that a spare flop put into a chain adds a
        hop and an inversion that the scan check's chain list must follow.
-     - FF hold in shift mode and the scan shift simulation on the trial ECO
-       (open).
+     - Release 1.4: the flow mends a new path short of hold with the
+       nearest free spare buffers by rewiring; the 1.4 change needed none
+       (hold through the change +16.0 ps at FF, func mode), so that step ran
+       only on trial settings (run record ``metal-1.4``). Sign-off slack of
+       ``fdc_top_eco`` in both modes at SS and FF, and the scan shift
+       simulation of every chain on the 1.4 top, passed.
    * - T9
      - The reason given for LVT is wrong. The final partition has 6,665 LVT,
        9,147 RVT and 2,230 SLVT cells, and the top (1.2 placement) 4,832 LVT
@@ -557,8 +564,10 @@ clocked spare flops and their leaves was estimated from Liberty at about
        as the timed tie-high bits, on cfg_clk at twice clk's period; the
        release record gives the slack of the timed bits. Timing a swapped
        copy stays open, for the first metal-only release.
-     - Release 1.3 run record (slack through the bit 0 and bit 1 read
-       gates); swapped-copy timing open
+     - Closed by release 1.4: ``make revision-timing`` times the level as
+       built and a copy with every pair swapped, at SS and FF, and fails if a
+       bit's read arc is constant in both; all eight arcs are timed on the
+       1.3 and the 1.4 top (run record ``revision-timing``).
    * - T11
      - The four-state check can't elaborate 1.3. checks/four_state.sh puts
        only asap7sc7p5t_SEQ_RVT_TT_220101.v ahead of the RTL, and
@@ -577,7 +586,8 @@ clocked spare flops and their leaves was estimated from Liberty at about
      - minor
      - Fixed: the floorplan check reads REVISION from the RTL that the level
        was built from (an option names another RTL folder).
-     - Floorplan check on the trial ECO of T5 (open).
+     - Closed by release 1.4: the floorplan check of the 1.4 top reads
+       8'h04 from the patched RTL and finds the three moved pairs so.
    * - T13
      - The checkers' view of the spares is not planned. The spare flops are
        registers that neither the RTL nor the synthesized netlist has. The
@@ -605,8 +615,10 @@ clocked spare flops and their leaves was estimated from Liberty at about
        each level (flat names, master, group, kind, clock net, place and
        orientation in the level's frame, the top's with every placement of
        the partition), and the integration notes point to it.
-     - Floorplan check's spare count at the top, which sees 4 x 24 + 21
-       groups through the abstract (open).
+     - Closed by release 1.4: the floorplan check counts used and free
+       spares per group, per kind, in each of the four placements of the
+       partition and over the chip (4 x 384 + 336 cells, 18 used, all at the
+       top).
    * - T15
      - checks/cell_mix.py leaves spares out of the hold-buffer and SLVT
        figures for good, even after an ECO wires a spare BUFx2 in as a hold
@@ -614,7 +626,9 @@ clocked spare flops and their leaves was estimated from Liberty at about
      - minor
      - Fixed: the cell mix check counts a spare whose output has a load as
        a design cell, and as a hold buffer when it is one.
-     - Cell mix check on the trial ECO (open).
+     - Release 1.4: the cell mix check counts every used spare buffer as a
+       hold buffer, and its negative test sees it. The 1.4 change uses no
+       spare buffer, so the figure is that of 1.3 (3.5% at the top).
 
 
 Release 1.4 review
@@ -654,9 +668,10 @@ that gained a spare load (commit_done's output) also feeds a chain through a
 hold buffer, and the added load only slows that shift path. Every spare gate
 lies 3.1 to 19.4 um from its reference point, within the 30 um bound.
 
-The metal-only mode now exists, but neither its sign-off nor the floorplan,
-cell mix and scan checks have run on the ECO database yet, so T5, T8, T10,
-T12, T14 and T15 stay open. The findings are these.
+The review was made on an earlier run of the metal-only mode (W5), before
+its sign-off and the floorplan, cell mix and scan checks had run on an ECO
+database. The rows of T5, T8, T10, T12, T14 and T15 give their outcome on
+the final 1.4 build. The findings are these.
 
 .. list-table::
    :header-rows: 1
@@ -699,12 +714,13 @@ T12, T14 and T15 stay open. The findings are these.
        worse at FF, except where it ends at one of the two changed
        registers.
      - minor
-     - No path fails, so the fix does not hold up the release. Proposed: the
-       step also reports the paths through the read gates of the moved
-       revision bits and through every extended net, in both modes, and the
-       run record gives them. This closes T10 once it is run.
-     - Sign-off slack of the ECO configuration in func and shift mode
-       (open). T10 stays open until the step reports the released arc.
+     - Not changed in the flow's step, since no path fails. The released
+       arcs are timed by ``make revision-timing`` on the 1.4 top (T10), and
+       every path of the top, the extended nets' among them, by the sign-off
+       slack check.
+     - Sign-off slack of ``fdc_top_eco`` in both modes at every corner, and
+       ``make revision-timing`` on the 1.4 top (run records
+       ``revision-timing`` and ``release-1.4``).
    * - W3
      - The ECO routes signal wires at default spacing beside two clock
        trunk nets that carry the tree's non-default rule (double spacing).
@@ -716,11 +732,12 @@ T12, T14 and T15 stay open. The findings are these.
        only violations, so it passes. The frozen clock tree keeps its wires
        but not the clearance that the rule gives them.
      - minor
-     - Proposed: the scratch route keeps the clock nets' rule when it holds
-       them as fixed shapes, and the splice step stops on that warning as
-       it does on a violation. The coupling of 39 nm runs is small, so the
-       extracted timing of the clock tree covers the case until then.
-     - Open. The splice step's check on the next ECO run.
+     - Fixed in the scratch route: each wire of a net with a non-default
+       rule is also held as an obstruction grown by the rule's extra
+       spacing (858 clock wires), so new wires keep the rule's clearance.
+       The splice step still stops only on violations and wiring faults.
+     - The router's check of the spliced 1.4 database warns of no metal
+       inside a rule's spacing (run record ``metal-1.4``).
    * - W4
      - The flow's proof (``flow/metal_patch.py``) takes the revision bits
        as free inputs and compares only the two changed sinks, so nothing
@@ -729,11 +746,12 @@ T12, T14 and T15 stay open. The findings are these.
        the floorplan check's revision pattern, and neither has run on the
        ECO database.
      - minor
-     - Proposed: after the rewiring, the patch step proves the inputs of
-       axi_rdata[7:0] equal to the patched netlist with the tie cells as
-       constants, for an ID read.
-     - Sign-off equiv of the ECO configuration and the floorplan check on
-       the ECO layout (open, T12).
+     - Not changed in the flow. The sign-off equiv check proves the final
+       1.4 netlist equal to the patched netlist at every register, the
+       revision field's read registers among them, and the floorplan check
+       reads 8'h04 on the three moved pairs.
+     - Sign-off equiv of ``fdc_top_eco`` and the floorplan check of the 1.4
+       top (run record ``release-1.4``).
    * - W5
      - The reviewed database ties B1 and B2 of ``spare_11_oai22``, used as
        a NOR2, to group 11's tie-high cell, which thereby gets a new net
@@ -747,12 +765,13 @@ T12, T14 and T15 stay open. The findings are these.
        DRC and proof results of this review belong to a patch that the
        flow no longer writes.
      - serious
-     - Proposed: the specification and the script agree on the tie-high
-       cell. eco-metal is then run again from the current script, and the
-       checks of this review (cone proof, new and extended paths, clock
-       spacing) are repeated on that database before the sign-off.
-     - Open. The next eco-metal run and the sign-off of the ECO
-       configuration (cells added 0).
+     - Fixed: the specification (section Release 1.4, Spares used) says
+       that a metal-only change does not use the tie-high cell and makes a
+       constant 1 with a spare inverter, and the flow never connects it.
+       The 1.4 top was built again from the final scripts.
+     - Sign-off frozen check and goals of ``fdc_top_eco`` (cells added 0),
+       the sign-off equiv check and the slack check on that build (run
+       record ``release-1.4``).
    * - W6
      - The specification, section Release 1.4, says that the change reads
        three nets that the logic of PENDING and bresp[1] did not read

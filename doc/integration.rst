@@ -134,6 +134,29 @@ pins, pin order and layers are those of 1.1, and so are the top's. Both
 levels now carry spare cells, and the top's ID register a revision field on
 tie cells (section Spare cells and revision field).
 
+Release 1.4 is a metal-only change of the 1.3 top, and its partition is that
+of 1.3. Take the top's views from ``build/metal/fdc_top/`` (``make views``
+builds them with ``make eco-metal``) under the same names as above, and the
+partition's from ``build/fdc_rx/`` as for 1.3. What changes for you:
+
+- The COMMIT register takes a withdraw, and ID reads 32'h4644_4304
+  (interface description, sections Withdraw and Revision field).
+- Every cell and its place, the fill, the pins, the outline, the clock tree,
+  and all wiring on M5 and above are those of 1.3, and the top's LEF is byte
+  for byte that of 1.3. The change rewires 18 spare gates and three revision
+  pairs near the AXI register block on M2 to M4. A 1.4 part needs new masks
+  for M2, M3, M4 and V1 to V3 only (section Release 1.4 of the
+  specification and the run record ``metal-1.4``).
+- The Liberty views differ from those of 1.3 by fractions of a picosecond
+  on the AXI ports, and the clock latencies, port budgets, power and scan
+  chains are those of 1.3.
+- The spares list of the 1.4 top (``build/metal/fdc_top/views/fdc_top_spares.txt``)
+  has a last column that names what each used spare now drives, or
+  ``free``; the revision cells are marked with the bit that they drive or
+  ``open``.
+- The 1.3 top stays buildable under ``build/fdc_top/``. It is the base of the
+  change and must not be used in a 1.4 chip.
+
 Timing through an SRAM rests on the PDK's typical-only Liberty views of both
 macros, which the constraints derate by 10% at every corner. Every such path
 in the Liberty views and in your timing is therefore an estimate. The

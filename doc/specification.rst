@@ -1003,6 +1003,41 @@ the top testbench and the reference package are patches in ``eco/``, which
 make applies to a copy under ``build/metal/src``; the 1.4 sign-off and checks
 read that copy.
 
+Spares used
+-----------
+
+The change takes 18 spare gates from four top groups, all near the AXI
+register block at the band's west end, and no spare flop. The flow builds
+the new next state of each changed register as its old next state joined
+with a short correction term over nets of the base, which takes fewer gates
+than the new cones would (18 against 28). The last gate of each term drives
+the register's D pin.
+
+=========  ================================  ============================  =========
+Group      Cells used                        Serves                        Distance
+=========  ================================  ============================  =========
+03         inv2, inv4, nand2_1, nor2_0,      bresp[1], its last gate the   4.5 to
+           nor2_1, xnor2                     XNOR2; two gates shared with  18.0 um
+                                             PENDING
+04         inv2, nand2_0, nand2_1, nor2_0,   PENDING, its last gate        3.3 to
+           nor2_1                            nor2_1; one gate of bresp[1]  15.5 um
+11         inv2, inv4, nand2_0, nand2_1,     four gates shared by both,    3.1 to
+           nor2_0, nor2_1                    two of bresp[1]               9.0 um
+15         nand2_0                           one gate of bresp[1]          23.0 um
+=========  ================================  ============================  =========
+
+The distance is from each spare to the centroid of the pins that it joins
+(``build/metal/fdc_top/eco.rpt``), inside the 30 um bound. No gate of the
+base is left without a load, so no input moves onto a tie net. The spares
+list of the 1.4 top marks each used spare with the register that it serves.
+
+A metal-only change does not use a group's tie-high cell. Its output has no
+net in the base, and in a trial of the flow the sign-off's frozen check
+counted it as an added cell once it drove a net, against the target of none.
+A constant 1 is made with a spare inverter on the group's tie-low net, and
+the forms of the mix table that take the tie-high cell (AOI21 from AOI22,
+NOR2 from OAI22) are not used.
+
 Layers
 ------
 

@@ -11,14 +11,21 @@ foreach corner $corners {
 }
 
 # Collect the inputs that the patch moves
+# A metal-only change names them in PATHS_PINS.
 set pins {}
-set file [open $::env(ECO_PATCH)]
-foreach line [split [read $file] \n] {
-    if {[lindex $line 0] eq "eco_sink" && [lindex $line 1 0] eq "pin"} {
-        lappend pins [get_pins "[lindex $line 1 1]/[lindex $line 1 2]"]
+if {[info exists ::env(PATHS_PINS)]} {
+    foreach name $::env(PATHS_PINS) {
+        lappend pins [get_pins $name]
     }
+} else {
+    set file [open $::env(ECO_PATCH)]
+    foreach line [split [read $file] \n] {
+        if {[lindex $line 0] eq "eco_sink" && [lindex $line 1 0] eq "pin"} {
+            lappend pins [get_pins "[lindex $line 1 1]/[lindex $line 1 2]"]
+        }
+    }
+    close $file
 }
-close $file
 
 # Report the worst setup and hold path to each
 set report [open $::env(PATHS_REPORT) w]
