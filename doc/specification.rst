@@ -1050,7 +1050,9 @@ die), the partitions' and SRAMs' supply, the long routes across the band and
 the clock trunks. Keeping them, and V4 and above, unchanged keeps the power
 grid, its IR drop and the clock tree of 1.3, and leaves those masks as they
 are. The M1 and M2 supply rails are not touched either, although they lie
-on layers that the change alters.
+on layers that the change alters. The 1.4 top's GDS differs from that of
+1.3 on M2, M3, M4, V1, V2 and V3 only (``make gds-layers``), since every
+new wire lies on M2 to M4 and reaches the cells' M1 pins through V1.
 
 Metal-only ECO flow
 -------------------
@@ -1103,3 +1105,19 @@ Cells moved       0
 Nets rerouted     recorded
 Layers changed    M1 to M4, V1 to V3
 ================  ==================
+
+The figures of the 1.4 top (sign-off of ``fdc_top_eco``, ``make checks``
+and ``make eco-metal``; run record ``metal-1.4``):
+
+=============================  ======================  ======================
+Figure                         1.3 top                 1.4 top
+=============================  ======================  ======================
+Cells added, removed,          base                    0, 0, 0, 0
+resized, moved
+Nets rerouted (sign-off)       base                    38
+Spare gates used               none                    18, 3.1 to 23.0 um
+                                                       from their pins
+Setup at SS, hold at FF        +34.1 ps, +2.7 ps       +34.1 ps, +4.9 ps
+Power, IR drop                 195.5 mW, 1.00%         195.5 mW, 1.00%
+Revision field                 8'h03                   8'h04
+=============================  ======================  ======================
