@@ -47,9 +47,23 @@ Run                     Change                                     Stage      WN
 ``spares-top-pass``     clean build, eight rip-up passes           route      n/a    n/a     n/a    1         32    n/a
 ``spares-top``          store SRAM nets routed first               final      +88.9  0       +6.5   1         0     67378
 ``release-1.3``         clean rebuild, --release of both levels    final      +34.1  0       +2.7   1         0     67378
+``metal-tiehi``         metal-only: a NOR2 from OAI22 on tie-high  final      n/a    n/a     n/a    n/a       0     67378
+``metal-ndr``           metal-only: 18 spares, trunks at layer     final      +34.1  0       +4.9   n/a       0     67378
+                        spacing
+``metal-1.4``           metal-only: trunks kept at rule spacing    final      +34.1  0       +4.9   n/a       0     67378
+``release-1.4``         clean rebuild, --release of all three      final      +34.1  0       +4.9   1         0     67378
 ======================  =========================================  =========  =====  ======  =====  ========  ====  =====
 
-The ``spares-*`` rows are the layouts of release 1.3 (record
+The ``metal-*`` rows are the metal-only changes of release 1.4 on the
+routed 1.3 top (record ``metal-1.4.rst``). Their slack is the sign-off's,
+since the flow's final report of a top gives its first path group
+(record ``top-slack-1.3.rst``), and their area is that of the 1.3 top,
+whose cells they keep. ``metal-tiehi`` used a group's tie-high cell as a
+constant, and the sign-off's frozen check counted that cell as added, so
+the flow no longer connects it. ``metal-ndr`` passed sign-off, but the
+router's check of its spliced wiring warned of new wires inside the clock
+trunks' rule spacing at two places (design review W3). ``metal-1.4`` holds
+that spacing and is the layout of the release. The ``spares-*`` rows are the layouts of release 1.3 (record
 ``spares-1.3.rst``): the top's spare stage stopped with 4 um kept from every
 macro; the partition whose pins came from the pin placer changed its LEF
 (its slack is sign-off's, from a trial run); the top without coverage
@@ -72,7 +86,8 @@ routed two SRAM clock pins up to 12.9 ps before the earliest flop, and the
 third put the flops under the plan's window (177.8 ps); their record, and
 that of the kept layout, is ``rx-power.rst``. The release rows give the
 top's sign-off slack (``release-1.2``: of the ECO'd top; ``release-1.3``: the
-overflow is that of the top's global route). The record of
+overflow is that of the top's global route; ``release-1.4``: of the 1.4 top,
+with the overflow of the 1.3 top's global route). The record of
 ``release-1.0`` (``release.rst``) holds the sign-off excerpts of both
 levels. The earlier ``release`` record is in the history of that file, at
 commit ``78299a4``. The layouts of the routed partition and
