@@ -5,12 +5,13 @@ Release 1.4 adds the withdraw of a pending COMMIT and the ID 32'h4644_4304
 (interface description, section Withdraw; specification, section Release
 1.4) by rewiring spare cells and tie pairs of the routed 1.3 top, with M5
 and above, every cell and its place, the fill and the partition unchanged.
-The figures below are from the build of the committed sources under
+The figures below are from the build of commit ``1edde52`` under
 ``build/`` (``make views``, which runs ``make eco-metal``, then ``make
-metal-paths``, ``make gds-layers``, ``make revision-timing
-REVISION_LEVEL_DIR=build/metal/fdc_top`` and ``signoff run
-signoff/fdc_top_eco.toml --record``); the release run of the same sources is
-``release-1.4.rst``.
+metal-paths``, ``make gds-layers`` and ``signoff run
+signoff/fdc_top_eco.toml --record``). The release run of ``2c18735``, whose
+flow and sources are the same, gave the same routed DEF, the same reports
+of ``make metal-paths`` and ``make gds-layers`` and the same sign-off
+figures (record ``release-1.4``).
 
 What changed
 ------------
@@ -212,6 +213,24 @@ Run                      1.4 RTL    1.3 RTL      ignores block start  ignores co
 
 The sign-off bench of the 1.4 top runs them on the patched copy, and its
 gatesim runs the bench on the final 1.4 netlist.
+
+The top's setup slack from 1.2 to 1.3
+-------------------------------------
+
+The 1.4 top keeps the +34.1 ps of setup slack at SS that the 1.3 top has,
+where the 1.2 top had +80.7 ps and the flow's own report of the 1.3 layout
+gave +88.9 ps. The record ``top-slack-1.3`` gives the cause from the
+reports of both releases. The worst path is the same in both, from the
+input rsp_valid through the response pointer's increment enable (a chain of
+twelve AND2 gates in the synthesized netlist) to ``u_rsp.pointer``. Of the
+46.6 ps lost, 32.9 ps is the data path, which the timing repair at
+placement rebuilt into 14 cells in the 1.3 layout against 9 in the 1.1
+layout, and 11.1 ps is the input budget's reference pin, 13 ps later on the
+new clock tree. The +88.9 ps was the final stage's first path group
+(cfg_clk, a scan_en path that sign-off does not time in functional mode);
+its clk group gave +52.4 ps, and the rest of the gap is the reference pin,
+which the final stage picks before extraction. The change of 1.4 does not
+touch that path.
 
 What was run and what was not
 -----------------------------
