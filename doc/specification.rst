@@ -1032,8 +1032,9 @@ base is left without a load, so no input moves onto a tie net. The spares
 list of the 1.4 top marks each used spare with the register that it serves.
 
 A metal-only change does not use a group's tie-high cell. Its output has no
-net in the base, and in a trial of the flow the sign-off's frozen check
-counted it as an added cell once it drove a net, against the target of none.
+net in the base, and the sign-off's frozen check counts it as an added cell
+once its output has a net, even one with no load, against the target of
+none.
 A constant 1 is made with a spare inverter on the group's tie-low net, and
 the forms of the mix table that take the tie-high cell (AOI21 from AOI22,
 NOR2 from OAI22) are not used.

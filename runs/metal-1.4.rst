@@ -243,5 +243,7 @@ partition; the flow's hold mending with spare buffers and the tie-off of
 freed gates on a real change, since this one needed neither (both ran on
 trial settings while the flow was written); a block start between an
 accepted withdraw and the clearing edge of a cfg reset (design review W1).
-The tie-high cell's count as an added cell was seen in one trial and not
-examined further.
+The tie-high cell's count as an added cell was seen in a trial of the flow
+and then probed on the 1.4 top: a net on ``spare_00_tiehi``'s output alone,
+with no load and no wire, made ``signoff run ... --only frozen`` report
+``cells_added=1``.

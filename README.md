@@ -123,9 +123,15 @@ Open:
 - The metal-only mode has not been run on the partition. Its hold mending
   with spare buffers and its tie-off of freed gates ran only on trial
   settings, since the 1.4 change needed neither.
-- A metal-only change does not use a group's tie-high cell, because in a
-  trial the sign-off's frozen check counted it as an added cell once it
-  drove a net; this was seen once and not examined further.
+- A metal-only change does not use a group's tie-high cell. The sign-off's
+  frozen check counts a base cell whose output gains its first net as an
+  added cell: in a probe on the 1.4 top, a net on `spare_00_tiehi`'s output
+  alone, with no load and no wire, gave `cells_added=1`, although the
+  cell's name, master and place are those of 1.3. The revision cells that
+  1.4 connects are not counted so. Nothing fails, since the flow makes a
+  constant 1 with a spare inverter on the tie-low net, but the AOI21 and
+  NOR2 forms of the spare mix that take the tie-high cell are not
+  available to a metal-only change.
 - The cell mix check counts every used spare buffer as a hold buffer, since
   the layout cannot tell one used for delay from one used as a driver.
 - No run puts a block start between an accepted withdraw and the clearing
