@@ -293,7 +293,7 @@ sdc_views = $(foreach mode,$(VIEW_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
 
 .PHONY: views
 views: final-rx final-top $(call sdc_views,fdc_rx) $(call sdc_views,fdc_top) \
-    $(RX)/views/fdc_rx_spares.txt $(TOP)/views/fdc_top_spares.txt eco-metal
+    $(RX)/views/fdc_rx_spares.txt $(TOP)/views/fdc_top_spares.txt
 
 # Lists of the spare and revision cells, under flat names in each level's
 # frame, for a later metal-only change and for chip integration
@@ -343,46 +343,14 @@ $(BUILD)/%.png: $(BUILD)/$$(dir $$*)done flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(*F)) \
 	MACRO_LEFS="$(MACRO_LEFS_$(*F))" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
-# Setup and hold to each register input that the 1.4 change rewires, on the
-# 1.3 top and on the 1.4 top
-.PHONY: metal-paths
-metal-paths: $(TOP)/final/done $(BUILD)/metal/fdc_top/final/done flow/eco_paths.tcl
-	pins=$$(sed -n 's/.* rewired at \(.*\) \([A-Z]*\), now from.*/\1\/\2/p' $(BUILD)/metal/fdc_top/eco.rpt); \
-	test -n "$$pins" || { echo "no rewired input in $(BUILD)/metal/fdc_top/eco.rpt"; exit 1; }; \
-	for stage in start eco; do \
-	    db=$$([ $$stage = start ] && echo $(TOP) || echo $(BUILD)/metal/fdc_top)/final/fdc_top.odb; \
-	    $(call routed_env,fdc_top) PATHS_DB=$$db PATHS_PINS="$$pins" PATHS_REPORT=$(BUILD)/metal/fdc_top/paths_$$stage.rpt \
-	        $(call pnr,$(BUILD)/metal/fdc_top/paths_$$stage.log,flow/eco_paths.tcl) || exit 1; \
-	done
-
-# Where the spares that the 1.4 change uses sit against the cells they join
-$(BUILD)/metal/fdc_top/final/fdc_top_used_spares.png: $(BUILD)/metal/fdc_top/final/done flow/metal_picture.py flow/spare_picture.py
-	python3 flow/metal_picture.py --def $(BUILD)/metal/fdc_top/final/fdc_top.def --lefs $(CELL_LEFS) $(MACRO_LEFS_fdc_top) \
-	    --uses $(BUILD)/metal/fdc_top/eco_uses.txt --out $@
-pictures: $(BUILD)/metal/fdc_top/final/fdc_top_used_spares.png
-
-# GDS layers of the release 1.4 top and its partition against release 1.3
-.PHONY: gds-layers
-gds-layers: $(BUILD)/metal/fdc_top/gds_layers.rpt
-
-$(BUILD)/metal/fdc_top/gds_layers.rpt: $(TOP)/final/fdc_top.gds $(BUILD)/metal/fdc_top/final/fdc_top.gds flow/gds_layers.py
-	@echo "== GDS layers of the 1.4 top against 1.3"
-	python3 flow/gds_layers.py $(TOP)/final/fdc_top.gds $(BUILD)/metal/fdc_top/final/fdc_top.gds \
-	    --properties $(PLATFORM_DIR)/KLayout/asap7.lyp > $@.tmp
-	@echo "== the partition's cell in both top GDS files"
-	python3 flow/gds_layers.py $(TOP)/final/fdc_top.gds $(BUILD)/metal/fdc_top/final/fdc_top.gds --cell fdc_rx \
-	    --properties $(PLATFORM_DIR)/KLayout/asap7.lyp >> $@.tmp
-	mv $@.tmp $@
-	@grep "layers changed" $@
-
 # Sign-off
-# Both levels of 1.3 and the 1.4 top are rebuilt with all their views, then
-# judged one at a time, partition first, since the tops' power and IR take
-# the partition's power from its own run. A failing level does not stop the
+# Both levels are rebuilt with all their views, then judged one at a
+# time, partition first, since the top's power and IR take the partition's
+# power from its own run. A failing level does not stop the
 # next one, but fails the target. A release run passes
 # SIGNOFF_OPTIONS=--release.
 SIGNOFF_OPTIONS ?=
-SIGNOFF_LEVELS := fdc_rx fdc_top fdc_top_eco
+SIGNOFF_LEVELS := fdc_rx fdc_top
 .PHONY: signoff
 signoff: views
 	@status=0; \
@@ -419,7 +387,7 @@ clean-rx:
 clean-top:
 	rm -rf $(TOP)
 
-# Functional ECO on a routed database
+# Functional and metal-only ECOs on a routed database
 include eco/eco.mk
 include eco/metal.mk
 include eco/bench.mk

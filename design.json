@@ -50,12 +50,12 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
+      "+test=core_reset +then=withdraw_core_reset",
       "+test=core_reset_late",
-      "+test=cfg_reset",
+      "+test=cfg_reset +then=withdraw_cfg_reset",
       "+test=offsets",
       "+test=full_scale",
-      "+test=commit_edge",
+      "+test=commit_edge +then=withdraw_edge",
       "+test=rsp_timing",
       "+test=snapshot",
       "+test=axi_map",

@@ -5,15 +5,15 @@ PYTHON ?= python3
 .PHONY: checks ci
 
 # Levels to judge
-# Release 1.4 ships the partition of 1.3 and the top of the metal-only
-# change, which is judged with the patched RTL and may use spares. Pass
-# TOP_DIR=build/fdc_top to judge the 1.3 top as a base instead.
-TOP_DIR ?= $(BUILD)/metal/fdc_top
+# The checks judge the partition and the top as built. Pass
+# TOP_DIR=build/metal/fdc_top to judge the top of a metal-only change,
+# which is read with the changed RTL (METAL_RTL) and may use spares.
+TOP_DIR ?= $(TOP)
 ifeq ($(abspath $(TOP_DIR)),$(abspath $(TOP)))
 TOP_RTL_DIR ?= rtl
 TOP_CHANGE :=
 else
-TOP_RTL_DIR ?= $(BUILD)/metal/src/rtl
+TOP_RTL_DIR ?= $(METAL_RTL)
 TOP_CHANGE := --eco
 endif
 TOP_TAG := $(subst /,_,$(patsubst $(BUILD)/%,%,$(TOP_DIR)))

@@ -44,13 +44,9 @@ step flow make ci-flow place-rx
 step equivalence make equivalence-rx
 step place-top make place-top abstract-rx
 
-# Start the bench of the patched 1.4 copy and the scan shift tests, the
-# longest of the negative tests, beside the steps that follow; they read only
-# the sources and the placed levels and work in folders of their own.
-echo "== function checks of the release 1.4 top start in the background"
-{ make metal-src && signoff run signoff/fdc_top_eco.toml -j 4 --only lock,design,bench \
-    --out "$out/fdc_top_eco.function"; } >"$out/function_fdc_top_eco.log" 2>&1 &
-function_pids[fdc_top_eco]=$!
+# Start the scan shift tests, the longest of the negative tests, beside the
+# steps that follow; they read only the placed levels and work in folders
+# of their own.
 echo "== scan shift tests start in the background"
 /usr/bin/python3 -m pytest -q tests/checks/test_scan_shift.py >"$out/check-tests-scan.log" 2>&1 &
 scan_tests_pid=$!
@@ -76,7 +72,7 @@ else
 fi
 
 # Collect the function checks
-for level in fdc_top fdc_rx fdc_top_eco; do
+for level in fdc_top fdc_rx; do
   echo "== function checks of $level"
   if wait "${function_pids[$level]}"; then
     passed=$((passed + 1))

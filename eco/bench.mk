@@ -1,31 +1,26 @@
 # Withdraw tests against wrong RTL
 
-NEGATIVE := $(METAL)/negative
+NEGATIVE := $(BUILD)/negative
 NEGATIVE_TESTS := withdraw_edge withdraw_core_reset withdraw_cfg_reset
 NEGATIVE_PATCHES ?= $(sort $(wildcard eco/negative/*.patch))
-NEGATIVE_RTLS := release-1.4 release-1.3 $(notdir $(NEGATIVE_PATCHES:.patch=))
+NEGATIVE_RTLS := sources $(notdir $(NEGATIVE_PATCHES:.patch=))
 BENCH_SIM ?= tools/hooks/partition_sim.sh
 
-# A 1.3 part reads its own ID, which its runs are given, so that only the withdraw fails there.
-negative_plusargs_release-1.3 := +id=46444303
-
-# Run each withdraw test on the patched RTL, where it must pass, and on the
-# 1.3 RTL and each wrong patch of eco/negative/ on top of the patched RTL,
-# where it must fail. Only a BENCH FAIL with an error that is not the bench's
-# own counts as a failure, so a run that stops early or plans wrong fails the
-# target on every RTL.
+# Run each withdraw test on the sources, where it must pass, and on each
+# wrong patch of eco/negative/ on a copy of the sources, where it must
+# fail. Only a BENCH FAIL with an error that is not the bench's own counts
+# as a failure, so a run that stops early or plans wrong fails the target
+# on every RTL.
 .PHONY: bench-negative
 bench-negative: $(foreach rtl,$(NEGATIVE_RTLS),$(NEGATIVE)/$(rtl)/files.f)
 	@echo "== withdraw tests on $(NEGATIVE_RTLS)"
 	@status=0; \
 	for rtl in $(NEGATIVE_RTLS); do \
 	  expected=fail; \
-	  if [ $$rtl = release-1.4 ]; then expected=pass; fi; \
-	  plusargs=""; \
-	  if [ $$rtl = release-1.3 ]; then plusargs="$(negative_plusargs_release-1.3)"; fi; \
+	  if [ $$rtl = sources ]; then expected=pass; fi; \
 	  for test in $(NEGATIVE_TESTS); do \
 	    log=$(NEGATIVE)/$$rtl/$$test.log; \
-	    $(BENCH_SIM) $(NEGATIVE)/$$rtl/files.f fdc_tb +test=$$test $$plusargs > $$log 2>&1; \
+	    $(BENCH_SIM) $(NEGATIVE)/$$rtl/files.f fdc_tb +test=$$test > $$log 2>&1; \
 	    exit_status=$$?; \
 	    if [ $$exit_status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	      result=pass; \
@@ -43,13 +38,7 @@ bench-negative: $(foreach rtl,$(NEGATIVE_RTLS),$(NEGATIVE)/$(rtl)/files.f)
 	exit $$status
 
 # RTL of each run
-$(NEGATIVE)/release-1.4/rtl.done: $(METAL_SRC)/done
-	rm -rf $(@D)
-	mkdir -p $(@D)
-	cp -r $(METAL_SRC)/rtl $(@D)/rtl
-	touch $@
-
-$(NEGATIVE)/release-1.3/rtl.done: $(wildcard rtl/*.sv)
+$(NEGATIVE)/sources/rtl.done: $(wildcard rtl/*.sv)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	cp -r rtl $(@D)/rtl
@@ -57,16 +46,16 @@ $(NEGATIVE)/release-1.3/rtl.done: $(wildcard rtl/*.sv)
 
 negative_patch = $(firstword $(foreach patch,$(NEGATIVE_PATCHES),$(if $(filter $(1).patch,$(notdir $(patch))),$(patch))))
 
-$(NEGATIVE)/%/rtl.done: $$(call negative_patch,$$*) $(METAL_SRC)/done
+$(NEGATIVE)/%/rtl.done: $$(call negative_patch,$$*) $(wildcard rtl/*.sv)
 	test -f "$(call negative_patch,$*)"
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	cp -r $(METAL_SRC)/rtl $(@D)/rtl
+	cp -r rtl $(@D)/rtl
 	cd $(@D) && patch -p1 --no-backup-if-mismatch --forward < $(abspath $(call negative_patch,$*))
 	touch $@
 
-# Kit cell models first, then the RTL and the patched testbench
-$(NEGATIVE)/%/files.f: $(NEGATIVE)/%/rtl.done eco/fdc_top.json
+# Kit cell models first, then the RTL and the testbench
+$(NEGATIVE)/%/files.f: $(NEGATIVE)/%/rtl.done design.json
 	@echo "== file list of $*"
 	cells=$$(grep -hoE '^[[:space:]]*[A-Za-z0-9]+_ASAP7_75t_[RLS]\b' $(NEGATIVE)/$*/rtl/*.sv | sort -u); \
 	: > $@.tmp; \
@@ -75,7 +64,7 @@ $(NEGATIVE)/%/files.f: $(NEGATIVE)/%/rtl.done eco/fdc_top.json
 	  if [ -z "$$model" ]; then echo "no model of $$cell under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; fi; \
 	  grep -qxF $$model $@.tmp || echo $$model >> $@.tmp; \
 	done
-	python3 -c 'import json, sys; design = json.load(open("eco/fdc_top.json")); \
-	    print("\n".join(name.replace("build/metal/src/rtl", sys.argv[1]) for name in design["files"])); \
+	python3 -c 'import json, sys; design = json.load(open("design.json")); \
+	    print("\n".join(name.replace("rtl/", sys.argv[1] + "/", 1) for name in design["files"])); \
 	    print("\n".join(design["bench"]["files"]))' $(NEGATIVE)/$*/rtl >> $@.tmp
 	mv $@.tmp $@

@@ -400,6 +400,12 @@ class Fabric:
     def commit(self):
         self.pending = True
 
+    def withdraw(self):
+        """Drop a COMMIT that no block has taken, and return whether there was one (OKAY)."""
+        dropped = self.pending
+        self.pending = False
+        return dropped
+
     def core_reset(self):
         """Clear the active set and the block count, keep staging, PENDING and SRAMs."""
         self.active = LinkSet()

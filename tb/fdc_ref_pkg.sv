@@ -12,12 +12,15 @@ package fdc_ref_pkg;
   // out beats of a block cut by a core reset are driven only up to e0 + OUT_TAIL
   localparam int OUT_TAIL = 4;
 
+  // the first AXI handshake after a cfg reset is at cfg_clk edge f1 + T_AXI_ON
+  localparam int T_AXI_ON = 3;
+
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_COMMIT = 12'h004;
   localparam logic [11:0] ADDR_RSP = 12'h008;
   localparam logic [11:0] ADDR_LINK = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h4644_4303;
+  localparam logic [31:0] ID_VALUE = 32'h4644_4305;
   localparam logic [31:0] LINK_MASK = 32'h0001_3fff;
 
   localparam logic [1:0] OKAY = 2'b00;
