@@ -78,7 +78,7 @@ place-rx: $(RX)/5_place.odb
 cts-rx: $(RX)/6_cts.odb
 groute-rx: $(RX)/7_groute.odb
 route-rx: $(RX)/8_route.odb
-final-rx: $(RX)/final/fdc_rx.gds abstract-rx
+final-rx: $(RX)/final/fdc_rx.gds $(RX)/final/timing.rpt abstract-rx
 abstract-rx: $(call views,fdc_rx)
 synth-top: $(TOP)/synth/fdc_top.v
 floorplan-top: $(TOP)/3_scan.odb
@@ -87,7 +87,7 @@ place-top: $(TOP)/5_place.odb
 cts-top: $(TOP)/6_cts.odb
 groute-top: $(TOP)/7_groute.odb
 route-top: $(TOP)/8_route.odb
-final-top: $(TOP)/final/fdc_top.gds abstract-top
+final-top: $(TOP)/final/fdc_top.gds $(TOP)/final/timing.rpt abstract-top
 abstract-top: $(call views,fdc_top)
 
 # Synthesis
@@ -229,6 +229,28 @@ $(BUILD)/%/final/done: $(BUILD)/%/final.sha
 	@mkdir -p $(@D)
 	$(call routed_env,$*) ROUTED_DB=$(ROUTED_DB_$*) $(call pnr,$(BUILD)/$*/9_final.log,flow/final.tcl)
 	cd $(@D) && sha256sum $*.odb $*.def $*.spef $(foreach corner,$(VIEW_CORNERS),$*_$(corner).spef) > done
+
+# Final timing
+# Each mode and corner is timed in a session of its own on the final files,
+# as at sign-off, and the summary gives the worst over every path group.
+TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,$(ROUTED_CORNERS),$(mode)_$(corner)))
+final_timing = $(foreach run,$(TIMING_RUNS),$(BUILD)/$(1)/final/timing_$(run).rpt)
+
+$(BUILD)/%/final_timing.sha: $(BUILD)/%/final/done flow/final_timing.tcl flow/load.tcl constraints/%.sdc FORCE
+	$(call stamp,$(PNR_THREADS))
+
+define final_timing_rule
+$(BUILD)/%/final/timing_$(1)_$(2).rpt: $(BUILD)/%/final_timing.sha
+	@echo "== final timing of $$*, $(1) mode at $(2)"
+	$$(call level_env,$$*) CORNERS=$(2) TIMING_MODE=$(1) $$(call pnr,$(BUILD)/$$*/9_timing_$(1)_$(2).log,flow/final_timing.tcl)
+endef
+$(foreach mode,func shift,$(foreach corner,$(ROUTED_CORNERS),$(eval $(call final_timing_rule,$(mode),$(corner)))))
+
+$(BUILD)/%/final/timing.rpt: $$(call final_timing,$$*)
+	sed -n 's/^worst //p' $^ > $@.tmp
+	test $$(wc -l < $@.tmp) -eq $(words $(TIMING_RUNS))
+	mv $@.tmp $@
+	cat $@
 
 # Paths into and out of the partition's SRAMs, for the run records
 .PHONY: sram-paths-rx

@@ -3,9 +3,6 @@
 source flow/load.tcl
 source flow/clock_report.tcl
 read_db $::env(ROUTED_DB)
-set ::clock_tree_built 1
-read_sdc constraints/$level.sdc
-set_propagated_clock [all_clocks]
 source $platform/setRC.tcl
 
 # Fill the rows
@@ -25,7 +22,6 @@ file mkdir $final
 write_db $final/$level.odb
 write_def $final/$level.def
 write_verilog -remove_cells {FILLER* TAPCELL*} $final/$level.v
-write_sdc $final/$level.sdc
 
 # Extract
 # The kit has one set of extraction rules, so the SPEF of every corner
@@ -38,16 +34,13 @@ foreach corner $corners {
     read_spef -corner $corner $final/${level}_$corner.spef
 }
 
-# Report
-set report $results/9_final_timing.rpt
-report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} -digits 1 > $report
-report_checks -path_delay min -group_path_count 10 -digits 1 >> $report
-foreach corner $corners {
-    report_checks -path_delay max -scenes $corner -group_path_count 1 -format end -digits 1
-    report_checks -path_delay min -scenes $corner -group_path_count 1 -format end -digits 1
-}
-report_tns -max -digits 1
-report_tns -min -digits 1
+# Report the clock arrivals
+# The constraints are read on the extracted wires, since their port budgets
+# take reference pins from the built tree. The timing of each mode is
+# reported by a session of its own on the final files.
+set ::clock_tree_built 1
+read_sdc constraints/$level.sdc
+set_propagated_clock [all_clocks]
 report_clock_arrivals $results/9_final_clock.rpt
 report_design_area
 
