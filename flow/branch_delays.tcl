@@ -1,14 +1,4 @@
-# Arrivals along the partition's gated SRAM clock branches
-#
-# Reads one of the partition's databases (BRANCH_DB, a file in the level's
-# build folder) and prints, for each SRAM, the SS arrival (midway between
-# early and late) at each pin of its branch: tap buffer, chain buffers,
-# clock gate and SRAM clock pin, with the length of each branch wire. With
-# BRANCH_EXTRACT=1 the routed wires are extracted; otherwise the clock tree
-# stage's placement estimate is used. Written to find where routing moves
-# an SRAM clock pin against the estimate, for the run records:
-#   make branch-delays-rx BRANCH_DB=6_cts.odb
-#   make branch-delays-rx BRANCH_DB=8_route.odb BRANCH_EXTRACT=1
+# SRAM clock branch arrivals
 
 source flow/load.tcl
 source flow/clock_procs.tcl

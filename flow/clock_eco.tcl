@@ -1,12 +1,4 @@
-# Post-route correction of the gated SRAM clocks
-#
-# Routing moves the SRAM clock pins against the registers by some
-# picoseconds, since the gated branches were chosen on placement estimates.
-# This stage times the routed level on its extracted wires and, where an
-# SRAM's clock pin has left its target, swaps the threshold voltage of the
-# cells on that SRAM's own branch: its clock gate and the buffers in front of
-# it. The three flavours share one layout, so no wire changes, and the
-# registers' tree is not touched.
+# Gated SRAM clock correction
 
 source flow/load.tcl
 source flow/clock_procs.tcl
@@ -115,8 +107,9 @@ proc describe {offsets} {
 }
 
 # Try every flavour on every cell of each branch
-# Of the settings with the least miss from the targets, the one with the
-# fewest swaps is kept.
+# Only the threshold flavour of a branch cell changes, since the three
+# flavours share one layout and no wire moves. Of the settings with the
+# least miss from the targets, the one with the fewest swaps is kept.
 set report [open $results/8_eco_clock.rpt w]
 foreach scene $scenes {
     set line [format "%s registers: mean %.1f ps, earliest %.1f ps" $scene \

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Draw the spares that a metal-only change uses and the cells they join.
-
-Reads the ECO'd DEF, the LEFs of its masters and the list of used spares and
-writes a PNG of the part of the level around them: standard cells in grey,
-free spares in dark red, used spares in red, the cells that share a net with
-a used spare in blue, the registers whose inputs the change rewires in yellow,
-the revision pairs in orange, and a white line from each used spare to every
-cell it joins. For the run records.
-"""
+"""Used spares picture."""
 
 import argparse
 import re

@@ -1,10 +1,4 @@
-# Paths through the revision field's read gates, for the run records
-#
-# The timer takes a tie cell's output as a constant, so only the read gates of
-# bits on tie-high cells pass the read decode's arc. This reports, for each
-# bit the worst setup path through the pin that reads the bit's net, and the
-# worst through the gate's output, with the distance from the pair to that
-# gate.
+# Revision read paths
 
 source flow/load.tcl
 read_db $results/final/$level.odb
@@ -41,6 +35,9 @@ for {set bit 0} {$bit < 8} {incr bit} {
             }
             puts $report [format "bit %d on u_%s, read by %s/%s, %.2f um from its pair (Manhattan)" \
                 $bit $side [$gate getName] [[$iterm getMTerm] getName] $distance]
+            # Report through the read pin and through the gate's output
+            # The timer takes a tie cell's output as a constant, so only the
+            # read gates of bits on tie-high cells pass the read decode's arc.
             close $report
             report_checks -path_delay max -through [get_pins "[$gate getName]/[[$iterm getMTerm] getName]"] \
                 -format end -digits 1 >> $::env(REVISION_PATHS)

@@ -1,12 +1,4 @@
-# Spare cells and the revision pairs
-#
-# After global placement, groups of spare cells of a fixed mix are placed
-# over the standard-cell area and fixed, more of them where the logic most
-# likely to change sits (specification, section Release 1.3). At the top,
-# each revision bit's tie pair is placed and fixed beside the gate of the ID
-# read path that reads the bit. Everything is found by query: the placed
-# cells, rows, taps, macros and blockages are written out, flow/spare_sites.py
-# chooses the sites, and this script makes and ties the cells.
+# Spare cells and revision pairs
 
 source flow/load.tcl
 read_db $results/4_gplace.odb
@@ -92,6 +84,8 @@ if {$level eq "fdc_top"} {
 close $dump
 
 # Choose the sites
+# The site choice is made outside the session, from a dump of the placed
+# cells, rows, taps, macros and blockages.
 puts [exec python3 flow/spare_sites.py --level $level --groups $::env(SPARE_GROUPS) \
     --dump $results/spares_in.txt --out $results/spares_sites.tcl --report $results/spares.rpt 2>@1]
 

@@ -1,10 +1,4 @@
-# Worst paths into and out of the response SRAMs
-#
-# Times the final partition on its extracted wires, one corner's SPEF for
-# each corner, and reports the worst setup and hold slack of the paths that
-# end at an SRAM's inputs, of those that start at its read data and of those
-# that end at the enables of the SRAMs' clock gates, with the SRAM clock pins
-# against the flops. Written for the run records.
+# Response SRAM paths
 
 source flow/load.tcl
 source flow/clock_report.tcl

@@ -1,11 +1,4 @@
 // Revision field of the ID register
-//
-// Each bit of the revision byte has a pair of tie cells side by side, one
-// tie-high and one tie-low. The bit's net is on one cell of its pair, and the
-// other cell's output is left open. A metal-only change moves a bit by moving
-// its net to the other cell. The cells are instantiated here, as the SRAMs
-// and clock gates are, and synthesis keeps them, so that no constant is
-// folded into the read path.
 
 module fdc_revision #(
   parameter logic [7:0] REVISION = 8'h00
@@ -13,6 +6,11 @@ module fdc_revision #(
   output logic [7:0] revision
 );
 
+  // Give each bit a tie-high and a tie-low cell side by side
+  // The bit's net is on one cell of its pair, so a metal-only change can move
+  // the bit by moving its net. The cells are instantiated, as the SRAMs and
+  // clock gates are, and kept by synthesis, so that no constant is folded
+  // into the read path.
   for (genvar bit_index = 0; bit_index < 8; bit_index++) begin : g_bit
     logic high;
     logic low;
