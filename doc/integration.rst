@@ -135,9 +135,10 @@ levels now carry spare cells, and the top's ID register a revision field on
 tie cells (section Spare cells and revision field).
 
 Release 1.4 is a metal-only change of the 1.3 top, and its partition is that
-of 1.3. Take the top's views from ``build/metal/fdc_top/`` (``make views``
-builds them with ``make eco-metal``) under the same names as above, and the
-partition's from ``build/fdc_rx/`` as for 1.3. What changes for you:
+of 1.3. At its commit, take the top's views from ``build/metal/fdc_top/``
+(``make views`` builds them with ``make eco-metal``) under the same names as
+above, and the partition's from ``build/fdc_rx/`` as for 1.3. What changes
+for you:
 
 - The COMMIT register takes a withdraw, and ID reads 32'h4644_4304
   (interface description, sections Withdraw and Revision field).
@@ -156,6 +157,13 @@ partition's from ``build/fdc_rx/`` as for 1.3. What changes for you:
   ``open``.
 - The 1.3 top stays buildable under ``build/fdc_top/``. It is the base of the
   change and must not be used in a 1.4 chip.
+
+The sources after release 1.4 build the next base, not yet released, with
+the 1.4 function and ID 32'h4644_4305. ``make views`` builds both levels
+under ``build/fdc_rx/`` and ``build/fdc_top/`` with the names above. Every
+cell's place, the clock trees and all wiring of the top are new, so a
+metal-only change of 1.4 cannot be applied to it, and the partition is
+rebuilt from unchanged sources.
 
 Timing through an SRAM rests on the PDK's typical-only Liberty views of both
 macros, which the constraints derate by 10% at every corner. Every such path

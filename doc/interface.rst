@@ -142,14 +142,11 @@ aligned, and the low two address bits are ignored.
 ==========  ========  ======  ===================================================
 Address     Name      Access  Fields
 ==========  ========  ======  ===================================================
-0x000       ID        RO      32'h4644_4304 (release 1.4). [31:8] 24'h46_4443,
-                              fixed. [7:0] revision field, 8'h04 in release 1.4,
-                              which a metal-only change may set (see `Revision
-                              field`_). Parts of releases 1.3 and 1.2 read
-                              32'h4644_4303 and 32'h4644_4302 and have no
-                              withdraw, see `Release 1.3 parts`_; parts of
-                              release 1.1 read 32'h4644_4301, see `Release 1.1
-                              parts`_.
+0x000       ID        RO      32'h4644_4305. [31:8] 24'h46_4443, fixed. [7:0]
+                              revision field, 8'h05, which a metal-only change
+                              may set (see `Revision field`_). Parts of earlier
+                              releases read other values, see `Earlier
+                              releases`_.
 0x004       COMMIT    RW      write [1:0] = 2'b01 or 2'b11 requests a copy of
                               the staging set at the next block start, 2'b10
                               withdraws a pending request (see `Withdraw`_),
@@ -392,22 +389,37 @@ Revision field
 The low byte of ID is the revision field. Its bits come from tie cells that a
 metal-only change can rewire, so a part of a later release made by changing
 metal alone reads its own value there, while ID[31:8] stays 24'h46_4443.
-Software tells releases apart by the whole word: 32'h4644_4301 (1.1),
-32'h4644_4302 (1.2), 32'h4644_4303 (1.3) and 32'h4644_4304 (1.4). Release 1.4
-is a metal-only change of 1.3, in which bits 0 and 1 of the field move from
-their tie-high to their tie-low cell and bit 2 from its tie-low to its
-tie-high cell. A write to ID is answered with SLVERR, as for every read-only
-register, and changes nothing.
+Software tells releases apart by the whole word (`Earlier releases`_). A
+new base on every layer starts with the field on its tie pairs as built, and
+the present sources give 8'h05. A write to ID is answered with SLVERR, as for
+every read-only register, and changes nothing.
 
-Release 1.3 parts
------------------
+Earlier releases
+----------------
 
-Parts that read ID 32'h4644_4303 or 32'h4644_4302 have no withdraw. They
-ignore bit 1 of a COMMIT write, so 2'b10 is a write with no effect: OKAY while
-PENDING reads 0, and SLVERR while it reads 1, and the COMMIT stays pending
-until a block takes it or a cfg reset drops it. Every other rule here holds
-for them. Read ID before you use the withdraw, since on such a part an OKAY
-for 2'b10 means only that nothing was pending.
+Parts of each release read the ID below. Every rule in this description
+holds for them except those listed.
+
+=======  ==============  =====================================================
+Release  ID              Differences
+=======  ==============  =====================================================
+1.4      32'h4644_4304   none; a metal-only change of 1.3, in which bits 0
+                         and 1 of the revision field moved to their tie-low
+                         cell and bit 2 to its tie-high cell
+1.3      32'h4644_4303   no withdraw, see `Parts without the withdraw`_
+1.2      32'h4644_4302   no withdraw, see `Parts without the withdraw`_
+1.1      32'h4644_4301   no withdraw, and the bank queue rule of `Release 1.1
+                         parts`_
+=======  ==============  =====================================================
+
+Parts without the withdraw
+--------------------------
+
+Parts that read ID 32'h4644_4303 or earlier have no withdraw. They ignore bit
+1 of a COMMIT write, so 2'b10 is a write with no effect: OKAY while PENDING
+reads 0, and SLVERR while it reads 1, and the COMMIT stays pending until a
+block takes it or a cfg reset drops it. Read ID before you use the withdraw,
+since on such a part an OKAY for 2'b10 means only that nothing was pending.
 
 Release 1.1 parts
 -----------------

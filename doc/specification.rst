@@ -997,11 +997,10 @@ fdc_rx     none, the 1.3 layout and views                       none
 fdc_top    withdraw in COMMIT, revision field 8'h04             ``fdc_cfg.sv``
 =========  ===================================================  ===============
 
-The RTL, testbenches, model, constraints and flow of 1.3 stay as they are,
-and ``make`` still builds the 1.3 databases from them. The changes to the RTL,
-the top testbench and the reference package are patches in ``eco/``, which
-make applies to a copy under ``build/metal/src``; the 1.4 sign-off and checks
-read that copy.
+At release 1.4 the RTL, testbenches, model, constraints and flow of 1.3
+stayed as they were, and the changes to the RTL, the top testbench and the
+reference package were patches that make applied to a copy of the sources.
+The sources after 1.4 hold the change (section Next base).
 
 Spares used
 -----------
@@ -1088,7 +1087,7 @@ partition. Its steps:
 Targets
 -------
 
-The 1.4 top has a sign-off configuration of its own (``fdc_top_eco``) with
+At release 1.4 the top had a sign-off configuration of its own (``fdc_top_eco``) with
 the top's limits and goals, the patched copy as its design, the resynthesized
 patched netlist as its reference, the 1.3 partition views, and a frozen table
 against the 1.3 top's final layout that keeps the base layers, ports, pins,
@@ -1122,3 +1121,20 @@ Setup at SS, hold at FF        +34.1 ps, +2.7 ps       +34.1 ps, +4.9 ps
 Power, IR drop                 195.5 mW, 1.00%         195.5 mW, 1.00%
 Revision field                 8'h03                   8'h04
 =============================  ======================  ======================
+
+
+Next base
+=========
+
+The next base is a new build of both levels on every layer, from sources
+that hold the function of release 1.4. The withdraw and its testbench runs
+are part of the RTL, the testbenches and the model, and the ID reads
+32'h4644_4305, with the revision field 8'h05 on its tie pairs as built.
+Its speed grade and targets are not yet set. Until then every target of
+release 1.3 (section Release 1.3, Targets) applies to it.
+
+Release 1.4 is rebuilt from its own commit, where ``make views`` builds the
+1.3 base and the metal-only change. The metal-only ECO flow stays for the
+next such change, with its start folder and changed sources as make
+variables (``METAL_BASE``, ``METAL_RTL``, ``METAL_LEVEL``), as the
+functional ECO takes ``ECO_BASE`` and ``ECO_RTL``.
