@@ -414,6 +414,7 @@ include eco/eco.mk
 include eco/metal.mk
 include eco/bench.mk
 include flow/revision.mk
+include flow/speed.mk
 
 # Project checks and CI
 -include checks/checks.mk
