@@ -56,11 +56,11 @@
       "+test=offsets",
       "+test=full_scale",
       "+test=commit_edge +then=withdraw_edge",
-      "+test=rsp_timing",
+      "+test=rsp_timing +then=load_pair",
       "+test=snapshot",
       "+test=axi_map",
       "+test=rsp_load +then=reset_load_edge",
-      "+test=reset_pulse"
+      "+test=reset_pulse +then=withdraw_cfg_clear"
     ]
   },
   "spec": "doc/specification.rst",

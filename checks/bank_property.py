@@ -27,9 +27,15 @@ TIMEOUT_S = 600
 # rule_free and rule_read are the most words that the queue can hold after an
 # edge without and with a read, over every read pattern with no two reads at
 # consecutive edges. The rule holds while neither bound exceeds two.
+# The top's own traffic (pairs) sends at most two words to one bank in any
+# four consecutive edges, the two words of a response-address load included.
+# Such traffic keeps the window rule too, which is assumed with it so that the
+# queue lemma bounds the induction.
 RULES = {
     "window": "free_next <= 3'd2 && read_next <= 3'd2",
     "spaced": "!(write_request && word_before)",
+    "pairs": "free_next <= 3'd2 && read_next <= 3'd2 && "
+             "!(write_request && 2'(word_before) + 2'(word_before2) + 2'(word_before3) >= 2'd2)",
     "none": "1'b1",
 }
 
@@ -49,6 +55,8 @@ module bank_{kind} (
   logic       started = 1'b0;
   logic       read_before = 1'b0;
   logic       word_before = 1'b0;
+  logic       word_before2 = 1'b0;
+  logic       word_before3 = 1'b0;
   logic [1:0] rule_free = 2'd0;
   logic [1:0] rule_read = 2'd0;
   logic [1:0] rule_most;
@@ -66,6 +74,8 @@ module bank_{kind} (
     started <= 1'b1;
     read_before <= read_enable;
     word_before <= write_request && rst_n;
+    word_before2 <= word_before;
+    word_before3 <= word_before2;
     if (!rst_n) begin
       rule_free <= 2'd0;
       rule_read <= 2'd0;
@@ -128,12 +138,15 @@ BANK_INSTANCE = """
 # lies its occupancy past its head, and the copies agree on the pointers and
 # on every entry that holds a word.
 # With no two words at consecutive edges, a word always finds the queue
-# empty or leaving.
+# empty or leaving. With the top's pairs, the queue is full only just after
+# an edge with a read and words at that edge and the one before, so the next
+# edge writes the oldest word.
 QUEUE_LEMMA = """
   always @* begin
     assert (original_occupancy <= (read_before ? rule_read : rule_free));
     assert (original_tail == (original_head ^ original_occupancy[0]));
     if (SPACED) assert (original_occupancy <= 2'd1);
+    if (PAIRS && original_occupancy == 2'd2) assert (read_before && word_before && word_before2);
   end
 """
 
@@ -259,6 +272,7 @@ def write_case(folder, kind, rule, rtl, bank_text, mutant_text, depth):
         lemmas = QUEUE_LEMMA + MITER_LEMMAS
         title = "miter of the RTL and a mutant"
     lemmas = lemmas.replace("SPACED", "1'b1" if rule == "spaced" else "1'b0")
+    lemmas = lemmas.replace("PAIRS", "1'b1" if rule == "pairs" else "1'b0")
 
     # The search has no lemmas, so that a counterexample shows at the outputs
     for job, mode, body in (("search", "bmc", checks), ("proof", "prove", checks + lemmas)):
@@ -333,8 +347,11 @@ def main():
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "property"), help="output folder")
     parser.add_argument("--mutant", nargs=3, action="append", metavar=("NAME", "TEXT", "REPLACEMENT"),
                         help="a mutant to prove in place of the default ones")
-    parser.add_argument("--rule", choices=["window", "spaced"], default="window",
-                        help="traffic rule: the interface rule, or no two words at consecutive edges")
+    parser.add_argument("--rule", choices=["window", "spaced", "pairs"], default="window",
+                        help="traffic rule: the interface rule, no two words at consecutive edges, or at most "
+                             "two words in four consecutive edges")
+    parser.add_argument("--differs", action="append", default=[], metavar="NAME",
+                        help="a mutant that must give a counterexample under the rule")
     parser.add_argument("--rule-only", action="store_true",
                         help="prove the traffic rule alone, and show that it fails without the rule")
     parser.add_argument("--depth", type=int, default=DEPTH)
@@ -359,8 +376,12 @@ def main():
         else:
             for name, change, old, new in mutants:
                 print(f"{name}: {change}")
-                cases.append((name, "miter", args.rule, edit(mutant_base, old, new, name), True))
+                provable = name not in args.differs
+                cases.append((name, "miter", args.rule, edit(mutant_base, old, new, name), provable))
             cases.append((f"{mutants[-1][0]} without the rule", "miter", "none", cases[-1][3], False))
+            unknown = set(args.differs) - {name for name, _, _, _ in mutants}
+            if unknown:
+                raise ValueError(f"no mutant named {', '.join(sorted(unknown))}")
     except (OSError, ValueError) as error:
         print(f"FAIL mutants: {error}")
         print(f"{passed} passed, {failed + 1} failed")

@@ -41,7 +41,7 @@
       "+test=offsets",
       "+test=full_scale",
       "+test=commit_edge",
-      "+test=rsp_timing",
+      "+test=rsp_timing +then=load_pair",
       "+test=snapshot",
       "+test=axi_map",
       "+test=rsp_load",

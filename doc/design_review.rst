@@ -241,10 +241,12 @@ Minor findings
        the reason given for it rested on a check outside the project.
      - minor
      - The partition testbench sends words at the rule's limit and catches
-       both. The bank property check proves them invisible while no two
-       words reach one bank at consecutive edges, which is why the top
-       testbench misses them.
-     - rule_edge, bank property check (run bank-rule)
+       both. The top sends two words to one bank at consecutive edges only
+       after a response-address load. The bank property check proves the
+       data mutant invisible under that traffic, and the address-bit mutant
+       shows there, so the top testbench now times such a load against the
+       reads of every bank.
+     - rule_edge, load_pair, bank property check (run bank-rule)
    * - M19
      - The scan_en paths are timed with two clk cycles, so the edge between a
        scan_en change and the second edge after it is not timed, but no test
@@ -697,8 +699,8 @@ the final 1.4 build. The findings are these.
        withdraw keeps its effect on a block start before the clearing edge,
        its response can be lost like that of any transfer under way, and
        software writes the links and COMMIT again after a cfg reset.
-     - None: ``withdraw_cfg_reset`` withdraws only with no block coming, and
-       no run puts a block start between a withdraw and the clearing edge.
+     - ``withdraw_cfg_clear``, which withdraws at *f0* with *S_m* from
+       *f0* - 2 to the clearing edge *f0* + 4 (run record ``tb-4305``)
    * - W2
      - The flow's timing step (``flow/metal_timing.tcl``) reports only paths
        through the outputs of used spares, in func mode. It leaves out the

@@ -1,24 +1,29 @@
 # Withdraw tests against wrong RTL
 
 NEGATIVE := $(BUILD)/negative
-NEGATIVE_TESTS := withdraw_edge withdraw_core_reset withdraw_cfg_reset
+NEGATIVE_TESTS := withdraw_edge withdraw_core_reset withdraw_cfg_reset withdraw_cfg_clear
 NEGATIVE_PATCHES ?= $(sort $(wildcard eco/negative/*.patch))
 NEGATIVE_RTLS := sources $(notdir $(NEGATIVE_PATCHES:.patch=))
 BENCH_SIM ?= tools/hooks/partition_sim.sh
 
+# Runs that a wrong patch must fail, every run unless listed here
+# A withdraw that a cfg reset holds back shows only where a block starts
+# between the withdraw and the clearing edge, so the other runs must pass it.
+NEGATIVE_FAILS_withdraw_held_by_cfg_reset := withdraw_cfg_clear
+negative_fails = $(or $(NEGATIVE_FAILS_$(1)),$(NEGATIVE_TESTS))
+negative_expected = $(if $(filter sources,$(1)),pass,$(if $(filter $(2),$(call negative_fails,$(1))),fail,pass))
+
 # Run each withdraw test on the sources, where it must pass, and on each
-# wrong patch of eco/negative/ on a copy of the sources, where it must
-# fail. Only a BENCH FAIL with an error that is not the bench's own counts
-# as a failure, so a run that stops early or plans wrong fails the target
-# on every RTL.
+# wrong patch of eco/negative/ on a copy of the sources, where it must fail
+# if the patch's list names it and pass otherwise. Only a BENCH FAIL with an
+# error that is not the bench's own counts as a failure, so a run that stops
+# early or plans wrong fails the target on every RTL.
 .PHONY: bench-negative
 bench-negative: $(foreach rtl,$(NEGATIVE_RTLS),$(NEGATIVE)/$(rtl)/files.f)
 	@echo "== withdraw tests on $(NEGATIVE_RTLS)"
 	@status=0; \
-	for rtl in $(NEGATIVE_RTLS); do \
-	  expected=fail; \
-	  if [ $$rtl = sources ]; then expected=pass; fi; \
-	  for test in $(NEGATIVE_TESTS); do \
+	for run in $(foreach rtl,$(NEGATIVE_RTLS),$(foreach test,$(NEGATIVE_TESTS),$(rtl):$(test):$(call negative_expected,$(rtl),$(test)))); do \
+	    IFS=: read -r rtl test expected <<< "$$run"; \
 	    log=$(NEGATIVE)/$$rtl/$$test.log; \
 	    $(BENCH_SIM) $(NEGATIVE)/$$rtl/files.f fdc_tb +test=$$test > $$log 2>&1; \
 	    exit_status=$$?; \
@@ -30,9 +35,8 @@ bench-negative: $(foreach rtl,$(NEGATIVE_RTLS),$(NEGATIVE)/$(rtl)/files.f)
 	      result=broken; \
 	    fi; \
 	    if [ $$result = $$expected ]; then verdict=as-expected; else verdict=WRONG; status=1; fi; \
-	    printf "%-21s %-29s %-7s %s\n" $$test $$rtl $$result $$verdict; \
+	    printf "%-21s %-33s %-7s %s\n" $$test $$rtl $$result $$verdict; \
 	    if [ $$result != pass ]; then grep -m 1 "^ERROR" $$log | sed 's/^/    /'; fi; \
-	  done; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "bench-negative: PASS"; else echo "bench-negative: FAIL"; fi; \
 	exit $$status

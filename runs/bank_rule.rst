@@ -123,3 +123,57 @@ Not checked
 The property check starts from zeros, as the sign-off mutant proofs do,
 and takes the read data as a free input common to both copies. The
 partition bench runs at one clock and one seed per run in sign-off.
+
+The top's traffic
+-----------------
+
+The partition's draw of the folded sources (ID 32'h4644_4305) makes the
+same two changes, now numbered 90 and 97. Both are caught by the partition
+testbench alone (``signoff run signoff/fdc_rx.toml -j 4 --only
+lock,design,bench,coverage,mutants``)::
+
+    90,control,caught,"fdc_rx_tb.test=rule_edge,seed=1","rtl/fdc_bank.sv:30: bit 1 of 'queued_address[tail] <= write_address'
+        stuck at 1 as the condition of 'queued_address[tail] <= write_address', in the logic of g_lane[1].u_bank.queued_address
+        (Yosys's $bwmux, pin S, bit 10 of 16)"
+    97,control,caught,"fdc_rx_tb.test=rule_edge,seed=1","rtl/fdc_bank.sv:29: g_lane[3].u_bank.write_request stuck at 1 as the
+        condition of 'if (write_request) begin', in the logic of g_lane[3].u_bank.queued_data"
+
+Mutant 90 writes bit 2 of entry 1 with every word, as the property check's
+mutant 90 does, and mutant 97 writes the tail entry's data in every cycle,
+as its mutant 95 does. Each sits in one bank of the partition. The proof
+above allows no two words to one bank at consecutive edges, but the top
+sends two such words after a response-address load, so it did not show that
+either mutant stays hidden under the top's traffic.
+
+``make property-bank`` now has a third run that takes the top's traffic
+instead: at most two words to one bank in any four consecutive edges, as the
+interface description states for the top. Such traffic also keeps the
+window rule, and both are assumed. The induction needs one more lemma, that
+the queue is full only just after an edge with a read and with words at
+that edge and the one before, so that the next edge writes the oldest word.
+Mutant 95 is proved equal to the RTL. Mutant 90 is named with ``--differs``
+and must give a counterexample, which is the load pair with a read at the
+second word::
+
+    PASS traffic rule: proved, k-induction to depth 12, 0.9 s
+    PASS mutant 90: fails as expected, counterexample with 'if (original_read_enable || original_write_enable)
+        assert (original_address == mutant_address);' fails, reset at steps 0,6, words at 0,1,4,5, reads at 2,5 (...)
+    PASS mutant 95: proved, k-induction to depth 12, 15.0 s
+    PASS mutant 95 without the rule: fails as expected, counterexample with ... reset at steps 0,5,
+        words at 0,1,2,3, reads at 2,4 (...)
+    run time 19.0 s
+    4 passed, 0 failed
+
+The run was seen to fail with the roles swapped (``--rule pairs --differs
+"mutant 95"``): mutant 90 gives a counterexample and mutant 95 is proved
+although it must fail, 2 passed, 2 failed, exit 1. A name that matches no
+mutant fails at once. The existing negative tests of the check still pass
+(``tests/checks/test_bank_property.py``, 6 passed), and the whole target
+takes 37 s.
+
+So mutant 97 cannot show under the top's traffic, and only a testbench that
+sends three words to one bank at consecutive edges, as the partition
+testbench does, reaches it. Mutant 90 can show at the top, and the top
+testbench run ``load_pair`` catches it (run record ``tb-4305``). The earlier
+statement that the proof covers the line 29 mutant under the top's traffic
+rested on the narrower rule, and it holds only with this third run.

@@ -785,6 +785,7 @@ module fdc_tb;
   link_set_t staging = '0;
   bit commit_hook = 1'b0;
   bit withdraw_hook = 1'b0;
+  bit bready_held = 1'b0;
   logic [1:0] withdraw_outcome = 2'bxx;
   int aw_first_edge = 0;
   int aw_edge = 0;
@@ -837,7 +838,7 @@ module fdc_tb;
     aw_latency = aw_edge - aw_first_edge;
     waited = 0;
     do begin
-      axi_bready = (random_below(4) != 0);
+      axi_bready = (random_below(4) != 0) || bready_held;
       wait_cfg_edge();
       waited = waited + 1;
     end while (!b_taken && waited < 4000);
@@ -2049,6 +2050,94 @@ module fdc_tb;
     if (blocks_checked - checked < 9) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
   endtask
 
+  // tell whether block m, ending at last_edge, reads the word at address within 16 edges of edge_number
+  function automatic bit read_near(int last_edge, int address, int edge_number);
+    int read_edge;
+    read_edge = last_edge + 8 + read_cycle(address / 1024, (address / BINS) % 4, address % BINS);
+    return read_edge > edge_number - 16 && read_edge < edge_number + 16;
+  endfunction
+
+  // An RSP_ADDR load at L = W + 1 sends the words accepted at W and W + 1 to one bank, which block m reads
+  // at W + 3, when the second word arrives. The first word then waits in one queue entry while the second
+  // goes into the other. The two bank addresses are complements, so a stray bit between the entries shows.
+  // Each receiver takes two blocks, one for each entry of the first word, with a load to each bank.
+  task automatic run_load_pair();
+    fdc_block block;
+    int checked;
+    int last_edge;
+    int planned;
+    int pair_bank;
+    int group;
+    int old_address;
+    int new_address;
+    logic [95:0] words [2];
+    if (!watch_on) begin
+      start_up();
+      write_links(random_links());
+      commit(OKAY);
+      fill_words(DATA_RANDOM);
+    end
+    wait_idle(3000);
+    checked = blocks_checked;
+
+    for (int receiver = 0; receiver < RXS; receiver++) begin
+      for (int entry = 1; entry >= 0; entry--) begin
+        // pad each bank of the receiver so that the first word of the pair goes into this entry
+        for (int lane = 0; lane < 4; lane++)
+          if (bank_words(receiver, lane) % 2 != entry)
+            send_words_at(word_address(receiver, random_below(4), 4 * random_below(BINS / 4) + lane), 1);
+
+        // plan block m one clk cycle after a cfg_clk edge, so that W + 3 is a read edge for even read cycles
+        align_cfg();
+        last_edge = cycle + 2 * 300 + 1;
+        block = send_block(DATA_RANDOM, last_edge - BEATS + 1, 0);
+        void'(send_block(DATA_RANDOM, 0, 0));
+
+        for (int lane = 0; lane < 4; lane++) begin
+          planned = last_edge + 8 + 64 + 112 * lane - 3;
+
+          // pick a word that block m reads far from the pair, and the word at the complement bank address
+          do begin
+            pair_bank = random_below(4);
+            group = random_below(BINS / 4);
+            old_address = word_address(receiver, pair_bank, 4 * group + lane);
+            new_address = word_address(receiver, 3 - pair_bank, 4 * (BINS / 4 - 1 - group) + lane);
+          end while (read_near(last_edge, old_address, planned) || read_near(last_edge, new_address, planned + 1));
+          load_pointer(old_address);
+          if (cycle > planned - 2 - aw_latency) fail("bench: too late for the planned load");
+
+          // load the pointer at W + 1 between two words
+          wait_edge(planned - 2 - aw_latency);
+          rsp_deferred.delete();
+          rsp_missed_edges = 0;
+          rsp_defer = 1'b1;
+          rsp_mode = RSP_LIST;
+          for (int i = 0; i < 2; i++) begin
+            words[i] = random96();
+            queue_word(words[i], planned + i);
+          end
+          expect_write(ADDR_RSP, 32'(new_address), 4'hf, OKAY);
+          wait_words_sent();
+          rsp_mode = RSP_IDLE;
+          rsp_defer = 1'b0;
+          if (aw_edge != planned || rsp_missed_edges > 0 || rsp_deferred.size() != 2)
+            fail($sformatf("bench: load written at %0d, planned %0d, with %0d words", aw_edge, planned,
+                           rsp_deferred.size()));
+          if (!block_reads_at(block, planned + 3)) fail("bench: no bank read at the second word's edge");
+          log_word(old_address, planned, words[0]);
+          log_word(new_address, planned + 1, words[1]);
+          rsp_pointer = (new_address + 1) % WORDS;
+          $display("edge %0d: words at %0d and %0d to %03h (entry %0d) and %03h, bank %0d of receiver %0d read at %0d",
+                   cycle, planned, planned + 1, old_address, entry, new_address, lane, receiver,
+                   planned + 3);
+        end
+        wait_idle(3000);
+      end
+    end
+    check_pointer();
+    if (blocks_checked - checked < 16) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
+  endtask
+
   // write count random LINK registers, the first of them to a value that differs from other
   task automatic change_links(int count, link_set_t other);
     int first_index;
@@ -2354,6 +2443,71 @@ module fdc_tb;
     if (blocks_checked - checked < 6) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
   endtask
 
+  // Commit a new set and withdraw it at h = f0, the edge that first samples cfg_rst_n low, while block m
+  // starts at S_m = h + offset. The reset clears PENDING at f0 + 4. A withdraw accepted before S_m keeps
+  // block m and the blocks after it on the old set, and the reset does not undo that.
+  task automatic withdraw_before_clear(int offset);
+    fdc_block first;
+    fdc_block second;
+    link_set_t old_active;
+    link_set_t committed;
+    int present_edge;
+    int planned;
+    int last_edge;
+    bit dropped;
+    old_active = active_model;
+    change_links(8, old_active);
+    commit(OKAY);
+    committed = staging;
+
+    // plan block m, the withdraw and the cfg reset
+    align_cfg();
+    present_edge = cycle + 2 * 270;
+    planned = present_edge + 2 + aw_latency;
+    last_edge = planned + offset - 2;
+    first = send_block(DATA_RANDOM, last_edge - BEATS + 1, 0);
+    second = send_block(DATA_RANDOM, 0, 0);
+    dropped = offset > 0;
+    wait_edge(present_edge);
+
+    // Hold bready high, since the response is lost once the reset clears the slave at f0 + 4.
+    bready_held = 1'b1;
+    fork
+      withdraw(dropped ? OKAY : SLVERR);
+      begin
+        wait_edge(planned - 2);
+        cfg_reset(3);
+      end
+    join
+    bready_held = 1'b0;
+    if (aw_edge != planned || cfg_reset_start != planned || first.last_edge != last_edge)
+      fail($sformatf("bench: withdraw at %0d, cfg reset from %0d, block end at %0d, planned %0d and %0d", aw_edge,
+                     cfg_reset_start, first.last_edge, planned, last_edge));
+    $display("edge %0d: withdraw at f0 %0d, block %0d starts at f0 %s %0d, clearing edge %0d", cycle, aw_edge,
+             first.number, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset, cfg_reset_start + 4);
+
+    // PENDING and the staging set read 0 after the reset
+    expect_read(ADDR_COMMIT, 32'h0, OKAY);
+    check_links();
+
+    // block m and the one after it keep the set that block m started with
+    wait_idle(3000);
+    if (first.committed == dropped || first.links != (dropped ? old_active : committed))
+      fail($sformatf("bench: block %0d not on the %s set", first.number, dropped ? "old" : "committed"));
+    if (second.committed || second.links != first.links)
+      fail($sformatf("bench: block %0d not on the set of block %0d", second.number, first.number));
+  endtask
+
+  task automatic run_withdraw_cfg_clear();
+    int checked;
+    withdraw_start();
+    checked = blocks_checked;
+
+    // block start from S_m = f0 - 2 to the clearing edge f0 + 4
+    for (int offset = -2; offset <= 4; offset++) withdraw_before_clear(offset);
+    if (blocks_checked - checked < 14) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
+  endtask
+
   // watchdog and run selection
 
   int watchdog_cycles = 60000;
@@ -2403,9 +2557,11 @@ module fdc_tb;
       "rsp_load": run_rsp_load();
       "reset_pulse": run_reset_pulse();
       "reset_load_edge": run_reset_load_edge();
+      "load_pair": run_load_pair();
       "withdraw_edge": run_withdraw_edge();
       "withdraw_core_reset": run_withdraw_core_reset();
       "withdraw_cfg_reset": run_withdraw_cfg_reset();
+      "withdraw_cfg_clear": run_withdraw_cfg_clear();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
@@ -2413,9 +2569,11 @@ module fdc_tb;
     if ($value$plusargs("then=%s", next_name)) begin
       case (next_name)
         "reset_load_edge": run_reset_load_edge();
+        "load_pair": run_load_pair();
         "withdraw_edge": run_withdraw_edge();
         "withdraw_core_reset": run_withdraw_core_reset();
         "withdraw_cfg_reset": run_withdraw_cfg_reset();
+        "withdraw_cfg_clear": run_withdraw_cfg_clear();
         default: fail($sformatf("unknown run %s", next_name));
       endcase
     end
