@@ -162,8 +162,9 @@ The sources after release 1.4 build the next base, not yet released, with
 the 1.4 function and ID 32'h4644_4305. ``make views`` builds both levels
 under ``build/fdc_rx/`` and ``build/fdc_top/`` with the names above. Every
 cell's place, the clock trees and all wiring of the top are new, so a
-metal-only change of 1.4 cannot be applied to it, and the partition is
-rebuilt from unchanged sources.
+metal-only change of 1.4 cannot be applied to it. The partition is rebuilt
+from unchanged sources, and its final files and views are byte for byte
+those of 1.3.
 
 Timing through an SRAM rests on the PDK's typical-only Liberty views of both
 macros, which the constraints derate by 10% at every corner. Every such path

@@ -399,7 +399,17 @@ def test_missing_spare_group_fails(level, tmp_path):
     assert state == "FAIL" and f"flop_0 {floorplan.SPARE_GROUPS[level] - 1}," in figure
 
 
+# The revision of the sources, and the one that swapping bits 0 to 2 gives
+BUILT_REVISION = floorplan.rtl_revision(os.path.join(ROOT, "rtl"))
+SWAPPED_REVISION = BUILT_REVISION ^ 0x07
+
+
+def revision_line(value):
+    return f"  localparam logic [7:0] REVISION = 8'h{value:02x};"
+
+
 def test_revision_bit_on_the_wrong_cell_fails(tmp_path):
+    assert BUILT_REVISION & 1, "the test moves bit 0 from its tie-high cell"
     text = placed_def("fdc_top")
     high = def_name("u_cfg.u_revision.g_bit[0].u_high")
     low = def_name("u_cfg.u_revision.g_bit[0].u_low")
@@ -419,7 +429,7 @@ def test_revision_bit_on_the_wrong_cell_fails(tmp_path):
     assert code != 0
     state, figure = items["revision bit 0"]
     assert state == "FAIL" and figure.startswith("on u_low,")
-    assert items["revision field"] == ("FAIL", "8'h02 (bound 8'h03)")
+    assert items["revision field"] == ("FAIL", f"8'h{BUILT_REVISION ^ 1:02x} (bound 8'h{BUILT_REVISION:02x})")
     assert all(items[f"revision bit {bit}"][0] == "PASS" for bit in range(1, 8))
 
 
@@ -557,10 +567,10 @@ def test_revision_is_read_from_the_rtl(tmp_path):
     assert state == "FAIL" and figure.startswith("no value from the RTL (0 values of REVISION")
 
     # Ask for another value than the layout holds
-    rtl = revision_rtl(tmp_path / "other", "  localparam logic [7:0] REVISION = 8'h04;")
+    rtl = revision_rtl(tmp_path / "other", revision_line(SWAPPED_REVISION))
     code, items = run_check_figures("fdc_top", placed_def("fdc_top"), tmp_path, flow, "--rtl", rtl)
     assert code != 0
-    assert items["revision field"] == ("FAIL", "8'h03 (bound 8'h04)")
+    assert items["revision field"] == ("FAIL", f"8'h{BUILT_REVISION:02x} (bound 8'h{SWAPPED_REVISION:02x})")
     assert [bit for bit in range(8) if items[f"revision bit {bit}"][0] == "FAIL"] == [0, 1, 2]
 
 
@@ -636,7 +646,7 @@ def metal_change(text, folder, group="03", near=None, free=True):
 def metal_top(tmp_path_factory):
     folder = tmp_path_factory.mktemp("metal")
     text, sink, freed = metal_change(placed_def("fdc_top"), str(folder))
-    rtl = revision_rtl(folder / "rtl", "  localparam logic [7:0] REVISION = 8'h04;")
+    rtl = revision_rtl(folder / "rtl", revision_line(SWAPPED_REVISION))
     flow = flow_settings(folder / "flow", "M6", "M7")
     return text, sink, freed, rtl, flow
 
@@ -649,7 +659,7 @@ def test_metal_change_passes(metal_top, tmp_path):
     assert items["freed gates on tie-low nets"][1].startswith(f"1 cell ({layout_name(freed)})")
     assert "used by kind: nand2_0 1, tielo 1" in items["spare use"][1]
     assert items["spare cells of the chip"][1].startswith("1872 (4 x 384 + 336), 2 used, 1870 free")
-    assert items["revision field"][1] == "8'h04 (bound 8'h04)"
+    assert items["revision field"][1] == f"8'h{SWAPPED_REVISION:02x} (bound 8'h{SWAPPED_REVISION:02x})"
 
 
 def test_metal_change_fails_as_a_base(metal_top, tmp_path):
@@ -693,7 +703,7 @@ def test_metal_fault_fails(fault, metal_top, tmp_path):
 
 def test_driver_left_on_the_logic_fails(tmp_path):
     text, _sink, freed = metal_change(placed_def("fdc_top"), str(tmp_path), free=False)
-    rtl = revision_rtl(tmp_path / "rtl", "  localparam logic [7:0] REVISION = 8'h04;")
+    rtl = revision_rtl(tmp_path / "rtl", revision_line(SWAPPED_REVISION))
     flow = flow_settings(tmp_path / "flow", "M6", "M7")
     code, items = run_check_figures("fdc_top", text, tmp_path, flow, "--eco", "--rtl", rtl)
     assert code != 0
@@ -712,7 +722,7 @@ def test_far_spare_fails(tmp_path):
     far = max(centres, key=lambda group: abs(centres[group][0] - centres["03"][0])
               + abs(centres[group][1] - centres["03"][1]))
     text, _sink, _freed = metal_change(text, str(tmp_path), group=far, near="03")
-    rtl = revision_rtl(tmp_path / "rtl", "  localparam logic [7:0] REVISION = 8'h04;")
+    rtl = revision_rtl(tmp_path / "rtl", revision_line(SWAPPED_REVISION))
     flow = flow_settings(tmp_path / "flow", "M6", "M7")
     code, items = run_check_figures("fdc_top", text, tmp_path, flow, "--eco", "--rtl", rtl)
     assert code != 0
