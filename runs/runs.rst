@@ -4,6 +4,11 @@ Runs
 Each row is a run that decided something. Slack is in ps, setup at SS and
 hold at FF, from the flow's own timing on extracted parasitics where the run
 reached the final stage, and from the estimate of its last stage otherwise.
+Up to ``release-1.4`` the final stage's figure is that of its first path
+group, with the constraints read before extraction. From ``base-4305`` on it
+is the worst over every path group and both modes, each mode and corner
+timed in a session of its own with the constraints read on the extracted
+wires (record ``base-4305``).
 Area is the router's design area in um2 (cells, taps and SRAMs, fill left
 out). Overflow is that of global routing and DRC the detailed router's
 count at the end of its run. The record of each run has the detail.
@@ -52,8 +57,12 @@ Run                     Change                                     Stage      WN
                         spacing
 ``metal-1.4``           metal-only: trunks kept at rule spacing    final      +34.1  0       +4.9   n/a       0     67378
 ``release-1.4``         clean rebuild, --release of all three      final      +34.1  0       +4.9   1         0     67378
+``base-4305``           next base, 1.4 function in the sources     final      +88.0  0       +8.1   0         0     67370
 ======================  =========================================  =========  =====  ======  =====  ========  ====  =====
 
+``base-4305`` is the top built again from the sources that hold the 1.4
+function, with the partition's files unchanged from 1.3 (record
+``base-4305``). Its sign-off gives +88.9 ps setup and +7.9 ps hold.
 The ``metal-*`` rows are the metal-only changes of release 1.4 on the
 routed 1.3 top (record ``metal-1.4.rst``). Their slack is the sign-off's,
 since the flow's final report of a top gives its first path group
