@@ -13,6 +13,11 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 export PLATFORM_DIR
 
 BUILD := build
+
+# Grade of the layout
+# One layout serves both grades, so it is built at the faster clock. The
+# constraints read CLK_PERIOD (ps), and cfg_clk follows at twice it.
+export CLK_PERIOD ?= 833
 RX := $(BUILD)/fdc_rx
 TOP := $(BUILD)/fdc_top
 
@@ -59,7 +64,7 @@ level_env = LEVEL=$(1) RESULTS=$(BUILD)/$(1) MACRO_LEFS="$(MACRO_LEFS_$(1))" \
 # stage's inputs and settings changes, so that dates alone never redo a stage.
 define stamp
 	@mkdir -p $(@D)
-	@{ echo '$(strip $(1))'; cat $(filter-out FORCE,$^) | sha256sum; } | sha256sum > $@.new
+	@{ echo '$(strip $(1)) clk $(CLK_PERIOD)'; cat $(filter-out FORCE,$^) | sha256sum; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$@: inputs changed"; fi
 endef
 

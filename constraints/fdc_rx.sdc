@@ -4,7 +4,16 @@ set mode func
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 }
-set period [dict get {func 941 shift 5000} $mode]
+# Take the grade's clk period, in ps
+# A run sets CLK_PERIOD once for its grade, as a Tcl or an environment
+# variable. Without one the period is the specification's 941 ps.
+set clk_period 941
+if {[info exists ::CLK_PERIOD]} {
+    set clk_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+    set clk_period $::env(CLK_PERIOD)
+}
+set period [dict get [list func $clk_period shift 5000] $mode]
 
 # Core clock
 create_clock -name clk -period $period [get_ports clk]

@@ -4,7 +4,16 @@ set mode func
 if {[info exists ::SIGNOFF_MODE]} {
     set mode $::SIGNOFF_MODE
 }
-set period [dict get {func 941 shift 5000} $mode]
+# Take the grade's clk period, in ps
+# A run sets CLK_PERIOD once for its grade, as a Tcl or an environment
+# variable. Without one the period is the specification's 941 ps.
+set clk_period 941
+if {[info exists ::CLK_PERIOD]} {
+    set clk_period $::CLK_PERIOD
+} elseif {[info exists ::env(CLK_PERIOD)]} {
+    set clk_period $::env(CLK_PERIOD)
+}
+set period [dict get [list func $clk_period shift 5000] $mode]
 
 # Core clock
 create_clock -name clk -period $period [get_ports clk]
@@ -77,6 +86,14 @@ if {$mode eq "func"} {
 if {![info exists ::SIGNOFF_MODE]} {
     set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_clocks clk]
     set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks clk]
+}
+
+# The same rule holds for the cfg_clk registers' scan enables. Their capture
+# edge comes every second clk edge, so the two cycles are counted on clk,
+# the launching clock; counted on cfg_clk they would be four.
+if {![info exists ::SIGNOFF_MODE] && $mode eq "func"} {
+    set_multicycle_path -setup -start 2 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+    set_multicycle_path -hold -start 1 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 
 # Variation
