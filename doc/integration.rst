@@ -2,14 +2,15 @@
 Gyongyos-FDC integration notes
 ===============================
 
-Gyongyos-FDC is delivered as one hard block, ``fdc_top``, in ASAP7 at
-1.0625 GHz (941 ps). It contains the spectrum store, the bin crossbar, the
-configuration registers and four placements of the receiver partition
-``fdc_rx`` (``u_rx0`` to ``u_rx3``), all built from one abstract. You place
-the block with its long west edge against the transform block, which drives
-the spectrum input and takes the receiver output. The behaviour at the ports
-is given in the interface description, and the function, floorplan and budgets
-in the specification.
+Gyongyos-FDC is delivered as one hard block, ``fdc_top``, in ASAP7. From
+release 1.5 one layout serves two speed grades, 1.0625 GHz (941 ps) and
+1.2 GHz (833 ps), and only its constraints differ between them. It contains
+the spectrum store, the bin crossbar, the configuration registers and four
+placements of the receiver partition ``fdc_rx`` (``u_rx0`` to ``u_rx3``),
+all built from one abstract. You place the block with its long west edge
+against the transform block, which drives the spectrum input and takes the
+receiver output. The behaviour at the ports is given in the interface
+description, and the function, floorplan and budgets in the specification.
 
 Every measured figure below names the run and the report that gave it. The
 clock-latency figures are those of release 1.3 (the build recorded in the
@@ -40,8 +41,10 @@ Liberty  ``build/fdc_rx/views/fdc_rx_SS.lib``,         ``build/fdc_top/views/fdc
 Netlist  ``build/fdc_rx/final/fdc_rx.v``               ``build/fdc_top/final/fdc_top.v``
 SPEF     ``build/fdc_rx/final/fdc_rx_SS.spef``,        ``build/fdc_top/final/fdc_top_SS.spef``,
          ``fdc_rx_FF.spef``, ``fdc_rx_TT.spef``        ``fdc_top_FF.spef``, ``fdc_top_TT.spef``
-SDC      ``build/fdc_rx/views/fdc_rx_func.sdc``,       ``build/fdc_top/views/fdc_top_func.sdc``,
-         ``fdc_rx_shift.sdc``                          ``fdc_top_shift.sdc``
+SDC      ``build/fdc_rx/views/fdc_rx_func_941.sdc``,   ``build/fdc_top/views/fdc_top_func_941.sdc``,
+         ``fdc_rx_shift_941.sdc``,                     ``fdc_top_shift_941.sdc``,
+         ``fdc_rx_func_833.sdc``,                      ``fdc_top_func_833.sdc``,
+         ``fdc_rx_shift_833.sdc``                      ``fdc_top_shift_833.sdc``
 DEF      ``build/fdc_rx/final/fdc_rx.def``             ``build/fdc_top/final/fdc_top.def``
 =======  ============================================  ============================================
 
@@ -72,7 +75,8 @@ DEF      ``build/fdc_rx/final/fdc_rx.def``             ``build/fdc_top/final/fdc
        given late and early, and the early one carries an ``sdf_cond``. The
        top's view rests on the partition's view of the same corner.
      - SS (0.63 V, 100 C), FF (0.77 V, 0 C) and TT (0.7 V, 25 C), one file
-       each. Functional mode with scan_en left free.
+       each. Functional mode with scan_en left free. The arcs do not depend
+       on the period, so the files serve both grades.
      - Shift mode and power. Port drivers are left out, so no driver delay is
        counted into an arc. The top's two-cycle exception on scan_en is
        dropped by the writer, so its view checks scan_en within one cycle.
@@ -95,14 +99,25 @@ DEF      ``build/fdc_rx/final/fdc_rx.def``             ``build/fdc_top/final/fdc
        delays, port drivers and loads, and derates. Port delays are counted
        from the register clock pin nearest the mean clock arrival at SS and
        FF, named with ``-reference_pin``, so the file sources nothing.
-     - ``func`` (scan_en 0, clk 941 ps, cfg_clk 1882 ps) and ``shift``
-       (scan_en 1, clk 5 ns), one file each. The first line names the level
-       and the mode.
+     - ``func`` (scan_en 0, clk and cfg_clk of the grade) and ``shift``
+       (scan_en 1, clk 5 ns), one file for each mode and grade. The first
+       line names the level and the mode.
      - None
    * - DEF
      - The routed level with fill, from which the GDS is made.
      - None
      - None
+
+The SDC views are written for each grade, and every other view serves both.
+Time the block at your chip's grade with that grade's two files (``LEVEL``
+is ``fdc_rx`` or ``fdc_top``, and the partition has no cfg_clk):
+
+==========  ========================  ============================  ========================
+Grade       Functional mode           Clocks                        Shift mode (clk 5 ns)
+==========  ========================  ============================  ========================
+1.0625 GHz  ``LEVEL_func_941.sdc``    clk 941 ps, cfg_clk 1,882 ps  ``LEVEL_shift_941.sdc``
+1.2 GHz     ``LEVEL_func_833.sdc``    clk 833 ps, cfg_clk 1,666 ps  ``LEVEL_shift_833.sdc``
+==========  ========================  ============================  ========================
 
 Changes in the views at release 1.1: the partition's netlist, DEF, GDS and
 SPEF hold the four response SRAM clock gates and their branches, and its
@@ -166,14 +181,35 @@ metal-only change of 1.4 cannot be applied to it. The partition is rebuilt
 from unchanged sources, and its final files and views are byte for byte
 those of 1.3.
 
+Release 1.5 is a new build of both levels from the next base's sources,
+retimed for a 1.2 GHz grade. Each level is laid out once, at 833 ps, and
+signed off at 1.0625 GHz (941 ps) and at 1.2 GHz (833 ps). Take its views
+from ``build/fdc_rx/`` and ``build/fdc_top/``. What changes for you:
+
+- The function, the ID (32'h4644_4305) and every edge at the ports are those
+  of the next base. The lanes, the AXI register block and the response
+  router are retimed within their stages (specification, section Release
+  1.5).
+- Your AXI master must hold the address, data and strobes stable while
+  their valid is asserted and until the handshake, as AXI requires, because
+  the slave now takes them one edge before the handshake (interface
+  description, section Handshakes).
+- The SDC views are written for each mode and grade, and the other views
+  serve both grades.
+- The partition's port budget and the power goals depend on the grade
+  (sections Port budgets and Power).
+
 Timing through an SRAM rests on the PDK's typical-only Liberty views of both
 macros, which the constraints derate by 10% at every corner. Every such path
 in the Liberty views and in your timing is therefore an estimate. The
 constraint sources are ``constraints/fdc_rx.sdc`` and
 ``constraints/fdc_top.sdc``. They take the mode from the Tcl variable
 ``SIGNOFF_MODE``, and without it they give the functional mode with scan_en
-left free, as the layout flow reads them. ``build/LEVEL/final/LEVEL.sdc``
-holds them in that form, as the router applied them after the clock tree.
+left free, as the layout flow reads them. They take the clk period in ps
+from ``CLK_PERIOD``, a Tcl variable or else an environment variable, and
+use 941 ps without it. cfg_clk follows at twice the period.
+``build/LEVEL/final/LEVEL.sdc`` holds them in the layout flow's form, at
+833 ps, as the router applied them after the clock tree.
 
 You must merge the SRAM layouts when you assemble the chip.
 
@@ -236,7 +272,8 @@ every partition and macro, and clk is also the root of the configuration
 clock.
 
 cfg_clk is clk gated at the root by one integrated clock gate, which passes
-every second clk edge (1882 ps). It never leaves the block. The AXI4-Lite
+every second clk edge. Its period is 1,882 ps at the 1.0625 GHz grade and
+1,666 ps at the 1.2 GHz grade, and it never leaves the block. The AXI4-Lite
 ports are timed on cfg_clk, so your AXI master must run on the same phase.
 cfg_phase tells you that phase: it is driven by a register on clk and is high
 in the clk cycle before each cfg_clk rising edge. You can run the master on
@@ -272,21 +309,24 @@ port registers, so the insertion delay does not reduce it. The minimum
 external delay is 0 in every case. The top's ports are timed with a BUFx4
 driver at each input and a 4 fF load at each output.
 
-===========================================  ========  ==========  ==========
-Ports                                        Clock     Functional  Shift
-===========================================  ========  ==========  ==========
-spec_valid, spec_data, out_valid, out_data   clk       380 ps      2.0 ns
-rsp_valid, rsp_data, rsp_ready               clk       470 ps      2.0 ns
-rst_n, cfg_phase, scan_en, scan_in,          clk       470 ps      2.0 ns
+===========================================  ========  ==============  ==============  ==========
+Ports                                        Clock     Functional,     Functional,     Shift
+                                                       941 ps          833 ps
+===========================================  ========  ==============  ==============  ==========
+spec_valid, spec_data, out_valid, out_data   clk       380 ps          380 ps          2.0 ns
+rsp_valid, rsp_data, rsp_ready               clk       470 ps          470 ps          2.0 ns
+rst_n, cfg_phase, scan_en, scan_in,          clk       470 ps          470 ps          2.0 ns
 scan_out
-axi\_ inputs and outputs                     cfg_clk   940 ps      2.0 ns
-cfg_rst_n                                    cfg_clk   470 ps      2.0 ns
-every ``fdc_rx`` input and output,           clk       376.4 ps    2.0 ns
+axi\_ inputs and outputs                     cfg_clk   940 ps          940 ps          2.0 ns
+cfg_rst_n                                    cfg_clk   470 ps          470 ps          2.0 ns
+every ``fdc_rx`` input and output,           clk       376.4 ps        333.2 ps        2.0 ns
 rst_n and rw_ready included
-===========================================  ========  ==========  ==========
+===========================================  ========  ==============  ==============  ==========
 
-In shift mode every port is timed on clk. The partition's budget is 40% of
-the period at each port, and it applies to each of the four placements.
+In shift mode every port is timed on clk. The top's budgets are the same at
+both grades. The partition's budget is 40% of the period at each port, and
+it applies to each of the four placements. The specification derives it in
+section Release 1.5, Partition port budgets.
 
 Clock latency
 -------------
@@ -294,7 +334,7 @@ Clock latency
 Arrivals are counted from the clk pin, midway between early and late. The
 measured figures are those of the clock budget check on the release run, flat
 across both levels with extracted parasitics. The windows of absolute arrival
-are judged at SS only.
+are judged at SS only. The budgets are the same at both grades.
 
 =======================================  ==========================  ===============  ===============
 Item                                     Budget                      SS               FF
@@ -346,11 +386,30 @@ The partition's supply pins are on its M6 straps, which the top's M7 straps
 join.
 
 The static IR-drop limit of 3% per rail is shared between the levels: 1.5% in
-``fdc_rx`` and 1.5% in ``fdc_top``. The analysis takes 4 mW for every
-256x128 SRAM and 2.5 mW for every 128x64 SRAM, plus the logic power of the
-sustained workload. The top's IR run loads each partition instance with that
-partition's full power, its four SRAMs and its logic, because the top's
-straps feed them.
+``fdc_rx`` and 1.5% in ``fdc_top``. The analysis takes a power for every
+SRAM, plus the logic power of the sustained workload at the grade's clock.
+The SRAM powers and the power goals scale with the clock frequency
+(specification, section Release 1.5, Targets). The top's IR run loads each
+partition instance with that partition's full power at the same grade, its
+four SRAMs and its logic, because the top's straps feed them.
+
+Release 1.5 is judged at each grade with that grade's figures (sign-off,
+TT):
+
+=========================================  =============  =============
+Figure                                     941 ps         833 ps
+=========================================  =============  =============
+SRAM power for IR, 256x128                 4 mW           4.52 mW
+SRAM power for IR, 128x64                  2.5 mW         2.83 mW
+Power goal, ``fdc_rx``                     30.0 mW        33.8 mW
+Power goal, ``fdc_top``                    200 mW         225.9 mW
+Power in the workload, ``fdc_rx``          AFTER FIGURES  AFTER FIGURES
+Power in the workload, ``fdc_top``         AFTER FIGURES  AFTER FIGURES
+Static IR drop, worst rail, ``fdc_rx``     AFTER FIGURES  AFTER FIGURES
+Static IR drop, worst rail, ``fdc_top``    AFTER FIGURES  AFTER FIGURES
+=========================================  =============  =============
+
+The figures of the release 1.1 run, at 941 ps, were these:
 
 =====================================  ==========  ===========
 Sign-off figure (release run, TT)      ``fdc_rx``  ``fdc_top``
@@ -400,8 +459,9 @@ are lost.
 
 The layout flow times the paths from scan_en with two clk cycles, counted
 from the clk edge after which scan_en changes, and the edge in between is not
-timed. When you change scan_en, the next clk edge must come at least two clk
-periods after the last edge before the change, with clk held low in between.
+timed. This holds for the scan enables of the cfg_clk registers too. When
+you change scan_en, the next clk edge must come at least two clk periods
+after the last edge before the change, with clk held low in between.
 This applies when you lower scan_en before a capture and when you raise it
 again before the first shift edge. A capture takes these steps:
 

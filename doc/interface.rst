@@ -13,6 +13,19 @@ fixes are collected in `Latencies`_.
 Conventions
 ===========
 
+The fabric comes in two speed grades, which differ only in their clock
+periods:
+
+==========  =========  ======================  ===================
+Grade       clk        cfg_clk                 Scan shift
+==========  =========  ======================  ===================
+1.0625 GHz  941 ps     1,882 ps (531.25 MHz)   5 ns (200 MHz)
+1.2 GHz     833 ps     1,666 ps (600 MHz)      5 ns (200 MHz)
+==========  =========  ======================  ===================
+
+Every rule of this description is counted in edges and holds at both
+grades.
+
 An edge is a rising edge of clk, and every cfg_clk edge is also a clk edge. An
 input is sampled at edge *e* when its value just before *e* is used. An output
 is driven at edge *e* when its port register takes the new value at *e*.
@@ -185,6 +198,11 @@ Handshakes
 * arready is raised for one cycle when arvalid is 1 and no read response is
   outstanding. rvalid, rdata and rresp are driven at the read handshake edge
   and stay until rready.
+* While awvalid, wvalid or arvalid is 1, you must hold the address, data and
+  strobes that it qualifies (awaddr, wdata and wstrb, or araddr) stable
+  until its handshake, as AXI requires. The slave copies them into registers
+  at every cfg_clk edge and decodes the copy made at the edge before the
+  handshake, the edge that raised ready.
 * Two write handshakes are at least three cfg_clk cycles apart, and so are two
   read handshakes.
 * All AXI outputs come from registers.

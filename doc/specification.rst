@@ -8,6 +8,8 @@ the adjacent transform block and returns the spectra of four receivers. Every
 receiver bin is a sum over the eight transmitters of that link's channel
 response times the transmitter's bin, shifted by the link's integer bin offset
 (coarse Doppler). The fabric is built in ASAP7 and runs at 1.0625 GHz (941 ps).
+Release 1.5 adds a 1.2 GHz grade (833 ps) on the same layout (section
+Release 1.5).
 
 The top level (``fdc_top``) holds the spectrum store, the bin crossbar, the
 configuration registers and the stream logic. It places one receiver partition
@@ -305,17 +307,21 @@ cfg_clk    clock gate at the root, enabled    1882 ps (func)
            on alternate clk cycles
 =========  =================================  ==================================
 
+These are the periods of the 1.0625 GHz grade, which the targets name. The
+1.2 GHz grade runs clk at 833 ps and cfg_clk at 1,666 ps (section Release
+1.5), and every rule of this section holds at both.
+
 cfg_clk is a gated divide-by-two of clk. The gate's enable comes from a toggle
 register on clk, and cfg_clk rises at clk edge *n* exactly when the toggle was
 1 during cycle *n* - 1. The two clocks are synchronous, so no crossing needs a
-synchronizer. cfg_clk keeps running through both resets, and no period is ever
-shorter than 1882 ps.
+synchronizer. cfg_clk keeps running through both resets, and none of its
+periods is ever shorter than two clk periods.
 
 The toggle register has no ordinary reset, because a reset would stop cfg_clk
-or run it at 941 ps. Instead it is loaded with 0 at the release edge, the clk
-edge at which the first register of the core reset pipe goes from 0 to 1. This
-lengthens at most one cfg_clk period to three clk cycles and makes the divider
-known in four-state simulation.
+or run it at the clk period. Instead it is loaded with 0 at the release edge,
+the clk edge at which the first register of the core reset pipe goes from 0
+to 1. This lengthens at most one cfg_clk period to three clk cycles and makes
+the divider known in four-state simulation.
 
 cfg_phase is driven by its own register on the ordinary clk tree, with the same
 next value as the toggle. It is high in the clk cycle before each cfg_clk
@@ -359,6 +365,7 @@ Modes
 Mode     Case analysis    Clocks
 =======  ===============  ==============================
 func     scan_en = 0      clk 941 ps, cfg_clk 1882 ps
+                          (833 ps and 1,666 ps at 1.2 GHz)
 shift    scan_en = 1      clk 5 ns (200 MHz)
 =======  ===============  ==============================
 
@@ -490,8 +497,9 @@ Insertion delay      595 ps at every flop and macro clock pin,   fdc_rx clk pins
 Skew                 80 ps in a partition, 100 ps flat           no advance on the partition's SRAM
                                                                  clock pins, store SRAM clock pins
                                                                  up to 30 ps early
-fdc_rx port budgets  40% of the period (376.4 ps) at every       rst_n and rw_ready included,
-                     input and output                            2.0 ns in shift mode
+fdc_rx port budgets  40% of the period at every input and        rst_n and rw_ready included,
+                     output (376.4 ps at 941 ps, 333.2 ps at     2.0 ns in shift mode, derived in
+                     833 ps)                                     section Release 1.5
 Top port budgets     the external delays of Levels and ports     counted from the mean clock arrival
                                                                  of the port registers
 Static IR drop       1.5% in fdc_rx plus 1.5% in fdc_top         3% per rail in all
@@ -532,7 +540,7 @@ Rates
 A receiver needs 256 bins x 8 transmitters / 4 lanes = 512 cycles a block.
 At 941 ps that is 481.8 ns for 128 new samples, or 265.7 MS/s per stream. The
 test bed's 245.76 MS/s streams bring a block every 520.8 ns, about 553 cycles,
-which leaves about 41 idle cycles (7%) a block.
+which leaves about 41 idle cycles (7.5%) a block.
 
 Accumulator
 -----------
@@ -1130,11 +1138,415 @@ The next base is a new build of both levels on every layer, from sources
 that hold the function of release 1.4. The withdraw and its testbench runs
 are part of the RTL, the testbenches and the model, and the ID reads
 32'h4644_4305, with the revision field 8'h05 on its tie pairs as built.
-Its speed grade and targets are not yet set. Until then every target of
-release 1.3 (section Release 1.3, Targets) applies to it.
+Its speed grades and their targets are those of release 1.5 (section
+Release 1.5), which retimes these sources within their stages and keeps
+their function.
 
 Release 1.4 is rebuilt from its own commit, where ``make views`` builds the
 1.3 base and the metal-only change. The metal-only ECO flow stays for the
 next such change, with its start folder and changed sources as make
 variables (``METAL_BASE``, ``METAL_RTL``, ``METAL_LEVEL``), as the
 functional ECO takes ``ECO_BASE`` and ``ECO_RTL``.
+
+
+Release 1.5
+===========
+
+Release 1.5 adds a 1.2 GHz speed grade (clk 833 ps) beside the 1.0625 GHz
+grade (941 ps) that the targets name. Each level is laid out once, at
+833 ps, and that one layout is signed off at both grades. The function, the
+reference model and the ID (32'h4644_4305) are those of the next base, and
+so is every edge that a port shows:
+
+* lane *l*'s bin on bin\_ at ``T_RX`` + *l* edges after the edge that
+  samples slot 7, with ``T_RX`` = 6 at the partition ports,
+* the bank read edge, and the block that a response word reaches,
+* the COMMIT and block-start edges, ``OUT_TAIL`` and ``T_AXI_ON``,
+* 512 cycles a block.
+
+The lanes, the AXI register block and the response router are retimed
+within their existing stages to meet 833 ps. No stage is added.
+
+Grades
+------
+
+==========================  =====================  =====================
+Figure                      1.0625 GHz             1.2 GHz
+==========================  =====================  =====================
+clk, functional mode        941 ps                 833 ps
+cfg_clk, functional mode    1,882 ps               1,666 ps
+clk, shift mode             5.0 ns                 5.0 ns
+Block of 512 cycles         481.8 ns               426.5 ns
+Rate per stream             265.7 MS/s             300.1 MS/s
+Free cycles a block at      41.5 of 553.5 (7.5%)   113.3 of 625.3 (18%)
+245.76 MS/s
+==========================  =====================  =====================
+
+cfg_clk is divided by two from clk at both grades (section Clocks). The
+uncertainty is 28 ps for setup and 8 ps for hold at both. The top's I/O
+budgets are absolute and the same at both grades (380, 470 and 940 ps,
+section Levels and ports), so an AXI input leaves 726 ps of the 1,666 ps
+cfg_clk cycle inside the block at 1.2 GHz, against 942 ps at 1.0625 GHz.
+The free cycles are those that the test bed's streams leave between
+blocks, which the response writes can use.
+
+The constraints take the clk period in ps from ``CLK_PERIOD``, a Tcl
+variable or else an environment variable, and use 941 ps without it.
+cfg_clk follows at twice the period. You set the period once for a grade
+and every other constraint follows from it. The layout flow builds both
+levels at 833 ps. Sign-off then times the same layout at each grade against
+that grade's limits, in a configuration for each level and grade
+(``fdc_rx`` and ``fdc_top`` at 941 ps, ``fdc_rx_1200`` and ``fdc_top_1200``
+at 833 ps).
+
+Partition port budgets
+----------------------
+
+The partition's port budget is 40% of the period at every input and output
+(section Budgets). The earlier sections state this rule and do not derive
+it. It follows from the crossing between the levels. Every partition port
+goes to or comes from a register, and the other end of the
+crossing is a register of the top, such as a crossbar E2 register under the
+port. Both levels count their port budgets from the mean clock arrival at
+their port registers, so the crossing has one clk period less the 28 ps
+setup uncertainty, from register to register. The partition's constraints
+give 40% of the period to the top's side as external delay and keep the
+rest for the partition's side. The flat timing of both levels judges the
+real crossing, with the skew between its two registers.
+
+===================================  ============  ============
+Crossing at one partition port       941 ps        833 ps
+===================================  ============  ============
+Period less setup uncertainty        913 ps        805 ps
+Top's side, the port budget (40%)    376.4 ps      333.2 ps
+Partition's side                     536.6 ps      471.8 ps
+===================================  ============  ============
+
+On the top's side an input crossing holds the clock-to-output of the top's
+register and the wire to the partition pin, and an output crossing holds
+the wire from the pin, any logic and the setup of the top's register (the
+rw_ready pins of the four partitions are ANDed into rsp_ready). On the
+partition's side the xb\_ inputs need little more than the port register's
+setup, and rw_addr and rw_valid need their decode into the queue entries of
+the four banks, the partition's worst port path (7 cells deep). Of the
+108 ps that the shorter period takes, the top's side loses 43.2 ps and the
+partition's side 64.8 ps.
+
+Targets
+-------
+
+Every target of the specification holds at both grades, on the one layout
+of each level. Beside the clocks and the partition's port budgets, only the
+power goals and the SRAM powers of the IR analysis depend on the grade.
+
+.. list-table:: Targets of release 1.5
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Target
+     - 1.0625 GHz (941 ps)
+     - 1.2 GHz (833 ps)
+   * - Setup and hold at SS and FF, functional and shift mode, extracted
+       parasitics, 5% OCV
+     - slack at least 0 at each level
+     - as at 941 ps
+   * - Flat setup, hold and skew over both levels
+     - at SS and FF
+     - as at 941 ps
+   * - Uncertainty
+     - 28 ps setup, 8 ps hold
+     - as at 941 ps
+   * - Top I/O budgets
+     - 380, 470 and 940 ps
+     - as at 941 ps
+   * - Partition port budgets
+     - 376.4 ps
+     - 333.2 ps
+   * - Insertion delay
+     - at most 595 ps, 714 ps on cfg_clk
+     - as at 941 ps
+   * - Skew
+     - at most 80 ps in a partition, 100 ps flat
+     - as at 941 ps
+   * - Hold buffers
+     - under 10% of cell area at each level
+     - as at 941 ps
+   * - SLVT cells
+     - at most 32% of cells
+     - as at 941 ps
+   * - Utilization
+     - 54% in ``fdc_rx``
+     - as at 941 ps
+   * - Outlines
+     - top 2:1 with die area at most 82,802 um2, one partition abstract with
+       die area at most 15,127 um2
+     - as at 941 ps
+   * - Top channels
+     - at most 12 um
+     - as at 941 ps
+   * - Layers
+     - M1 to M6 in ``fdc_rx``, M1 to M7 in ``fdc_top``
+     - as at 941 ps
+   * - Static IR drop
+     - at most 1.5% at each level
+     - as at 941 ps
+   * - SRAM power in the IR analysis
+     - 4 mW per 256x128, 2.5 mW per 128x64
+     - 4.52 mW per 256x128, 2.83 mW per 128x64
+   * - Power in the workload (TT)
+     - ``fdc_rx`` at most 30.0 mW, ``fdc_top`` at most 200 mW
+     - ``fdc_rx`` at most 33.8 mW, ``fdc_top`` at most 225.9 mW
+   * - Throughput
+     - 512 cycles a block
+     - as at 941 ps
+
+The power goals at 941 ps are those of release 1.1. At 833 ps they scale
+with the frequency, by 941 / 833, and are rounded down. The IR analysis at
+833 ps scales the SRAM powers alike, rounded up, and adds the logic power
+of the workload run at 833 ps. The top's IR analysis loads each partition
+with its full power at the same grade (section Budgets).
+
+Paths that fail at 833 ps
+-------------------------
+
+The figures of this section are those of the next base's layout (run record
+``base-4305``), routed at 941 ps and timed at 833 ps at SS in functional
+mode, with the partition's port budget held at 376.4 ps. In the partition 258 endpoints fail (WNS
+-88.6 ps, TNS -12,961 ps), all of them in the lanes. At the top 41 fail
+(WNS -44.0 ps, TNS -917 ps). Depth counts the cells between the launching
+and the capturing register of the worst path.
+
+.. list-table:: Classes of failing path on the base-4305 layout at 833 ps
+   :header-rows: 1
+   :widths: 11 17 8 8 6 25 25
+
+   * - Class
+     - Stages
+     - Worst slack
+     - Endpoints
+     - Depth
+     - Cause
+     - Fix
+   * - Interpolation (``fdc_rx``)
+     - E5 to E6, response_word, odd_d2, current_d2, weight_d2 and
+       complement_d2 into response_re and response_im
+     - -79.5 ps
+     - 52
+     - 20
+     - The 96-to-48-to-24-bit snapshot selection ahead of two 12x7 products
+       and their sum. The select and weight registers are shared by the four
+       lanes, and each drives up to 96 loads in every lane. The worst paths
+       start at complement_d2 (-79.5 ps), odd_d2 (-75.3 ps) and weight_d2
+       (-64.1 ps).
+     - The selection and the difference D = S_oth - S_cur move into the
+       response SRAM read stage (E4 to E5). E5 to E6 keeps one 13x6 product
+       and an add, with a copy of the weight in each lane.
+   * - Multiply (``fdc_rx``)
+     - E6 to E7, response_re, response_im and samples_d3 into the four
+       products
+     - -88.6 ps
+     - 147
+     - 24
+     - A full 12x12 signed multiply in one stage, whose sample operand is
+       recoded inside the stage. The endpoints are 38 product_im_re, 40
+       product_im_im, 33 product_re_re and 36 product_re_im.
+     - The samples are recoded into radix-4 Booth digits in the stage E5 to
+       E6, and the digits are registered at E6 in each lane. The multiplier
+       adds six rows that the digits select and a seventh row of the
+       negations' ones.
+   * - Accumulate (``fdc_rx``)
+     - E7 to E8, start_d4 into accumulator_re and accumulator_im
+     - -84.5 ps
+     - 59
+     - 25
+     - One start register drives the clear of all 4 x 55 accumulator bits
+       through a buffer tree ahead of the three-input add.
+     - Each lane registers two copies of the group start at E7 from
+       start_d3, one for the 27-bit real half and one for the 28-bit
+       imaginary half.
+   * - AXI read (``fdc_top``)
+     - axi_araddr into axi_rdata, on cfg_clk
+     - -44.0 ps
+     - 13
+     - 12
+     - The 940 ps input budget leaves 726 ps of the 1,666 ps cfg_clk cycle
+       for the address decode and the 35-way read multiplexer.
+     - The request ports are registered at every cfg_clk edge, and the
+       decode starts from those registers.
+   * - AXI write (``fdc_top``)
+     - axi_awaddr into staged_offset and staged_weight, on cfg_clk
+     - -40.7 ps
+     - 19
+     - 14
+     - The same budget ahead of the decode of 32 links to the enables of
+       480 staging registers.
+     - As for the read.
+   * - Response pointer (``fdc_top``)
+     - rsp_valid into u_rsp.pointer
+     - -20.0 ps
+     - 4
+     - 8
+     - The handshake from the rsp_valid port (470 ps budget) is the carry-in
+       of the 12-bit pointer increment. At 941 ps this is the top's worst
+       path, with +88.9 ps.
+     - base + 1 is formed ahead from registers, and the handshake only
+       selects between base and base + 1.
+   * - Partition scan_out (``fdc_top``)
+     - u_rxN scan_out pins into the top's scan_out ports, functional mode
+     - -7.6 ps
+     - 5
+     - 2
+     - The wire from the partition pin to the west edge under the 470 ps
+       output budget. There is no RTL cause.
+     - No RTL change. The layout built at 833 ps repairs it.
+
+Two paths pass close to their limit, and the SRAM read stages have room:
+
+=====================================  =========  =====  ===========================================
+Path on the base-4305 layout, 833 ps   Slack      Depth  Note
+=====================================  =========  =====  ===========================================
+Crossbar read address (``fdc_top``)    +4.0 ps    15     slot one-hot AND-OR of the active offsets,
+                                                         then the row subtract. No RTL change, the
+                                                         layout built at 833 ps repairs it.
+rw_addr into the queue entries         +43.8 ps   7      at the 376.4 ps port budget. The 333.2 ps
+(``fdc_rx``)                                             budget gives this path 43.2 ps more.
+Response SRAM read, E4 to E5           +465.4 ps  1      the macro's clock-to-output is 46% of the
+(``fdc_rx``)                                             arrival
+Store SRAM read, E0 to E1              +352.8 ps  1      the macro's clock-to-output is 30% of the
+(``fdc_top``)                                            arrival
+=====================================  =========  =====  ===========================================
+
+The layout flow leaves scan_en free and times its paths with two clk
+cycles (section Modes). That exception named only clk as the capturing
+clock, so the flow timed scan_en into the scan enables of the cfg_clk
+registers in one clk cycle, about -19 ps at 833 ps. The exception now also
+names cfg_clk, counted on clk, the launching clock, for the same reason: a
+test holds scan_en for at least two clk cycles before a capture edge.
+Sign-off holds scan_en by case analysis and needs neither exception.
+
+Lane stages
+-----------
+
+The lane's edges are counted for the beat of one slot. E3 is the partition's
+xb\_ port register (section Pipeline across the boundary), the response
+SRAM is clocked at E4, and lane 0's bin is driven at E9, ``T_RX`` = 6 edges
+after E3. The registers named "shared" serve all four lanes. The stages of
+the base:
+
+.. list-table:: Lane stages of the base
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Edge
+     - Registers
+     - Logic in front
+   * - E3
+     - xb\_ port registers (xb_slot_q, xb_tx_q, xb_group_q, xb_weight_q,
+       xb_cur_q, xb_bin_q)
+     - the wire from the top's E2 registers
+   * - E4
+     - response SRAM (read edge), read_pending, and shared odd_d1,
+       current_d1, weight_d1, samples_d1, start_d1
+     - bank address and read enable
+   * - E5
+     - response_word (at the even slot, kept for the odd one), and shared
+       odd_d2, current_d2, weight_d2, complement_d2, samples_d2, start_d2
+     - the SRAM's clock-to-output, and 64 - w for complement_d2
+   * - E6
+     - response_re and response_im (H), and shared samples_d3, start_d3
+     - selection of S_cur and S_oth out of 96 bits in two steps, two 12x7
+       products and their sum
+   * - E7
+     - product_re_re, product_im_im, product_re_im, product_im_re, and
+       shared start_d4
+     - four 12x12 signed multiplies, each recoding its sample operand
+   * - E8
+     - accumulator_re and accumulator_im
+     - clear by start_d4 on 4 x 55 bits, three-input add
+   * - E9
+     - bin_data (lane 0) and the serializer
+     - rounding and saturation
+
+The stages of release 1.5:
+
+.. list-table:: Lane stages of release 1.5
+   :header-rows: 1
+   :widths: 6 44 50
+
+   * - Edge
+     - Registers
+     - Logic in front
+   * - E3
+     - as in the base
+     - as in the base
+   * - E4
+     - as in the base
+     - as in the base
+   * - E5
+     - response_word (kept for the odd slot), and in each lane current_re
+       and current_im (S_cur, 12 + 12 bits), difference_re and
+       difference_im (D, 13 + 13 bits) and weight_q (w), and shared
+       samples_d2, start_d2
+     - the word of the slot (the SRAM output at the even slot,
+       response_word at the odd one), selection by odd_d1 and current_d1,
+       and the subtract D = S_oth - S_cur
+   * - E6
+     - response_re and response_im (H), digits_re and digits_im in each
+       lane (six radix-4 digits of each sample component), and shared
+       start_d3
+     - H = S_cur + floor(w D / 64) with one 13x6 product and an add, and
+       the recoding of samples_d2
+   * - E7
+     - the four products, and start_re and start_im in each lane
+     - four 12x12 multiplies, each of six digit-selected rows and a row of
+       the negations' ones
+   * - E8
+     - accumulator_re and accumulator_im
+     - clear by start_re on 27 bits or start_im on 28 bits, three-input add
+   * - E9
+     - as in the base
+     - as in the base
+
+The boundary at E5 moves ahead of the snapshot selection and the
+difference, into the read stage, because that stage had +465.4 ps at
+833 ps. The selects are used one stage earlier, from the shared d1
+registers, and each lane registers its own copy of the weight at E5, so
+that no register drives the interpolation of four lanes. The word register
+stays for the odd slot, since the macro output is unknown after a write
+cycle (section Response storage). The bank gives the lane the macro output
+at the even slot and the register at the odd one. H is the same bit for
+bit, because 64 S_cur + w D equals S_cur (64 - w) + S_oth w (section Lane
+arithmetic), and it needs no complement of the weight.
+
+The boundary at E6 moves ahead of the sample's recoding, into the stage E5
+to E6, which only copied the samples in the base. The E6 register holds
+the six digits (sign, one and two) of each 12-bit component, 36 bits a lane
+in place of the 24-bit sample, so the multiplier starts from registered
+row selects.
+
+No boundary moves at E7. The group start is registered twice in each lane
+instead of once for the partition, so that each copy drives 27 or 28 bits
+rather than 220. In the RTL the retiming adds 376 flops to the partition
+and removes 112.
+
+AXI request registers and response pointer
+-------------------------------------------
+
+The AXI register block copies awaddr[11:2], wdata[13:0], wdata[16], wstrb
+and araddr[11:2] into registers at every cfg_clk edge. The slave raises its
+ready at an edge that samples the valid and takes the transfer at the next
+edge (interface description, section Handshakes). The copy made at the edge
+that raises ready is taken while valid is asserted, and AXI holds the
+address, data and strobes stable until the handshake, so the copy equals
+the ports at the handshake edge. The decode starts from these registers
+instead of from the ports' late arrival, and the port paths end at the
+registers. The response and register edges do not change.
+
+The response router forms base + 1 from its registers (the pointer, or the
+load address at a load) ahead of the handshake. The handshake from the
+rsp_valid port only selects between base and base + 1.
+
+Figures after the retiming
+--------------------------
+
+AFTER FIGURES
