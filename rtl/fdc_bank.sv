@@ -9,7 +9,8 @@ module fdc_bank (
   input  logic        write_request,
   input  logic [7:0]  write_address,
   input  logic [95:0] write_data,
-  output logic [95:0] response_word
+  output logic [95:0] response_word,
+  output logic [95:0] read_word
 );
 
   logic [1:0][7:0]  queued_address;
@@ -82,5 +83,8 @@ module fdc_bank (
       response_word <= read_data;
     end
   end
+
+  // Give the lane the word of each slot ahead of the register
+  assign read_word = read_pending ? read_data : response_word;
 
 endmodule

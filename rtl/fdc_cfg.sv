@@ -44,6 +44,11 @@ module fdc_cfg (
   localparam logic [1:0] DECERR = 2'b11;
 
   logic        write_ready;
+  logic [11:2] write_address;
+  logic [13:0] write_data;
+  logic        write_current;
+  logic [3:0]  write_strobe;
+  logic [11:2] read_address;
   logic        write_link;
   logic        write_mapped;
   logic        write_allowed;
@@ -68,14 +73,27 @@ module fdc_cfg (
     .revision(revision)
   );
 
+  // Register the request ports
+  // A write or read is taken one edge after its valid is first seen, and
+  // AXI holds address and data stable while valid is asserted, so the copy
+  // taken at that first edge equals the ports at the taking edge. The
+  // decode then starts from registers instead of the ports' late budget.
+  always_ff @(posedge cfg_clk) begin
+    write_address <= axi_awaddr[11:2];
+    write_data <= axi_wdata[13:0];
+    write_current <= axi_wdata[16];
+    write_strobe <= axi_wstrb;
+    read_address <= axi_araddr[11:2];
+  end
+
   // write decode
-  assign write_link = axi_awaddr[11:7] == 5'b00010;
-  assign write_mapped = write_link | (axi_awaddr[11:2] <= 10'd2);
-  assign write_withdraw = (axi_awaddr[11:2] == 10'd1) & axi_wdata[1] & ~axi_wdata[0];
-  assign write_allowed = (&axi_wstrb) & (axi_awaddr[11:2] != 10'd0) & ~(commit_pending & axi_awaddr[11:2] != 10'd2 & ~write_withdraw) & ~(write_withdraw & ~withdraw_allowed);
+  assign write_link = write_address[11:7] == 5'b00010;
+  assign write_mapped = write_link | (write_address[11:2] <= 10'd2);
+  assign write_withdraw = (write_address[11:2] == 10'd1) & write_data[1] & ~write_data[0];
+  assign write_allowed = (&write_strobe) & (write_address[11:2] != 10'd0) & ~(commit_pending & write_address[11:2] != 10'd2 & ~write_withdraw) & ~(write_withdraw & ~withdraw_allowed);
   assign write_staged = write_ready & write_allowed & write_link;
-  assign write_commit = write_ready & write_allowed & (axi_awaddr[11:2] == 10'd1) & axi_wdata[0];
-  assign write_pointer = write_ready & write_allowed & (axi_awaddr[11:2] == 10'd2);
+  assign write_commit = write_ready & write_allowed & (write_address[11:2] == 10'd1) & write_data[0];
+  assign write_pointer = write_ready & write_allowed & (write_address[11:2] == 10'd2);
   assign write_cancel = write_ready & write_allowed & write_withdraw;
 
   // A withdraw loses to a block start that takes the set at the same edge.
@@ -114,7 +132,7 @@ module fdc_cfg (
 
   always_ff @(posedge cfg_clk) begin
     if (write_pointer) begin
-      load_address <= axi_wdata[11:0];
+      load_address <= write_data[11:0];
     end
   end
 
@@ -125,9 +143,9 @@ module fdc_cfg (
       staged_weight <= '0;
       staged_current <= '0;
     end else if (write_staged) begin
-      staged_offset[axi_awaddr[6:2]] <= axi_wdata[7:0];
-      staged_weight[axi_awaddr[6:2]] <= axi_wdata[13:8];
-      staged_current[axi_awaddr[6:2]] <= axi_wdata[16];
+      staged_offset[write_address[6:2]] <= write_data[7:0];
+      staged_weight[write_address[6:2]] <= write_data[13:8];
+      staged_current[write_address[6:2]] <= write_current;
     end
   end
 
@@ -146,15 +164,15 @@ module fdc_cfg (
   end
 
   // read decode
-  assign read_link = axi_araddr[11:7] == 5'b00010;
+  assign read_link = read_address[11:7] == 5'b00010;
 
   always_comb begin
     read_word = '0;
     read_response = OKAY;
     if (read_link) begin
-      read_word = {15'd0, staged_current[axi_araddr[6:2]], 2'd0, staged_weight[axi_araddr[6:2]], staged_offset[axi_araddr[6:2]]};
+      read_word = {15'd0, staged_current[read_address[6:2]], 2'd0, staged_weight[read_address[6:2]], staged_offset[read_address[6:2]]};
     end else begin
-      case (axi_araddr[11:2])
+      case (read_address[11:2])
         10'd0: read_word = {IDENTITY, revision};
         10'd1: read_word = {31'd0, commit_pending};
         10'd2: read_word = {20'd0, pointer};

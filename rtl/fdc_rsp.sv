@@ -21,6 +21,7 @@ module fdc_rsp (
   logic        accept;
   logic        load;
   logic [11:0] base;
+  logic [11:0] next_base;
   logic        word_valid;
   logic [95:0] word_data;
   logic [11:0] word_address;
@@ -36,11 +37,15 @@ module fdc_rsp (
   assign load = load_request & ~load_done & rst_q2;
   assign base = load ? load_address : pointer;
 
+  // Form the incremented pointer ahead of the handshake, which arrives
+  // late from the rsp_valid port and only selects it.
+  assign next_base = base + 12'd1;
+
   always_ff @(posedge clk) begin
     if (!rst_q2) begin
       pointer <= '0;
     end else begin
-      pointer <= base + {11'd0, accept};
+      pointer <= accept ? next_base : base;
     end
   end
 

@@ -36,26 +36,23 @@ module fdc_rx #(
   logic                   bank_read;
   logic [7:0]             bank_address;
   logic                   odd_d1;
-  logic                   odd_d2;
   logic                   current_d1;
-  logic                   current_d2;
   logic [5:0]             weight_d1;
-  logic [5:0]             weight_d2;
-  logic [6:0]             complement_d2;
   logic [24*LANES-1:0]    samples_d1;
   logic [24*LANES-1:0]    samples_d2;
-  logic [24*LANES-1:0]    samples_d3;
   logic                   start_d1;
   logic                   start_d2;
   logic                   start_d3;
-  logic                   start_d4;
   logic                   finish_d1;
   logic                   finish_d2;
   logic                   finish_d3;
   logic                   finish_d4;
   logic                   finish_d5;
   logic [LANES-1:0]       write_request;
+  /* verilator lint_off UNUSEDSIGNAL */
   logic [LANES-1:0][95:0] response_words;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [LANES-1:0][95:0] read_words;
   logic [LANES-1:0][31:0] lane_bins;
   logic [LANES-1:0][31:0] results;
   logic [LANES-1:0]       pending;
@@ -88,17 +85,13 @@ module fdc_rx #(
   assign bank_address = {xb_tx_q[2:1], xb_group_q};
 
   // Delay the link and samples to their lane stages
+  // Each lane registers its own copy of the last stage.
   always_ff @(posedge clk) begin
     odd_d1 <= xb_tx_q[0];
-    odd_d2 <= odd_d1;
     current_d1 <= xb_cur_q;
-    current_d2 <= current_d1;
     weight_d1 <= xb_weight_q;
-    weight_d2 <= weight_d1;
-    complement_d2 <= 7'd64 - {1'b0, weight_d1};
     samples_d1 <= xb_bin_q;
     samples_d2 <= samples_d1;
-    samples_d3 <= samples_d2;
   end
 
   // Mark the first and last slot of a group
@@ -106,7 +99,6 @@ module fdc_rx #(
     start_d1 <= xb_slot_q == 3'd0;
     start_d2 <= start_d1;
     start_d3 <= start_d2;
-    start_d4 <= start_d3;
   end
 
   always_ff @(posedge clk) begin
@@ -142,19 +134,19 @@ module fdc_rx #(
       .write_request (write_request[lane]),
       .write_address (rw_addr[7:0]),
       .write_data    (rw_data),
-      .response_word (response_words[lane])
+      .response_word (response_words[lane]),
+      .read_word     (read_words[lane])
     );
 
     fdc_lane u_lane (
-      .clk               (clk),
-      .response_word     (response_words[lane]),
-      .odd_transmitter   (odd_d2),
-      .current_slot      (current_d2),
-      .weight            (weight_d2),
-      .weight_complement (complement_d2),
-      .sample            (samples_d3[24*lane +: 24]),
-      .start             (start_d4),
-      .bin               (lane_bins[lane])
+      .clk             (clk),
+      .read_word       (read_words[lane]),
+      .odd_transmitter (odd_d1),
+      .current_slot    (current_d1),
+      .weight          (weight_d1),
+      .sample          (samples_d2[24*lane +: 24]),
+      .start           (start_d3),
+      .bin             (lane_bins[lane])
     );
   end
 
