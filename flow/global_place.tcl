@@ -35,7 +35,23 @@ foreach flop $flops {
     incr index
 }
 close $listing
-puts [exec python3 flow/scan_chains.py $results/scan_flops.txt $results/scan_order.tcl --chains 4]
+
+# List where each chain's ports are
+# A chain that starts and ends beside its pins keeps the port paths short,
+# which the partition's scan pins need in functional mode.
+set first_port [dict get {fdc_rx 0 fdc_top 16} $level]
+proc port_centre {block name} {
+    set box [[$block findBTerm $name] getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+}
+set listing [open $results/scan_ports.txt w]
+foreach chain {0 1 2 3} {
+    set bit [expr {$first_port + $chain}]
+    puts $listing "$chain [port_centre $block scan_in\[$bit\]] [port_centre $block scan_out\[$bit\]]"
+}
+close $listing
+puts [exec python3 flow/scan_chains.py $results/scan_flops.txt $results/scan_order.tcl --chains 4 \
+    --ports $results/scan_ports.txt]
 source $results/scan_order.tcl
 
 # Find or make the net of a port
@@ -79,7 +95,6 @@ proc remove_unread {net} {
 # Stitch each chain from its scan_in to its scan_out
 # Each flop's QN feeds the next SI, so every stage of a chain inverts. The
 # top's own chains are scan_in[19:16], the partition's scan_in[3:0].
-set first_port [dict get {fdc_rx 0 fdc_top 16} $level]
 foreach order $chain_order chain {0 1 2 3} {
     set bit [expr {$first_port + $chain}]
     set previous [port_net $block "scan_in\[$bit\]"]
