@@ -96,6 +96,16 @@ if {![info exists ::SIGNOFF_MODE] && $mode eq "func"} {
     set_multicycle_path -hold -start 1 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 
+# Scan inputs in functional mode
+# scan_en is 0 in functional mode, so a scan input reaches only scan
+# multiplexer inputs that the enable deselects. The partitions' timing views
+# cannot see that case and give each partition's scan_in pin a setup arc
+# against its early clock pin, so the setup of these paths is left out in
+# this mode. Shift mode times them, and their hold stays timed here.
+if {$mode eq "func"} {
+    set_false_path -setup -from [get_ports scan_in*]
+}
+
 # Variation
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05
