@@ -314,9 +314,11 @@ $(TOP)/floorplan.sha: $(TOP)/pins.tcl $(call views,fdc_rx)
 
 # Hand-off views
 # The constraints take the port budgets' reference pins from the built tree,
-# so the SDC of each mode is written from the routed level.
+# so the SDC of each mode is written from the routed level. The other views
+# serve both grades, and the SDCs are written once for each clk period (ps).
 VIEW_MODES := func shift
-sdc_views = $(foreach mode,$(VIEW_MODES),$(BUILD)/$(1)/views/$(1)_$(mode).sdc)
+VIEW_GRADES := 941 833
+sdc_views = $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(BUILD)/$(1)/views/$(1)_$(mode)_$(grade).sdc))
 
 .PHONY: views
 views: final-rx final-top $(call sdc_views,fdc_rx) $(call sdc_views,fdc_top) \
@@ -337,13 +339,13 @@ $(BUILD)/%/sdc_view.sha: $(BUILD)/%/final/done flow/sdc_view.tcl flow/load.tcl c
 	$(call stamp,$(PNR_THREADS) $(ROUTED_CORNERS))
 
 define sdc_view_rules
-$(BUILD)/$(1)/views/$(1)_%.sdc: $(BUILD)/$(1)/sdc_view.sha
-	@echo "== $$* mode SDC of $(1)"
+$(BUILD)/$(1)/views/$(1)_%_$(2).sdc: $(BUILD)/$(1)/sdc_view.sha
+	@echo "== $$* mode SDC of $(1) at $(2) ps"
 	@mkdir -p $$(@D)
-	$$(call level_env,$(1)) CORNERS="$(ROUTED_CORNERS)" VIEW_MODE=$$* \
-	    $$(call pnr,$$(@D)/sdc_$$*.log,flow/sdc_view.tcl)
+	$$(call level_env,$(1)) CORNERS="$(ROUTED_CORNERS)" VIEW_MODE=$$* VIEW_PERIOD=$(2) \
+	    $$(call pnr,$$(@D)/sdc_$$*_$(2).log,flow/sdc_view.tcl)
 endef
-$(foreach level,fdc_rx fdc_top,$(eval $(call sdc_view_rules,$(level))))
+$(foreach level,fdc_rx fdc_top,$(foreach grade,$(VIEW_GRADES),$(eval $(call sdc_view_rules,$(level),$(grade)))))
 
 # Pictures
 # OpenROAD draws them from the DEF, offscreen. The routed pictures are kept
@@ -371,19 +373,20 @@ $(BUILD)/%.png: $(BUILD)/$$(dir $$*)done flow/picture.tcl
 	MACRO_LEFS="$(MACRO_LEFS_$(*F))" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
 
 # Sign-off
-# Both levels are rebuilt with all their views, then judged one at a
-# time, partition first, since the top's power and IR take the partition's
-# power from its own run. A failing level does not stop the
-# next one, but fails the target. A release run passes
+# Both levels are rebuilt with all their views, and each layout is then
+# judged at both grades, one configuration at a time. The partition's runs
+# come first, because the top's levels, power and IR checks read the
+# partition's own run of the same grade. A failing configuration does not
+# stop the next one, but fails the target. A release run passes
 # SIGNOFF_OPTIONS=--release.
 SIGNOFF_OPTIONS ?=
-SIGNOFF_LEVELS := fdc_rx fdc_top
+SIGNOFF_CONFIGS := fdc_rx fdc_rx_1200 fdc_top fdc_top_1200
 .PHONY: signoff
 signoff: views
 	@status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	    echo "== sign-off of $$level"; \
-	    signoff run signoff/$$level.toml $(SIGNOFF_OPTIONS) || status=1; \
+	for config in $(SIGNOFF_CONFIGS); do \
+	    echo "== sign-off of $$config"; \
+	    signoff run signoff/$$config.toml $(SIGNOFF_OPTIONS) || status=1; \
 	done; \
 	echo "== project checks"; \
 	$(MAKE) checks || status=1; \

@@ -6,6 +6,11 @@ cd "$(dirname "$0")/.."
 
 out=build/ci
 mkdir -p "$out"
+rm -f "$out"/*.status
+
+# Lay out at the Makefile's own clk period
+unset CLK_PERIOD
+
 passed=0
 failed=0
 failures=()
@@ -28,15 +33,28 @@ step() {
   fi
 }
 
+# Run the function checks of one level at both grades
+# The testbench and RTL are the same at both grades, so coverage and mutants
+# run once, and the 1.2 GHz configuration runs only the bench at its own
+# period. A status file that is missing counts as a failure.
+function_checks() {
+  local level=$1
+  signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,coverage,mutants \
+    --out "$out/$level.function" >"$out/function_$level.log" 2>&1
+  echo $? >"$out/function_$level.status"
+  signoff run "signoff/${level}_1200.toml" -j 4 --only lock,design,bench \
+    --out "$out/${level}_1200.function" >"$out/function_${level}_1200.log" 2>&1
+  echo $? >"$out/function_${level}_1200.status"
+}
+
 # Start the function checks of both levels, which take longest, beside the flow
 # Each runs four simulations at a time, so that with the flow's four threads
 # the machine is not oversubscribed.
-declare -A function_pids
+function_pids=()
 for level in fdc_top fdc_rx; do
-  echo "== function checks of $level start in the background"
-  signoff run "signoff/$level.toml" -j 4 --only lock,design,bench,coverage,mutants \
-    --out "$out/$level.function" >"$out/function_$level.log" 2>&1 &
-  function_pids[$level]=$!
+  echo "== function checks of $level at both grades start in the background"
+  function_checks "$level" &
+  function_pids+=($!)
 done
 
 step model /usr/bin/python3 -m pytest -q model
@@ -51,7 +69,9 @@ echo "== scan shift tests start in the background"
 /usr/bin/python3 -m pytest -q tests/checks/test_scan_shift.py >"$out/check-tests-scan.log" 2>&1 &
 scan_tests_pid=$!
 step early-rx signoff run signoff/fdc_rx.toml --early build/fdc_rx/5_place.def --out "$out/fdc_rx.early"
+step early-rx-1200 signoff run signoff/fdc_rx_1200.toml --early build/fdc_rx/5_place.def --out "$out/fdc_rx_1200.early"
 step early-top signoff run signoff/fdc_top.toml --early build/fdc_top/5_place.def --out "$out/fdc_top.early"
+step early-top-1200 signoff run signoff/fdc_top_1200.toml --early build/fdc_top/5_place.def --out "$out/fdc_top_1200.early"
 step floorplan-rx python3 checks/floorplan.py fdc_rx
 step floorplan-top python3 checks/floorplan.py fdc_top
 step four-state bash checks/four_state.sh
@@ -72,17 +92,18 @@ else
 fi
 
 # Collect the function checks
-for level in fdc_top fdc_rx; do
-  echo "== function checks of $level"
-  if wait "${function_pids[$level]}"; then
+wait "${function_pids[@]}"
+for config in fdc_top fdc_top_1200 fdc_rx fdc_rx_1200; do
+  echo "== function checks of $config"
+  if [ "$(cat "$out/function_$config.status" 2>/dev/null)" = 0 ]; then
     passed=$((passed + 1))
     echo "   pass"
   else
     failed=$((failed + 1))
-    failures+=("function-$level")
-    echo "   FAIL, last lines of $out/function_$level.log:"
+    failures+=("function-$config")
+    echo "   FAIL, last lines of $out/function_$config.log:"
   fi
-  tail -n 12 "$out/function_$level.log" | sed 's/^/   | /'
+  tail -n 12 "$out/function_$config.log" 2>/dev/null | sed 's/^/   | /'
 done
 
 if [ "$failed" -gt 0 ]; then

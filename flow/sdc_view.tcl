@@ -10,19 +10,29 @@ read_spef $results/final/$level.spef
 set mode $::env(VIEW_MODE)
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
+
+# Set the grade's clk period
+# A view for one grade names its period, which overrides the layout's own.
+set view $results/views/${level}_$mode.sdc
+set title "# $level constraints, $mode mode"
+if {[info exists ::env(VIEW_PERIOD)]} {
+    set ::CLK_PERIOD $::env(VIEW_PERIOD)
+    set view $results/views/${level}_${mode}_$::CLK_PERIOD.sdc
+    append title ", $::CLK_PERIOD ps grade"
+}
+
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
 
 # Write the view
-set view $results/views/${level}_$mode.sdc
 write_sdc $view
 
-# Name the level and mode on the first line
+# Name the level, mode and grade on the first line
 # The writer opens the file with its own stamp, so the line is put in front.
 set file [open $view]
 set text [read $file]
 close $file
 set file [open $view w]
-puts $file "# $level constraints, $mode mode"
+puts $file $title
 puts -nonewline $file $text
 close $file

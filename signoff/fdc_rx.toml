@@ -9,10 +9,12 @@ gds = "build/fdc_rx/final/fdc_rx.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/fdc_rx.sdc"]
+vars = { CLK_PERIOD = "941" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fdc_rx.sdc"]
+vars = { CLK_PERIOD = "941" }
 
 # Partition port budgets: 40% of the period on every port
 [[timing.port]]

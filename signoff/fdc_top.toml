@@ -10,10 +10,12 @@ gds = "build/fdc_top/final/fdc_top.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/fdc_top.sdc"]
+vars = { CLK_PERIOD = "941" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/fdc_top.sdc"]
+vars = { CLK_PERIOD = "941" }
 
 [[macro]]
 name = "fakeregfile_128x64"
