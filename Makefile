@@ -235,13 +235,27 @@ $(BUILD)/%/final/done: $(BUILD)/%/final.sha
 	$(call routed_env,$*) ROUTED_DB=$(ROUTED_DB_$*) $(call pnr,$(BUILD)/$*/9_final.log,flow/final.tcl)
 	cd $(@D) && sha256sum $*.odb $*.def $*.spef $(foreach corner,$(VIEW_CORNERS),$*_$(corner).spef) > done
 
+# Parasitics for final timing
+# The open extractor runs on the final DEF with the rules and via
+# resistances of sign-off's own extraction, which the router's does not
+# match. One file serves every corner.
+extract = openroad -threads $(PNR_THREADS) -no_init -no_splash -exit -log $(1) $(2)
+
+$(BUILD)/%/extract.sha: $(BUILD)/%/final/done flow/extract.tcl FORCE
+	$(call stamp,$(PNR_THREADS))
+
+$(BUILD)/%/final/timing.spef: $(BUILD)/%/extract.sha
+	@echo "== extraction of $* for final timing"
+	$(call level_env,$*) $(call extract,$(BUILD)/$*/9_extract.log,flow/extract.tcl)
+
 # Final timing
 # Each mode and corner is timed in a session of its own on the final files,
 # as at sign-off, and the summary gives the worst over every path group.
 TIMING_RUNS := $(foreach mode,func shift,$(foreach corner,$(ROUTED_CORNERS),$(mode)_$(corner)))
 final_timing = $(foreach run,$(TIMING_RUNS),$(BUILD)/$(1)/final/timing_$(run).rpt)
 
-$(BUILD)/%/final_timing.sha: $(BUILD)/%/final/done flow/final_timing.tcl flow/load.tcl constraints/%.sdc FORCE
+$(BUILD)/%/final_timing.sha: $(BUILD)/%/final/done $(BUILD)/%/final/timing.spef flow/final_timing.tcl flow/load.tcl \
+    constraints/%.sdc FORCE
 	$(call stamp,$(PNR_THREADS))
 
 define final_timing_rule

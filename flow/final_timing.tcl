@@ -4,7 +4,12 @@ source flow/load.tcl
 read_db $results/final/$level.odb
 set mode $::env(TIMING_MODE)
 set corner $corners
-read_spef $results/final/${level}_$corner.spef
+
+# Read the open extractor's parasitics
+# The router's own extraction puts some 9% more capacitance on the wires
+# than sign-off's, which read up to 16 ps less setup on nearly critical
+# paths.
+read_spef $results/final/timing.spef
 
 # Read the constraints on the extracted wires
 # The port budgets take their reference pins from the built tree, so the
