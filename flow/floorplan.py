@@ -40,6 +40,11 @@ PIN_EDGE_OFFSET = 0.016
 # the core. One row between core and die keeps them inside the die, so that
 # the abstract blocks the die alone and the top reaches the edge pins.
 DIE_MARGIN = 0.27
+# The specification's die-area goal of the partition, in um2. The abstract
+# that the top places keeps the outline of RTL freeze (87.264 x 173.34 um)
+# under it, so a partition that has grown since is held at that width and
+# runs a little above the target utilization.
+RX_DIE_GOAL = 15127
 
 
 def snap(value, grid, rounding=round):
@@ -99,6 +104,13 @@ def main():
     width, height = partition(core_area)
     print(f"partition: {cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of SRAMs, "
           f"growth {GROWTH}, target {UTILIZATION:.0%}: core {core_area:.0f} um2")
+
+    # Keep the die under its goal
+    widest = snap(RX_DIE_GOAL / round(height + 2 * DIE_MARGIN, 3), GRID_X, math.floor)
+    if width > widest:
+        print(f"partition: {width} um wide exceeds the die-area goal, held at {widest} um, "
+              f"expected utilization {(GROWTH * cell_area + macro_area) / (widest * height):.1%}")
+        width = widest
     print(f"partition core: {width} x {height} um ({width * height:.0f} um2)")
 
     sram_width, sram_height = lef_sizes([rx_lef])["fakeram_256x128"]
