@@ -18,8 +18,13 @@ TOP_CHANGE := --eco
 endif
 TOP_TAG := $(subst /,_,$(patsubst $(BUILD)/%,%,$(TOP_DIR)))
 
-# Run two timing sessions of two threads each
-TIMING_OPTIONS := --top-dir $(TOP_DIR) --jobs 2 --threads 2 --out $(BUILD)/checks2/$(TOP_TAG)
+# Time each grade in folders of its own
+# Only the flat timing and clock budget checks read the clk period, so they
+# run at every grade of the hand-off views. The floorplan, scan shift,
+# four-state, cell mix and equivalence checks do not depend on it and run
+# once. Each check runs two timing sessions of two threads each.
+CHECK_GRADES := $(VIEW_GRADES)
+timing_options = --period $(1) --top-dir $(TOP_DIR) --jobs 2 --threads 2 --out $(BUILD)/checks2/$(TOP_TAG)/clk_$(1)
 
 # Run the project's own checks on the built levels
 # Every check runs, and the target fails if any of them failed. A base has
@@ -37,8 +42,8 @@ checks:
 	    "$(PYTHON) checks/scan_shift.py fdc_top --def $(TOP_DIR)/final/fdc_top.def \
 	        --work $(BUILD)/checks/scan_$(TOP_TAG)" \
 	    "bash checks/four_state.sh --rtl $(TOP_RTL_DIR) --work $(BUILD)/checks/four_state_$(TOP_TAG)" \
-	    "$(PYTHON) checks/flat_timing.py $(TIMING_OPTIONS)" \
-	    "$(PYTHON) checks/clock_budget.py $(TIMING_OPTIONS)" \
+	    $(foreach grade,$(CHECK_GRADES),"$(PYTHON) checks/flat_timing.py $(call timing_options,$(grade))" \
+	        "$(PYTHON) checks/clock_budget.py $(call timing_options,$(grade))") \
 	    "$(PYTHON) checks/cell_mix.py --top-def $(TOP_DIR)/final/fdc_top.def" \
 	    "$(MAKE) --no-print-directory equivalence-rx-final"; do \
 	  echo "== $$check"; \

@@ -159,8 +159,8 @@ def main():
     setups = [session.setup_from(args, session.PARTITION)]
     if args.level == "fdc_top":
         setups.insert(0, session.setup_from(args, "fdc_top"))
-    print(f"clock budgets at {', '.join(args.corners)}, sessions in {', '.join(setup.out for setup in setups)}",
-          flush=True)
+    print(f"clock budgets at {', '.join(args.corners)} with clk at {args.period:g} ps, sessions in "
+          f"{', '.join(setup.out for setup in setups)}", flush=True)
     print(f"netlists {' '.join(setups[0].netlists)}, parasitics {setups[0].spef}", flush=True)
 
     tally = session.Tally()
@@ -174,6 +174,7 @@ def main():
                 tally.report(False, f"{corner} {name} session", str(result), "a finished session")
                 continue
             try:
+                session.check_period(tally, f"{corner} {name} clk period", result, args.period)
                 check(tally, corner, result)
             except Exception as error:
                 tally.report(False, f"{corner} {name} arrivals", f"unread ({type(error).__name__}: {error})",

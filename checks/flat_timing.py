@@ -19,6 +19,7 @@ NO_PATHS = 1e6
 def check_corner(tally, setup, corner, folder):
     figures = session.read_summary(folder)
     sinks, _entries = session.read_arrivals(folder)
+    session.check_period(tally, f"{corner} clk period", folder, setup.period)
 
     # Judge the slack
     for name, item in (("setup_wns", "setup WNS"), ("hold_wns", "worst hold")):
@@ -75,7 +76,8 @@ def main():
     args = parser.parse_args()
     setup = session.setup_from(args, args.level)
     what = "both levels flat" if args.level == "fdc_top" else "fdc_rx alone"
-    print(f"timing {what} at {', '.join(args.corners)}, results in {setup.out}", flush=True)
+    print(f"timing {what} at {', '.join(args.corners)} with clk at {args.period:g} ps, results in {setup.out}",
+          flush=True)
     print(f"netlists {' '.join(setup.netlists)}, parasitics {setup.spef}", flush=True)
 
     tally = session.Tally()

@@ -23,11 +23,13 @@ foreach file $::env(CHECK_NETLISTS) {
 }
 link_design $::env(CHECK_DESIGN)
 
-# Read the constraints
+# Read the constraints at the grade's clk period
 # The tree is built, so the SDC takes its port budgets from the mean clock
 # arrival, as at sign-off.
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
+set ::CLK_PERIOD $::env(CHECK_PERIOD)
+progress "clk period $::CLK_PERIOD ps"
 progress "reading $::env(CHECK_SDC)"
 read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
@@ -91,6 +93,9 @@ report_clock_skew -hold -digits 1 >> $out/skew.rpt
 
 # Write the figures
 set summary [open $out/summary.txt w]
+foreach clock [all_clocks] {
+    puts $summary "period [get_name $clock] [get_property $clock period]"
+}
 puts $summary "setup_wns [worst_slack -max]"
 puts $summary "setup_tns [total_negative_slack -max]"
 puts $summary "hold_wns [worst_slack -min]"

@@ -545,6 +545,48 @@ def check_scan(design, masters, level):
     report(not wrong, "scan_en reaches every scan enable", figure, "all, not inverted")
 
 
+def check_scan_inputs(design, masters, item):
+    """Every scan_in port reaches scan inputs alone, through buffers and inverters.
+
+    The top leaves the setup of its scan_in ports out of functional mode, which
+    holds only while scan_en deselects every load of those ports.
+    """
+    netlist = layout.Netlist(design, masters)
+    flops = set(layout.scan_flops(design, masters))
+    ports = sorted((name for name in design.pins if re.fullmatch(r"scan_in\[\d+\]", name)),
+                   key=lambda name: int(name[8:-1]))
+    kinds = {"SI": 0, "scan_in": 0}
+    wrong = []
+    for port in ports:
+        net = netlist.net_of.get(("PIN", port))
+        loads = netlist.loads(net) if net else []
+        if not loads:
+            wrong.append(f"{port} reaches nothing")
+        for instance, pin, _inversions in loads:
+            master = None if instance == "PIN" else design.components[instance].master
+            if instance in flops and pin == "SI":
+                kinds["SI"] += 1
+            elif master == PARTITION and re.fullmatch(r"scan_in\[\d+\]", pin):
+                kinds["scan_in"] += 1
+            else:
+                wrong.append(f"{port} reaches {plain(instance)}/{pin}" + (f" ({master})" if master else ""))
+    figure = f"{len(ports)} ports to {counted(kinds['SI'], 'SI pin')}"
+    if kinds["scan_in"]:
+        figure += f" and {counted(kinds['scan_in'], 'partition scan_in pin')}"
+    if wrong:
+        figure += f", {counted(len(wrong), 'other load')}, first {wrong[0]}"
+    report(bool(ports) and not wrong, item, figure, "scan inputs only")
+
+
+def check_partition_scan_inputs(partition_def):
+    """The same on the partition's DEF, where the top's scan_in ports lead through each placement."""
+    rx_masters, _layers = layout.read_lefs(layout.CELL_LEFS + layout.MACRO_LEFS[PARTITION])
+    partition = layout.read_def(partition_def)
+    if partition.name != PARTITION:
+        raise layout.LayoutError(f"{partition_def} holds {partition.name}, not {PARTITION}")
+    check_scan_inputs(partition, rx_masters, "scan_in reaches only scan inputs in the partition's DEF")
+
+
 def check_partition_chains(design, masters):
     netlist = layout.Netlist(design, masters)
     for index, name in enumerate(PARTITIONS):
@@ -1343,8 +1385,11 @@ def main():
         run("channels", check_channels, design, masters)
     run("routing layers", check_layers, design, layers, args.level, args.flow)
     run("scan chains", check_scan, design, masters, args.level)
+    run("scan_in reaches only scan inputs", check_scan_inputs, design, masters, "scan_in reaches only scan inputs")
     if args.level == "fdc_top":
         run("partition chains", check_partition_chains, design, masters)
+        run("scan_in reaches only scan inputs in the partition's DEF", check_partition_scan_inputs,
+            args.partition_def)
     run("spare groups", check_spare_groups, design, masters, args.level)
     run("spare nets", check_spare_nets, design, masters, args.level, args.eco)
     run("spare use", check_spare_use, design, masters, args.level, args.eco)

@@ -77,7 +77,9 @@ module scan_shift_tb;
   // The layout flow times scan_en with a setup multicycle of two cycles from
   // the clk edge before a change and does not time the next edge. An edge
   // that sees a new scan_en must therefore come at least two periods after
-  // the edge before it, with clk held low in between.
+  // the edge before it, with clk held low in between. Every cfg_clk edge is
+  // a clk edge, so this also covers the two clk cycles that the flow gives
+  // scan_en into the cfg_clk registers.
   int      scan_en_changes = 0;
   int      scan_en_violations = 0;
   realtime first_violation = 0;

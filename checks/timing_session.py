@@ -23,6 +23,10 @@ CLOCK_GATE = "ICG"
 # Stop a session that hangs
 TIME_LIMIT = 1800
 
+# The specification's clk period in ps, which the constraints also take
+# when no grade is given
+DEFAULT_PERIOD = 941
+
 
 class SessionError(Exception):
     pass
@@ -59,10 +63,11 @@ def path(given, default):
 class Setup:
     """Files of one session, flat (fdc_top) or of the partition alone."""
 
-    def __init__(self, level, out, top_netlist=None, top_spef=None, rx_netlist=None, rx_spef=None, top_sdc=None,
-                 rx_sdc=None, threads=4):
+    def __init__(self, level, out, period, top_netlist=None, top_spef=None, rx_netlist=None, rx_spef=None,
+                 top_sdc=None, rx_sdc=None, threads=4):
         self.level = level
         self.out = os.path.join(out, "flat" if level == "fdc_top" else PARTITION)
+        self.period = period
         self.threads = threads
         rx_netlist = path(rx_netlist, "build/fdc_rx/final/fdc_rx.v")
 
@@ -100,7 +105,7 @@ class Setup:
 def digest(setup, corner):
     """Hash of every input's content, so that a session is run again only when one changes."""
     total = hashlib.sha256()
-    total.update(repr((setup.design, setup.blocks, corner)).encode())
+    total.update(repr((setup.design, setup.blocks, corner, setup.period)).encode())
     for name in setup.inputs(corner):
         total.update(name.encode())
         with open(name, "rb") as source:
@@ -129,7 +134,8 @@ def run_corner(setup, corner):
     env = dict(os.environ, CHECK_OUT=folder, CHECK_LIBS=" ".join(cell_libraries(corner) + sram_libraries(setup.level)),
                CHECK_NETLISTS=" ".join(setup.netlists), CHECK_DESIGN=setup.design, CHECK_SDC=setup.sdc,
                CHECK_EXTRA_SDC=setup.extra_sdc, CHECK_SPEF=setup.spef, CHECK_BLOCKS=" ".join(setup.blocks),
-               CHECK_BLOCK_SPEF=setup.block_spef, CHECK_MACROS=" ".join(sram_masters(setup.level)))
+               CHECK_BLOCK_SPEF=setup.block_spef, CHECK_MACROS=" ".join(sram_masters(setup.level)),
+               CHECK_PERIOD=f"{setup.period:g}")
     command = ["sta", "-threads", str(setup.threads), "-no_init", "-no_splash", "-exit", SCRIPT]
     log_path = os.path.join(folder, "session.log")
     start = time.time()
@@ -175,8 +181,8 @@ def run_sessions(tasks, jobs):
 
 
 def read_summary(folder):
-    """Figures of summary.txt in ps, and the unannotated drivers."""
-    figures = {}
+    """Figures of summary.txt in ps, the clock periods and the unannotated drivers."""
+    figures = {"periods": {}}
     with open(os.path.join(folder, "summary.txt")) as summary:
         for line in summary:
             words = line.split()
@@ -184,6 +190,8 @@ def read_summary(folder):
                 continue
             if words[0] == "unannotated":
                 figures["unannotated"] = (int(words[1]), words[2:])
+            elif words[0] == "period":
+                figures["periods"][words[1]] = float(words[2])
             else:
                 figures[words[0]] = float(words[1])
     for name in ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "unannotated"):
@@ -244,6 +252,17 @@ def partition_of(sink):
     return head if head in PARTITIONS and "/" in sink.pin else None
 
 
+def check_period(tally, item, folder, period):
+    """The session's clocks against the grade: clk at the period and cfg_clk, where it exists, at twice it."""
+    periods = read_summary(folder)["periods"]
+    expected = {"clk": period, "cfg_clk": 2 * period}
+    figure = ", ".join(f"{name} {value:g} ps" for name, value in sorted(periods.items())) or "no clock"
+    ok = "clk" in periods and all(abs(value - expected[name]) <= 0.01
+                                  for name, value in periods.items() if name in expected)
+    bound = f"clk {period:g} ps" + (f", cfg_clk {2 * period:g} ps" if "cfg_clk" in periods else "")
+    tally.report(ok, item, figure, bound)
+
+
 class Tally:
     """Item lines and the closing count."""
 
@@ -266,6 +285,13 @@ class Tally:
         return 1 if self.failed or not self.passed else 0
 
 
+def positive(text):
+    value = float(text)
+    if not value > 0:
+        raise ValueError(text)
+    return value
+
+
 def add_arguments(parser, level_help):
     parser.add_argument("--level", choices=("fdc_top", PARTITION), default="fdc_top", help=level_help)
     parser.add_argument("--corners", nargs="+", choices=CORNERS, default=list(CORNERS))
@@ -278,7 +304,9 @@ def add_arguments(parser, level_help):
     parser.add_argument("--rx-spef")
     parser.add_argument("--top-sdc")
     parser.add_argument("--rx-sdc")
-    parser.add_argument("--out", help="results folder, which gets flat/ and fdc_rx/ (default build/checks2)")
+    parser.add_argument("--period", type=positive, default=DEFAULT_PERIOD,
+                        help=f"clk period of the grade in ps, which the constraints read (default {DEFAULT_PERIOD})")
+    parser.add_argument("--out", help="results folder, which gets flat/ and fdc_rx/ (default build/checks2/clk_PERIOD)")
     parser.add_argument("--jobs", type=int, default=2, help="sessions run side by side")
     parser.add_argument("--threads", type=int, default=4, help="threads of each session")
 
@@ -291,10 +319,10 @@ def level_file(folder, name, given):
 
 
 def setup_from(args, level):
-    out = path(args.out, os.path.join("build", "checks2"))
+    out = path(args.out, os.path.join("build", "checks2", f"clk_{args.period:g}"))
     top_netlist = level_file(args.top_dir, "fdc_top.v", args.top_netlist)
     top_spef = level_file(args.top_dir, "fdc_top.spef", args.top_spef)
     rx_netlist = level_file(args.rx_dir, f"{PARTITION}.v", args.rx_netlist)
     rx_spef = level_file(args.rx_dir, f"{PARTITION}.spef", args.rx_spef)
-    return Setup(level, out, top_netlist=top_netlist, top_spef=top_spef, rx_netlist=rx_netlist,
+    return Setup(level, out, args.period, top_netlist=top_netlist, top_spef=top_spef, rx_netlist=rx_netlist,
                  rx_spef=rx_spef, top_sdc=args.top_sdc, rx_sdc=args.rx_sdc, threads=args.threads)

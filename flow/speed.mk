@@ -1,11 +1,10 @@
 # Timing at a faster clock
 
 # The routed levels are read as they stand in SPEED_LEVELS_DIR, and nothing
-# is built. Everything written, the changed copy of the constraints
-# included, goes to SPEED_OUT. Only the functional clk period changes in
-# the copy. SPEED_SDC_DIR names the constraints to copy.
+# is built. The constraints in SPEED_SDC_DIR are read as they are, with
+# their CLK_PERIOD set to SPEED_PERIOD, so every budget that follows the
+# period moves with it. Everything written goes to SPEED_OUT.
 SPEED_PERIOD ?= 833
-SPEED_PRESENT_PERIOD ?= 941
 SPEED_LEVELS_DIR ?= $(BUILD)
 SPEED_OUT ?= $(BUILD)/speed
 SPEED_SDC_DIR ?= constraints
@@ -20,19 +19,20 @@ speed_inputs = $(speed_rx)/final/fdc_rx.odb $(speed_rx)/final/fdc_rx.v $(speed_r
     $(speed_top)/final/fdc_top_SS.spef $(SPEED_SDC_DIR)/fdc_rx.sdc $(SPEED_SDC_DIR)/fdc_top.sdc
 
 # Session settings of each view
-speed_common = SPEED_RESULTS=$(SPEED_OUT)/$(1) SPEED_VIEW=$(1) SPEED_ENDPOINTS=$(SPEED_ENDPOINTS) SPEED_POOL=$(SPEED_POOL)
+speed_common = SPEED_RESULTS=$(SPEED_OUT)/$(1) SPEED_VIEW=$(1) SPEED_ENDPOINTS=$(SPEED_ENDPOINTS) SPEED_POOL=$(SPEED_POOL) \
+    SPEED_PERIOD=$(SPEED_PERIOD)
 speed_env_fdc_rx = SPEED_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS_fdc_rx)" \
     SPEED_DB=$(speed_rx)/final/fdc_rx.odb SPEED_SPEF=$(speed_rx)/final/fdc_rx_SS.spef \
-    SPEED_SDC=$(SPEED_OUT)/constraints/fdc_rx.sdc SPEED_BLOCKS= SPEED_DERATE_SDC=
+    SPEED_SDC=$(SPEED_SDC_DIR)/fdc_rx.sdc SPEED_BLOCKS= SPEED_DERATE_SDC=
 speed_env_fdc_top = SPEED_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS_fdc_top) $(speed_rx)/views/fdc_rx_SS.lib" \
     SPEED_DB=$(speed_top)/final/fdc_top.odb SPEED_SPEF=$(speed_top)/final/fdc_top_SS.spef \
-    SPEED_SDC=$(SPEED_OUT)/constraints/fdc_top.sdc SPEED_BLOCKS= SPEED_DERATE_SDC=
+    SPEED_SDC=$(SPEED_SDC_DIR)/fdc_top.sdc SPEED_BLOCKS= SPEED_DERATE_SDC=
 speed_env_flat = SPEED_LIBS="$(SLOW_CELL_LIBS) $(MACRO_LIBS_fdc_rx) $(MACRO_LIBS_fdc_top)" \
     SPEED_LEFS="$(CELL_LEFS) $(MACRO_LEFS_fdc_rx) $(filter-out %/fdc_rx.lef,$(MACRO_LEFS_fdc_top))" \
     SPEED_NETLISTS="$(speed_rx)/final/fdc_rx.v $(speed_top)/final/fdc_top.v" \
-    SPEED_SPEF=$(speed_top)/final/fdc_top_SS.spef SPEED_SDC=$(SPEED_OUT)/constraints/fdc_top.sdc \
+    SPEED_SPEF=$(speed_top)/final/fdc_top_SS.spef SPEED_SDC=$(SPEED_SDC_DIR)/fdc_top.sdc \
     SPEED_BLOCKS="u_rx0 u_rx1 u_rx2 u_rx3" SPEED_BLOCK_SPEF=$(speed_rx)/final/fdc_rx_SS.spef \
-    SPEED_DERATE_SDC=$(SPEED_OUT)/constraints/fdc_rx.sdc
+    SPEED_DERATE_SDC=$(SPEED_SDC_DIR)/fdc_rx.sdc
 speed_session = echo "== $(1) session"; \
     $(call speed_common,$(1)) $(speed_env_$(1)) \
     $(call pnr,$(SPEED_OUT)/$(1)/session.log,flow/speed_timing.tcl) > /dev/null \
@@ -49,17 +49,13 @@ speed-timing: flow/speed_timing.tcl flow/speed_report.py
 	@for file in $(speed_inputs); do \
 	    if [ ! -f $$file ]; then echo "missing $$file"; exit 1; fi; \
 	done
-	rm -rf $(SPEED_OUT)/constraints $(addprefix $(SPEED_OUT)/,$(SPEED_VIEWS)) $(SPEED_OUT)/speed_timing.rpt
+	rm -rf $(addprefix $(SPEED_OUT)/,$(SPEED_VIEWS)) $(SPEED_OUT)/speed_timing.rpt
 	mkdir -p $(addprefix $(SPEED_OUT)/,$(SPEED_VIEWS))
-
-# Copy the constraints with the new period
-	python3 flow/speed_report.py constraints --present $(SPEED_PRESENT_PERIOD) --period $(SPEED_PERIOD) \
-	    --out $(SPEED_OUT)/constraints $(SPEED_SDC_DIR)/fdc_rx.sdc $(SPEED_SDC_DIR)/fdc_top.sdc
 
 # Run the sessions one at a time and write the summary
 	@status=0; \
 	$(foreach view,$(SPEED_VIEWS),$(call speed_session,$(view));) \
-	python3 flow/speed_report.py report --period $(SPEED_PERIOD) --levels $(SPEED_LEVELS_DIR) \
-	    --constraints $(SPEED_OUT)/constraints --endpoints $(SPEED_ENDPOINTS) --pool $(SPEED_POOL) \
+	python3 flow/speed_report.py --period $(SPEED_PERIOD) --levels $(SPEED_LEVELS_DIR) \
+	    --constraints $(SPEED_SDC_DIR) --endpoints $(SPEED_ENDPOINTS) --pool $(SPEED_POOL) \
 	    --out $(SPEED_OUT) $(SPEED_VIEWS) || status=1; \
 	exit $$status

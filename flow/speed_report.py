@@ -48,66 +48,6 @@ class Failure(Exception):
     pass
 
 
-# Constraints copy
-
-def copy_constraints(source, target, present, period):
-    """Write a copy of one SDC file whose functional clk period is changed.
-
-    Every other use of the period keeps the present value, so that budgets
-    derived from it do not move.
-    """
-    text = open(source).read()
-    line = re.compile(rf"^(\s*set period \[dict get \{{[^}}]*\bfunc ){re.escape(present)}\b(.*)$", re.M)
-    found = line.findall(text)
-    if len(found) != 1:
-        raise Failure(f"{source}: {len(found)} lines set a functional period of {present} ps, expected exactly 1")
-    head, tail = found[0]
-
-    # Keep the other uses at the present period
-    pinned = []
-    lines = text.split("\n")
-    for number, content in enumerate(lines):
-        code = content.split("#", 1)[0]
-        if "$period" in code and not code.lstrip().startswith("create_clock"):
-            lines[number] = content.replace("$period", "$present_period")
-            pinned.append(content.strip())
-    text = "\n".join(lines)
-
-    # Change the period
-    kept = f"\n{head}{present}{tail}".replace("set period", "set present_period", 1) if pinned else ""
-    text = line.sub(lambda match: f"{head}{period}{tail}{kept}", text)
-
-    clocks = re.findall(r"^\s*create_clock\b.*-period \$period\b", text, re.M)
-    if len(clocks) != 1:
-        raise Failure(f"{source}: {len(clocks)} create_clock lines take the period, expected exactly 1")
-    changed = re.compile(rf"^\s*set period \[dict get \{{[^}}]*\bfunc {re.escape(period)}\b", re.M)
-    if len(changed.findall(text)) != 1:
-        raise Failure(f"{target}: the period {period} ps is not set exactly once")
-
-    lines = text.split("\n")
-    lines.insert(1, f"# Copy of {source} with clk at {period} ps in functional mode (was {present} ps)")
-    with open(target, "w") as out:
-        out.write("\n".join(lines))
-    return pinned
-
-
-def constraints(args):
-    os.makedirs(args.out, exist_ok=True)
-    status = 0
-    for source in args.files:
-        target = os.path.join(args.out, os.path.basename(source))
-        try:
-            pinned = copy_constraints(source, target, args.present, args.period)
-        except (Failure, OSError) as error:
-            print(f"FAIL {error}", flush=True)
-            status = 1
-            continue
-        print(f"{target}: clk {args.present} -> {args.period} ps", flush=True)
-        for line in pinned:
-            print(f"  kept at {args.present} ps: {line}", flush=True)
-    return status
-
-
 # Paths
 
 def unit(point, view):
@@ -192,7 +132,7 @@ def read_view(folder, view, period):
     if figures["unannotated"]:
         raise Failure(f"{figures['unannotated']:.0f} loaded drivers have no parasitics, see {folder}/unannotated.txt")
 
-    # Check the clocks that the copy gave
+    # Check that the period reached the session
     expected = {"clk": period, "cfg_clk": 2 * period}
     if "clk" not in figures["periods"]:
         raise Failure(f"the session has no clock clk, see {log}")
@@ -267,7 +207,7 @@ def report(args):
     count = args.endpoints
     lines = [f"Setup at SS in functional mode with clk at {args.period:g} ps", "",
              f"Levels: {os.path.abspath(args.levels)}",
-             f"Constraints: {os.path.abspath(args.constraints)}", "",
+             f"Constraints: {os.path.abspath(args.constraints)}, read with CLK_PERIOD {args.period:g}", "",
              f"Sessions: {os.path.abspath(args.out)}/VIEW, with the full paths in setup.rpt", "",
              "Depth counts the cells between the launching and the capturing cell. Launch is the clock arrival",
              "at the launching pin. Share is the SRAM's clock to output over the path's data arrival, where an",
@@ -305,25 +245,14 @@ def report(args):
 
 def main():
     parser = argparse.ArgumentParser()
-    commands = parser.add_subparsers(dest="command", required=True)
-
-    copy = commands.add_parser("constraints", help="copy the SDC files with the new period")
-    copy.add_argument("--present", required=True, help="functional clk period of the files, in ps")
-    copy.add_argument("--period", required=True, help="new functional clk period, in ps")
-    copy.add_argument("--out", required=True)
-    copy.add_argument("files", nargs="+")
-
-    summary = commands.add_parser("report", help="write the summary of the sessions")
-    summary.add_argument("--period", type=float, required=True)
-    summary.add_argument("--levels", required=True, help="folder of the routed levels")
-    summary.add_argument("--constraints", required=True, help="folder of the changed constraints")
-    summary.add_argument("--out", required=True, help="folder of the sessions, which gets the summary")
-    summary.add_argument("--endpoints", type=int, default=20)
-    summary.add_argument("--pool", type=int, default=1000)
-    summary.add_argument("views", nargs="+")
-
-    args = parser.parse_args()
-    return constraints(args) if args.command == "constraints" else report(args)
+    parser.add_argument("--period", type=float, required=True, help="clk period of the sessions, in ps")
+    parser.add_argument("--levels", required=True, help="folder of the routed levels")
+    parser.add_argument("--constraints", required=True, help="folder of the constraints that the sessions read")
+    parser.add_argument("--out", required=True, help="folder of the sessions, which gets the summary")
+    parser.add_argument("--endpoints", type=int, default=20)
+    parser.add_argument("--pool", type=int, default=1000)
+    parser.add_argument("views", nargs="+")
+    return report(parser.parse_args())
 
 
 if __name__ == "__main__":

@@ -33,12 +33,13 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# Read the constraints
+# Read the constraints at the given clk period
 # The parasitics go in first, so that the port budgets take their reference
 # pin from the extracted tree as sign-off does. They are read once more
 # afterwards, because a port load set after them is timed wrongly until then.
 set ::SIGNOFF_MODE func
 set ::clock_tree_built 1
+set ::CLK_PERIOD $::env(SPEED_PERIOD)
 read_sdc $::env(SPEED_SDC)
 set_propagated_clock [all_clocks]
 read_parasitics

@@ -9,8 +9,9 @@ import sys
 import pytest
 
 ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
-PERIOD = "func 941"
-SHORT_PERIOD = "func 541"
+# The specification's clk period, and one 500 ps shorter
+PERIOD = 941
+SHORT_PERIOD = 441
 # A leaf of the partition's tree, slowed by a weak delay cell in its place
 LEAF = re.compile(r"^(\s*)BUFx\w+_ASAP7_75t_R( clkbuf_leaf_10_clk )", re.M)
 DELAY_CELL = "HB1xp67_ASAP7_75t_R"
@@ -41,17 +42,13 @@ def built(path):
 
 @pytest.fixture(scope="session")
 def slowed_partition(tmp_path_factory):
-    """The routed partition with a shorter period and one slowed clock leaf.
+    """The routed partition at a shorter period and with one slowed clock leaf.
 
-    The timing and the clock tests share its session folder, so that the
-    second script reuses the first one's session.
+    The period reaches the constraints through the checks' own option. The
+    timing and the clock tests share its session folder, so that the second
+    script reuses the first one's session.
     """
     folder = tmp_path_factory.mktemp("slowed")
-
-    # Shorten the period by 400 ps
-    sdc = open(os.path.join(ROOT, "constraints", "fdc_rx.sdc")).read()
-    assert PERIOD in sdc
-    (folder / "fdc_rx.sdc").write_text(sdc.replace(PERIOD, SHORT_PERIOD))
 
     # Put a delay cell in place of one leaf buffer
     netlist = open(built("build/fdc_rx/final/fdc_rx.v")).read()
@@ -63,6 +60,6 @@ def slowed_partition(tmp_path_factory):
     # partition during the tests cannot pair them wrongly
     shutil.copy(built("build/fdc_rx/final/fdc_rx.spef"), folder / "fdc_rx.spef")
 
-    return ["--level", "fdc_rx", "--corners", "SS", "--rx-sdc", str(folder / "fdc_rx.sdc"),
+    return ["--level", "fdc_rx", "--corners", "SS", "--period", str(SHORT_PERIOD),
             "--rx-netlist", str(folder / "fdc_rx.v"), "--rx-spef", str(folder / "fdc_rx.spef"),
             "--out", str(folder / "out")]

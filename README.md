@@ -208,12 +208,12 @@ every register.
 | `make ci` | The test command: what CI runs (8 min 24 s, 15 passed, 0 failed, on a clean clone of `96bca7e` with an empty HOME, beside a sign-off run) |
 | `make views` | Both levels from RTL to GDS, with every hand-off view, the final timing of each mode and corner (`build/LEVEL/final/timing.rpt`) and the spares lists, under `build/` |
 | `make signoff` | Every view, then the sign-off command on `fdc_rx` and `fdc_top`, and the project's own checks; `SIGNOFF_OPTIONS=--release` for a release |
-| `make checks` | The project's own checks on both levels; `TOP_DIR=build/metal/fdc_top` judges the top of a metal-only change with `METAL_RTL` |
+| `make checks` | The project's own checks on both levels, with the flat timing and clock budget checks at 941 ps and at 833 ps; `TOP_DIR=build/metal/fdc_top` judges the top of a metal-only change with `METAL_RTL` |
 | `make eco-metal METAL_BASE=DIR METAL_RTL=DIR [METAL_LEVEL=fdc_top]` | The metal-only ECO of a level on the final database under `DIR` with the changed RTL, with every view, under `build/metal/` |
 | `make bench-negative` | The withdraw runs on the sources and on each wrong patch of `eco/negative/` applied to a copy of them |
 | `make metal-paths`, `make metal-picture`, `make gds-layers` | After `make eco-metal` with the same variables: setup and hold to each register input that the change rewires, before and after; a picture of the used spares; the GDS layers that differ from the start |
 | `make revision-timing [REVISION_LEVEL_DIR=build/metal/fdc_top]` | Every revision bit's read arc timed on tie-high and tie-low, at SS and FF |
-| `make speed-timing [SPEED_PERIOD=833]` | Both routed levels and the flat design timed at SS with the functional clock at another period, from a scratch copy of the constraints under `build/speed/` |
+| `make speed-timing [SPEED_PERIOD=833]` | Both routed levels and the flat design timed at SS in functional mode, with the constraints read at another clk period, under `build/speed/` |
 | `make eco ECO_BASE=DIR ECO_RTL=DIR` | A functional ECO of both levels on the final databases under `DIR` with the changed RTL, with every view, under `build/eco/` |
 | `make eco-paths` | Setup and hold to each register input that the ECO moves, before and after |
 | `make revision-paths` | The distance from each revision pair to its read gate and the paths through that gate |
