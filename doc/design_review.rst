@@ -4,16 +4,17 @@ Gyongyos-FDC design review
 
 The architecture plan was reviewed before design work, against the
 requirements, by working concrete cases through it. A second review of the
-revised plan found four more cases (S1 to S4), and tests and the power
-report of the first signed-off layout found M17 to M20. The core-reset rule
-of release 1.2 and its ECO plan were reviewed in the same way (E1 to E8,
-at the end), and writing its tests found E9 and E10. The spare cells and
-revision field of release 1.3 were reviewed in the same way, with the placed
-layouts (T1 to T15), and the withdraw rule and metal-only ECO of release 1.4
-with the routed ECO database (W1 to W6, at the end). Every fix below is in
-the specification and the interface description, or, where a row says so, in the testbench patch,
-the flow, the checks or the make rules; the rows of 1.3 that stay open say
-so.
+revised plan found four more cases (S1 to S4), and tests and the power report
+of the first signed-off layout found M17 to M20. The core-reset rule of
+release 1.2 and its ECO plan were reviewed in the same way (E1 to E8, at the
+end), and writing its tests found E9 and E10. The spare cells and revision
+field of release 1.3 were reviewed in the same way, with the placed layouts
+(T1 to T15), and the withdraw rule and metal-only ECO of release 1.4 with the
+routed ECO database (W1 to W6). The 1.2 GHz grade of release 1.5 was reviewed
+with the first layouts built at 833 ps (G1 to G9, at the end). Every fix below
+is in the specification and the interface description, or, where a row says
+so, in the testbench patch, the flow, the checks or the make rules; the rows
+of 1.3 and 1.5 that stay open say so.
 
 Bench runs are named by their testbench run names, model tests by their
 function in the model's self-test, and runs by the project's own scripts or
@@ -786,3 +787,217 @@ the final 1.4 build. The findings are these.
      - Fixed: the specification names wdata[1] and commit_load as new to
        that logic and commit_done as new to bresp[1] alone.
      - None (a statement in the plan).
+
+
+Release 1.5 review
+==================
+
+The 1.2 GHz grade was read against the requirements: the section Release 1.5
+of the specification with its stage tables and classes of failing path, the
+partition ports, handshakes and resets of the interface description, the port
+and clock-latency budgets of the integration notes, the retimed RTL of the
+lanes, banks, AXI register block and response router, the constraints with
+their two new exceptions, the scan chain order and the sign-off configurations
+of both grades. The layouts were those of both levels built at 833 ps from
+commit ``b5cff1f``. These cases were worked edge by edge on the RTL: a beat of
+an even and of an odd slot from E3 to E9, a beat with xb_valid low between
+blocks, the first group after a partition reset, an AXI write whose address
+and data valid rise at different edges, a read, a transfer at the first edge
+at which each reset lets one through, a cfg reset and a core reset alone, and
+a response word accepted at a pointer load. On that build these were run: the
+sign-off bench of ``fdc_rx_1200`` and ``fdc_top_1200`` (15 of 15 items each,
+512 cycles a block) and their sign-off slack, the four-state check, the
+project's flat timing, clock budget, cell mix and floorplan checks of both
+levels and the scan shift check of the top, and timing sessions of the routed
+levels in OpenSTA and in the layout tool. The mutant, coverage, gate-level,
+power and IR checks and the 941 ps configurations were not run for this
+review.
+
+Most of the plan held. No port-visible edge moves. Slot 7 at E3 still loads
+the serializer at E9, so lane 0's bin stays at E3 + 6, and the lane's new
+registers line up with the stage table of release 1.5. The AXI copy taken at
+the edge that raises ready equals the ports at the handshake edge, because
+valid is sampled at that edge and AXI holds the request until the handshake,
+and the router's select gives base + accept as before. The new registers need
+no reset. The lane registers carry data only, slot 0 of every group clears the
+accumulators through the two start copies, and the AXI copies load at every
+cfg_clk edge, the edge that raises ready included. Hold at FF on the new short
+paths is at least 19.6 ps in the partition (samples_d2 into the recoded
+digits) and 33.3 ps at the top, where each AXI input reaches its request
+register through hold buffers. Hold buffers take 2.3% and 4.1% of cell area.
+At 1,666 ps the cfg_clk paths keep at least 199.6 ps (the store's beat counter
+into bvalid, one clk period), and the AXI input paths 454.2 ps. Across the
+boundary the flat design keeps at least 126.4 ps of setup at SS (a partition's
+scan_out to the top's port), 189.3 ps on a functional path (rw_ready into
+rsp_ready), and 20.4 ps of hold at FF. The worst xb\_ crossing, from
+``u_xbar.xb_bin[13]`` into ``u_rx0``, spends 310 ps from the top register's
+clock pin to the partition pin, within the top's 333.2 ps share, and 171 ps
+inside the partition. The chains start and end beside their ports (692 to 693
+flops a chain in the partition, 828 to 829 at the top), and the scan shift
+check passes on the new top. The response SRAMs' clock gates have 285.4 ps of
+setup on their enables at SS, and the SRAM clock pins come 8.0 ps after the
+partition's earliest flop.
+
+The partition's power at 941 ps, 29.78 mW on an earlier candidate of this
+layout against the 30.0 mW goal, leaves 0.22 mW. A small margin on a goal that
+is met is not a fault. The sign-off power check of ``fdc_rx`` judges it at 941
+ps and that of ``fdc_rx_1200`` at 833 ps on every layout, from the workload
+run and the SRAMs' typical-only views, so both figures are estimates. The 833
+ps grade is closer. The same activity scaled by 941 / 833 gives about 33.65 mW
+against 33.8 mW, because that goal was rounded down. G6 shows flops that cost
+more than the margin and serve no function. The two mutant survivors have the
+reasons given, but neither can be caught by a test that keeps to the
+partition's port rules (G6 and G7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - G1
+     - A stage added to any retimed path moves an edge that a port shows: lane
+       0's bin from E3 + 6 to E3 + 7 (``T_RX``), the bank read edge and so the
+       block that a response word reaches, or an AXI response edge. The locked
+       testbenches check these edges in every run, and both grades share one
+       netlist, so both grades fail.
+     - serious
+     - Every fix is a retiming within the existing stages (specification,
+       section Release 1.5). The RTL was traced against the stage tables, as
+       above.
+     - The locked testbenches in the sign-off bench of ``fdc_rx`` and
+       ``fdc_top`` at 941 ps and of ``fdc_rx_1200`` and ``fdc_top_1200`` at
+       833 ps. At 833 ps on the retimed RTL, 15 of 15 items pass in each, with
+       512 cycles a block.
+   * - G2
+     - A class of failing path hidden behind the 20 worst endpoints gets no
+       retiming. The top's worst path at 941 ps, rsp_valid into the response
+       pointer (+88.9 ps), falls to about -20 ps at 833 ps and was not among
+       the 20 worst, which were all AXI port paths.
+     - major
+     - The classes were taken from the full list of failing endpoints at 833
+       ps on the base-4305 layout, 258 in the partition and 41 at the top
+       (specification, section Release 1.5, classes table).
+     - Sign-off slack at 833 ps over every endpoint: ``fdc_rx_1200`` +14.6 ps
+       setup and +5.4 ps hold, ``fdc_top_1200`` +51.7 ps (rsp_valid into the
+       pointer) and +8.1 ps. The flat timing check at 833 ps, +11.5 ps at SS
+       and +7.2 ps of hold at FF (G9 for 941 ps).
+   * - G3
+     - The layout flow leaves scan_en free, and its two-cycle exception named
+       only clk as capturing clock. scan_en into the scan enables of the
+       cfg_clk registers was therefore timed in one clk cycle, about -19 ps at
+       833 ps from the 1.3 figures, a false failure that drives repair.
+     - major
+     - Multicycles from scan_en to cfg_clk, counted on clk, the launching
+       clock (``constraints/fdc_top.sdc``). Their reason holds, since a test
+       keeps scan_en stable for two clk periods before a capture edge, and
+       every cfg_clk edge is a clk edge. Sign-off holds scan_en by case
+       analysis and needs no exception. G4 gives how another timer reads these
+       lines.
+     - The layout tool's timing of the routed top at SS: scan_en into the
+       cfg_clk scan enables +465.1 ps of setup against two clk cycles and
+       +101.9 ps of hold. The scan shift check's assertion that a clk edge
+       that sees a new scan_en comes at least two periods after the edge
+       before it (25 of 25 on the new top).
+   * - G4
+     - OpenSTA, the timer of OpenROAD and of the project's own timing checks,
+       reads the two ``-start`` multicycles to cfg_clk otherwise than the
+       layout tool. On the routed top at 833 ps it times setup from the clk
+       edge at 833 ps to the cfg_clk edge at 3,332 ps, three clk cycles, and
+       hold against a cfg_clk edge at 833 ps, one clk cycle after the launch.
+       The 575 scan enables of the cfg_clk registers then fail hold by 437 to
+       732 ps at SS (783 ps at FF). The layout tool times the same lines to
+       2,499 ps and to the launch edge, as meant. On OpenROAD the flow would
+       pad some 730 ps of false hold into the scan_en tree and allow three
+       cycles of setup against the test's two.
+     - major
+     - Open. Replace the two multicycles by ``set_max_delay`` of two clk
+       periods and ``set_min_delay 0`` from scan_en to cfg_clk, with the same
+       reason. Both timers read these alike. On the routed top at SS they give
+       +464.4 ps (OpenSTA) and +465.1 ps (layout tool) of setup, and +100.7 ps
+       and +101.9 ps of hold.
+     - Timing sessions of the routed top with the flow's constraints (no
+       sign-off mode) in OpenSTA and in the layout tool, on the scan_en paths
+       to cfg_clk.
+   * - G5
+     - The partition's registers and SRAM clock pins come 232.6 to 242.4 ps
+       after its clk pin at SS, against the window of 180 to 230 ps in the
+       integration notes (section Clock latency), which the clock budget check
+       holds. The retiming adds 264 flops (2,818 sinks), and the tree comes 14
+       to 18 ps later than the 214.5 to 228.3 ps of 1.3. The check fails on
+       this item alone (42 of 43 passed), so ``make checks``, and with it
+       ``make signoff``, fails. The partition's clk pins (203.0 to 204.3 ps)
+       and the flat insertion (446.7 ps) hold.
+     - major
+     - Open. Either trim the partition's tree back into the window, or derive
+       the window again from this tree, as release 1.3 did. With the pins at
+       200 +/- 10 ps, a window of 225 to 250 ps puts the latest partition sink
+       at 460 ps, inside 595 ps. The budget, the check's bounds and the
+       integration notes change together.
+     - Clock budget check on the layouts built at 833 ps.
+   * - G6
+     - Every valid beat has xb_tx[0] = xb_slot[0] (interface description,
+       section Partition ports), so an even transmitter is always read at an
+       even slot, where read_pending is 1 and the lane takes the macro output.
+       response_word[47:0] is therefore never read. Its 48 flops in each bank
+       (192 a partition, 768 on the chip) and their load enables serve no
+       function. This is why the mutant of response_word bit 44 stuck at 0
+       survives, and no test can catch it without breaking the port rule, so a
+       test in the next job cannot close it. OpenSTA's power report of the
+       routed partition at TT and 941 ps puts these flops at 0.35 mW (1.7 µW
+       each, nearly all clock-pin energy, an estimate), more than the 0.22 mW
+       margin.
+     - major
+     - Open. The fix is that the bank registers response_word[95:48] alone,
+       and the lane selects by read_pending alone (read data [47:0] when it is
+       1, the register when it is 0), so odd_d1 goes too. This removes the
+       flops and the survivor, and it takes a mux level and half of
+       read_pending's 96 loads out of the partition's worst stage, E4 to E5
+       (+11.5 ps from the macro and +21.5 ps from read_pending at SS in
+       OpenSTA). The ports see no change.
+     - The locked testbenches at both grades, the partition's mutant run, and
+       sign-off power of ``fdc_rx`` and ``fdc_rx_1200``.
+   * - G7
+     - response_word is read only at an odd slot, in the cycle after the even
+       slot's read loaded it, so its load enable changes no output under the
+       port rules. The mutant with the enable held at 1 survives for that
+       reason, and no test that keeps to the rules can catch it either.
+     - minor
+     - Open. With G6 the register loads at every edge. If the enable is kept
+       to save the toggling after writes, the RTL is to state that reason, and
+       the survivor is listed as one no test can catch, with a property run
+       that shows it.
+     - The partition's mutant run.
+   * - G8
+     - The top's constraints now leave the setup of the scan_in ports out of
+       functional mode, in the layout flow, in sign-off and in the hand-off
+       SDC views. The specification does not mention it (section Release 1.5
+       names only the scan_en exceptions and says that sign-off needs
+       neither), and the integration notes (section Port budgets) still give
+       scan_in 470 ps in functional mode at both grades, a budget that the
+       hand-off view does not time.
+     - minor
+     - Open. The specification (section Modes) and the budget table of the
+       integration notes are to state the exception and its reason, that
+       scan_en is 0 in functional mode, so that a scan input reaches only scan
+       inputs that the enable deselects, and that its hold stays timed. The
+       proof is the floorplan check's item on scan_in nets, which is to come,
+       with its item that scan_en reaches every scan enable uninverted (2,770
+       of 2,770 pins in the partition, 3,318 of 3,318 at the top).
+     - Floorplan check of both levels, scan_in and scan enable items.
+   * - G9
+     - ``make checks`` runs the flat timing and clock budget checks once, at
+       the Makefile's ``CLK_PERIOD`` of 833 ps. No run gives the flat setup,
+       hold and skew at 941 ps that the targets of release 1.5 ask for, and no
+       document says why one run stands for both.
+     - minor
+     - Open. The specification is to state that the 833 ps run bounds 941 ps,
+       because every setup relation of the constraints grows with the period
+       (single clk cycles, the two-cycle exceptions and the in-block share of
+       the absolute port budgets), while hold, skew and insertion do not
+       depend on it. Otherwise the flat check runs at both periods.
+     - Flat timing check at 833 ps: +11.5 ps of setup at SS, +7.2 ps of hold
+       at FF, skew 32.9 ps (SS) and 45.4 ps (FF).
