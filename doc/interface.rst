@@ -488,7 +488,8 @@ rst_n       in   1      piped core reset, registered once more inside
 xb_valid    in   1      one lane beat
 xb_slot     in   3      slot *s*
 xb_tx       in   3      transmitter *t* = 2 *p* + (*s* mod 2), so xb_tx[0]
-                        always equals xb_slot[0]
+                        always equals xb_slot[0]; from release 1.5 the
+                        partition reads xb_tx[2:1] only
 xb_group    in   6      group *g*
 xb_weight   in   6      weight *w* of link (*r*, *t*)
 xb_cur      in   1      current slot *c* of link (*r*, *t*)

@@ -9,8 +9,7 @@ module fdc_bank (
   input  logic        write_request,
   input  logic [7:0]  write_address,
   input  logic [95:0] write_data,
-  output logic [95:0] response_word,
-  output logic [95:0] read_word
+  output logic [47:0] read_word
 );
 
   logic [1:0][7:0]  queued_address;
@@ -22,6 +21,7 @@ module fdc_bank (
   logic [7:0]       address;
   logic [95:0]      read_data;
   logic             read_pending;
+  logic [47:0]      response_word;
 
   // Queue incoming words
   // The queue entries are the port registers of the response stream, so a
@@ -71,20 +71,20 @@ module fdc_bank (
     .read_data    (read_data)
   );
 
-  // Capture the word after each read
-  // The macro output is unknown after a write cycle, so the word is kept
-  // here for the odd slot.
+  // Keep the odd transmitter's snapshots for the odd slot
+  // The macro output is unknown after a write cycle, so the odd slot takes
+  // the upper half of the word from this register. The register loads at
+  // every edge, because the odd slot reads it only in the cycle after the
+  // read of its pair.
   always_ff @(posedge clk) begin
     read_pending <= read_enable;
+    response_word <= read_data[95:48];
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      response_word <= read_data;
-    end
-  end
-
-  // Give the lane the word of each slot ahead of the register
-  assign read_word = read_pending ? read_data : response_word;
+  // Give the lane the snapshots of its transmitter ahead of the register
+  // Every valid beat has xb_tx[0] equal to xb_slot[0], so the even
+  // transmitter's half comes from the macro in the cycle after the read and
+  // the odd transmitter's half from the register in the cycle after that.
+  assign read_word = read_pending ? read_data[47:0] : response_word;
 
 endmodule

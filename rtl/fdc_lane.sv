@@ -2,8 +2,7 @@
 
 module fdc_lane (
   input  logic        clk,
-  input  logic [95:0] read_word,
-  input  logic        odd_transmitter,
+  input  logic [47:0] read_word,
   input  logic        current_slot,
   input  logic [5:0]  weight,
   input  logic [23:0] sample,
@@ -11,7 +10,6 @@ module fdc_lane (
   output logic [31:0] bin
 );
 
-  logic [47:0]        snapshots;
   logic [23:0]        current_snapshot;
   logic [23:0]        other_snapshot;
   logic signed [11:0] current_re;
@@ -40,9 +38,8 @@ module fdc_lane (
   // Pick the link's snapshots in the read cycle
   // The read stage has most of its cycle free after the macro's output, so
   // the selection and the snapshot difference are done there.
-  assign snapshots = odd_transmitter ? read_word[95:48] : read_word[47:0];
-  assign current_snapshot = current_slot ? snapshots[47:24] : snapshots[23:0];
-  assign other_snapshot = current_slot ? snapshots[23:0] : snapshots[47:24];
+  assign current_snapshot = current_slot ? read_word[47:24] : read_word[23:0];
+  assign other_snapshot = current_slot ? read_word[23:0] : read_word[47:24];
 
   always_ff @(posedge clk) begin
     current_re <= current_snapshot[23:12];

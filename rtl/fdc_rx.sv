@@ -35,7 +35,6 @@ module fdc_rx #(
   logic [24*LANES-1:0]    xb_bin_q;
   logic                   bank_read;
   logic [7:0]             bank_address;
-  logic                   odd_d1;
   logic                   current_d1;
   logic [5:0]             weight_d1;
   logic [24*LANES-1:0]    samples_d1;
@@ -49,10 +48,7 @@ module fdc_rx #(
   logic                   finish_d4;
   logic                   finish_d5;
   logic [LANES-1:0]       write_request;
-  /* verilator lint_off UNUSEDSIGNAL */
-  logic [LANES-1:0][95:0] response_words;
-  /* verilator lint_on UNUSEDSIGNAL */
-  logic [LANES-1:0][95:0] read_words;
+  logic [LANES-1:0][47:0] read_words;
   logic [LANES-1:0][31:0] lane_bins;
   logic [LANES-1:0][31:0] results;
   logic [LANES-1:0]       pending;
@@ -87,7 +83,6 @@ module fdc_rx #(
   // Delay the link and samples to their lane stages
   // Each lane registers its own copy of the last stage.
   always_ff @(posedge clk) begin
-    odd_d1 <= xb_tx_q[0];
     current_d1 <= xb_cur_q;
     weight_d1 <= xb_weight_q;
     samples_d1 <= xb_bin_q;
@@ -134,14 +129,12 @@ module fdc_rx #(
       .write_request (write_request[lane]),
       .write_address (rw_addr[7:0]),
       .write_data    (rw_data),
-      .response_word (response_words[lane]),
       .read_word     (read_words[lane])
     );
 
     fdc_lane u_lane (
       .clk             (clk),
       .read_word       (read_words[lane]),
-      .odd_transmitter (odd_d1),
       .current_slot    (current_d1),
       .weight          (weight_d1),
       .sample          (samples_d2[24*lane +: 24]),
