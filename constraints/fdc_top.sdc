@@ -88,12 +88,13 @@ if {![info exists ::SIGNOFF_MODE]} {
     set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_clocks clk]
 }
 
-# The same rule holds for the cfg_clk registers' scan enables. Their capture
-# edge comes every second clk edge, so the two cycles are counted on clk,
-# the launching clock; counted on cfg_clk they would be four.
+# The same rule holds for the cfg_clk registers' scan enables, whose
+# capture edge comes every second clk edge. Their two clk cycles are given
+# as a delay limit, because timers count a multicycle into a clock of half
+# the frequency from different edges.
 if {![info exists ::SIGNOFF_MODE] && $mode eq "func"} {
-    set_multicycle_path -setup -start 2 -from [get_ports scan_en] -to [get_clocks cfg_clk]
-    set_multicycle_path -hold -start 1 -from [get_ports scan_en] -to [get_clocks cfg_clk]
+    set_max_delay [expr {2 * $period}] -from [get_ports scan_en] -to [get_clocks cfg_clk]
+    set_min_delay 0 -from [get_ports scan_en] -to [get_clocks cfg_clk]
 }
 
 # Scan inputs in functional mode
