@@ -323,8 +323,10 @@ every ``fdc_rx`` input and output,           clk       376.4 ps        333.2 ps 
 rst_n and rw_ready included
 ===========================================  ========  ==============  ==============  ==========
 
-In shift mode every port is timed on clk. The top's budgets are the same at
-both grades. The partition's budget is 40% of the period at each port, and
+In shift mode every port is timed on clk. In functional mode the scan_in
+ports have their hold timed but not their setup, since scan_en is 0 and no
+scan input is captured (specification, section Modes). The top's budgets
+are the same at both grades. The partition's budget is 40% of the period at each port, and
 it applies to each of the four placements. The specification derives it in
 section Release 1.5, Partition port budgets.
 

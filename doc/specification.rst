@@ -380,6 +380,16 @@ and each chain runs from QN to the next flop's SI, so every stage inverts the
 shifted value. scan_en must be stable for at least two clk cycles before a
 capture edge, because the flow times the scan_en paths with two cycles.
 
+In functional mode the top's constraints leave out the setup of the paths
+from the scan_in ports, in the layout flow, at sign-off and in the hand-off
+views. scan_en is 0 in that mode, so a scan input reaches only scan
+multiplexer inputs that the enable deselects, and no value from it is
+captured. The partition's timing view cannot see this, and gives each
+partition's scan_in pin a setup arc against its early clock pin. The hold of
+these paths stays timed, and shift mode times both. The floorplan and scan
+check proves on both levels that every scan_in port reaches only scan
+inputs, through buffers and inverters alone.
+
 
 Levels and ports
 ================
@@ -1391,14 +1401,33 @@ and the capturing register of the worst path.
        path, with +88.9 ps.
      - base + 1 is formed ahead from registers, and the handshake only
        selects between base and base + 1.
-   * - Partition scan_out (``fdc_top``)
-     - u_rxN scan_out pins into the top's scan_out ports, functional mode
+   * - Partition scan ports (``fdc_top``)
+     - u_rxN scan_out pins into the top's scan_out ports, and the top's
+       scan_in ports into the u_rxN scan_in pins, functional mode
      - -7.6 ps
      - 5
      - 2
-     - The wire from the partition pin to the west edge under the 470 ps
-       output budget. There is no RTL cause.
-     - No RTL change. The layout built at 833 ps repairs it.
+     - The partition's chains began and ended at flops far from its scan
+       pins, so the pins' arcs in its timing view were long, and the view
+       times a scan_in pin against the partition's early clock pin. There
+       is no RTL cause. The scan_in paths failed only on layouts built at
+       833 ps (-11.7 ps).
+     - Each chain starts at the free flop nearest its scan_in pin and ends
+       at the one nearest its scan_out pin. In functional mode the setup of
+       the scan_in paths is left out, because scan_en is 0 there and a scan
+       input reaches only scan multiplexer inputs that it deselects. The
+       floorplan and scan check proves that structure on both levels.
+
+These figures are the layout tool's own timing on its own extraction, on
+which the layout flow repairs. Sign-off times the same layout with OpenSTA
+on the extraction of OpenROAD. Timed so, with the 333.2 ps port budget, the
+partition fails by -83.7 ps (246 endpoints) and the top only in the response
+pointer (-18.6 ps, 4 endpoints). The AXI port paths pass there (+19.3 ps for
+the read, +9.8 ps for the write), because sign-off credits the clock
+reconvergence pessimism between an input delay's reference register and the
+capturing register (43.2 ps on the worst read path), which the layout tool
+does not (run record ``grade-1200``). The AXI retiming stays, since the
+layout flow must close on its own figures.
 
 Two paths pass close to their limit, and the SRAM read stages have room:
 
@@ -1480,16 +1509,19 @@ The stages of release 1.5:
      - as in the base
      - as in the base
    * - E4
-     - as in the base
+     - response SRAM (read edge), read_pending, and shared current_d1,
+       weight_d1, samples_d1, start_d1
      - as in the base
    * - E5
-     - response_word (kept for the odd slot), and in each lane current_re
-       and current_im (S_cur, 12 + 12 bits), difference_re and
+     - response_word, now the upper half of the word alone (the odd
+       transmitter's two snapshots, 48 bits a bank), and in each lane
+       current_re and current_im (S_cur, 12 + 12 bits), difference_re and
        difference_im (D, 13 + 13 bits) and weight_q (w), and shared
        samples_d2, start_d2
-     - the word of the slot (the SRAM output at the even slot,
-       response_word at the odd one), selection by odd_d1 and current_d1,
-       and the subtract D = S_oth - S_cur
+     - the two snapshots of the slot's transmitter (the lower half of the
+       SRAM output when read_pending is 1, at the even slot, and
+       response_word when it is 0, at the odd one), selection by
+       current_d1, and the subtract D = S_oth - S_cur
    * - E6
      - response_re and response_im (H), digits_re and digits_im in each
        lane (six radix-4 digits of each sample component), and shared
@@ -1511,10 +1543,16 @@ The boundary at E5 moves ahead of the snapshot selection and the
 difference, into the read stage, because that stage had +465.4 ps at
 833 ps. The selects are used one stage earlier, from the shared d1
 registers, and each lane registers its own copy of the weight at E5, so
-that no register drives the interpolation of four lanes. The word register
+that no register drives the interpolation of four lanes. Every valid beat
+has xb_tx[0] equal to xb_slot[0] (interface description, section Partition
+ports), so the even transmitter is always read at the even slot, in the
+cycle after the read, and the odd one at the odd slot. The bank therefore
+gives the lane the lower half of the macro output while read_pending is 1
+and the register otherwise, and odd_d1 is no longer needed. The register
 stays for the odd slot, since the macro output is unknown after a write
-cycle (section Response storage). The bank gives the lane the macro output
-at the even slot and the register at the odd one. H is the same bit for
+cycle (section Response storage), but it holds only the upper half of the
+word, and it loads at every edge, because the odd slot reads it only in the
+cycle after the read. H is the same bit for
 bit, because 64 S_cur + w D equals S_cur (64 - w) + S_oth w (section Lane
 arithmetic), and it needs no complement of the weight.
 
@@ -1527,7 +1565,9 @@ row selects.
 No boundary moves at E7. The group start is registered twice in each lane
 instead of once for the partition, so that each copy drives 27 or 28 bits
 rather than 220. In the RTL the retiming adds 376 flops to the partition
-and removes 112.
+and removes 306 (2,576 flops after synthesis, against 2,506 in the base).
+Of those removed, 192 are the lower half of the four response words, and
+one is the port register of xb_tx[0], which the partition no longer reads.
 
 AXI request registers and response pointer
 -------------------------------------------
