@@ -33,6 +33,12 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Unread transmitter bit
+[[allow]]
+what = "unread_input"
+names = ["xb_tx[0]"]
+reason = "xb_tx[0] equals xb_slot[0] in every valid beat, so the lanes take the transmitter's half of the response word from read_pending; the port stays in the abstract (interface description, partition ports; specification, Release 1.5)"
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
