@@ -914,11 +914,11 @@ partition's port rules (G6 and G7).
        pad some 730 ps of false hold into the scan_en tree and allow three
        cycles of setup against the test's two.
      - major
-     - Open. Replace the two multicycles by ``set_max_delay`` of two clk
-       periods and ``set_min_delay 0`` from scan_en to cfg_clk, with the same
-       reason. Both timers read these alike. On the routed top at SS they give
-       +464.4 ps (OpenSTA) and +465.1 ps (layout tool) of setup, and +100.7 ps
-       and +101.9 ps of hold.
+     - Fixed. The two multicycles are replaced by ``set_max_delay`` of two
+       clk periods and ``set_min_delay 0`` from scan_en to cfg_clk, with the
+       same reason. Both timers read these alike. On the routed top of the
+       review they gave +464.4 ps (OpenSTA) and +465.1 ps (layout tool) of
+       setup, and +100.7 ps and +101.9 ps of hold.
      - Timing sessions of the routed top with the flow's constraints (no
        sign-off mode) in OpenSTA and in the layout tool, on the scan_en paths
        to cfg_clk.
@@ -932,12 +932,11 @@ partition's port rules (G6 and G7).
        ``make signoff``, fails. The partition's clk pins (203.0 to 204.3 ps)
        and the flat insertion (446.7 ps) hold.
      - major
-     - Open. Either trim the partition's tree back into the window, or derive
-       the window again from this tree, as release 1.3 did. With the pins at
-       200 +/- 10 ps, a window of 225 to 250 ps puts the latest partition sink
-       at 460 ps, inside 595 ps. The budget, the check's bounds and the
-       integration notes change together.
-     - Clock budget check on the layouts built at 833 ps.
+     - Fixed with G6, and the window is kept. Without the 192 idle flops
+       the partition has 2,624 sinks, and its tree comes 199.0 to 207.1 ps
+       after the clk pin at SS.
+     - Clock budget check on the release layout at both periods, 47 of 47
+       items each (run record ``grade-1200``).
    * - G6
      - Every valid beat has xb_tx[0] = xb_slot[0] (interface description,
        section Partition ports), so an even transmitter is always read at an
@@ -951,13 +950,11 @@ partition's port rules (G6 and G7).
        each, nearly all clock-pin energy, an estimate), more than the 0.22 mW
        margin.
      - major
-     - Open. The fix is that the bank registers response_word[95:48] alone,
-       and the lane selects by read_pending alone (read data [47:0] when it is
-       1, the register when it is 0), so odd_d1 goes too. This removes the
-       flops and the survivor, and it takes a mux level and half of
-       read_pending's 96 loads out of the partition's worst stage, E4 to E5
-       (+11.5 ps from the macro and +21.5 ps from read_pending at SS in
-       OpenSTA). The ports see no change.
+     - Fixed. The bank registers response_word[95:48] alone, and the lane
+       selects by read_pending alone (read data [47:0] when it is 1, the
+       register when it is 0), so odd_d1 and the port register of xb_tx[0]
+       go too. The selection stage of the release layout has +47.5 ps at 833
+       ps. The ports see no change.
      - The locked testbenches at both grades, the partition's mutant run, and
        sign-off power of ``fdc_rx`` and ``fdc_rx_1200``.
    * - G7
@@ -966,10 +963,8 @@ partition's port rules (G6 and G7).
        port rules. The mutant with the enable held at 1 survives for that
        reason, and no test that keeps to the rules can catch it either.
      - minor
-     - Open. With G6 the register loads at every edge. If the enable is kept
-       to save the toggling after writes, the RTL is to state that reason, and
-       the survivor is listed as one no test can catch, with a property run
-       that shows it.
+     - Fixed with G6. The register loads at every edge, and the RTL says
+       why.
      - The partition's mutant run.
    * - G8
      - The top's constraints now leave the setup of the scan_in ports out of
@@ -980,24 +975,28 @@ partition's port rules (G6 and G7).
        scan_in 470 ps in functional mode at both grades, a budget that the
        hand-off view does not time.
      - minor
-     - Open. The specification (section Modes) and the budget table of the
-       integration notes are to state the exception and its reason, that
-       scan_en is 0 in functional mode, so that a scan input reaches only scan
-       inputs that the enable deselects, and that its hold stays timed. The
-       proof is the floorplan check's item on scan_in nets, which is to come,
-       with its item that scan_en reaches every scan enable uninverted (2,770
-       of 2,770 pins in the partition, 3,318 of 3,318 at the top).
-     - Floorplan check of both levels, scan_in and scan enable items.
+     - Fixed. The specification (section Modes) and the integration notes
+       (section Port budgets) state the exception and its reason. The proof
+       is the floorplan check's item that every scan_in port reaches only
+       scan inputs through buffers and inverters, on both levels, with its
+       item that scan_en reaches every scan enable uninverted.
+     - Floorplan check of both levels, scan_in and scan enable items, and
+       its five negative tests.
    * - G9
      - ``make checks`` runs the flat timing and clock budget checks once, at
        the Makefile's ``CLK_PERIOD`` of 833 ps. No run gives the flat setup,
        hold and skew at 941 ps that the targets of release 1.5 ask for, and no
        document says why one run stands for both.
      - minor
-     - Open. The specification is to state that the 833 ps run bounds 941 ps,
-       because every setup relation of the constraints grows with the period
-       (single clk cycles, the two-cycle exceptions and the in-block share of
-       the absolute port budgets), while hold, skew and insertion do not
-       depend on it. Otherwise the flat check runs at both periods.
-     - Flat timing check at 833 ps: +11.5 ps of setup at SS, +7.2 ps of hold
-       at FF, skew 32.9 ps (SS) and 45.4 ps (FF).
+     - Fixed. ``make checks`` runs the flat timing and clock budget checks
+       at 941 ps and at 833 ps, each with the period in its session digest
+       and an item that checks the period timed.
+     - Flat timing check on the release layout: +131.4 ps (941 ps) and
+       +23.4 ps (833 ps) of setup at SS, +8.0 ps of hold at FF, skew 26.8 ps
+       (SS) and 36.9 ps (FF) at both (run record ``grade-1200``).
+
+G4 to G9 were fixed after the review, on the layout of the release (run
+record ``grade-1200``): the RTL of G6 and G7 in commit ``cc51053``, the
+constraint of G4 in ``4e568ee``, the documents of G8 in ``491f4d5`` and the
+checks of G9 in ``08ae083``. The review's own figures above are those of
+the layouts it read, from commit ``b5cff1f``.
