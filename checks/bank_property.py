@@ -100,7 +100,7 @@ BANK_INSTANCE = """
   logic        {name}_write_enable;
   logic [7:0]  {name}_address;
   logic [95:0] {name}_write_data;
-  logic [95:0] {name}_word;
+  logic [47:0] {name}_word;
   logic        {name}_head;
   logic        {name}_tail;
   logic [1:0]  {name}_occupancy;
@@ -117,7 +117,7 @@ BANK_INSTANCE = """
     .write_request       (write_request),
     .write_address       (write_address),
     .write_data          (write_data),
-    .response_word       ({name}_word),
+    .read_word           ({name}_word),
     .head                ({name}_head),
     .tail                ({name}_tail),
     .occupancy           ({name}_occupancy),
@@ -173,7 +173,7 @@ RULE_CHECKS = """
 """
 
 MITER_CHECKS = """
-  // Compare the SRAM pins and the response word
+  // Compare the SRAM pins and the word given to the lane
   // The macro ignores the address while idle and the data while not writing.
   always @* begin
     assert (original_read_enable == mutant_read_enable);
