@@ -40,11 +40,14 @@ PIN_EDGE_OFFSET = 0.016
 # the core. One row between core and die keeps them inside the die, so that
 # the abstract blocks the die alone and the top reaches the edge pins.
 DIE_MARGIN = 0.27
-# The specification's die-area goal of the partition, in um2. The abstract
-# that the top places keeps the outline of RTL freeze (87.264 x 173.34 um)
-# under it, so a partition that has grown since is held at that width and
-# runs a little above the target utilization.
+# The partition keeps the outline of RTL freeze, 87.264 x 173.34 um, so that
+# its abstract, pins and place at the top stay those that integration has.
+# The outline is the widest that the specification's die-area goal of
+# 15,127 um2 allows on the placement grid, and the core runs near the
+# target utilization as long as the logic stays close to its size at
+# freeze.
 RX_DIE_GOAL = 15127
+UTILIZATION_BAND = 0.02
 
 
 def snap(value, grid, rounding=round):
@@ -105,12 +108,13 @@ def main():
     print(f"partition: {cell_area:.0f} um2 of cells, {macro_area:.0f} um2 of SRAMs, "
           f"growth {GROWTH}, target {UTILIZATION:.0%}: core {core_area:.0f} um2")
 
-    # Keep the die under its goal
-    widest = snap(RX_DIE_GOAL / round(height + 2 * DIE_MARGIN, 3), GRID_X, math.floor)
-    if width > widest:
-        print(f"partition: {width} um wide exceeds the die-area goal, held at {widest} um, "
-              f"expected utilization {(GROWTH * cell_area + macro_area) / (widest * height):.1%}")
-        width = widest
+    # Hold the outline of RTL freeze
+    width = snap(RX_DIE_GOAL / round(height + 2 * DIE_MARGIN, 3), GRID_X, math.floor)
+    expected = (GROWTH * cell_area + macro_area) / (width * height)
+    print(f"partition: outline of RTL freeze, expected utilization {expected:.1%}")
+    if abs(expected - UTILIZATION) > UTILIZATION_BAND:
+        sys.exit(f"floorplan: expected utilization {expected:.1%} is outside {UTILIZATION:.0%} +/- "
+                 f"{UTILIZATION_BAND:.0%}; the partition's outline no longer fits its logic")
     print(f"partition core: {width} x {height} um ({width * height:.0f} um2)")
 
     sram_width, sram_height = lef_sizes([rx_lef])["fakeram_256x128"]
