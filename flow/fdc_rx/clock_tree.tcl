@@ -116,15 +116,35 @@ set_propagated_clock [all_clocks]
 # Without the SRAMs on it, the register tree is a level shallower than
 # before, and its routed flops came 178 to 187 ps after the clk pin, against
 # the plan's window of 180 to 230 ps. A buffer at the port, which then sees
-# one input in place of the tree's root, moves them some 20 ps later.
-set port_box [[$block findBTerm clk] getBBox]
-set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}]
-set port_y [expr {[$port_box yMax] / double($units) + 1.0}]
-set port_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
-set root_buffer [add_buffer BUFx8_ASAP7_75t_R clock_root $port_x $port_y $root_net $port_loads]
-set_dont_touch [get_cells [$root_buffer getName]]
-detailed_placement
+# one input in place of the tree's root, moves them some 20 ps later. The
+# tree's depth follows the register count, and with the 2,624 registers of
+# the 1.2 GHz lanes the buffer put the routed flops 228.6 to 235.2 ps after
+# the pin. The buffer therefore goes in only where the registers' mean
+# arrival without it, estimated here on placement wires, is under 216 ps.
+# On that partition it was 218.8 ps, and without the buffer the routed
+# flops came 200.5 to 207.0 ps after the pin.
 estimate_parasitics -placement
+set tree_sample {}
+set index 0
+foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+    if {[incr index] % 8 == 0 && ![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} {
+        lappend tree_sample [get_full_name $pin]
+    }
+}
+set tree_mean [mean_arrival $tree_sample]
+if {$tree_mean < 216.0} {
+    set port_box [[$block findBTerm clk] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $units}]
+    set port_y [expr {[$port_box yMax] / double($units) + 1.0}]
+    set port_loads [lmap iterm [$root_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    set root_buffer [add_buffer BUFx8_ASAP7_75t_R clock_root $port_x $port_y $root_net $port_loads]
+    set_dont_touch [get_cells [$root_buffer getName]]
+    detailed_placement
+    estimate_parasitics -placement
+    puts [format "clock tree: registers at %.1f ps without a port buffer, buffer added" $tree_mean]
+} else {
+    puts [format "clock tree: registers at %.1f ps without a port buffer, none added" $tree_mean]
+}
 
 # Find the registers
 set flops {}
