@@ -30,6 +30,15 @@ name = "fdc_rx"
 lef = "build/fdc_rx/views/fdc_rx.lef"
 gds = "build/fdc_rx/final/fdc_rx.gds"
 lib = { slow = "build/fdc_rx/views/fdc_rx_SS.lib", typical = "build/fdc_rx/views/fdc_rx_TT.lib", fast = "build/fdc_rx/views/fdc_rx_FF.lib" }
+report = "build/signoff/fdc_rx/report.json"
+
+# Scan inputs in functional mode
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_rx*.scan_in"]
+modes = ["func"]
+reason = "scan_en is 0 in functional mode, so a scan input reaches only scan multiplexer inputs that the enable deselects; the constraints leave their setup out of that mode, and the floorplan and scan check proves that every scan_in port reaches only scan inputs; shift mode times them"
 
 # Unread AXI bits
 [[allow]]
