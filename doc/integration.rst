@@ -198,6 +198,15 @@ from ``build/fdc_rx/`` and ``build/fdc_top/``. What changes for you:
   serve both grades.
 - The partition's port budget and the power goals depend on the grade
   (sections Port budgets and Power).
+- The partition's LEF, outline, pins and pin order are byte for byte those
+  of the next base and of 1.1, so the top places the same abstract. Its
+  netlist, DEF, GDS, SPEF and Liberty views are new, and its clk pin drives
+  the tree's root buffer again, so the pin capacitance in the SS view is
+  2.30 fF (section Clock latency).
+- The partition no longer reads xb_tx[0], which equals xb_slot[0] in every
+  valid beat. The port stays.
+- The top's functional-mode SDC views leave out the setup of the scan_in
+  ports (section Port budgets).
 
 Timing through an SRAM rests on the PDK's typical-only Liberty views of both
 macros, which the constraints derate by 10% at every corner. Every such path
@@ -325,10 +334,10 @@ rst_n and rw_ready included
 
 In shift mode every port is timed on clk. In functional mode the scan_in
 ports have their hold timed but not their setup, since scan_en is 0 and no
-scan input is captured (specification, section Modes). The top's budgets
-are the same at both grades. The partition's budget is 40% of the period at each port, and
-it applies to each of the four placements. The specification derives it in
-section Release 1.5, Partition port budgets.
+scan input is captured (specification, section Modes). The top's budgets are
+the same at both grades. The partition's budget is 40% of the period at each
+port, and it applies to each of the four placements. The specification
+derives it in section Release 1.5, Partition port budgets.
 
 Clock latency
 -------------
@@ -341,21 +350,21 @@ are judged at SS only. The budgets are the same at both grades.
 =======================================  ==========================  ===============  ===============
 Item                                     Budget                      SS               FF
 =======================================  ==========================  ===============  ===============
-Insertion to flops and macros on clk     at most 595 ps              428.1 ps         237.1 ps
-Insertion to flops on cfg_clk            at most 714 ps              436.8 ps         232.6 ps
-``fdc_rx`` clk pins                      200 +/- 10 ps               195.2 to         not judged
-                                                                     195.8 ps
-Sinks inside ``fdc_rx``, after its       180 to 230 ps               214.5 to         not judged
-clk pin                                                              228.3 ps
-Top clk flops, mean                      about 420 ps (plan)         414.7 ps         220.5 ps
-Store SRAM clock pins, earliest          at most 30 ps before the    15.0 ps before   15.8 ps before
+Insertion to flops and macros on clk     at most 595 ps              409.8 ps         230.1 ps
+Insertion to flops on cfg_clk            at most 714 ps              418.6 ps         213.7 ps
+``fdc_rx`` clk pins                      200 +/- 10 ps               195.9 to         not judged
+                                                                     197.8 ps
+Sinks inside ``fdc_rx``, after its       180 to 230 ps               200.6 to         not judged
+clk pin                                                              208.6 ps
+Top clk flops, mean                      about 420 ps (plan)         398.5 ps         206.1 ps
+Store SRAM clock pins, earliest          at most 30 ps before the    15.0 ps before   12.5 ps before
                                          top clk flops' mean
-Flops on cfg_clk, farthest               within 30 ps of the top     22.2 ps after    12.0 ps after
+Flops on cfg_clk, farthest               within 30 ps of the top     20.1 ps after    7.5 ps after
                                          clk flops' mean
-Partition SRAM clock pins, earliest      not before the partition's  9.2 ps after     4.9 ps after
+Partition SRAM clock pins, earliest      not before the partition's  4.5 ps after     4.3 ps after
                                          earliest flop
-Skew in each partition                   at most 80 ps               13.8 ps          9.6 ps
-Skew over the whole block                at most 100 ps              37.2 ps          32.3 ps
+Skew in each partition                   at most 80 ps               8.0 ps           9.5 ps
+Skew over the whole block                at most 100 ps              35.2 ps          36.5 ps
 =======================================  ==========================  ===============  ===============
 
 The partition's own insertion moved in release 1.1: its flops came 200.1 to
@@ -368,10 +377,12 @@ lines its own flops up with the partitions' flops, at the pin's arrival plus
 the partition's mean, so the pin's budget sets the block's insertion: with
 the pins at 210 ps, the latest partition flop comes at 422 ps, well inside
 595 ps. The budget therefore stays at 200 +/- 10 ps, and the top was built
-against it. The clock budget check judges each pin at the input of the
-partition's port buffer (``u_rxN/clock_root/A``), which the pin drives
-alone. The partition's clk pin capacitance in its SS view fell
-from 2.41 fF to 0.95 fF, since the pin now drives one buffer.
+against it. The clock budget check judges each pin at the inputs that the
+pin drives. Up to the next base that was the partition's port buffer
+(``u_rxN/clock_root/A``) alone. In release 1.5 the larger register tree of
+the retimed lanes brings the flops into the window without that buffer
+(200.6 to 208.6 ps after the pin at SS, run record ``grade-1200``), so the
+pin drives the tree's root buffer (``u_rxN/clkbuf_0_clk/A``).
 
 Power
 =====
@@ -405,10 +416,10 @@ SRAM power for IR, 256x128                 4 mW           4.52 mW
 SRAM power for IR, 128x64                  2.5 mW         2.83 mW
 Power goal, ``fdc_rx``                     30.0 mW        33.8 mW
 Power goal, ``fdc_top``                    200 mW         225.9 mW
-Power in the workload, ``fdc_rx``          AFTER FIGURES  AFTER FIGURES
-Power in the workload, ``fdc_top``         AFTER FIGURES  AFTER FIGURES
-Static IR drop, worst rail, ``fdc_rx``     AFTER FIGURES  AFTER FIGURES
-Static IR drop, worst rail, ``fdc_top``    AFTER FIGURES  AFTER FIGURES
+Power in the workload, ``fdc_rx``          29.25 mW       32.98 mW
+Power in the workload, ``fdc_top``         196.7 mW       221.8 mW
+Static IR drop, worst rail, ``fdc_rx``     0.54%          0.61%
+Static IR drop, worst rail, ``fdc_top``    1.08%          1.22%
 =========================================  =============  =============
 
 The figures of the release 1.1 run, at 941 ps, were these:

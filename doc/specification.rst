@@ -1589,4 +1589,29 @@ rsp_valid port only selects between base and base + 1.
 Figures after the retiming
 --------------------------
 
-AFTER FIGURES
+The release layout (run record ``grade-1200``) was signed off at both
+grades. No endpoint fails at 833 ps in either level, against 246 in the
+partition and 4 at the top on the base-4305 layout timed the same way.
+
+=================================  =============  =============
+Figure                             941 ps         833 ps
+=================================  =============  =============
+``fdc_rx`` setup at SS             +131.9 ps      +23.9 ps
+``fdc_rx`` hold at FF              +1.9 ps        +1.9 ps
+``fdc_top`` setup at SS            +151.3 ps      +43.3 ps
+``fdc_top`` hold                   +7.9 ps        +7.9 ps
+Flat setup at SS                   +127.5 ps      +19.5 ps
+Flat hold at FF                    +5.2 ps        +5.2 ps
+``fdc_rx`` power, workload         29.25 mW       32.98 mW
+``fdc_top`` power, workload        196.71 mW      221.78 mW
+``fdc_rx`` static IR drop          0.54%          0.61%
+``fdc_top`` static IR drop         1.08%          1.22%
+=================================  =============  =============
+
+The partition's worst setup path at 833 ps is the multiply, from
+``response_im`` to ``product_im_im`` (16 cells), and the top's is
+rsp_valid into the response pointer. The partition's hold at FF is set by
+the rw_data inputs into the queue entries under the 0 ps minimum port
+budget; across the boundary, in the flat design, the same paths keep more.
+The partition's tree has 2,624 registers and no port buffer, and its flops
+come 200.6 to 208.6 ps after the clk pin at SS.

@@ -58,7 +58,33 @@ Run                     Change                                     Stage      WN
 ``metal-1.4``           metal-only: trunks kept at rule spacing    final      +34.1  0       +4.9   n/a       0     67378
 ``release-1.4``         clean rebuild, --release of all three      final      +34.1  0       +4.9   1         0     67378
 ``base-4305``           next base, 1.4 function in the sources     final      +88.0  0       +8.1   0         0     67370
+``speed-base-rx``       base RTL built at 833 ps, partition        final      +15.9  0       +6.4   0         0     8270
+``speed-base``          base RTL built at 833 ps, top              final      +5.3   0       +8.8   1         0     67725
+``speed-lanes-rx``      lanes retimed, partition                   final      +10.6  0       +8.5   0         0     8348
+``speed-lanes``         AXI and pointer retimed, top               final      -11.7  -23.5   +8.0   2         0     68012
+``speed-chains-rx``     chains start and end at the scan pins      final      +11.2  0       +8.8   0         0     8344
+``speed-chains``        the same, top                              final      -7.6   -14.6   +8.2   1         0     68028
+``speed-scanin``        no functional setup from scan_in, top      final      +61.4  0       +7.2   0         0     68018
+``speed-outline-rx``    partition at 87.264 um, OpenROAD RC        final      +15.2  0       +5.4   n/a       0     8348
+``speed-outline``       the same, top                              final      +5.8   0       +8.2   n/a       0     n/a
+``speed-half-rx``       odd half of the response word only         final      +27.7  0       +9.1   0         0     8217
+``speed-half``          the same, top; scan_en delay limit         final      +18.9  0       +7.7   1         0     67123
+``speed-frozen-rx``     outline of RTL freeze kept                 final      +24.0  0       +4.6   n/a       0     8196
+``speed-frozen``        the same, top                              final      +8.9   0       +7.2   n/a       0     67418
+``grade-1200-rx``       port clock buffer only where needed        final      +23.8  0       +1.9   0         0     8208
+``grade-1200``          the same, top                              final      +20.3  0       +7.9   1         0     67414
 ======================  =========================================  =========  =====  ======  =====  ========  ====  =====
+
+The ``speed-*`` and ``grade-1200`` rows are the layouts of release 1.5,
+both levels built and timed at 833 ps (record ``grade-1200``). Up to
+``speed-scanin`` the flow's final timing read the router's own extraction,
+and from ``speed-outline`` on it reads OpenROAD's, as sign-off does.
+``speed-scanin`` failed the partition's die-area goal at sign-off
+(15,276 um2 against 15,127 um2). ``speed-half`` built the partition 86.832
+um wide, under the goal but with a new outline and LEF, and
+``speed-frozen`` put the partition's registers over their clock window.
+Figures that are n/a were not kept, since the build folder was reused for
+the next run. ``grade-1200`` is the layout of the release.
 
 ``base-4305`` is the top built again from the sources that hold the 1.4
 function, with the partition's files unchanged from 1.3 (record
@@ -101,6 +127,6 @@ with the overflow of the 1.3 top's global route). The record of
 levels. The earlier ``release`` record is in the history of that file, at
 commit ``78299a4``. The layouts of the routed partition and
 top are in ``fdc_rx_routed.png`` and ``fdc_top_routed.png``, drawn from the
-levels of release 1.3 (``make build/LEVEL/final/LEVEL.png``), and the spare
-groups in ``fdc_rx_spares.png`` and ``fdc_top_spares.png``; the pictures of
-1.1 and 1.2 are in the history of those files.
+levels of release 1.5 (``make build/LEVEL/final/LEVEL.png``), and the spare
+groups in ``fdc_rx_spares.png`` and ``fdc_top_spares.png`` (release 1.3);
+the earlier pictures are in the history of those files.
