@@ -326,6 +326,11 @@ $(TOP)/pins.tcl: $(TOP)/outline.tcl flow/pins.py flow/pins/fdc_top.csv
 
 $(TOP)/floorplan.sha: $(TOP)/pins.tcl $(call views,fdc_rx)
 
+# The top's timing stages read the partition's timing views, which no
+# database holds, so their stamps take the views too. Without this a new
+# partition view left the top's placement on the old one.
+$(addprefix $(TOP)/,gplace.sha place.sha cts.sha groute.sha route.sha final.sha final_timing.sha abstract.sha sdc_view.sha): $(call views,fdc_rx)
+
 # Hand-off views
 # The constraints take the port budgets' reference pins from the built tree,
 # so the SDC of each mode is written from the routed level. The other views
