@@ -15,13 +15,13 @@ Every figure in the tables below comes from an OpenSTA session on one routed
 level at SS in functional mode, with the level's final netlist, its
 parasitics from OpenROAD's extraction of the final DEF (the extraction that
 sign-off runs), and the committed constraints read with ``CLK_PERIOD`` set
-to the grade, so that the partition's port budget is 333.2 ps at 833 ps.
-The top is timed with the partition's SS timing view. Depth counts the
-cells between the launching and capturing register or port, hold buffers
-included. The session is a scratch script of the review and is not a make
-target. "Before" is the next base's layout (commit ``96bca7e``, record
-``base-4305``), routed at 941 ps. "After" is the layout of this release
-(commit ``da3a536``), routed at 833 ps.
+to the grade, so that the partition's port budget is 333.2 ps at 833 ps. The
+top is timed with the partition's SS timing view. Depth counts the cells
+between the launching and capturing register or port, hold buffers included.
+The session is a scratch script, not a make target. "Before" is the next
+base's layout (commit ``96bca7e``, record ``base-4305``), routed at 941 ps.
+"After" is the layout of this release (commit ``da3a536``), routed at 833
+ps.
 
 ======================  ==========================  =====================  ======================
 Class                   Endpoints                   Before, 833 ps         After, 833 ps
