@@ -350,21 +350,21 @@ are judged at SS only. The budgets are the same at both grades.
 =======================================  ==========================  ===============  ===============
 Item                                     Budget                      SS               FF
 =======================================  ==========================  ===============  ===============
-Insertion to flops and macros on clk     at most 595 ps              409.8 ps         230.1 ps
-Insertion to flops on cfg_clk            at most 714 ps              418.6 ps         213.7 ps
-``fdc_rx`` clk pins                      200 +/- 10 ps               195.9 to         not judged
+Insertion to flops and macros on clk     at most 595 ps              410.8 ps         229.8 ps
+Insertion to flops on cfg_clk            at most 714 ps              406.0 ps         214.2 ps
+``fdc_rx`` clk pins                      200 +/- 10 ps               197.0 to         not judged
                                                                      197.8 ps
 Sinks inside ``fdc_rx``, after its       180 to 230 ps               200.6 to         not judged
 clk pin                                                              208.6 ps
-Top clk flops, mean                      about 420 ps (plan)         398.5 ps         206.1 ps
-Store SRAM clock pins, earliest          at most 30 ps before the    15.0 ps before   12.5 ps before
+Top clk flops, mean                      about 420 ps (plan)         388.4 ps         208.1 ps
+Store SRAM clock pins, earliest          at most 30 ps before the    13.5 ps before   8.4 ps before
                                          top clk flops' mean
-Flops on cfg_clk, farthest               within 30 ps of the top     20.1 ps after    7.5 ps after
+Flops on cfg_clk, farthest               within 30 ps of the top     17.7 ps after    6.1 ps after
                                          clk flops' mean
 Partition SRAM clock pins, earliest      not before the partition's  4.5 ps after     4.3 ps after
                                          earliest flop
 Skew in each partition                   at most 80 ps               8.0 ps           9.5 ps
-Skew over the whole block                at most 100 ps              35.2 ps          36.5 ps
+Skew over the whole block                at most 100 ps              35.9 ps          37.6 ps
 =======================================  ==========================  ===============  ===============
 
 The partition's own insertion moved in release 1.1: its flops came 200.1 to
@@ -417,9 +417,9 @@ SRAM power for IR, 128x64                  2.5 mW         2.83 mW
 Power goal, ``fdc_rx``                     30.0 mW        33.8 mW
 Power goal, ``fdc_top``                    200 mW         225.9 mW
 Power in the workload, ``fdc_rx``          29.25 mW       32.98 mW
-Power in the workload, ``fdc_top``         196.7 mW       221.8 mW
+Power in the workload, ``fdc_top``         196.6 mW       221.7 mW
 Static IR drop, worst rail, ``fdc_rx``     0.54%          0.61%
-Static IR drop, worst rail, ``fdc_top``    1.08%          1.22%
+Static IR drop, worst rail, ``fdc_top``    1.01%          1.14%
 =========================================  =============  =============
 
 The figures of the release 1.1 run, at 941 ps, were these:

@@ -1598,14 +1598,14 @@ Figure                             941 ps         833 ps
 =================================  =============  =============
 ``fdc_rx`` setup at SS             +131.9 ps      +23.9 ps
 ``fdc_rx`` hold at FF              +1.9 ps        +1.9 ps
-``fdc_top`` setup at SS            +151.3 ps      +43.3 ps
-``fdc_top`` hold                   +7.9 ps        +7.9 ps
+``fdc_top`` setup at SS            +128.8 ps      +20.8 ps
+``fdc_top`` hold                   +8.3 ps        +8.3 ps
 Flat setup at SS                   +127.5 ps      +19.5 ps
 Flat hold at FF                    +5.2 ps        +5.2 ps
 ``fdc_rx`` power, workload         29.25 mW       32.98 mW
-``fdc_top`` power, workload        196.71 mW      221.78 mW
+``fdc_top`` power, workload        196.65 mW      221.71 mW
 ``fdc_rx`` static IR drop          0.54%          0.61%
-``fdc_top`` static IR drop         1.08%          1.22%
+``fdc_top`` static IR drop         1.01%          1.14%
 =================================  =============  =============
 
 The partition's worst setup path at 833 ps is the multiply, from

@@ -36,13 +36,13 @@ Multiply                product_*                   -83.7 ps, 139, 24      +23.9
 Accumulate              accumulator_re, _im         -81.4 ps, 56, 25       +31.8 ps, 0, 25
 Partition inputs        rw_addr, rw_data, rw_valid  +90.0 ps, 0, 7         +131.6 ps, 0, 5
                         into the queue
-AXI read                axi_rdata                   +19.3 ps, 0, 12        +418.9 ps, 0, 3
-AXI write               staged offsets, weights     +9.8 ps, 0, 14         +208.5 ps, 0, 10
+AXI read                axi_rdata                   +19.3 ps, 0, 12        +405.5 ps, 0, 3
+AXI write               staged offsets, weights     +9.8 ps, 0, 14         +202.1 ps, 0, 11
                         and current slots
-Response pointer        u_rsp.pointer               -18.6 ps, 4, 8         +43.6 ps, 0, 7
-Crossbar read address   u_xbar.read_address         +13.0 ps, 0, 15        +62.8 ps, 0, 13
-Partition scan_out      top scan_out ports          +39.5 ps, 0, 2         +73.9 ps, 0, 3
-Store SRAM reads        from the store SRAMs        +359.5 ps, 0, 4        +369.3 ps, 0, 13
+Response pointer        u_rsp.pointer               -18.6 ps, 4, 8         +22.0 ps, 0, 9
+Crossbar read address   u_xbar.read_address         +13.0 ps, 0, 15        +99.6 ps, 0, 13
+Partition scan_out      top scan_out ports          +39.5 ps, 0, 2         +68.9 ps, 0, 3
+Store SRAM reads        from the store SRAMs        +359.5 ps, 0, 4        +373.3 ps, 0, 12
 ======================  ==========================  =====================  ======================
 
 The worst path of each retimed class after the retiming:
@@ -57,18 +57,18 @@ The worst path of each retimed class after the retiming:
   rows and the ones row.
 - Accumulate: ``product_re_re[1]`` to ``accumulator_re[26]``, the
   three-input add.
-- AXI: no path from an AXI port is worse than +460.8 ps. The worst write
+- AXI: no path from an AXI port is worse than +457.9 ps. The worst write
   path now starts at the store's beat counter, a clk register, and the
   read path at the response pointer.
-- Response pointer: rsp_valid to ``pointer[3]``, the handshake selecting
-  base or base + 1.
+- Response pointer: rsp_valid to ``pointer[7]``, the handshake selecting
+  base or base + 1, 9 cells deep with the port's input buffer.
 
 Before the retiming the partition failed at 246 endpoints (WNS -83.7 ps, TNS
 -11,283 ps) and the top at 4 (WNS -18.6 ps, TNS -59.1 ps). After it neither
 level has a failing endpoint at 833 ps: the partition's worst is +23.9 ps
-and the top's +43.6 ps in this session. At 941 ps the same layout has
-+131.9 ps in the partition and +151.6 ps at the top. The setup of the
-scan_in paths, left out of functional mode, reads -251.5 ps at 833 ps when
+and the top's +22.0 ps in this session. At 941 ps the same layout has
++131.9 ps in the partition and +130.0 ps at the top. The setup of the
+scan_in paths, left out of functional mode, reads -287.8 ps at 833 ps when
 it is timed. Those paths end only at scan inputs (floorplan and scan
 check), and shift mode times them.
 
@@ -148,32 +148,41 @@ rows say which).
     The buffer goes in only where the tree's mean arrival without it is
     under 216 ps on placement wires (commit ``da3a536``). Here it was
     218.8 ps, and the routed flops come 200.6 to 208.6 ps after the pin.
-    The flow reads +23.8 ps of setup and +1.9 ps of hold in the partition
-    and +20.3 ps and +7.9 ps at the top. This is the layout of the release.
+    The flow reads +23.8 ps of setup and +1.9 ps of hold in the partition.
+    The top of that incremental build (``grade-1200-stale`` in the runs
+    table) had been placed on the partition's earlier timing view, because
+    the top's placement stamps held the partition's LEF and not its Liberty
+    views. It was signed off with ``--record`` at +151.3 ps (941 ps) and
+    +43.3 ps (833 ps). The first release run built the top afresh, and it
+    was stopped in the top's sign-off, since that top has 22.5 ps less
+    setup at both grades, over the record check's 2% of the period. The top's stages now depend on the partition's
+    views (commit ``d95d5f7``), and the clean top reads +16.5 ps of setup
+    and +8.3 ps of hold in the flow. This is the layout of the release.
 
 Sign-off of the release layout
 ------------------------------
 
-The four configurations ran one at a time with ``signoff run
-signoff/NAME.toml --record``, on the build of
-commit ``da3a536`` (the last sign-off configuration change is commit
-``3273fdc``). Each wrote its figures to ``runs/signoff.csv``. Verdicts,
-as printed::
+The partition's two configurations ran with ``signoff run signoff/NAME.toml
+--record`` on the build of commit ``da3a536``, and the top's two on the
+clean top of commit ``d95d5f7`` (the partition's files are the same in
+both), after the first record of the top had come from a top placed on the
+partition's earlier view (section Layouts). Each run wrote its figures to
+``runs/signoff.csv``. Verdicts, as printed::
 
     SIGNOFF PASS fdc_rx: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS fdc_rx_1200: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS fdc_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
-    SIGNOFF PASS fdc_top_1200: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    SIGNOFF PASS fdc_top_1200: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
 
 ==================================  ============  ============  ============  ============
 Figure                              fdc_rx        fdc_rx_1200   fdc_top       fdc_top_1200
 ==================================  ============  ============  ============  ============
 Period of clk                       941 ps        833 ps        941 ps        833 ps
-Setup, SS                           +131.9 ps     +23.9 ps      +151.3 ps     +43.3 ps
-Hold, worst corner and mode         +1.9 ps       +1.9 ps       +7.9 ps       +7.9 ps
-Power, workload at TT               29.25 mW      32.98 mW      196.71 mW     221.78 mW
+Setup, SS                           +131.9 ps     +23.9 ps      +128.8 ps     +20.8 ps
+Hold, worst corner and mode         +1.9 ps       +1.9 ps       +8.3 ps       +8.3 ps
+Power, workload at TT               29.25 mW      32.98 mW      196.65 mW     221.71 mW
 Power goal                          30.0 mW       33.8 mW       200 mW        225.9 mW
-IR drop, worst rail                 0.54%         0.61%         1.08%         1.22%
+IR drop, worst rail                 0.54%         0.61%         1.01%         1.14%
 Die area                            15,126.3 um2  15,126.3 um2  82,801.7 um2  82,801.7 um2
 Mutants, all and control            96.7%, 95%    96.7%, 95%    100%, 100%    100%, 100%
 ==================================  ============  ============  ============  ============
@@ -198,7 +207,7 @@ typical-only views, so every figure here is an estimate.
 Level                  941 ps      goal        833 ps      goal
 =====================  ==========  ==========  ==========  ==========
 ``fdc_rx``             29.25 mW    30.0 mW     32.98 mW    33.8 mW
-``fdc_top`` with the   196.71 mW   200 mW      221.78 mW   225.9 mW
+``fdc_top`` with the   196.65 mW   200 mW      221.71 mW   225.9 mW
 four partitions
 =====================  ==========  ==========  ==========  ==========
 

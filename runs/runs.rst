@@ -36,7 +36,7 @@ Run                     Change                                     Stage      WN
 ``rx-gate-locked``      gates locked by their SRAM pins, LVT       final      n/a    n/a     n/a    0         0     n/a
 ``rx-power``            a buffer at the clk port                   final      +29.5  0       +5.9   0         0     8198
 ``release-1.1``         clean rebuild, --release of both levels    final      +80.7  0       +6.5   0         0     67328
-``eco-rx-cone``         ECO: whole cones copied, placed at means   final      -627   -2135    n/a    n/a       0     n/a
+``eco-rx-cone``         ECO: whole cones copied, placed at means   final      -627   -2135   n/a    n/a       0     n/a
 ``eco-rx-hold``         ECO: anchored places, 10 ps hold margin    final      n/a    -229    n/a    n/a       0     n/a
 ``eco-rx-reuse``        ECO: nets reused by value, hold margin 0   final      n/a    0       n/a    n/a       0     n/a
 ``eco-rx-margin``       ECO: hold margin -0.1 ps                   final      +34.0  0       +5.7   n/a       0     n/a
@@ -72,7 +72,9 @@ Run                     Change                                     Stage      WN
 ``speed-frozen-rx``     outline of RTL freeze kept                 final      +24.0  0       +4.6   n/a       0     8196
 ``speed-frozen``        the same, top                              final      +8.9   0       +7.2   n/a       0     67418
 ``grade-1200-rx``       port clock buffer only where needed        final      +23.8  0       +1.9   0         0     8208
-``grade-1200``          the same, top                              final      +20.3  0       +7.9   1         0     67414
+``grade-1200-stale``    top placed on the earlier partition view   final      +20.3  0       +7.9   1         0     67414
+``release-1.5-first``   release run, top 22.5 ps off its record    signoff    n/a    n/a     n/a    n/a       n/a   n/a
+``grade-1200``          the same, top, clean build                 final      +16.5  0       +8.3   3         0     67415
 ======================  =========================================  =========  =====  ======  =====  ========  ====  =====
 
 The ``speed-*`` and ``grade-1200`` rows are the layouts of release 1.5,
@@ -84,7 +86,15 @@ and from ``speed-outline`` on it reads OpenROAD's, as sign-off does.
 um wide, under the goal but with a new outline and LEF, and
 ``speed-frozen`` put the partition's registers over their clock window.
 Figures that are n/a were not kept, since the build folder was reused for
-the next run. ``grade-1200`` is the layout of the release.
+the next run. ``grade-1200-stale`` is the top of an incremental build whose
+global placement had run on the partition's earlier timing view. It was
+signed off with ``--record``, and the first release run
+(``release-1.5-first``) then built the top afresh, with 22.5 ps less setup
+than the recorded figure, over the record check's 2% of the period, so that
+run was stopped in the top's sign-off, after the partition's two PASS
+verdicts. The top's stages
+now depend on the partition's views. ``grade-1200-rx`` and ``grade-1200``
+are the layouts of the release.
 
 ``base-4305`` is the top built again from the sources that hold the 1.4
 function, with the partition's files unchanged from 1.3 (record

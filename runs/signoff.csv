@@ -26,28 +26,28 @@ fdc_rx_1200,synth_cells,14767
 fdc_rx_1200,timed_endpoints,11236
 fdc_rx_1200,wire_length_um,91919.2
 fdc_top,bench_block_cycles,512
-fdc_top,cell_area_um2,2323.34
+fdc_top,cell_area_um2,2323.48
 fdc_top,core_area_um2,10932.6
 fdc_top,die_area_um2,82801.7
 fdc_top,excepted_endpoints,20
 fdc_top,exceptions,2
-fdc_top,hold_slack_ns,0.007862
+fdc_top,hold_slack_ns,0.008344
 fdc_top,period_ns,0.941
-fdc_top,power_mw,196.709
-fdc_top,setup_slack_ns,0.151342
+fdc_top,power_mw,196.649
+fdc_top,setup_slack_ns,0.128753
 fdc_top,synth_cells,10315
 fdc_top,timed_endpoints,17550
-fdc_top,wire_length_um,207611
+fdc_top,wire_length_um,210302
 fdc_top_1200,bench_block_cycles,512
-fdc_top_1200,cell_area_um2,2323.34
+fdc_top_1200,cell_area_um2,2323.48
 fdc_top_1200,core_area_um2,10932.6
 fdc_top_1200,die_area_um2,82801.7
 fdc_top_1200,excepted_endpoints,20
 fdc_top_1200,exceptions,2
-fdc_top_1200,hold_slack_ns,0.007862
+fdc_top_1200,hold_slack_ns,0.008344
 fdc_top_1200,period_ns,0.833
-fdc_top_1200,power_mw,221.779
-fdc_top_1200,setup_slack_ns,0.043343
+fdc_top_1200,power_mw,221.711
+fdc_top_1200,setup_slack_ns,0.020753
 fdc_top_1200,synth_cells,10315
 fdc_top_1200,timed_endpoints,17550
-fdc_top_1200,wire_length_um,207611
+fdc_top_1200,wire_length_um,210302

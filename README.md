@@ -29,11 +29,10 @@ port shows are those of the next base, which the locked testbench fixes
 
 The release run is recorded in [runs/release-1.5.rst](runs/release-1.5.rst)
 once it has been made. Until then the figures below come from the sign-off
-of the sources at commit `3273fdc` (record
+of the sources at commit `d95d5f7` (record
 [runs/grade-1200.rst](runs/grade-1200.rst)): both levels built from RTL,
 then `signoff run signoff/NAME.toml --record` on the four configurations,
-each **SIGNOFF PASS** (`fdc_rx` and `fdc_rx_1200` 28 passed, `fdc_top` and
-`fdc_top_1200` 29 passed), and `make checks` with every check passing at
+each **SIGNOFF PASS** (28 or 29 passed), and `make checks` with every check passing at
 both grades.
 
 What changed since 1.4:
@@ -72,31 +71,31 @@ figures come from `make checks`, which runs them at each grade.
 
 | Target (specification) | Limit | 1.0625 GHz (941 ps) | 1.2 GHz (833 ps) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | slack at least 0 | fdc_rx +131.9 ps, top +151.3 ps (its own paths, the partitions by their views), flat +127.5 ps | fdc_rx +23.9 ps, top +43.3 ps, flat +19.5 ps | sign-off slack; flat timing check |
-| Hold at FF (and SS) | slack at least 0 | fdc_rx +1.9 ps, top +7.9 ps, flat +5.2 ps (SS flat +16.4 ps) | as at 941 ps | sign-off slack, both modes; flat timing check |
+| Core clock, setup at SS (0.63 V, 100 C) | slack at least 0 | fdc_rx +131.9 ps, top +128.8 ps (its own paths, the partitions by their views), flat +127.5 ps | fdc_rx +23.9 ps, top +20.8 ps, flat +19.5 ps | sign-off slack; flat timing check |
+| Hold at FF (and SS) | slack at least 0 | fdc_rx +1.9 ps, top +8.3 ps, flat +5.2 ps (SS flat +13.5 ps) | as at 941 ps | sign-off slack, both modes; flat timing check |
 | AXI4-Lite clock | divided from clk | cfg_clk 1,882 ps from the root gate, timed with clk | cfg_clk 1,666 ps | sign-off sdc and slack |
 | Scan shift | 200 MHz | shift mode timed at both corners; all 20 chains shift | as at 941 ps | sign-off slack, shift mode; scan shift check |
 | Uncertainty | setup 28 ps, hold 8 ps | as limited | as limited | sign-off sdc |
 | I/O delays | top 380, 470 and 940 ps; partition ports 40% of the period | as limited, partition 376.4 ps | as limited, partition 333.2 ps | sign-off sdc |
-| Insertion delay | 595 ps (714 ps on cfg_clk) | 409.8 ps on clk, 418.6 ps on cfg_clk (SS) | as at 941 ps | clock budget check |
+| Insertion delay | 595 ps (714 ps on cfg_clk) | 410.8 ps on clk, 406.0 ps on cfg_clk (SS) | as at 941 ps | clock budget check |
 | Skew in a partition | 80 ps | 8.0 ps (SS), 9.5 ps (FF) | as at 941 ps | clock budget check |
-| Skew flat | 100 ps | 35.2 ps (SS), 36.5 ps (FF) | as at 941 ps | flat timing and clock budget checks |
-| Partition clock pins | 200 +/- 10 ps | 195.9 to 197.8 ps (SS) | as at 941 ps | clock budget check |
+| Skew flat | 100 ps | 35.9 ps (SS), 37.6 ps (FF) | as at 941 ps | flat timing and clock budget checks |
+| Partition clock pins | 200 +/- 10 ps | 197.0 to 197.8 ps (SS) | as at 941 ps | clock budget check |
 | Partition flops after its clk pin | 180 to 230 ps | 200.6 to 208.6 ps (SS) | as at 941 ps | clock budget check |
 | Partition SRAM clock pins | not before the partition's earliest flop | 4.5 ps (SS) and 4.3 ps (FF) after it | as at 941 ps | clock budget check |
-| Hold buffers | under 10% of cell area | fdc_rx 2.1%, top 4.3% | as at 941 ps | cell mix check |
-| SLVT cells | at most 32% | fdc_rx 8.4%, top 1.4%, whole design 7.1% | as at 941 ps | cell mix check |
+| Hold buffers | under 10% of cell area | fdc_rx 2.1%, top 3.6% | as at 941 ps | cell mix check |
+| SLVT cells | at most 32% | fdc_rx 8.4%, top 2.3%, whole design 7.2% | as at 941 ps | cell mix check |
 | Top channels | at most 12 um | 9.504 and 9.936 um, 3.24 um north and south | as at 941 ps | floorplan check |
 | Partition utilization | 54% +/- 2% | 54.4% (cells, taps and SRAMs over the core) | as at 941 ps | floorplan check; sign-off |
 | Top outline | 2:1, long west edge on the transform block; goal at most 82,802 um2 | 203.472 x 406.944 um (82,801.7 um2), 475 pins on the west edge in order | as at 941 ps | floorplan check; sign-off goals |
 | Partition outline | wide ports on the crossbar edge, one abstract; goal at most 15,127 um2 | 87.264 x 173.34 um (15,126.3 um2), LEF byte for byte that of the next base and of 1.1 | as at 941 ps | floorplan check; sign-off goals |
 | Layers | partition M1 to M6, top M1 to M7 | no wire above M6 or M7 | as at 941 ps | floorplan check; sign-off routing |
-| Static IR drop | 3% per rail (1.5% + 1.5%) | fdc_rx 0.54%, top 1.08% with the partitions' power | fdc_rx 0.61%, top 1.22% | sign-off ir |
-| Power (workload, TT) | 941 ps: fdc_rx 30.0 mW, top 200 mW; 833 ps: fdc_rx 33.8 mW, top 225.9 mW | fdc_rx 29.25 mW, top 196.7 mW with the partitions | fdc_rx 32.98 mW, top 221.8 mW | sign-off power and goals |
+| Static IR drop | 3% per rail (1.5% + 1.5%) | fdc_rx 0.54%, top 1.01% with the partitions' power | fdc_rx 0.61%, top 1.14% | sign-off ir |
+| Power (workload, TT) | 941 ps: fdc_rx 30.0 mW, top 200 mW; 833 ps: fdc_rx 33.8 mW, top 225.9 mW | fdc_rx 29.25 mW, top 196.6 mW with the partitions | fdc_rx 32.98 mW, top 221.7 mW | sign-off power and goals |
 | Throughput | 512 cycles a block | 512 (`FIGURE block_cycles`) | 512 | sign-off bench, workload run |
 | Spare cells | 1.5% to 3% of standard cells, every group complete | fdc_rx 2.27% (24 groups), top 2.07% (21 groups) | as at 941 ps | floorplan and scan check |
-| Register to a complete group | at most 30 um (Manhattan) | fdc_rx 22.5 um (mean 8.4), top 27.9 um (mean 9.7); top registers to a spare flop of their clock 28.9 um (clk), 25.5 um (cfg_clk) | as at 941 ps | floorplan and scan check |
-| Revision field | on tie pairs; every read arc timed | 8'h05; all 8 read arcs timed on tie-high and tie-low at SS and FF, worst hold +104.4 ps at FF | as at 941 ps | `make revision-timing` |
+| Register to a complete group | at most 30 um (Manhattan) | fdc_rx 22.5 um (mean 8.4), top 24.5 um (mean 8.9); top registers to a spare flop of their clock 25.7 um (clk), 24.8 um (cfg_clk) | as at 941 ps | floorplan and scan check |
+| Revision field | on tie pairs; every read arc timed | 8'h05; all 8 read arcs timed on tie-high and tie-low at SS and FF, worst hold +107.6 ps at FF | as at 941 ps | `make revision-timing` |
 | Function | the locked testbench of the next base | every run passes at both grades | every run passes | sign-off bench of all four configurations |
 | Size | planned 15,300 cells a partition, 10,200 top | 14,767 synthesized (partition), 10,315 (top) | same netlists | sign-off size |
 
