@@ -27,13 +27,17 @@ port shows are those of the next base, which the locked testbench fixes
 (specification, section Release 1.5; record
 [runs/grade-1200.rst](runs/grade-1200.rst)).
 
-The release run is recorded in [runs/release-1.5.rst](runs/release-1.5.rst)
-once it has been made. Until then the figures below come from the sign-off
-of the sources at commit `d95d5f7` (record
-[runs/grade-1200.rst](runs/grade-1200.rst)): both levels built from RTL,
-then `signoff run signoff/NAME.toml --record` on the four configurations,
-each **SIGNOFF PASS** (28 or 29 passed), and `make checks` with every check passing at
-both grades.
+Release 1.5 is commit `e227565`. A fresh clone of it, with `build/` an
+empty link to a cache folder, ran `make signoff SIGNOFF_OPTIONS=--release`
+in 36 min 1 s: both levels from RTL to GDS with every view, then
+**SIGNOFF PASS** with `--release` for `fdc_rx` and `fdc_rx_1200` (29 passed
+each) and for `fdc_top` and `fdc_top_1200` (30 passed each), each record
+check 15 of 15, and every check of `make checks` passed, the flat timing and
+clock budget checks at both grades (record
+[runs/release-1.5.rst](runs/release-1.5.rst)). CI on a clean clone of the
+same commit with an empty HOME gave 19 passed, 0 failed in 10 min 31 s. The
+figures in this README are those of that run; later commits change only
+documents, records and the layout picture.
 
 What changed since 1.4:
 
@@ -64,7 +68,8 @@ What changed since 1.4:
 
 ## Targets against results
 
-Both grade columns judge the same layout of each level. Paths through the
+The figures come from the release run of `e227565`, and both grade columns
+judge the same layout of each level. Paths through the
 SRAMs, and the power and IR drop, rest on the SRAMs' typical-only views
 (derated by 10%) and are estimates. The flat timing and clock budget
 figures come from `make checks`, which runs them at each grade.
@@ -144,6 +149,7 @@ signoff` there (`SIGNOFF_OPTIONS=--release` repeats the release run).
 
 | Release | Commit | What `make signoff` builds there | Record |
 |---|---|---|---|
+| 1.5 | `e227565` | both levels, signed off at 941 ps and 833 ps (`fdc_rx`, `fdc_rx_1200`, `fdc_top`, `fdc_top_1200`) | [runs/release-1.5.rst](runs/release-1.5.rst) |
 | 1.4 | `2c18735` | the 1.3 base of both levels, then the 1.4 top by the metal-only ECO, and signs off `fdc_rx`, `fdc_top` and `fdc_top_eco` | [runs/release-1.4.rst](runs/release-1.4.rst) |
 | 1.3 | `78f5e12` | both levels | [runs/release-1.3.rst](runs/release-1.3.rst) |
 | 1.2 | `a8299bd` | the 1.1 base of both levels, then the functional ECO of both | [runs/release-1.2.rst](runs/release-1.2.rst) |
@@ -181,7 +187,7 @@ every register.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: what CI runs (8 min 45 s, 19 passed, 0 failed, on a clean clone of `97424dd` with an empty HOME, beside a layout build) |
+| `make ci` | The test command: what CI runs (10 min 31 s, 19 passed, 0 failed, on a clean clone of `e227565` with an empty HOME, beside the release run) |
 | `make views` | Both levels from RTL to GDS, with every hand-off view, the final timing of each mode and corner (`build/LEVEL/final/timing.rpt`) and the spares lists, under `build/` |
 | `make signoff` | Every view, then the sign-off command on `fdc_rx`, `fdc_rx_1200`, `fdc_top` and `fdc_top_1200`, and the project's own checks; `SIGNOFF_OPTIONS=--release` for a release |
 | `make checks` | The project's own checks on both levels, with the flat timing and clock budget checks at 941 ps and at 833 ps; `TOP_DIR=build/metal/fdc_top` judges the top of a metal-only change with `METAL_RTL` |
