@@ -155,8 +155,8 @@ aligned, and the low two address bits are ignored.
 ==========  ========  ======  ===================================================
 Address     Name      Access  Fields
 ==========  ========  ======  ===================================================
-0x000       ID        RO      32'h4644_4305. [31:8] 24'h46_4443, fixed. [7:0]
-                              revision field, 8'h05, which a metal-only change
+0x000       ID        RO      32'h4644_4306. [31:8] 24'h46_4443, fixed. [7:0]
+                              revision field, 8'h06, which a metal-only change
                               may set (see `Revision field`_). Parts of earlier
                               releases read other values, see `Earlier
                               releases`_.
@@ -168,8 +168,9 @@ Address     Name      Access  Fields
                               read returns the address of the next accepted
                               word.
 0x100+4i    LINK[i]   RW      [7:0] offset *d*, [13:8] weight *w*, [16] current
-                              slot *c* of the staging set, for *i* = 8 *r* + *t*
-                              from 0 to 31. Other bits read 0.
+                              slot *c*, [17] phase correction *e* of the staging
+                              set, for *i* = 8 *r* + *t* from 0 to 31. Other
+                              bits read 0 (see `Phase correction`_).
 ==========  ========  ======  ===================================================
 
 ======  ======  ===========================================================
@@ -289,6 +290,49 @@ The response tells you the outcome:
   2) before the next write can be accepted, so the LINK and COMMIT writes that
   follow get OKAY and apply to a later block.
 
+Phase correction
+----------------
+
+Bit 17 of LINK[i] is the link's phase correction bit *e*. It is staged,
+committed, withdrawn and read back exactly as the offset, weight and
+current slot are: a write takes effect in the staging set, a read returns
+the staged value, a COMMIT copies it into the active set at the next block
+start, and a withdraw leaves the active set unchanged. Its reset value is 0
+in both sets.
+
+A block read with *e* = 1 on link (*r*, *t*) negates the link's contribution
+when the link's phase bit is 1 (the specification, section Phase
+correction). The phase bit of block *m* is the parity of the offsets that
+blocks 0 to *m* - 1 were read with, where block 0 is the first block after
+the last core reset (`Spectrum input`_). The core updates it at every block
+start *S_m* from the offsets of the active set just before *S_m*. Each block
+is therefore read with one value of *e*, one offset and one phase bit a
+link, and the edges of `COMMIT and the block start`_ decide which set a
+block reads.
+
+For a link whose offset changes from *d_a* to *d_b* by a COMMIT with handshake
+*h*, and with *e* = 1 in both sets:
+
+=========================  ==============================  ======================
+COMMIT handshake *h*       Block *m* reads                 Phase bit of block
+                                                           *m* + 1
+=========================  ==============================  ======================
+*h* <= *a_m* + 1           *d_b*, phase bit of block *m*   phase of *m* XOR *d_b*
+                           from the offsets before *m*     bit 0
+*h* >= *a_m* + 2           *d_a*, phase bit of block *m*   phase of *m* XOR *d_a*
+                           from the offsets before *m*     bit 0
+=========================  ==============================  ======================
+
+A block whose start finds a COMMIT pending thus reads the committed *d* and
+*e* with a phase bit that the earlier blocks' offsets alone give. A
+withdrawn COMMIT changes nothing, and a refused withdraw leaves the set that
+the block start took.
+
+The phase bits are cleared by the core reset together with the active set,
+so block 0 after the reset has every phase bit 0, and the cfg reset keeps
+them. A staged *e* is cleared by a cfg reset like the rest of the staging
+set, and an active *e* is kept by it.
+
 Response address load
 ---------------------
 
@@ -328,7 +372,9 @@ spec\_ beats               dropped while rst_n is sampled 0, and a   not affecte
 Block count, buffer        cleared, next block is block 0            not affected
 Read sequencer, lanes      cleared, a block being read is cut off    not affected
 out\_ beats                see below                                 not affected
-Active link set            cleared to *d* = 0, *w* = 0, *c* = 0      kept, the core goes on computing
+Active link set            cleared to *d* = 0, *w* = 0, *c* = 0,     kept, the core goes on computing
+                           *e* = 0
+Phase bits                 cleared, block 0 has *phi* = 0            kept
 Staging set                kept                                      cleared to 0
 PENDING                    kept, see `Core reset`_                   cleared, a pending COMMIT is dropped
 Response pointer           cleared to 0                              kept
@@ -409,7 +455,7 @@ metal-only change can rewire, so a part of a later release made by changing
 metal alone reads its own value there, while ID[31:8] stays 24'h46_4443.
 Software tells releases apart by the whole word (`Earlier releases`_). A
 new base on every layer starts with the field on its tie pairs as built, and
-the present sources give 8'h05. A write to ID is answered with SLVERR, as for
+the present sources give 8'h06. A write to ID is answered with SLVERR, as for
 every read-only register, and changes nothing.
 
 Earlier releases
@@ -421,12 +467,15 @@ holds for them except those listed.
 =======  ==============  =====================================================
 Release  ID              Differences
 =======  ==============  =====================================================
-1.4      32'h4644_4304   none; a metal-only change of 1.3, in which bits 0
+1.5      32'h4644_4305   no phase correction: LINK bit 17 reads 0 and is
+                         ignored when written, and every link computes the
+                         required formula
+1.4      32'h4644_4304   no phase correction; a metal-only change of 1.3, in which bits 0
                          and 1 of the revision field moved to their tie-low
                          cell and bit 2 to its tie-high cell
-1.3      32'h4644_4303   no withdraw, see `Parts without the withdraw`_
-1.2      32'h4644_4302   no withdraw, see `Parts without the withdraw`_
-1.1      32'h4644_4301   no withdraw, and the bank queue rule of `Release 1.1
+1.3      32'h4644_4303   no phase correction and no withdraw, see `Parts without the withdraw`_
+1.2      32'h4644_4302   no phase correction and no withdraw, see `Parts without the withdraw`_
+1.1      32'h4644_4301   no phase correction, no withdraw, and the bank queue rule of `Release 1.1
                          parts`_
 =======  ==============  =====================================================
 
@@ -487,9 +536,9 @@ clk         in   1      core clock
 rst_n       in   1      piped core reset, registered once more inside
 xb_valid    in   1      one lane beat
 xb_slot     in   3      slot *s*
-xb_tx       in   3      transmitter *t* = 2 *p* + (*s* mod 2), so xb_tx[0]
-                        always equals xb_slot[0]; from release 1.5 the
-                        partition reads xb_tx[2:1] only
+xb_tx       in   2      [2:1], pair *p* of transmitter *t* = 2 *p* + (*s* mod 2)
+xb_negate   in   1      negate bit of the beat, *e* AND *phi* of link
+                        (*r*, *t*) for the beat's block
 xb_group    in   6      group *g*
 xb_weight   in   6      weight *w* of link (*r*, *t*)
 xb_cur      in   1      current slot *c* of link (*r*, *t*)
@@ -514,7 +563,9 @@ The xb\_ port registers take the beat of read cycle *c* at edge E3 =
 bank at the next edge (*a_m* + 8 + *c*), at address {xb_tx[2:1], xb_group},
 and keeps the word for the odd slot. A lane uses bits [47:0] of the word for an even *t* and [95:48]
 for an odd *t*, with S0 in the low and S1 in the high 24 bits of each half.
-The weight and current-slot bit are those of the beat.
+The weight and current-slot bit are those of the beat. When xb_negate is 1,
+the lanes add -H X for the beat's samples in place of H X. xb_negate may be
+1 at any slot, even or odd, and every lane of the beat takes it.
 
 Response words
 --------------

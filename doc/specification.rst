@@ -236,29 +236,96 @@ The accumulator is divided by 2048 with rounding half up (add 1024, shift
 right by 11) and then saturated to [-32768, 32767]. For example, acc = 1024
 gives 1, acc = -1024 gives 0 and acc = -1025 gives -1.
 
-The real part of the accumulator never exceeds 2^26 - 2^14 in magnitude,
-so before saturation Y.re lies in -32760 to 32760 and Y.im in -32752 to
-32768. Only the upper limit of Y.im is ever reached. When every interpolated
-response H and every sample is (-2048, -2048), each product is (0, 2^23), so
-acc.re = 0 and acc.im = 2^26, which rounds to 32768 and saturates to 32767.
-The RTL implements this one saturation and no other.
+Each term of the sum is H X or, on a link whose phase correction negates the
+block (section Phase correction), -H X. With H and X in [-2048, 2047] per
+component, a term's real part lies in [-(2^23 - 2^11), 2^23 - 2^11] and its
+imaginary part in [-2^23, 2^23]. The imaginary part reaches +2^23 only as
+H X with H = X = (-2048, -2048), and -2^23 only as -H X with the same values.
+Over eight terms the real part of the accumulator never exceeds
+2^26 - 2^14 in magnitude, so before saturation Y.re lies in -32760 to 32760,
+and the imaginary part lies in [-2^26, 2^26], so Y.im lies in -32768 to
+32768. Only the upper limit of Y.im is ever beyond the output range. When
+every interpolated response H and every sample is (-2048, -2048) and no
+term is negated, each product is (0, 2^23), so acc.re = 0 and acc.im = 2^26,
+which rounds to 32768 and saturates to 32767. With every term negated the
+same values give acc.im = -2^26, which rounds to -32768 exactly and needs no
+saturation. The RTL implements the one saturation and no other.
 
 Offsets and the block hop
 -------------------------
 
-The fabric implements the required formula, which shifts bins only. With the
-128-sample hop of the overlap-save blocks, a continuous frequency shift by *d*
-bins would multiply block *m* by exp(j pi *d* *m*). For an odd offset the
-fabric's output therefore matches a continuous shift in even blocks and is its
-negative in odd blocks. This is a property of the formula and is not corrected
-in hardware.
+The required formula shifts bins only. With the 128-sample hop of the
+overlap-save blocks, a continuous frequency shift by *d* bins multiplies
+block *m* by exp(j pi *d* *m*), which is (-1)^(*d* *m*). For an odd offset
+the formula's output therefore matches a continuous shift in even blocks and
+is its negative in odd blocks. Seen as a signal, the output then flips its
+sign every 128 samples, and a shifted tone splits into lines an odd number
+of bins on either side of the intended offset, with none at it.
+
+The formula is what every link computes by default. Software can correct
+each link on its own with the phase correction bit *e* of its LINK register
+(section Phase correction). A link with *e* = 1 departs from the required
+formula on purpose: its contribution to every block is that of a continuous
+shift, which is the formula's contribution or its negative.
+
+Phase correction
+----------------
+
+Each link has a phase bit *phi*, kept by the core beside the active set.
+Block *m* is the *m*-th block that the fabric receives after the last core
+reset, counted from 0 as the double buffer counts it (section Double
+buffer). For block *m* the phase bit of link (*r*, *t*) is the parity of the
+link's offsets over the blocks before it:
+
+.. math::
+
+   \varphi_{rt}(m) = \left( \sum_{j=0}^{m-1} d_{rt}(j) \right) \bmod 2
+
+where :math:`d_{rt}(j)` is the offset with which block *j* was read. Block
+*m* then uses
+
+.. math::
+
+   Y_r[k] = \mathrm{saturate}\left( \sum_{t=0}^{7} (-1)^{e_{rt} \varphi_{rt}(m)}
+            H_{rt}[k] \, X_t[(k - d_{rt}) \bmod 256] \right)
+
+with the rounding of section Rounding and saturation applied once to the
+whole sum. The correction bit :math:`e_{rt}` and the offset are those of the
+active set that block *m* reads. With *e* = 0 on every link, every output is
+exactly that of the required formula.
+
+The core keeps the rule with one bit a link:
+
+* A core reset clears every phase bit, together with the active set, so
+  block 0 after the reset has *phi* = 0.
+* At every block start *S_m* each phase bit takes its XOR with bit 0 of the
+  link's offset in the active set as it stood just before *S_m*, which is
+  the offset that block *m* - 1 was read with. A COMMIT that the same block
+  start applies changes the offset only from block *m* on, so it enters the
+  phase bits at the next block start.
+* A cfg reset does not change the phase bits or the active set.
+
+With a constant odd offset and *e* = 1 the fabric negates every odd block,
+which gives exactly the continuous shift. When a Doppler track steps the
+offset from one block to the next, the phase bit carries the parity of
+every earlier offset, so the phase of the shifted signal stays continuous
+across the step. A link whose offsets are all even never negates a block.
+The phase is counted in blocks received: a gap between blocks does not
+advance it, and after a core reset it starts again from block 0.
+
+Negation is exact for every sample. The lane multiplies by the sample
+through its radix-4 digits (section Lane stages), and a negated beat
+inverts the sign of every digit, so the product is exactly -H X for every
+sample, -2048 included, whose negation 2048 does not fit 12 bits but is a
+valid set of digits. No stage of the lane gets deeper, and the ranges of
+section Rounding and saturation cover the negated terms.
 
 
 Link registers
 ==============
 
-Each link has an offset *d* (8 bits), a weight *w* (6 bits) and a current-slot
-bit *c*. Software writes them over AXI4-Lite into a staging set. A write to
+Each link has an offset *d* (8 bits), a weight *w* (6 bits), a current-slot
+bit *c* and a phase correction bit *e*. Software writes them over AXI4-Lite into a staging set. A write to
 COMMIT sets the PENDING flag, and at the next block start the staging set is
 copied into the active set, before the block's first read address is formed.
 Every block is computed with one active set. The exact timing and the register
@@ -268,6 +335,11 @@ To advance a snapshot, you raise *w* to 63, then commit *c* flipped with
 *w* = 0. The channel-model generator then rewrites the other slot of each word
 while keeping the current one. Old and new words give the same H while *w*
 stays 0, so a block never mixes snapshots under one weight.
+
+To follow a Doppler track, you commit each new offset with *e* = 1 on the
+link. The phase bits follow the offsets that the blocks were read with, so
+a COMMIT can change *d* at any block start, and *e* can be set or cleared at
+any block start without a reset.
 
 
 Pipeline across the boundary
@@ -288,9 +360,16 @@ E3     lane input register (xb\_ port)        inside fdc_rx port edge   *a_m* + 
 =====  =====================================  ========================  ===============
 
 The offset, weight, current-slot bit and transmitter of each beat travel with
-the data through the same stages. The SRAM's clock to read data is 218 ps in
-the typical view and 240 ps with the 10% derate, with 50 ps setup and hold at
-its inputs.
+the data through the same stages. The beat's negate bit, the phase
+correction bit of its link ANDed with the link's phase bit, is formed at E-1
+from the active set and the phase bits of the beat's own block, in the
+register that takes the read address's buffer bit, and travels with the
+beat to the partition's xb_negate port. A block start changes the phase
+bits and may load a new active set at the edge at which E-1 takes the last
+beat of the block before, so the last beats of a block and the first beats
+of the next each take their own block's bit. The SRAM's clock to read data
+is 218 ps in the typical view and 240 ps with the 10% derate, with 50 ps
+setup and hold at its inputs.
 
 
 Clocks, resets and modes
@@ -333,6 +412,11 @@ every edge, enabled or not, and a store SRAM reads in about half of the cycles
 and writes in one of 16. The gated clocks stay clk: they add no clock and no
 crossing. The layout flow sizes the gates for the SRAM clock pins and hangs
 them on the register tree (see Clock tree under Sizes and margins).
+
+Each response SRAM is clocked through a clock gate in its wrapper in the
+same way. In functional mode its clock pin rises exactly at the edges at
+which its bank reads it or writes a word into it, and at no other edge.
+Its chip enable is high at exactly those edges.
 
 Resets
 ------
@@ -1615,3 +1699,55 @@ the rw_data inputs into the queue entries under the 0 ps minimum port
 budget; across the boundary, in the flat design, the same paths keep more.
 The partition's tree has 2,624 registers and no port buffer, and its flops
 come 200.6 to 208.6 ps after the clk pin at SS.
+
+
+Release 1.6
+===========
+
+Release 1.6 adds the phase correction of the link registers (section Phase
+correction), so that software can make a link's contribution follow a
+continuous frequency shift by setting one bit. The ID reads 32'h4644_4306,
+with the revision field 8'h06 on its tie pairs as built. Both levels are a
+new base on every layer, laid out once at 833 ps and signed off at both
+grades as in release 1.5, with the same targets (section Release 1.5,
+Targets).
+
+With *e* = 0 on every link, which is the reset value, every output equals
+that of release 1.5, and so does every edge that a port shows: ``T_RX``,
+``T_OUT``, ``OUT_TAIL``, the COMMIT and block-start edges, ``T_AXI_ON`` and
+512 cycles a block. Parts of earlier releases read bit 17 of LINK as 0 and
+ignore it when written (interface description, section Earlier releases).
+
+Changes by unit
+---------------
+
+=========  ===========================================================
+Module     Change
+=========  ===========================================================
+fdc_cfg    bit 17 of each LINK register, staged, read back, cleared by
+           the cfg reset; ID 32'h4644_4306
+fdc_xbar   the active set's correction bits, a phase bit a link, and
+           the negate bit of each receiver's beat, formed at E-1 and
+           carried through E0 to E2 to the xb_negate port
+fdc_rx     the xb_negate port register and two delay registers beside the
+           samples' to the lanes' recode stage
+fdc_lane   the sign of every radix-4 digit inverted when the beat's negate
+           bit is 1
+=========  ===========================================================
+
+The core adds 32 correction bits to the active set, 32 phase bits, and a
+negate bit at each of the four crossbar stages of each receiver. A
+partition adds three flops. The negate bit reaches the recode stage one
+XOR ahead of each digit's sign register, so no stage gets deeper.
+
+Partition pin
+-------------
+
+The negate bit enters each partition on the pin that carried xb_tx[0]. That
+bit always equalled xb_slot[0], and no partition had read it since release
+1.5. The pin is renamed xb_negate, because it now carries the beat's
+negate bit, and stays where xb_tx[0] was. xb_tx keeps its bits [2:1], the
+pair, under their old names. The partition's abstract therefore differs
+from that of release 1.5 only in that pin's name, and its outline, its
+other pins and its die-area goal are unchanged.
+
