@@ -30,6 +30,7 @@ module fdc_cfg (
   output logic [31:0][7:0] staged_offset,
   output logic [31:0][5:0] staged_weight,
   output logic [31:0]      staged_current,
+  output logic [31:0]      staged_correct,
   output logic             load_request,
   output logic [11:0]      load_address,
   input  logic             load_done,
@@ -38,7 +39,7 @@ module fdc_cfg (
 
   // The ID's upper three bytes; its low byte is the revision field.
   localparam logic [23:0] IDENTITY = 24'h46_4443;
-  localparam logic [7:0] REVISION = 8'h05;
+  localparam logic [7:0] REVISION = 8'h06;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
@@ -47,6 +48,7 @@ module fdc_cfg (
   logic [11:2] write_address;
   logic [13:0] write_data;
   logic        write_current;
+  logic        write_correct;
   logic [3:0]  write_strobe;
   logic [11:2] read_address;
   logic        write_link;
@@ -82,6 +84,7 @@ module fdc_cfg (
     write_address <= axi_awaddr[11:2];
     write_data <= axi_wdata[13:0];
     write_current <= axi_wdata[16];
+    write_correct <= axi_wdata[17];
     write_strobe <= axi_wstrb;
     read_address <= axi_araddr[11:2];
   end
@@ -142,10 +145,12 @@ module fdc_cfg (
       staged_offset <= '0;
       staged_weight <= '0;
       staged_current <= '0;
+      staged_correct <= '0;
     end else if (write_staged) begin
       staged_offset[write_address[6:2]] <= write_data[7:0];
       staged_weight[write_address[6:2]] <= write_data[13:8];
       staged_current[write_address[6:2]] <= write_current;
+      staged_correct[write_address[6:2]] <= write_correct;
     end
   end
 
@@ -170,7 +175,7 @@ module fdc_cfg (
     read_word = '0;
     read_response = OKAY;
     if (read_link) begin
-      read_word = {15'd0, staged_current[read_address[6:2]], 2'd0, staged_weight[read_address[6:2]], staged_offset[read_address[6:2]]};
+      read_word = {14'd0, staged_correct[read_address[6:2]], staged_current[read_address[6:2]], 2'd0, staged_weight[read_address[6:2]], staged_offset[read_address[6:2]]};
     end else begin
       case (read_address[11:2])
         10'd0: read_word = {IDENTITY, revision};

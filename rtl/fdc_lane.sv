@@ -6,6 +6,7 @@ module fdc_lane (
   input  logic        current_slot,
   input  logic [5:0]  weight,
   input  logic [23:0] sample,
+  input  logic        negate,
   input  logic        start,
   output logic [31:0] bin
 );
@@ -62,12 +63,13 @@ module fdc_lane (
 
   // Recode the sample one stage ahead
   // Each radix-4 digit (sign, one, two) selects a partial product of the
-  // response, so the multiplier has six rows instead of twelve.
-  function automatic logic [5:0][2:0] recode(input logic [11:0] value);
+  // response, so the multiplier has six rows instead of twelve. A negated
+  // beat inverts every digit's sign, which gives exactly -X, also for -2048.
+  function automatic logic [5:0][2:0] recode(input logic [11:0] value, input logic invert);
     logic [12:0] bits;
     bits = {value, 1'b0};
     for (int digit = 0; digit < 6; digit++) begin
-      recode[digit][2] = bits[2 * digit + 2];
+      recode[digit][2] = bits[2 * digit + 2] ^ invert;
       recode[digit][1] = bits[2 * digit + 1] ^ bits[2 * digit];
       recode[digit][0] = (bits[2 * digit + 2] & ~bits[2 * digit + 1] & ~bits[2 * digit])
                        | (~bits[2 * digit + 2] & bits[2 * digit + 1] & bits[2 * digit]);
@@ -75,8 +77,8 @@ module fdc_lane (
   endfunction
 
   always_ff @(posedge clk) begin
-    digits_re <= recode(sample[23:12]);
-    digits_im <= recode(sample[11:0]);
+    digits_re <= recode(sample[23:12], negate);
+    digits_im <= recode(sample[11:0], negate);
   end
 
   // Multiply by the transmitter sample

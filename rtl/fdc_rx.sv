@@ -7,10 +7,11 @@ module fdc_rx #(
   input  logic        rst_n,
   input  logic        xb_valid,
   input  logic [2:0]  xb_slot,
-  input  logic [2:0]  xb_tx,
+  input  logic [2:1]  xb_tx,
   input  logic [5:0]  xb_group,
   input  logic [5:0]  xb_weight,
   input  logic        xb_cur,
+  input  logic        xb_negate,
   input  logic [95:0] xb_bin,
   input  logic        rw_valid,
   input  logic [9:0]  rw_addr,
@@ -28,10 +29,11 @@ module fdc_rx #(
   logic                   rst_q3;
   logic                   xb_valid_q;
   logic [2:0]             xb_slot_q;
-  logic [2:0]             xb_tx_q;
+  logic [2:1]             xb_tx_q;
   logic [5:0]             xb_group_q;
   logic [5:0]             xb_weight_q;
   logic                   xb_cur_q;
+  logic                   xb_negate_q;
   logic [24*LANES-1:0]    xb_bin_q;
   logic                   bank_read;
   logic [7:0]             bank_address;
@@ -39,6 +41,8 @@ module fdc_rx #(
   logic [5:0]             weight_d1;
   logic [24*LANES-1:0]    samples_d1;
   logic [24*LANES-1:0]    samples_d2;
+  logic                   negate_d1;
+  logic                   negate_d2;
   logic                   start_d1;
   logic                   start_d2;
   logic                   start_d3;
@@ -73,6 +77,7 @@ module fdc_rx #(
     xb_group_q <= xb_group;
     xb_weight_q <= xb_weight;
     xb_cur_q <= xb_cur;
+    xb_negate_q <= xb_negate;
     xb_bin_q <= xb_bin[24*LANES-1:0];
   end
 
@@ -87,6 +92,8 @@ module fdc_rx #(
     weight_d1 <= xb_weight_q;
     samples_d1 <= xb_bin_q;
     samples_d2 <= samples_d1;
+    negate_d1 <= xb_negate_q;
+    negate_d2 <= negate_d1;
   end
 
   // Mark the first and last slot of a group
@@ -138,6 +145,7 @@ module fdc_rx #(
       .current_slot    (current_d1),
       .weight          (weight_d1),
       .sample          (samples_d2[24*lane +: 24]),
+      .negate          (negate_d2),
       .start           (start_d3),
       .bin             (lane_bins[lane])
     );

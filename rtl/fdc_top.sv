@@ -50,6 +50,7 @@ module fdc_top (
   logic [31:0][7:0]  staged_offset;
   logic [31:0][5:0]  staged_weight;
   logic [31:0]       staged_current;
+  logic [31:0]       staged_correct;
   logic              load_request;
   logic [11:0]       load_address;
   logic              load_done;
@@ -61,10 +62,11 @@ module fdc_top (
   logic [15:0][47:0] read_data;
   logic [3:0]        xb_valid;
   logic [3:0][2:0]   xb_slot;
-  logic [3:0][2:0]   xb_tx;
+  logic [3:0][2:1]   xb_tx;
   logic [3:0][5:0]   xb_group;
   logic [3:0][5:0]   xb_weight;
   logic [3:0]        xb_cur;
+  logic [3:0]        xb_negate;
   logic [3:0][95:0]  xb_bin;
   logic [3:0]        rw_valid;
   logic [3:0][9:0]   rw_addr;
@@ -118,6 +120,7 @@ module fdc_top (
     .staged_offset(staged_offset),
     .staged_weight(staged_weight),
     .staged_current(staged_current),
+    .staged_correct(staged_correct),
     .load_request(load_request),
     .load_address(load_address),
     .load_done(load_done),
@@ -148,6 +151,7 @@ module fdc_top (
     .staged_offset(staged_offset),
     .staged_weight(staged_weight),
     .staged_current(staged_current),
+    .staged_correct(staged_correct),
     .commit_load(commit_load),
     .read_enable(read_enable),
     .read_address(read_address),
@@ -158,6 +162,7 @@ module fdc_top (
     .xb_group(xb_group),
     .xb_weight(xb_weight),
     .xb_cur(xb_cur),
+    .xb_negate(xb_negate),
     .xb_bin(xb_bin)
   );
 
@@ -190,6 +195,7 @@ module fdc_top (
     .xb_group(xb_group[0]),
     .xb_weight(xb_weight[0]),
     .xb_cur(xb_cur[0]),
+    .xb_negate(xb_negate[0]),
     .xb_bin(xb_bin[0]),
     .rw_valid(rw_valid[0]),
     .rw_addr(rw_addr[0]),
@@ -211,6 +217,7 @@ module fdc_top (
     .xb_group(xb_group[1]),
     .xb_weight(xb_weight[1]),
     .xb_cur(xb_cur[1]),
+    .xb_negate(xb_negate[1]),
     .xb_bin(xb_bin[1]),
     .rw_valid(rw_valid[1]),
     .rw_addr(rw_addr[1]),
@@ -232,6 +239,7 @@ module fdc_top (
     .xb_group(xb_group[2]),
     .xb_weight(xb_weight[2]),
     .xb_cur(xb_cur[2]),
+    .xb_negate(xb_negate[2]),
     .xb_bin(xb_bin[2]),
     .rw_valid(rw_valid[2]),
     .rw_addr(rw_addr[2]),
@@ -253,6 +261,7 @@ module fdc_top (
     .xb_group(xb_group[3]),
     .xb_weight(xb_weight[3]),
     .xb_cur(xb_cur[3]),
+    .xb_negate(xb_negate[3]),
     .xb_bin(xb_bin[3]),
     .rw_valid(rw_valid[3]),
     .rw_addr(rw_addr[3]),

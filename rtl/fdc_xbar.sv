@@ -9,22 +9,27 @@ module fdc_xbar (
   input  logic [31:0][7:0]  staged_offset,
   input  logic [31:0][5:0]  staged_weight,
   input  logic [31:0]       staged_current,
+  input  logic [31:0]       staged_correct,
   output logic              commit_load,
   output logic              read_enable,
   output logic [15:0][6:0]  read_address,
   input  logic [15:0][47:0] read_data,
   output logic [3:0]        xb_valid,
   output logic [3:0][2:0]   xb_slot,
-  output logic [3:0][2:0]   xb_tx,
+  output logic [3:0][2:1]   xb_tx,
   output logic [3:0][5:0]   xb_group,
   output logic [3:0][5:0]   xb_weight,
   output logic [3:0]        xb_cur,
+  output logic [3:0]        xb_negate,
   output logic [3:0][95:0]  xb_bin
 );
 
   logic [31:0][7:0]  offset;
   logic [31:0][5:0]  weight;
   logic [31:0]       current;
+  logic [31:0]       correct;
+  logic [31:0]       phase;
+  logic [31:0]       offset_parity;
   logic              reading;
   logic [8:0]        cycle;
   logic [7:0]        slot_select;
@@ -32,6 +37,7 @@ module fdc_xbar (
   logic [3:0][1:0]   receiver_shift;
   logic [3:0][5:0]   receiver_weight;
   logic [3:0]        receiver_current;
+  logic [3:0]        receiver_negate;
   logic [15:0][2:0]  bank_sum;
   logic [15:0][5:0]  row;
   logic [2:0]        slot_a;
@@ -39,18 +45,21 @@ module fdc_xbar (
   logic [3:0][1:0]   shift_a;
   logic [3:0][5:0]   weight_a;
   logic [3:0]        current_a;
+  logic [3:0]        negate_a;
   logic              valid_b;
   logic [2:0]        slot_b;
   logic [5:0]        group_b;
   logic [3:0][1:0]   shift_b;
   logic [3:0][5:0]   weight_b;
   logic [3:0]        current_b;
+  logic [3:0]        negate_b;
   logic              valid_c;
   logic [2:0]        slot_c;
   logic [5:0]        group_c;
   logic [3:0][1:0]   shift_c;
   logic [3:0][5:0]   weight_c;
   logic [3:0]        current_c;
+  logic [3:0]        negate_c;
   logic [15:0][23:0] half;
   logic [3:0][1:0]   pair_c;
   logic [3:0][3:0][3:0] source;
@@ -63,10 +72,29 @@ module fdc_xbar (
       offset <= '0;
       weight <= '0;
       current <= '0;
+      correct <= '0;
     end else if (commit_load) begin
       offset <= staged_offset;
       weight <= staged_weight;
       current <= staged_current;
+      correct <= staged_correct;
+    end
+  end
+
+  // Phase bits
+  // Each block start adds the parity of the offsets that the block before
+  // was read with, so the XOR takes the active set before the load.
+  always_comb begin
+    for (int link = 0; link < 32; link++) begin
+      offset_parity[link] = offset[link][0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= '0;
+    end else if (block_start) begin
+      phase <= phase ^ offset_parity;
     end
   end
 
@@ -92,17 +120,22 @@ module fdc_xbar (
   end
 
   // Receiver r reads pair (r + s div 2) mod 4 and transmitter 2 * pair + s mod 2.
+  // The negate bit is selected here, where the beat's block is fixed, since
+  // a block start changes the phase bits while the last beats of the block
+  // before are still in the later stages.
   always_comb begin
     for (int index = 0; index < 4; index++) begin
       pair_offset[index] = '0;
       receiver_shift[index] = '0;
       receiver_weight[index] = '0;
       receiver_current[index] = 1'b0;
+      receiver_negate[index] = 1'b0;
       for (int slot = 0; slot < 8; slot++) begin
         pair_offset[index] |= slot_select[slot] ? offset[8 * ((index - slot / 2) & 3) + 2 * index + slot % 2] : '0;
         receiver_shift[index] |= slot_select[slot] ? offset[8 * index + 2 * ((index + slot / 2) & 3) + slot % 2][1:0] : '0;
         receiver_weight[index] |= slot_select[slot] ? weight[8 * index + 2 * ((index + slot / 2) & 3) + slot % 2] : '0;
         receiver_current[index] |= slot_select[slot] & current[8 * index + 2 * ((index + slot / 2) & 3) + slot % 2];
+        receiver_negate[index] |= slot_select[slot] & correct[8 * index + 2 * ((index + slot / 2) & 3) + slot % 2] & phase[8 * index + 2 * ((index + slot / 2) & 3) + slot % 2];
       end
     end
   end
@@ -137,6 +170,7 @@ module fdc_xbar (
     shift_a <= receiver_shift;
     weight_a <= receiver_weight;
     current_a <= receiver_current;
+    negate_a <= receiver_negate;
   end
 
   // follow the SRAM read, E0
@@ -154,6 +188,7 @@ module fdc_xbar (
     shift_b <= shift_a;
     weight_b <= weight_a;
     current_b <= current_a;
+    negate_b <= negate_a;
   end
 
   // tx half select, E1
@@ -174,6 +209,7 @@ module fdc_xbar (
     shift_c <= shift_b;
     weight_c <= weight_b;
     current_c <= current_b;
+    negate_c <= negate_b;
   end
 
   // Lane l of receiver r takes bank (l - d) mod 4 of its pair.
@@ -198,10 +234,11 @@ module fdc_xbar (
   always_ff @(posedge clk) begin
     for (int index = 0; index < 4; index++) begin
       xb_slot[index] <= slot_c;
-      xb_tx[index] <= {pair_c[index], slot_c[0]};
+      xb_tx[index] <= pair_c[index];
       xb_group[index] <= group_c;
       xb_weight[index] <= weight_c[index];
       xb_cur[index] <= current_c[index];
+      xb_negate[index] <= negate_c[index];
       for (int lane = 0; lane < 4; lane++) begin
         xb_bin[index][24 * lane +: 24] <= half[source[index][lane]];
       end
