@@ -36,9 +36,9 @@ WIDTHS = {"SDFHx1": 25, "NAND2x1": 6, "NOR2x1": 6, "AOI22x1": 10, "OAI22x1": 10,
 KEY_REGISTERS = {
     # bank queues and lane control
     "fdc_rx": r"^(g_lane\[\d+\]\.u_bank\.(head|tail|occupancy|read_pending|queued_address)"
-              r"|pending|start_d\d|finish_d\d|odd_d\d|rw_ready|rst_q\d|xb_(valid|slot|tx|cur)_q)",
+              r"|pending|start_d\d|finish_d\d|negate_d\d|rw_ready|rst_q\d|xb_(valid|slot|tx|cur|negate)_q)",
     # crossbar control, AXI registers, response pointer and store control
-    "fdc_top": r"^(u_xbar\.(cycle|slot_select|xb_valid|xb_slot|xb_tx|xb_cur|current_|slot_|group_|shift_)"
+    "fdc_top": r"^(u_xbar\.(cycle|slot_select|phase|xb_valid|xb_slot|xb_tx|xb_cur|xb_negate|current_|negate_|slot_|group_|shift_)"
                r"|u_cfg\.|u_rsp\.(pointer|rw_valid|word_address)|u_store\.(beat|write_enable|write_address))",
 }
 

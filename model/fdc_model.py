@@ -256,25 +256,53 @@ def check_accumulator(acc):
 # Link registers
 
 class LinkSet:
-    """Offset d, weight w and current slot c of the 32 links, indexed [r][t]."""
+    """Offset d, weight w, current slot c and phase correction e of the 32 links, indexed [r][t]."""
 
-    def __init__(self, offsets=None, weights=None, current=None):
+    def __init__(self, offsets=None, weights=None, current=None, correct=None):
         zero = [[0] * TRANSMITTERS for _ in range(RECEIVERS)]
         self.offsets = offsets or [row[:] for row in zero]
         self.weights = weights or [row[:] for row in zero]
         self.current = current or [row[:] for row in zero]
+        self.correct = correct or [row[:] for row in zero]
+
+    def copy(self):
+        return LinkSet([row[:] for row in self.offsets], [row[:] for row in self.weights],
+                       [row[:] for row in self.current], [row[:] for row in self.correct])
 
     def register(self, receiver, transmitter):
         """Return the LINK[i] register value, i = 8r + t."""
         return (self.offsets[receiver][transmitter]
                 | (self.weights[receiver][transmitter] << 8)
-                | (self.current[receiver][transmitter] << 16))
+                | (self.current[receiver][transmitter] << 16)
+                | (self.correct[receiver][transmitter] << 17))
+
+
+# Phase correction
+
+def zero_phase():
+    return [[0] * TRANSMITTERS for _ in range(RECEIVERS)]
+
+
+def next_phase(phase, links):
+    """Return the phase bits after a block read with links: XOR with each offset's bit 0."""
+    return [[phase[receiver][transmitter] ^ (links.offsets[receiver][transmitter] & 1)
+             for transmitter in range(TRANSMITTERS)] for receiver in range(RECEIVERS)]
+
+
+def link_sign(links, phase, receiver, transmitter):
+    """Return -1 where the link's correction bit and phase bit are both 1, else 1."""
+    if phase is not None and links.correct[receiver][transmitter] and phase[receiver][transmitter]:
+        return -1
+    return 1
 
 
 # Direct formula
 
-def compute_direct(spectra, links, table):
-    """Return Y[r][k] = round_saturate(sum over t of H_rt[k] * X_t[(k - d_rt) mod 256])."""
+def compute_direct(spectra, links, table, phase=None):
+    """Return Y[r][k] = round_saturate(sum over t of s_rt H_rt[k] * X_t[(k - d_rt) mod 256]).
+
+    s_rt is -1 where the link's correction bit and its phase bit are 1, else 1.
+    """
     result = []
     for receiver in range(RECEIVERS):
         row = []
@@ -290,8 +318,9 @@ def compute_direct(spectra, links, table):
                 offset = links.offsets[receiver][transmitter]
                 sample = spectra[transmitter][(bin_index - offset) % BINS]
                 product = complex_multiply(response, sample)
-                acc[0] += product[0]
-                acc[1] += product[1]
+                sign = link_sign(links, phase, receiver, transmitter)
+                acc[0] += sign * product[0]
+                acc[1] += sign * product[1]
             check_accumulator(acc)
             row.append((round_saturate(acc[0]), round_saturate(acc[1])))
         result.append(row)
@@ -309,7 +338,7 @@ class ReadLog:
         self.word_reads = {}
 
 
-def compute_scheduled(store, buffer, links, banks, log=None):
+def compute_scheduled(store, buffer, links, banks, log=None, phase=None):
     """Walk the 512-cycle schedule and return Y[r][k] as the lanes produce it."""
     result = [[None] * BINS for _ in range(RECEIVERS)]
     acc = [[[0, 0] for _ in range(LANES)] for _ in range(RECEIVERS)]
@@ -347,7 +376,11 @@ def compute_scheduled(store, buffer, links, banks, log=None):
                 s1 = unpack_sample(field(word, 2 * half + 1))
                 response = link_response(s0, s1, links.current[receiver][transmitter],
                                          links.weights[receiver][transmitter])
-                product = complex_multiply(response, lane_samples[receiver][lane])
+                # A negated beat inverts the sample's digit signs, so the product is -H X
+                sample = lane_samples[receiver][lane]
+                if link_sign(links, phase, receiver, transmitter) < 0:
+                    sample = (-sample[0], -sample[1])
+                product = complex_multiply(response, sample)
                 if slot == 0:
                     acc[receiver][lane] = [0, 0]
                 acc[receiver][lane][0] += product[0]
@@ -391,6 +424,7 @@ class Fabric:
         self.table = [0] * (RECEIVERS * PAIRS * BINS)
         self.staging = LinkSet()
         self.active = LinkSet()
+        self.phase = zero_phase()
         self.pending = False
         self.block_count = 0
 
@@ -407,8 +441,9 @@ class Fabric:
         return dropped
 
     def core_reset(self):
-        """Clear the active set and the block count, keep staging, PENDING and SRAMs."""
+        """Clear the active set, the phase bits and the block count, keep staging, PENDING and SRAMs."""
         self.active = LinkSet()
+        self.phase = zero_phase()
         self.block_count = 0
 
     def cfg_reset(self):
@@ -416,15 +451,19 @@ class Fabric:
         self.pending = False
 
     def block(self, beats):
-        """Store one block of 512 beats and return its 256 out beats."""
+        """Store one block of 512 beats and return its 256 out beats.
+
+        The block start takes the phase bits from the active set before the
+        COMMIT's load, then loads the staging set if a COMMIT is pending.
+        """
+        self.phase = next_phase(self.phase, self.active)
         if self.pending:
-            self.active = LinkSet([row[:] for row in self.staging.offsets],
-                                  [row[:] for row in self.staging.weights],
-                                  [row[:] for row in self.staging.current])
+            self.active = self.staging.copy()
             self.pending = False
         buffer = self.block_count % 2
         self.store.write_block(beats, buffer)
-        result = compute_scheduled(self.store, buffer, self.active, response_banks(self.table))
+        result = compute_scheduled(self.store, buffer, self.active, response_banks(self.table),
+                                   phase=self.phase)
         self.block_count += 1
         return out_beats(result)
 

@@ -241,6 +241,168 @@ def test_odd_offset_sign():
         assert signs == ([1, -1] if odd else [1, 1])
 
 
+
+class LoadedParityFabric(fdc.Fabric):
+    """A wrong fabric whose phase bits take the offsets that the block start loads."""
+
+    def block(self, beats):
+        if self.pending:
+            self.active = self.staging.copy()
+            self.pending = False
+        self.phase = fdc.next_phase(self.phase, self.active)
+        self.pending = False
+        buffer = self.block_count % 2
+        self.store.write_block(beats, buffer)
+        result = fdc.compute_scheduled(self.store, buffer, self.active, fdc.response_banks(self.table),
+                                       phase=self.phase)
+        self.block_count += 1
+        return fdc.out_beats(result)
+
+
+def continuous_signs(offsets, correct, fabric_class=fdc.Fabric):
+    """Run link (0, 0) through a Fabric over len(offsets) blocks, block m read with offsets[m].
+
+    The reference is a continuous shift whose frequency is offsets[m] over
+    block m's window and whose phase at the window's start carries on from
+    the block before, pi d over each 128-sample hop. Return the sign of each
+    block's output against that reference.
+    """
+    generator = numpy.random.default_rng(7)
+    fabric = fabric_class()
+    snapshots = [[[((0, 0), (0, 0))] * fdc.BINS for _ in range(fdc.TRANSMITTERS)]
+                 for _ in range(fdc.RECEIVERS)]
+
+    # Use H = (-2048, 0) on link (0, 0), which gives Y = -X exactly
+    snapshots[0][0] = [((-2048, 0), (0, 0))] * fdc.BINS
+    for address, word in enumerate(fdc.response_table(snapshots)):
+        fabric.write_response(address, word)
+    samples = generator.normal(size=128 * (len(offsets) + 1)) + 1j * generator.normal(size=128 * (len(offsets) + 1))
+    time = numpy.arange(fdc.BINS)
+    phase = 0.0
+    signs = []
+    for block, offset in enumerate(offsets):
+        links = fdc.LinkSet()
+        links.offsets[0][0] = offset
+        links.correct[0][0] = correct
+        fabric.staging = links
+        fabric.commit()
+        window = samples[128 * block:128 * block + fdc.BINS]
+        spectrum = numpy.fft.fft(window)
+        reference = numpy.fft.fft(window * numpy.exp(2j * numpy.pi * offset * time / fdc.BINS)) * numpy.exp(1j * phase)
+        phase += numpy.pi * offset
+        scale = 1500 / numpy.max(numpy.abs(numpy.concatenate([spectrum.real, spectrum.imag])))
+        spectra = [[(0, 0)] * fdc.BINS for _ in range(fdc.TRANSMITTERS)]
+        spectra[0] = quantize(spectrum, scale)
+        beats = fabric.block(fdc.spec_beats(spectra))
+        assert beats == fdc.out_beats(fdc.compute_direct(spectra, fabric.active, fabric.table, fabric.phase))
+        output = numpy.array([complex(fdc.to_signed(beat >> 16, 16), fdc.to_signed(beat, 16)) for beat in beats])
+        expected = -numpy.array([complex(*value) for value in quantize(reference, scale)])
+        if numpy.max(numpy.abs(output - expected)) <= 2:
+            signs.append(1)
+        elif numpy.max(numpy.abs(output + expected)) <= 2:
+            signs.append(-1)
+        else:
+            raise AssertionError("block %d matches neither sign" % block)
+    return signs
+
+
+def test_phase_correction_constant_offset():
+    for offset in (3, 4, 0):
+        report("offset %d over four blocks with the phase correction set" % offset)
+        assert continuous_signs([offset] * 4, 1) == [1, 1, 1, 1]
+    report("offset 3 over four blocks without it")
+    assert continuous_signs([3] * 4, 0) == [1, -1, 1, -1]
+
+
+def test_phase_correction_steps():
+    cases = [
+        ("3 to 4 at an odd block", [3, 4, 4, 4]),
+        ("3 to 4 at an even block", [3, 3, 4, 4]),
+        ("4 to 3 at an odd block", [4, 3, 3, 3]),
+        ("4 to 3 at an even block", [4, 4, 3, 3]),
+    ]
+    for name, offsets in cases:
+        report("offset steps %s, with the phase correction set" % name)
+        assert continuous_signs(offsets, 1) == [1] * len(offsets), name
+
+    # A phase taken from the offset that the block start loads fails them
+    for name, offsets in cases:
+        report("offset steps %s on a fabric whose phase takes the loaded offset" % name)
+        assert continuous_signs(offsets, 1, LoadedParityFabric) != [1] * len(offsets), name
+
+
+def test_phase_bits_and_resets():
+    report("phase bits follow the offsets of the blocks before, and the resets")
+    generator = fdc.make_generator(8)
+    fabric = fdc.Fabric()
+    for address, word in enumerate(fdc.response_table(fdc.random_snapshots(generator))):
+        fabric.write_response(address, word)
+    links = fdc.random_links(generator)
+    links.correct = [[generator.randrange(2) for _ in range(fdc.TRANSMITTERS)] for _ in range(fdc.RECEIVERS)]
+    fabric.staging = links
+    fabric.commit()
+    history = []
+    for block in range(3):
+        spectra = fdc.random_spectra(generator)
+        beats = fabric.block(fdc.spec_beats(spectra))
+        expected_phase = [[sum(offsets[receiver][transmitter] for offsets in history) % 2
+                           for transmitter in range(fdc.TRANSMITTERS)] for receiver in range(fdc.RECEIVERS)]
+        assert fabric.phase == expected_phase, "block %d" % block
+        assert beats == fdc.out_beats(fdc.compute_direct(spectra, fabric.active, fabric.table, expected_phase))
+        history.append(fabric.active.offsets)
+
+    # A cfg reset keeps the phase bits and the active correction bits
+    kept = fabric.phase
+    fabric.cfg_reset()
+    assert fabric.phase == kept and fabric.active.correct == links.correct
+    assert fabric.staging.correct == fdc.zero_phase()
+
+    # A core reset restarts the phase from block 0
+    fabric.core_reset()
+    fabric.staging = links
+    fabric.commit()
+    fabric.block(fdc.spec_beats(fdc.random_spectra(generator)))
+    assert fabric.phase == fdc.zero_phase()
+    assert fdc.LinkSet(correct=[[1] * 8] * 4).register(0, 0) == 1 << 17
+
+
+def test_negated_full_scale():
+    report("full scale with every term negated gives acc.im = -2^26 and -32768 without saturation")
+    corner = (fdc.SAMPLE_MIN, fdc.SAMPLE_MIN)
+    spectra = [[corner] * fdc.BINS for _ in range(fdc.TRANSMITTERS)]
+    snapshots = [[[(corner, corner)] * fdc.BINS for _ in range(fdc.TRANSMITTERS)]
+                 for _ in range(fdc.RECEIVERS)]
+    table = fdc.response_table(snapshots)
+    links = fdc.LinkSet(correct=[[1] * fdc.TRANSMITTERS for _ in range(fdc.RECEIVERS)])
+    phase = [[1] * fdc.TRANSMITTERS for _ in range(fdc.RECEIVERS)]
+    store = fdc.Store()
+    store.write_block(fdc.spec_beats(spectra), 0)
+    scheduled = fdc.compute_scheduled(store, 0, links, fdc.response_banks(table), phase=phase)
+    assert scheduled == fdc.compute_direct(spectra, links, table, phase)
+    assert all(value == (0, -32768) for row in scheduled for value in row)
+    assert fdc.round_saturate(-(1 << 26)) == -32768
+
+    report("half the terms negated at full scale cancel")
+    links.correct = [[transmitter % 2 for transmitter in range(fdc.TRANSMITTERS)] for _ in range(fdc.RECEIVERS)]
+    scheduled = fdc.compute_scheduled(store, 0, links, fdc.response_banks(table), phase=phase)
+    assert all(value == (0, 0) for row in scheduled for value in row)
+
+
+def test_schedule_matches_formula_with_correction():
+    generator = fdc.make_generator(9)
+    for trial in range(2):
+        report("schedule against formula, random correction and phase bits, set %d" % trial)
+        spectra = fdc.random_spectra(generator)
+        table = fdc.response_table(fdc.random_snapshots(generator))
+        links = fdc.random_links(generator)
+        links.correct = [[generator.randrange(2) for _ in range(fdc.TRANSMITTERS)] for _ in range(fdc.RECEIVERS)]
+        phase = [[generator.randrange(2) for _ in range(fdc.TRANSMITTERS)] for _ in range(fdc.RECEIVERS)]
+        store = fdc.Store()
+        store.write_block(fdc.spec_beats(spectra), 0)
+        scheduled = fdc.compute_scheduled(store, 0, links, fdc.response_banks(table), phase=phase)
+        assert scheduled == fdc.compute_direct(spectra, links, table, phase)
+        assert scheduled != fdc.compute_direct(spectra, links, table)
+
 if __name__ == "__main__":
     tests = [value for name, value in sorted(globals().items()) if name.startswith("test_")]
     failed = 0

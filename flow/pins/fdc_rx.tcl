@@ -1,5 +1,6 @@
 # Signal pins of the partition, from the final DEF of release 1.1 (commit 351b26e),
-# written by flow/pin_sites.py. Each pin keeps its layer, place and size.
+# written by flow/pin_sites.py. Each pin keeps its layer, place and size. The
+# pin of xb_tx[0] carries xb_negate from release 1.6 on.
 place_pin -pin_name {bin_data[0]} -layer M5 -location {21.804 0.042} -pin_size {0.024 0.084}
 place_pin -pin_name {bin_data[10]} -layer M5 -location {21.708 0.042} -pin_size {0.024 0.084}
 place_pin -pin_name {bin_data[11]} -layer M5 -location {23.052 0.042} -pin_size {0.024 0.084}
@@ -258,7 +259,7 @@ place_pin -pin_name {xb_group[5]} -layer M5 -location {68.364 0.042} -pin_size {
 place_pin -pin_name {xb_slot[0]} -layer M5 -location {2.028 0.042} -pin_size {0.024 0.084}
 place_pin -pin_name {xb_slot[1]} -layer M5 -location {1.26 0.042} -pin_size {0.024 0.084}
 place_pin -pin_name {xb_slot[2]} -layer M5 -location {1.356 0.042} -pin_size {0.024 0.084}
-place_pin -pin_name {xb_tx[0]} -layer M5 -location {11.532 0.042} -pin_size {0.024 0.084}
+place_pin -pin_name {xb_negate} -layer M5 -location {11.532 0.042} -pin_size {0.024 0.084}
 place_pin -pin_name {xb_tx[1]} -layer M5 -location {68.748 0.042} -pin_size {0.024 0.084}
 place_pin -pin_name {xb_tx[2]} -layer M5 -location {11.244 0.042} -pin_size {0.024 0.084}
 place_pin -pin_name {xb_valid} -layer M5 -location {1.452 0.042} -pin_size {0.024 0.084}
