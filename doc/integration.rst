@@ -208,6 +208,24 @@ from ``build/fdc_rx/`` and ``build/fdc_top/``. What changes for you:
 - The top's functional-mode SDC views leave out the setup of the scan_in
   ports (section Port budgets).
 
+Release 1.6 is a new build of both levels with the phase correction of the
+link registers, laid out once at 833 ps and signed off at both grades as
+1.5 was. Take its views from ``build/fdc_rx/`` and ``build/fdc_top/``. What
+changes for you:
+
+- LINK bit 17 is the link's phase correction bit (interface description,
+  section Phase correction). With it 0, its reset value, every output and
+  every edge at the ports is that of 1.5. The ID reads 32'h4644_4306.
+  Software that writes LINK registers must write bit 17 as 0 unless it
+  wants the correction, since 1.5 parts ignored it and 1.6 parts do not.
+- The partition's pin that carried xb_tx[0] is now xb_negate, in the same
+  place on the same layer. xb_tx keeps bits [2:1] under their old names.
+  The LEF differs from that of 1.5 in that pin's name only, and the top
+  connects xb_negate of each partition to the crossbar's negate bit of its
+  receiver. A netlist or script that names xb_tx[0] of ``fdc_rx`` must
+  name xb_negate.
+- Every other view is new, as for any new base, with the same names.
+
 Timing through an SRAM rests on the PDK's typical-only Liberty views of both
 macros, which the constraints derate by 10% at every corner. Every such path
 in the Liberty views and in your timing is therefore an estimate. The

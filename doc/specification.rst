@@ -1737,8 +1737,24 @@ fdc_lane   the sign of every radix-4 digit inverted when the beat's negate
 
 The core adds 32 correction bits to the active set, 32 phase bits, and a
 negate bit at each of the four crossbar stages of each receiver. A
-partition adds three flops. The negate bit reaches the recode stage one
-XOR ahead of each digit's sign register, so no stage gets deeper.
+partition adds three flops. The negate bit travels with the beat's samples:
+
+=====  ==========================  ==========================================
+Edge   Negate register             Beside
+=====  ==========================  ==========================================
+E-1    negate_a (crossbar)         the read address, current_a, weight_a
+E0     negate_b                    the SRAM read, current_b
+E1     negate_c                    the tx half select, current_c
+E2     xb_negate (port register)   xb_bin, xb_cur
+E3     xb_negate_q (partition)     xb_bin_q, xb_cur_q
+E4     negate_d1                   samples_d1
+E5     negate_d2                   samples_d2
+E6     (digit signs)               digits_re, digits_im
+=====  ==========================  ==========================================
+
+At E6 the negate bit is XORed into the sign of each of the twelve digits of
+a lane's sample, one gate ahead of the digit registers, so no stage gets
+deeper.
 
 Partition pin
 -------------
