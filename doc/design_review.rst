@@ -11,10 +11,11 @@ end), and writing its tests found E9 and E10. The spare cells and revision
 field of release 1.3 were reviewed in the same way, with the placed layouts
 (T1 to T15), and the withdraw rule and metal-only ECO of release 1.4 with the
 routed ECO database (W1 to W6). The 1.2 GHz grade of release 1.5 was reviewed
-with the first layouts built at 833 ps (G1 to G9, at the end). Every fix below
+with the first layouts built at 833 ps (G1 to G9), and the phase correction
+of release 1.6 with its first RTL (P1 to P7, at the end). Every fix below
 is in the specification and the interface description, or, where a row says
 so, in the testbench patch, the flow, the checks or the make rules; the rows
-of 1.3 and 1.5 that stay open say so.
+of 1.3, 1.5 and 1.6 that stay open say so.
 
 Bench runs are named by their testbench run names, model tests by their
 function in the model's self-test, and runs by the project's own scripts or
@@ -220,7 +221,10 @@ Minor findings
        to block under a 128-sample hop.
      - minor
      - None in hardware, because the required formula shifts bins only. The
-       specification states the property.
+       specification states the property. From release 1.6 each link has a
+       phase correction bit *e*, with which its contribution follows a
+       continuous shift (specification, section Phase correction, and P1 to
+       P7 below).
      - test_odd_offset_sign
    * - M16
      - 512 x 941 ps was given as 481.9 ns instead of 481.8 ns.
@@ -1000,3 +1004,209 @@ record ``grade-1200``): the RTL of G6 and G7 in commit ``cc51053``, the
 constraint of G4 in ``4e568ee``, the documents of G8 in ``491f4d5`` and the
 checks of G9 in ``08ae083``. The review's own figures above are those of
 the layouts it read, from commit ``b5cff1f``.
+
+
+Release 1.6 review
+==================
+
+The phase correction was read against the requirements: the sections Rounding
+and saturation, Offsets and the block hop, Phase correction, Link registers,
+Pipeline across the boundary, Clocks and Release 1.6 of the specification
+(commit ``4a70a91``, with the stage table of ``bb44dc2``), and the sections
+Registers, Phase correction, COMMIT and the block start, Withdraw, Resets, Core
+reset, cfg reset, Partition ports and Earlier releases of the interface
+description, beside the RTL of release 1.5. The RTL of release 1.6
+(``aa27f84``) and the model (``3d33265``) were then checked against the plan.
+These cases were worked edge by edge: a COMMIT with its handshake at each edge
+from *a_m* - 1 to *a_m* + 3, with the phase bits taken at *S_m* from the
+active set before the load; a withdraw accepted at *S_m* - 1 and refused at
+*S_m*; a core reset alone with a block start at *S_m* <= *e0* + 1 that takes a
+COMMIT, with a COMMIT pending over the reset and with beat 0 at *e1*; a cfg
+reset alone before and after *S_m*; offsets 0, 1, 3, 4, 252 and 255, steps of
+*d* between 3 and 4 at odd and even blocks, and *e* set and cleared by
+COMMITs; back-to-back blocks with gaps of 0 to 3 cycles; the sample -2048
+negated; and both saturation limits.
+
+The model's self-test passes (17 of 17), and so does the four-state check on
+the RTL of ``aa27f84`` (11 of 11). A copy of the top testbench, kept outside
+the project, was given the correction bit in its LINK writes and the phase
+rule in its reference. On the RTL of ``aa27f84`` it passes all 12 runs of the
+sign-off bench with three seeds each, once with *e* written 0 and once with
+*e* random in every LINK write, and a run of ten blocks with gaps of 0, 1, 2
+and 3 cycles and four COMMITs under way. It fails on a copy of the RTL that
+forms the sign at E2 (P2) and on one that takes *e* from the staging set
+(P5), and its reference fails against the RTL when its phase bits include the
+loaded offset. Synthesis of ``fdc_rx`` on the RTL of ``aa27f84`` keeps the
+ports xb_tx[2:1] and xb_negate under the names that the pin file places.
+Synthesis of the top, layout, timing, the scan shift check, equivalence,
+power, mutants and coverage were not run for this review.
+
+Most of the plan held. The sign (-1)^(*e* *phi*), with *phi* of block *m* the
+parity of the offsets of blocks 0 to *m* - 1, is the hop factor of a
+continuous shift, so a Doppler track keeps its phase at every step, and *e*
+can be set or cleared at any block start. Block 0 after a core reset has
+*phi* = 0, because the reset clears the active set to *d* = 0 before the first
+block start updates the phase bits. The fabric counts blocks from the last
+core reset and the transform block does not. After a reset that falls *N*
+blocks into the transform block's count, an odd-offset link therefore differs
+from an uninterrupted run by (-1)^(*d* *N*) in every later block. Every link
+restarts at the same block, so the output is still a continuous shift, with
+its phase origin at the reset, as section Phase correction states. A term's
+real part lies within ±(2^23 - 2^11) whether it is negated or not, and its
+imaginary part within [-2^23, 2^23]. The 27-bit real accumulator therefore
+holds ±(2^26 - 2^14) (Y.re within ±32,760) and the 28-bit imaginary one
+[-2^26, 2^26] (Y.im from -32,768 to 32,768), and -2^26 rounds to -32,768
+exactly. With every term negated at full scale the RTL drives 0x8000 in every
+receiver's Q. The radix-4 digits of -2048 are five zeros and -2. Inverted,
+they are +2 in the top digit and five negative zeros, which the rows and the
+ones row of release 1.5 already handle (the bits 111 give one), so the product
+is exactly 2048 H. From the structure alone, the new logic at E-1 is an AND of
+*e* and *phi* and the slot one-hot AND-OR, a few gates beside the 15-cell read
+address path, and it adds four loads to each slot_select bit, which fed 68 in
+the RTL of release 1.5. In the partition negate_d2 drives 48 XOR gates, one
+gate ahead of the digit sign registers, where the sign was a wire from
+samples_d2 in release 1.5. The interpolation stays the longest path of that
+stage, and the sign path gains a gate over the 19.6 ps of hold that
+release 1.5 measured from samples_d2 into the digits. xb_negate reaches its
+port register as xb_cur does, under the same 40% budget. The 80 new flops of
+the top and 3 of each partition join the chains by place, and the pin file and
+the spare key registers follow the new names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - P1
+     - A sign taken from bit 0 of the committed offset and the block parity
+       depends on the present offset alone. A link reads blocks 0 to 4 with
+       *d* = 3, and a COMMIT of *d* = 4 applies to block 5. That sign is +1
+       from block 5 on, while a continuous shift gives
+       exp(j pi (3 x 5 + 4 (*m* - 5))) = -1. Every change of the offset's
+       parity at an odd block leaves a step of pi, the fault that the field
+       exists to remove.
+     - serious
+     - Fixed in the plan and in the RTL of ``aa27f84``. A phase bit per link,
+       cleared by the core reset, takes its XOR at every block start with
+       bit 0 of the offset that the block before was read with (the active
+       set before the load), and the sign is *e* AND *phi* (specification,
+       section Phase correction).
+     - phase_steps (steps 3 to 4 and 4 to 3 at an odd and at an even block),
+       model self-test of stepped offsets
+   * - P2
+     - A sign formed after the beat's block is fixed takes phase bits that
+       the block start has already changed. Under back-to-back input *S_m*
+       is the edge at which E-1 takes read cycle 511 of block *m* - 1, so a
+       sign ANDed in at E2 gives cycles 509 to 511 (group 63, slots 5 to 7)
+       the next block's sign. Bins 252 to 255 are wrong in every receiver
+       where those slots meet a link with *e* = 1 whose phase bit changes. A
+       gap of 1 or 2 cycles leaves two or one such beats, and 3 or more
+       none. With the sign formed at E2 in a copy of the RTL, bin 252 of
+       block 0 in receiver 0 reads f844fff8 where 05b7feda is due.
+     - serious
+     - Fixed in the plan and in the RTL of ``aa27f84``. The sign is formed at
+       E-1 from the active set and the phase bits of the beat's own block,
+       and travels with the beat through E0 to E2, the partition's port
+       register and two delay registers to the recode stage (specification,
+       sections Pipeline across the boundary and Release 1.6).
+     - phase_back_to_back (gaps of 0, 1, 2 and 3 cycles, *e* = 1 on
+       odd-offset links met at slots 5 to 7, a COMMIT at *a_m* + 1)
+   * - P3
+     - The pin of xb_tx[0] now carries xb_negate, while its testbench,
+       allowances and two texts keep the release 1.5 meaning. Driven with
+       xb_tx = {pair, slot mod 2}, the new partition negates every odd
+       transmitter. The partition testbench of release 1.5 checks none of
+       the 768 bins of rule_edge on the new RTL, since it leaves xb_negate
+       open and its three-bit xb_tx is cut to the two-bit port. The
+       ``fdc_rx`` and ``fdc_rx_1200`` configurations allow xb_tx[0] as an
+       unread input, a pin that no longer exists, and ``fdc_top`` and
+       ``fdc_top_1200`` allow axi_wdata[17] as unread, so a netlist that lost
+       the field would pass the structure check. The specification (section
+       Release 1.5, Lane stages) cites the interface description for
+       xb_tx[0] = xb_slot[0], which it no longer states, and the bank's RTL
+       comment still names xb_tx[0].
+     - minor
+     - Open. The partition testbench drives xb_tx[2:1] and xb_negate, with
+       xb_negate random on valid beats and applied in its reference. The
+       xb_tx[0] allowance goes from both partition configurations and
+       axi_wdata[17] from both top lists. The Release 1.5 paragraph and the
+       comment cite the xb_tx row of the partition ports instead ("*t* = 2
+       *p* + (*s* mod 2)", so *t* mod 2 = *s* mod 2). The pin file and spare
+       key registers are done (``3d33265``).
+     - negate_slots (partition testbench, sign 1 on even and on odd slots),
+       sign-off structure check of all four configurations
+   * - P4
+     - The top testbench writes random bits into LINK[31:17] and expects them
+       to read 0, and expects the ID 32'h4644_4305. On the RTL of
+       ``aa27f84`` all 12 runs of the sign-off bench fail in the simulator at
+       the ID read.
+       Given the new ID, all 12 still fail: LINK bit 17 reads back 1
+       (axi_map reads 00033fff at 0x104, expected 00013fff), and from block
+       1 on the links whose random bit set *e* are negated (full_scale, block
+       1, bin 0, receiver 2 reads 00004000, expected 00007fff). The bench of
+       CI therefore fails on main from ``aa27f84`` until the testbench
+       follows.
+     - major
+     - Open. The testbench masks LINK with 32'h0003_3fff, writes *e* only on
+       purpose (0 in the runs of release 1.5, as the integration notes ask of
+       software), expects 32'h4644_4306 and applies the rule of section Phase
+       correction in its reference. It lands in the same commit as the RTL.
+     - every run of the sign-off bench of ``fdc_top`` and ``fdc_top_1200``
+   * - P5
+     - No planned run reads a block while the staged *e* differs from the
+       active one, and none has *e* = 1 across a reset, so the rules that a
+       LINK write, a withdraw and a cfg reset leave the active *e* and the
+       phase bits alone, and that a core reset clears both, go untested. A
+       copy of the RTL whose sign takes *e* from the staging set passes all
+       12 runs of the sign-off bench with *e* written 0. With *e* random in
+       the LINK writes and the phase rule in the reference, the same copy
+       fails cfg_reset, core_reset, core_reset_late, commit_edge,
+       reset_pulse, snapshot and workload, and the RTL of ``aa27f84`` passes
+       all 12.
+     - major
+     - Open. A run phase_resets with *e* = 1 on odd offsets: a staged *e*
+       that differs from the active one while blocks are read, a withdraw of
+       a set that changes *e*, a cfg reset alone in mid-traffic (active *e*
+       and *phi* kept, staged *e* reads 0), and a core reset alone with a
+       block start at *S_m* <= *e0* + 1 that takes a COMMIT with *e* = 1,
+       another COMMIT pending over the reset and beat 0 at *e1*, checking
+       blocks 0 and 1 after it.
+     - phase_resets (top testbench, a new run)
+   * - P6
+     - The rule of section Clocks on the response SRAM's clock pin shows at
+       no port. A copy of the 1.5 partition with the gate's enable held at 1
+       clocks each macro at every edge, with ce_in low between reads, and
+       passes rule_edge (seeds 1 and 2) and reset_queue, because the odd
+       slot takes response_word, which is loaded before the macro output
+       goes unknown. The rule also cannot hold before the partition's first
+       reset, since the queue's occupancy, and with it the gate's enable, is
+       unknown until then.
+     - minor
+     - Open. In every run the partition testbench checks each macro's clk
+       and ce_in pins against its bank model: each rising edge is a read or
+       write edge of that bank with ce_in at 1, and each such edge has one.
+       The pins are named by their RTL hierarchy, so the check runs on RTL
+       only, unless the netlist runs name the macro's flattened instance.
+       The specification's rule begins "From the first edge after the
+       partition's reset".
+     - every run of the partition testbench
+   * - P7
+     - Section Pipeline across the boundary says that a block start changes
+       the phase bits "at the edge at which E-1 takes the last beat of the
+       block before". That holds under back-to-back input only. With a gap
+       of *g* cycles, E-1 takes read cycle 511 of block *m* - 1 at
+       *a_(m-1)* + 514 and the block start is *a_(m-1)* + 514 + *g*.
+     - minor
+     - Open. The sentence reads "Under back-to-back input a block start
+       changes the phase bits, and may load a new active set, at the edge at
+       which E-1 takes the last beat of the block before, and *g* edges after
+       it when the blocks are *g* cycles apart."
+     - phase_back_to_back
+
+P1 and P2 are fixed in the plan and the RTL. P3 to P7 need no change of the
+RTL's logic. Their fixes are in the testbenches, the sign-off configurations,
+one RTL comment and two paragraphs of the specification.

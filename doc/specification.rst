@@ -364,10 +364,11 @@ the data through the same stages. The beat's negate bit, the phase
 correction bit of its link ANDed with the link's phase bit, is formed at E-1
 from the active set and the phase bits of the beat's own block, in the
 register that takes the read address's buffer bit, and travels with the
-beat to the partition's xb_negate port. A block start changes the phase
-bits and may load a new active set at the edge at which E-1 takes the last
-beat of the block before, so the last beats of a block and the first beats
-of the next each take their own block's bit. The SRAM's clock to read data
+beat to the partition's xb_negate port. Under back-to-back input a block
+start changes the phase bits, and may load a new active set, at the edge at
+which E-1 takes the last beat of the block before, and *g* edges after it
+when the blocks are *g* cycles apart. Either way the last beats of a block
+and the first beats of the next each take their own block's bit. The SRAM's clock to read data
 is 218 ps in the typical view and 240 ps with the 10% derate, with 50 ps
 setup and hold at its inputs.
 
@@ -414,9 +415,11 @@ crossing. The layout flow sizes the gates for the SRAM clock pins and hangs
 them on the register tree (see Clock tree under Sizes and margins).
 
 Each response SRAM is clocked through a clock gate in its wrapper in the
-same way. In functional mode its clock pin rises exactly at the edges at
-which its bank reads it or writes a word into it, and at no other edge.
-Its chip enable is high at exactly those edges.
+same way. From the first edge after the partition's reset, in functional
+mode, its clock pin rises exactly at the edges at which its bank reads it
+or writes a word into it, and at no other edge, and its chip enable is high
+at exactly those edges. Before that reset the bank's queue, and with it the
+gate's enable, is unknown.
 
 Resets
 ------
@@ -1627,9 +1630,8 @@ The boundary at E5 moves ahead of the snapshot selection and the
 difference, into the read stage, because that stage had +465.4 ps at
 833 ps. The selects are used one stage earlier, from the shared d1
 registers, and each lane registers its own copy of the weight at E5, so
-that no register drives the interpolation of four lanes. Every valid beat
-has xb_tx[0] equal to xb_slot[0] (interface description, section Partition
-ports), so the even transmitter is always read at the even slot, in the
+that no register drives the interpolation of four lanes. The transmitter
+of slot *s* is *t* = 2 *p* + (*s* mod 2) (section Read schedule), so the even transmitter is always read at the even slot, in the
 cycle after the read, and the odd one at the odd slot. The bank therefore
 gives the lane the lower half of the macro output while read_pending is 1
 and the register otherwise, and odd_d1 is no longer needed. The register

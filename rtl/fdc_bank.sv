@@ -82,7 +82,7 @@ module fdc_bank (
   end
 
   // Give the lane the snapshots of its transmitter ahead of the register
-  // Every valid beat has xb_tx[0] equal to xb_slot[0], so the even
+  // The transmitter of a slot is even exactly when the slot is, so the even
   // transmitter's half comes from the macro in the cycle after the read and
   // the odd transmitter's half from the register in the cycle after that.
   assign read_word = read_pending ? read_data[47:0] : response_word;
