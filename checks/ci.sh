@@ -76,7 +76,7 @@ step floorplan-rx python3 checks/floorplan.py fdc_rx
 step floorplan-top python3 checks/floorplan.py fdc_top
 step four-state bash checks/four_state.sh
 step property make property-bank
-step withdraw-negative make bench-negative
+step bench-negative make bench-negative
 step check-tests /usr/bin/python3 -m pytest -q tests/checks --ignore=tests/checks/test_scan_shift.py
 
 # Collect the scan shift tests

@@ -238,7 +238,10 @@ def main():
         return finish()
 
     # Shift a pattern in, capture once and shift a second pattern out
-    plusargs = ["+verilator+rand+reset+2", "+verilator+seed+7", f"+scan_en_lead={args.scan_en_lead}"]
+    # scan_en opens the response SRAM clock gates at every edge, so the
+    # macro model is told to allow a clock edge without chip enable.
+    plusargs = ["+verilator+rand+reset+2", "+verilator+seed+7", f"+scan_en_lead={args.scan_en_lead}",
+                "+fakeram_idle_clock"]
     for bit, (length, inversions) in chains.items():
         plusargs += [f"+length{bit}={length}", f"+invert{bit}={inversions % 2}"]
     with open(os.path.join(work, "run.log"), "w") as log:

@@ -36,13 +36,13 @@
     "plusargs": [
       "+test=workload",
       "+test=core_reset",
-      "+test=core_reset_late",
+      "+test=core_reset_late +then=phase_resets",
       "+test=cfg_reset",
-      "+test=offsets",
-      "+test=full_scale",
+      "+test=offsets +then=phase_steps",
+      "+test=full_scale +then=phase_full_scale",
       "+test=commit_edge",
       "+test=rsp_timing +then=load_pair",
-      "+test=snapshot",
+      "+test=snapshot +then=phase_back_to_back",
       "+test=axi_map",
       "+test=rsp_load",
       "+test=reset_pulse"

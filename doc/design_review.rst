@@ -1130,9 +1130,9 @@ the spare key registers follow the new names.
        xb_tx[0] = xb_slot[0], which it no longer states, and the bank's RTL
        comment still names xb_tx[0].
      - minor
-     - Open. The partition testbench drives xb_tx[2:1] and xb_negate, with
+     - Fixed. The partition testbench drives xb_tx[2:1] and xb_negate, with
        xb_negate random on valid beats and applied in its reference. The
-       xb_tx[0] allowance goes from both partition configurations and
+       xb_tx[0] allowance is gone from both partition configurations and
        axi_wdata[17] from both top lists. The Release 1.5 paragraph and the
        comment cite the xb_tx row of the partition ports instead ("*t* = 2
        *p* + (*s* mod 2)", so *t* mod 2 = *s* mod 2). The pin file and spare
@@ -1151,10 +1151,10 @@ the spare key registers follow the new names.
        CI therefore fails on main from ``aa27f84`` until the testbench
        follows.
      - major
-     - Open. The testbench masks LINK with 32'h0003_3fff, writes *e* only on
+     - Fixed. The testbench masks LINK with 32'h0003_3fff, writes *e* only on
        purpose (0 in the runs of release 1.5, as the integration notes ask of
        software), expects 32'h4644_4306 and applies the rule of section Phase
-       correction in its reference. It lands in the same commit as the RTL.
+       correction in its reference (run record ``tb-1.6``).
      - every run of the sign-off bench of ``fdc_top`` and ``fdc_top_1200``
    * - P5
      - No planned run reads a block while the staged *e* differs from the
@@ -1168,7 +1168,7 @@ the spare key registers follow the new names.
        reset_pulse, snapshot and workload, and the RTL of ``aa27f84`` passes
        all 12.
      - major
-     - Open. A run phase_resets with *e* = 1 on odd offsets: a staged *e*
+     - Fixed. A run phase_resets with *e* = 1 on odd offsets: a staged *e*
        that differs from the active one while blocks are read, a withdraw of
        a set that changes *e*, a cfg reset alone in mid-traffic (active *e*
        and *phi* kept, staged *e* reads 0), and a core reset alone with a
@@ -1186,14 +1186,18 @@ the spare key registers follow the new names.
        reset, since the queue's occupancy, and with it the gate's enable, is
        unknown until then.
      - minor
-     - Open. In every run the partition testbench checks each macro's clk
-       and ce_in pins against its bank model: each rising edge is a read or
-       write edge of that bank with ce_in at 1, and each such edge has one.
-       The pins are named by their RTL hierarchy, so the check runs on RTL
-       only, unless the netlist runs name the macro's flattened instance.
-       The specification's rule begins "From the first edge after the
-       partition's reset".
-     - every run of the partition testbench
+     - Fixed. The project's model of the response SRAM stops the simulation
+       with an error at every rising edge of its clk pin with ce_in at 0,
+       unless the scan shift check switches it off with a plusarg. It names
+       no hierarchy, so it runs on RTL and on every netlist that sign-off
+       simulates, in every run of both testbenches. The gate's enable held
+       at 1 fails every run (wrong patch ``sram_clock_always_on``). A ce_in
+       held at 1 between accesses while the clock is gated shows at no pin,
+       and the mutants of that kind are set aside by the sign-off's mutant
+       run as equivalent. The specification's rule begins "From the first
+       edge after the partition's reset".
+     - every run of the top and partition testbenches, ``make
+       bench-negative``
    * - P7
      - Section Pipeline across the boundary says that a block start changes
        the phase bits "at the edge at which E-1 takes the last beat of the
@@ -1201,12 +1205,14 @@ the spare key registers follow the new names.
        of *g* cycles, E-1 takes read cycle 511 of block *m* - 1 at
        *a_(m-1)* + 514 and the block start is *a_(m-1)* + 514 + *g*.
      - minor
-     - Open. The sentence reads "Under back-to-back input a block start
+     - Fixed. The sentence reads "Under back-to-back input a block start
        changes the phase bits, and may load a new active set, at the edge at
        which E-1 takes the last beat of the block before, and *g* edges after
        it when the blocks are *g* cycles apart."
      - phase_back_to_back
 
-P1 and P2 are fixed in the plan and the RTL. P3 to P7 need no change of the
-RTL's logic. Their fixes are in the testbenches, the sign-off configurations,
-one RTL comment and two paragraphs of the specification.
+P1 and P2 are fixed in the plan and the RTL. P3 to P7 needed no change of
+the RTL's logic. Their fixes are in the testbenches, the SRAM model, the
+sign-off configurations, one RTL comment and two paragraphs of the
+specification. Each new run was seen to fail on a wrong patch of the RTL
+(run record ``tb-1.6``).

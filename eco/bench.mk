@@ -1,35 +1,57 @@
-# Withdraw tests against wrong RTL
+# Testbench runs against wrong RTL
 
 NEGATIVE := $(BUILD)/negative
-NEGATIVE_TESTS := withdraw_edge withdraw_core_reset withdraw_cfg_reset withdraw_cfg_clear
+WITHDRAW_TESTS := withdraw_edge withdraw_core_reset withdraw_cfg_reset withdraw_cfg_clear
+PHASE_TESTS := workload phase_steps phase_back_to_back phase_resets phase_full_scale
+# Runs named rx.NAME are those of the partition testbench.
+NEGATIVE_TESTS := $(WITHDRAW_TESTS) $(PHASE_TESTS) rx.negate_slots
 NEGATIVE_PATCHES ?= $(sort $(wildcard eco/negative/*.patch))
 NEGATIVE_RTLS := sources $(notdir $(NEGATIVE_PATCHES:.patch=))
 BENCH_SIM ?= tools/hooks/partition_sim.sh
 
-# Runs that a wrong patch must fail, every run unless listed here
+# Runs that a wrong patch must fail, every run unless listed here, while the others pass
 # A withdraw that a cfg reset holds back shows only where a block starts
-# between the withdraw and the clearing edge, so the other runs must pass it.
+# between the withdraw and the clearing edge. phase_steps also withdraws at
+# S_m - 1 and S_m.
 NEGATIVE_FAILS_withdraw_held_by_cfg_reset := withdraw_cfg_clear
+NEGATIVE_FAILS_withdraw_ignores_block_start := $(WITHDRAW_TESTS) phase_steps
+NEGATIVE_FAILS_withdraw_ignores_copy := $(WITHDRAW_TESTS)
+NEGATIVE_FAILS_withdraw_keeps_pending := $(WITHDRAW_TESTS) phase_steps
+# A wrong sign shows in every run with corrected links, and a sign taken
+# after E-1 in every run with back-to-back blocks. The workload and the
+# phase runs with random samples meet -2048 on negated links too.
+NEGATIVE_FAILS_phase_from_loaded_offset := $(PHASE_TESTS)
+NEGATIVE_FAILS_sign_after_block := workload phase_steps phase_back_to_back phase_resets
+NEGATIVE_FAILS_negate_even_slots := $(PHASE_TESTS) rx.negate_slots
+NEGATIVE_FAILS_negation_wraps := $(PHASE_TESTS) rx.negate_slots
+# The phase bits must restart after a core reset and survive a cfg reset.
+NEGATIVE_FAILS_phase_kept_by_core_reset := phase_resets
+NEGATIVE_FAILS_phase_cleared_by_cfg_reset := phase_resets
+# sram_clock_always_on fails every run on the macro model's clock check.
 negative_fails = $(or $(NEGATIVE_FAILS_$(1)),$(NEGATIVE_TESTS))
 negative_expected = $(if $(filter sources,$(1)),pass,$(if $(filter $(2),$(call negative_fails,$(1))),fail,pass))
 
-# Run each withdraw test on the sources, where it must pass, and on each
-# wrong patch of eco/negative/ on a copy of the sources, where it must fail
-# if the patch's list names it and pass otherwise. Only a BENCH FAIL with an
-# error that is not the bench's own counts as a failure, so a run that stops
-# early or plans wrong fails the target on every RTL.
+# Run each test on the sources, where it must pass, and on each wrong patch
+# of eco/negative/ on a copy of the sources, where it must fail if the
+# patch's list names it and pass otherwise. A run fails with BENCH FAIL, or
+# with the simulator's exit status after an $error of the RTL or of a macro
+# model, and only with an error that is not the bench's own, so a run that
+# stops early or plans wrong fails the target on every RTL.
 .PHONY: bench-negative
 bench-negative: $(foreach rtl,$(NEGATIVE_RTLS),$(NEGATIVE)/$(rtl)/files.f)
-	@echo "== withdraw tests on $(NEGATIVE_RTLS)"
+	@echo "== withdraw and phase correction tests on $(NEGATIVE_RTLS)"
 	@status=0; \
 	for run in $(foreach rtl,$(NEGATIVE_RTLS),$(foreach test,$(NEGATIVE_TESTS),$(rtl):$(test):$(call negative_expected,$(rtl),$(test)))); do \
 	    IFS=: read -r rtl test expected <<< "$$run"; \
 	    log=$(NEGATIVE)/$$rtl/$$test.log; \
-	    $(BENCH_SIM) $(NEGATIVE)/$$rtl/files.f fdc_tb +test=$$test > $$log 2>&1; \
+	    case $$test in \
+	      rx.*) $(BENCH_SIM) $(NEGATIVE)/$$rtl/rx_files.f fdc_rx_tb +test=$${test#rx.} > $$log 2>&1 ;; \
+	      *) $(BENCH_SIM) $(NEGATIVE)/$$rtl/files.f fdc_tb +test=$$test > $$log 2>&1 ;; \
+	    esac; \
 	    exit_status=$$?; \
 	    if [ $$exit_status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	      result=pass; \
-	    elif grep -qx "BENCH FAIL" $$log && grep "^ERROR" $$log | grep -qv "bench:"; then \
+	    elif { grep -qx "BENCH FAIL" $$log || [ $$exit_status -ne 0 ]; } && grep "^ERROR" $$log | grep -qv "bench:"; then \
 	      result=fail; \
 	    else \
 	      result=broken; \
@@ -58,9 +80,9 @@ $(NEGATIVE)/%/rtl.done: $$(call negative_patch,$$*) $(wildcard rtl/*.sv)
 	cd $(@D) && patch -p1 --no-backup-if-mismatch --forward < $(abspath $(call negative_patch,$*))
 	touch $@
 
-# Kit cell models first, then the RTL and the testbench
-$(NEGATIVE)/%/files.f: $(NEGATIVE)/%/rtl.done design.json
-	@echo "== file list of $*"
+# Kit cell models first, then the RTL and the testbench, for the top and for the partition
+$(NEGATIVE)/%/files.f: $(NEGATIVE)/%/rtl.done design.json designs/fdc_rx.json signoff/fdc_rx.toml
+	@echo "== file lists of $*"
 	cells=$$(grep -hoE '^[[:space:]]*[A-Za-z0-9]+_ASAP7_75t_[RLS]\b' $(NEGATIVE)/$*/rtl/*.sv | sort -u); \
 	: > $@.tmp; \
 	for cell in $$cells; do \
@@ -68,7 +90,13 @@ $(NEGATIVE)/%/files.f: $(NEGATIVE)/%/rtl.done design.json
 	  if [ -z "$$model" ]; then echo "no model of $$cell under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; fi; \
 	  grep -qxF $$model $@.tmp || echo $$model >> $@.tmp; \
 	done
+	cp $@.tmp $(@D)/rx_files.f.tmp
 	python3 -c 'import json, sys; design = json.load(open("design.json")); \
 	    print("\n".join(name.replace("rtl/", sys.argv[1] + "/", 1) for name in design["files"])); \
 	    print("\n".join(design["bench"]["files"]))' $(NEGATIVE)/$*/rtl >> $@.tmp
+	python3 -c 'import json, sys, tomllib; design = json.load(open("designs/fdc_rx.json")); \
+	    bench = tomllib.load(open("signoff/fdc_rx.toml", "rb"))["extra_bench"][0]; \
+	    print("\n".join(name.replace("rtl/", sys.argv[1] + "/", 1) for name in design["files"])); \
+	    print("\n".join(bench["files"]))' $(NEGATIVE)/$*/rtl >> $(@D)/rx_files.f.tmp
+	mv $(@D)/rx_files.f.tmp $(@D)/rx_files.f
 	mv $@.tmp $@

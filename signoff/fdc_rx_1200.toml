@@ -33,12 +33,6 @@ output_ns = [0.0, 2.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
-# Unread transmitter bit
-[[allow]]
-what = "unread_input"
-names = ["xb_tx[0]"]
-reason = "xb_tx[0] equals xb_slot[0] in every valid beat, so the lanes take the transmitter's half of the response word from read_pending; the port stays in the abstract (interface description, partition ports; specification, Release 1.5)"
-
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.v"]
@@ -49,12 +43,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chains stitched after the floorplan"
 
-# Partition testbench: words at the traffic rule's limit against reads, and
-# two words queued for one bank as the partition's reset begins
+# Partition testbench: words at the traffic rule's limit against reads, two
+# words queued for one bank as the partition's reset begins, and negate bits
+# at even and odd slots
 [[extra_bench]]
 top = "fdc_rx_tb"
 files = ["tb/macros/fakeram_256x128.v", "tb/fdc_ref_pkg.sv", "tb/fdc_rx_tb.sv"]
-plusargs = ["+test=rule_edge +seed=1", "+test=rule_edge +seed=2", "+test=reset_queue +seed=1"]
+plusargs = ["+test=rule_edge +seed=1", "+test=rule_edge +seed=2", "+test=reset_queue +seed=1", "+test=negate_slots +seed=1"]
 
 # Release 1.5 power target of the 1.2 GHz grade (specification, section Release 1.5, Targets)
 [[goal]]

@@ -20,28 +20,44 @@ package fdc_ref_pkg;
   localparam logic [11:0] ADDR_COMMIT = 12'h004;
   localparam logic [11:0] ADDR_RSP = 12'h008;
   localparam logic [11:0] ADDR_LINK = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h4644_4305;
-  localparam logic [31:0] LINK_MASK = 32'h0001_3fff;
+  localparam logic [31:0] ID_VALUE = 32'h4644_4306;
+  localparam logic [31:0] LINK_MASK = 32'h0003_3fff;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;
 
-  // one link as held in LINK[i]: offset [7:0], weight [13:8], current slot [16]
-  typedef logic [LINKS-1:0][16:0] link_set_t;
+  // one link as held in LINK[i]: offset [7:0], weight [13:8], current slot [16], phase correction [17]
+  typedef logic [17:0] link_t;
+  typedef logic [LINKS-1:0][17:0] link_set_t;
+
+  // one phase bit a link
+  typedef logic [LINKS-1:0] phase_set_t;
 
   typedef struct packed {
     logic [31:0] edge_number;
     logic [95:0] data;
   } rsp_entry_t;
 
-  function automatic logic [16:0] link_value(int offset, int weight, int slot);
-    logic [16:0] value;
+  function automatic link_t link_value(int offset, int weight, int slot, int correct = 0);
+    link_t value;
     value = '0;
     value[7:0] = 8'(offset);
     value[13:8] = 6'(weight);
     value[16] = 1'(slot);
+    value[17] = 1'(correct);
     return value;
+  endfunction
+
+  // phase bits of the next block, each XORed with the parity of the offset that the last block was read with
+  function automatic phase_set_t next_phase(phase_set_t phase, link_set_t links);
+    for (int i = 0; i < LINKS; i++) phase[i] = phase[i] ^ links[i][0];
+    return phase;
+  endfunction
+
+  // a link's terms are negated when its correction bit and its phase bit are both 1
+  function automatic bit negated(link_t link, logic phase);
+    return link[17] && phase;
   endfunction
 
   // bin carried by arrival index n (base-4 digit reversal)
@@ -84,7 +100,10 @@ package fdc_ref_pkg;
   class fdc_block;
     logic [23:0] x [TXS][BINS];
     link_set_t links;
+    phase_set_t phase;
+    // number counts every block of the run, index the blocks since the last core reset
     int number;
+    int index;
     int start_edge;
     int gap_permille;
     int last_edge;
@@ -102,7 +121,9 @@ package fdc_ref_pkg;
       broken = 0;
       committed = 0;
       back_to_back = 0;
+      index = -1;
       links = '0;
+      phase = '0;
     endfunction
   endclass
 

@@ -16,7 +16,9 @@ module fdc_rx_tb;
   logic rst_n = 1'b0;
   logic xb_valid = 1'b0;
   logic [2:0] xb_slot = '0;
+  // The bench keeps the slot parity in xb_tx[0] for its own use, and the partition takes [2:1].
   logic [2:0] xb_tx = '0;
+  logic xb_negate = 1'b0;
   logic [5:0] xb_group = '0;
   logic [5:0] xb_weight = '0;
   logic xb_cur = 1'b0;
@@ -36,7 +38,8 @@ module fdc_rx_tb;
     .rst_n(rst_n),
     .xb_valid(xb_valid),
     .xb_slot(xb_slot),
-    .xb_tx(xb_tx),
+    .xb_tx(xb_tx[2:1]),
+    .xb_negate(xb_negate),
     .xb_group(xb_group),
     .xb_weight(xb_weight),
     .xb_cur(xb_cur),
@@ -107,6 +110,12 @@ module fdc_rx_tb;
   int beat_blocks = 0;
   int pair_rotation = 0;
 
+  // negate bits of valid beats: 0 unless a run draws them, with one chance in negate_chance of 1
+  // Sample components of -2048 come with one chance in full_scale_chance, never for 0.
+  int negate_chance = 0;
+  int full_scale_chance = 0;
+  int negated_beats [2] = '{0, 0};
+
   function automatic bit beat_at(int edge_number);
     return edge_number >= beats_from && edge_number < beats_from + BEATS * beat_blocks;
   endfunction
@@ -133,10 +142,16 @@ module fdc_rx_tb;
         xb_weight = 6'(random_below(64));
         xb_cur = 1'(random_below(2));
         xb_bin = random96();
+        xb_negate = 1'b0;
+        if (negate_chance > 0) xb_negate = random_below(negate_chance) == 0;
+        if (full_scale_chance > 0)
+          for (int component = 0; component < 8; component++)
+            if (random_below(full_scale_chance) == 0) xb_bin[12*component +: 12] = 12'h800;
       end else begin
         xb_valid = 1'b0;
         xb_slot = 3'(random_below(8));
         xb_tx = 3'(random_below(8));
+        xb_negate = xb_tx[0];
         xb_group = 6'(random_below(64));
         xb_bin = random96();
       end
@@ -164,6 +179,7 @@ module fdc_rx_tb;
     logic [2:0] tx;
     logic [5:0] weight;
     logic current;
+    logic negate;
     logic [95:0] samples;
   } beat_t;
 
@@ -216,8 +232,13 @@ module fdc_rx_tb;
       h_re = interpolate(signed_12(current[23:12]), signed_12(other[23:12]), int'(group_beats[slot].weight));
       h_im = interpolate(signed_12(current[11:0]), signed_12(other[11:0]), int'(group_beats[slot].weight));
       x = group_beats[slot].samples[24*lane +: 24];
-      acc_re = acc_re + h_re * signed_12(x[23:12]) - h_im * signed_12(x[11:0]);
-      acc_im = acc_im + h_re * signed_12(x[11:0]) + h_im * signed_12(x[23:12]);
+      if (group_beats[slot].negate) begin
+        acc_re = acc_re - (h_re * signed_12(x[23:12]) - h_im * signed_12(x[11:0]));
+        acc_im = acc_im - (h_re * signed_12(x[11:0]) + h_im * signed_12(x[23:12]));
+      end else begin
+        acc_re = acc_re + h_re * signed_12(x[23:12]) - h_im * signed_12(x[11:0]);
+        acc_im = acc_im + h_re * signed_12(x[11:0]) + h_im * signed_12(x[23:12]);
+      end
     end
     return {round_saturate(acc_re), round_saturate(acc_im)};
   endfunction
@@ -282,7 +303,9 @@ module fdc_rx_tb;
     group_beats[xb_slot].tx = xb_tx;
     group_beats[xb_slot].weight = xb_weight;
     group_beats[xb_slot].current = xb_cur;
+    group_beats[xb_slot].negate = xb_negate;
     group_beats[xb_slot].samples = xb_bin;
+    if (xb_negate === 1'b1) negated_beats[xb_slot[0]]++;
     if (xb_slot == 3'd7) begin
       held_from = 1000000;
       for (int lane = 0; lane < LANES; lane++) begin
@@ -583,6 +606,21 @@ module fdc_rx_tb;
       fail($sformatf("bench: bin_valid watched at %0d edges from p0 + 1", held_edges));
   endtask
 
+  // negate bits drawn for every beat, at even and odd slots, with samples of -2048 among the others
+  task automatic run_negate_slots();
+    reset_partition(4);
+    fill_banks();
+    negate_chance = 2;
+    full_scale_chance = 6;
+    start_beats(2);
+    while (cycle < beats_from) idle_edge();
+    wait_bins_out(3 * BEATS);
+    $display("edge %0d: negate bit 1 in %0d beats of even slots and %0d of odd slots", cycle, negated_beats[0],
+             negated_beats[1]);
+    if (negated_beats[0] < 100 || negated_beats[1] < 100) fail("bench: too few negated beats at even or odd slots");
+    if (bins_checked != 2 * BINS) fail($sformatf("%0d bins checked, expected %0d", bins_checked, 2 * BINS));
+  endtask
+
   task automatic run_reset_queue();
     reset_partition(4);
     fill_banks();
@@ -630,6 +668,7 @@ module fdc_rx_tb;
       "rule_edge": run_rule_edge();
       "rule_break": run_rule_break();
       "reset_queue": run_reset_queue();
+      "negate_slots": run_negate_slots();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 

@@ -563,6 +563,14 @@ module fdc_tb;
 
   fdc_block expect_queue [$];
   link_set_t active_model = '0;
+  phase_set_t phase_model = '0;
+  phase_set_t reset_phase = '0;
+  int blocks_since_reset = 0;
+  link_set_t previous_links = '0;
+
+  // offset steps 3 to 4 [0] and 4 to 3 [1] of a corrected link, at even [0] and odd [1] blocks
+  int steps_seen [2][2] = '{'{0, 0}, '{0, 0}};
+  int negated_blocks = 0;
   int commit_edges [$];
   link_set_t commit_sets [$];
   int next_bin = 0;
@@ -588,7 +596,7 @@ module fdc_tb;
         if (!found) complete = 1'b0;
         for (int half = 0; half < 2; half++) begin
           int t;
-          logic [16:0] link;
+          link_t link;
           logic [23:0] current;
           logic [23:0] other;
           logic [23:0] x;
@@ -605,8 +613,13 @@ module fdc_tb;
           x = block.x[t][(k - int'(link[7:0]) + BINS) % BINS];
           x_re = signed_12(x[23:12]);
           x_im = signed_12(x[11:0]);
-          acc_re = acc_re + h_re * x_re - h_im * x_im;
-          acc_im = acc_im + h_re * x_im + h_im * x_re;
+          if (negated(link, block.phase[8 * r + t])) begin
+            acc_re = acc_re - (h_re * x_re - h_im * x_im);
+            acc_im = acc_im - (h_re * x_im + h_im * x_re);
+          end else begin
+            acc_re = acc_re + h_re * x_re - h_im * x_im;
+            acc_im = acc_im + h_re * x_im + h_im * x_re;
+          end
         end
       end
       beat[32*r +: 32] = {round_saturate(acc_re), round_saturate(acc_im)};
@@ -666,6 +679,10 @@ module fdc_tb;
     fdc_block block;
     while (start_queue.size() > 0 && cycle >= start_queue[0].last_edge + 2) begin
       block = start_queue.pop_front();
+
+      // update the phase bits from the set of the block before, ahead of any load
+      phase_model = next_phase(phase_model, active_model);
+
       // a COMMIT accepted at or before a + 1 loads the active set at a + 2
       if (commit_edges.size() > 0 && commit_edges[0] <= block.last_edge + 1) begin
         active_model = commit_sets[0];
@@ -674,6 +691,10 @@ module fdc_tb;
         block.committed = 1'b1;
       end
       block.links = active_model;
+      block.phase = phase_model;
+      block.index = blocks_since_reset;
+      blocks_since_reset = blocks_since_reset + 1;
+      count_steps(block);
       expect_queue.push_back(block);
     end
   endfunction
@@ -736,17 +757,36 @@ module fdc_tb;
 
   function automatic void advance_bin();
     fdc_block block;
+    string notes;
     next_bin = next_bin + 1;
     if (next_bin == BINS) begin
       block = expect_queue.pop_front();
       next_bin = 0;
       blocks_checked = blocks_checked + 1;
-      if (block.committed)
-        $display("edge %0d: block %0d checked (last input beat at %0d, new active set)", cycle, block.number,
-                 block.last_edge);
-      else
-        $display("edge %0d: block %0d checked (last input beat at %0d)", cycle, block.number, block.last_edge);
+      notes = "";
+      if (block.committed) notes = ", new active set";
+      if (negated_links(block) > 0) notes = $sformatf("%s, %0d links negated", notes, negated_links(block));
+      $display("edge %0d: block %0d checked (last input beat at %0d%s)", cycle, block.number, block.last_edge, notes);
     end
+  endfunction
+
+  function automatic int negated_links(fdc_block block);
+    int count;
+    count = 0;
+    for (int i = 0; i < LINKS; i++) if (negated(block.links[i], block.phase[i])) count = count + 1;
+    return count;
+  endfunction
+
+  // note each offset step between 3 and 4 on a link corrected in both blocks
+  function automatic void count_steps(fdc_block block);
+    for (int i = 0; i < LINKS; i++) begin
+      if (block.index > 0 && block.links[i][17] && previous_links[i][17]) begin
+        if (previous_links[i][7:0] == 8'd3 && block.links[i][7:0] == 8'd4) steps_seen[0][block.index % 2]++;
+        if (previous_links[i][7:0] == 8'd4 && block.links[i][7:0] == 8'd3) steps_seen[1][block.index % 2]++;
+      end
+    end
+    if (negated_links(block) > 0) negated_blocks = negated_blocks + 1;
+    previous_links = block.links;
   endfunction
 
   initial begin
@@ -757,7 +797,13 @@ module fdc_tb;
 
       // core reset: clear the active set, then drop every block in flight
       // Beats due up to e0 + OUT_TAIL must still come, and any later beat of the cut block fails.
-      if (cycle == reset_start + 2) active_model = '0;
+      if (cycle == reset_start + 2) begin
+        reset_phase = phase_model;
+        active_model = '0;
+        phase_model = '0;
+        previous_links = '0;
+        blocks_since_reset = 0;
+      end
       if (cycle == reset_start + OUT_TAIL) begin
         if (expect_queue.size() > 0 && next_bin > 0)
           $display("edge %0d: block %0d cut by the core reset after %0d bins", cycle, expect_queue[0].number,
@@ -906,12 +952,12 @@ module fdc_tb;
   endtask
 
   // write LINK[i] with noise in the unused bits, which must read back 0
-  task automatic write_link(int i, logic [16:0] value);
+  task automatic write_link(int i, link_t value);
     logic [31:0] data;
     data = random32();
-    data[16:0] = value | (17'(random32()) & ~LINK_MASK[16:0]);
+    data[17:0] = value | (18'(random32()) & ~LINK_MASK[17:0]);
     expect_write(ADDR_LINK + 12'(4 * i), data, 4'hf, OKAY);
-    staging[i] = data[16:0] & LINK_MASK[16:0];
+    staging[i] = data[17:0] & LINK_MASK[17:0];
   endtask
 
   task automatic write_links(link_set_t links);
@@ -1003,9 +1049,20 @@ module fdc_tb;
     expect_read(ADDR_RSP, 32'(rsp_pointer), OKAY);
   endtask
 
+  // Only runs that set random_correction draw a correction bit, so the others keep e = 0 and their
+  // random sequence.
+  bit random_correction = 1'b0;
+
+  function automatic link_t random_link();
+    link_t value;
+    value = link_value(random_below(256), random_below(64), random_below(2));
+    if (random_correction) value[17] = 1'(random32());
+    return value;
+  endfunction
+
   function automatic link_set_t random_links();
     link_set_t links;
-    for (int i = 0; i < LINKS; i++) links[i] = link_value(random_below(256), random_below(64), random_below(2));
+    for (int i = 0; i < LINKS; i++) links[i] = random_link();
     return links;
   endfunction
 
@@ -1112,8 +1169,19 @@ module fdc_tb;
 
   task automatic run_workload();
     link_set_t links;
+    int corrected [2];
     start_up();
-    write_links(random_links());
+
+    // correct about half of the links, of odd and of even offset
+    links = random_links();
+    corrected = '{0, 0};
+    for (int i = 0; i < LINKS; i++) begin
+      links[i][17] = 1'(random32());
+      if (links[i][17]) corrected[links[i][0]]++;
+    end
+    $display("edge %0d: correction on %0d links of even and %0d of odd offset", cycle, corrected[0], corrected[1]);
+    if (corrected[0] == 0 || corrected[1] == 0) fail("bench: correction not on links of both offset parities");
+    write_links(links);
     commit(OKAY);
     fill_words(DATA_RANDOM);
 
@@ -1220,8 +1288,7 @@ module fdc_tb;
 
     // COMMIT handshake at a - 1, a, a + 1, a + 2 against the last beat a of a block
     for (int delta = -1; delta <= 2; delta++) begin
-      for (int j = 0; j < 8; j++) write_link(random_below(LINKS), link_value(random_below(256), random_below(64),
-                                                                            random_below(2)));
+      for (int j = 0; j < 8; j++) write_link(random_below(LINKS), random_link());
       align_cfg();
       present_edge = cycle + 2 * 270;
       planned = present_edge + 2 + aw_latency;
@@ -1393,14 +1460,24 @@ module fdc_tb;
     fdc_block gapped [4];
     logic [11:0] unmapped [7] = '{12'h00c, 12'h010, 12'h0fc, 12'h180, 12'h1fc, 12'h800, 12'hffc};
     start_up();
+    random_correction = 1'b1;
 
     // identity and field masks
     expect_write(ADDR_ID, 32'h0, 4'hf, SLVERR);
     expect_read(ADDR_ID, id_value, OKAY);
     expect_write(ADDR_LINK + 12'd4, 32'hffff_ffff, 4'hf, OKAY);
-    staging[1] = LINK_MASK[16:0];
+    staging[1] = LINK_MASK[17:0];
     expect_read(ADDR_LINK + 12'd4, LINK_MASK, OKAY);
-    for (int i = 0; i < LINKS; i++) write_link(i, link_value(random_below(256), random_below(64), random_below(2)));
+
+    // the correction bit alone, and every bit but it
+    expect_write(ADDR_LINK + 12'd24, 32'h0002_0000, 4'hf, OKAY);
+    staging[6] = 18'h2_0000;
+    expect_read(ADDR_LINK + 12'd24, 32'h0002_0000, OKAY);
+    expect_write(ADDR_LINK + 12'd28, 32'hfffd_ffff, 4'hf, OKAY);
+    staging[7] = LINK_MASK[17:0] & 18'h1_ffff;
+    expect_read(ADDR_LINK + 12'd28, LINK_MASK & 32'hfffd_ffff, OKAY);
+    expect_read(ADDR_LINK + 12'd24, 32'h0002_0000, OKAY);
+    for (int i = 0; i < LINKS; i++) write_link(i, random_link());
     check_links();
     expect_write(ADDR_COMMIT, 32'hffff_fffc, 4'hf, OKAY);
     expect_read(ADDR_COMMIT, 32'h0, OKAY);
@@ -1429,9 +1506,9 @@ module fdc_tb;
     end
 
     // low address bits are ignored
-    expect_write(ADDR_LINK + 12'd11, 32'h0001_0203, 4'hf, OKAY);
-    staging[2] = 17'h1_0203;
-    expect_read(ADDR_LINK + 12'd9, 32'h0001_0203, OKAY);
+    expect_write(ADDR_LINK + 12'd11, 32'h0003_0203, 4'hf, OKAY);
+    staging[2] = 18'h3_0203;
+    expect_read(ADDR_LINK + 12'd9, 32'h0003_0203, OKAY);
     expect_read(ADDR_ID + 12'd3, id_value, OKAY);
     $display("edge %0d: responses checked", cycle);
 
@@ -1440,7 +1517,7 @@ module fdc_tb;
     write_delay = 0;
     for (int i = 0; i < 3; i++) begin
       old = 32'(staging[9]);
-      data = 32'(link_value(random_below(256), random_below(64), random_below(2)));
+      data = 32'(random_link());
       align_cfg();
       fork
         begin
@@ -1452,7 +1529,7 @@ module fdc_tb;
           expect_read(ADDR_LINK + 12'd36, old, OKAY);
         end
       join
-      staging[9] = data[16:0];
+      staging[9] = data[17:0];
       $display("edge %0d: write accepted at %0d, read at %0d", cycle, aw_edge, ar_edge);
       if (aw_edge == ar_edge) break;
       if (i == 2) fail("no read and write accepted at one edge");
@@ -1464,10 +1541,10 @@ module fdc_tb;
 
     // back-to-back writes and reads, also side by side
     write_edge = cycle;
-    for (int i = 0; i < 8; i++) write_link(i, link_value(random_below(256), random_below(64), random_below(2)));
+    for (int i = 0; i < 8; i++) write_link(i, random_link());
     for (int i = 0; i < 8; i++) expect_read(ADDR_LINK + 12'(4 * i), 32'(staging[i]), OKAY);
     fork
-      for (int i = 8; i < 16; i++) write_link(i, link_value(random_below(256), random_below(64), random_below(2)));
+      for (int i = 8; i < 16; i++) write_link(i, random_link());
       for (int i = 16; i < 24; i++) expect_read(ADDR_LINK + 12'(4 * i), 32'(staging[i]), OKAY);
     join
     $display("edge %0d: back-to-back transfers took %0d edges", cycle, cycle - write_edge);
@@ -1676,7 +1753,7 @@ module fdc_tb;
         expect_read(ADDR_COMMIT, 32'h0, OKAY);
       end
     join
-    staging[7] = data[16:0];
+    staging[7] = data[17:0];
     $display("edge %0d: write offered at %0d accepted at %0d, read accepted at %0d, release at %0d", cycle,
              offer_edge, aw_edge, ar_edge, cfg_reset_end);
     check_links();
@@ -2142,12 +2219,12 @@ module fdc_tb;
   task automatic change_links(int count, link_set_t other);
     int first_index;
     int index;
-    logic [16:0] value;
+    link_t value;
     first_index = random_below(LINKS);
     for (int j = 0; j < count; j++) begin
       index = j == 0 ? first_index : random_below(LINKS);
       if (j > 0 && index == first_index) index = (index + 1) % LINKS;
-      value = link_value(random_below(256), random_below(64), random_below(2));
+      value = random_link();
       if (j == 0 && value == other[index]) value[7:0] = value[7:0] + 8'd1;
       write_link(index, value);
     end
@@ -2179,7 +2256,8 @@ module fdc_tb;
     int last_edge;
     bit dropped;
     old_active = active_model;
-    change_links(8, old_active);
+    if (phase_tracking) step_tracked();
+    else change_links(8, old_active);
     commit(OKAY);
     withdrawn = staging;
 
@@ -2203,7 +2281,8 @@ module fdc_tb;
     if (dropped) expect_read(ADDR_COMMIT, 32'h0, OKAY);
 
     // correct the set and commit it for block m + 1
-    change_links(4, withdrawn);
+    if (phase_tracking) step_tracked();
+    else change_links(4, withdrawn);
     commit(OKAY);
     wait_idle(3000);
     wait_pending_clear();
@@ -2508,6 +2587,417 @@ module fdc_tb;
     if (blocks_checked - checked < 14) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
   endtask
 
+  // phase correction runs
+
+  // link of receiver r met at slot s
+  function automatic int slot_link(int r, int s);
+    return 8 * r + 2 * ((r + s / 2) % 4) + s % 2;
+  endfunction
+
+  // links that the step runs move, four a receiver: kind 0 steps between 3 and 4, kind 1 between 4 and 3,
+  // kind 2 stays at offset 0 and kind 3 takes odd offsets, and the last two have their correction set and cleared
+  function automatic int tracked_link(int r, int kind);
+    return 8 * r + (r + 2 * kind) % TXS;
+  endfunction
+
+  bit phase_tracking = 1'b0;
+  int step_count = 0;
+
+  // step the tracked links, and change two other links at random
+  task automatic step_tracked();
+    link_t value;
+    int r;
+    for (r = 0; r < RXS; r++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        value = staging[tracked_link(r, kind)];
+        case (kind)
+          0, 1: begin
+            value[7:0] = (value[7:0] == 8'd3) ? 8'd4 : 8'd3;
+            value[17] = 1'b1;
+          end
+          2: begin
+            value[7:0] = 8'd0;
+            value[17] = ~value[17];
+          end
+          default: begin
+            value[7:0] = 8'(2 * random_below(128) + 1);
+            if (step_count % 2 == 1) value[17] = ~value[17];
+          end
+        endcase
+        write_link(tracked_link(r, kind), value);
+      end
+    end
+    for (int j = 0; j < 2; j++) begin
+      r = random_below(RXS);
+      write_link(8 * r + 2 * random_below(4) + 1 - r % 2, random_link());
+    end
+    step_count = step_count + 1;
+  endtask
+
+  // start from reset unless another run came first, and write the response memory if a word is missing
+  task automatic phase_start();
+    bit missing;
+    if (!watch_on) start_up();
+    wait_idle(3000);
+    wait_pending_clear();
+    missing = 1'b0;
+    for (int address = 0; address < WORDS; address++) if (rsp_log[address].size() == 0) missing = 1'b1;
+    if (missing) fill_words(DATA_RANDOM);
+    random_correction = 1'b1;
+  endtask
+
+  function automatic string edge_name(int edge_number, int reference);
+    if (edge_number == reference) return "a";
+    return $sformatf("a %s %0d", edge_number < reference ? "-" : "+",
+                     edge_number < reference ? reference - edge_number : edge_number - reference);
+  endfunction
+
+  task automatic run_phase_steps();
+    fdc_block first;
+    fdc_block second;
+    link_set_t links;
+    int planned;
+    int present_edge;
+    int last_edge;
+    int checked;
+    phase_start();
+    checked = blocks_checked;
+    steps_seen = '{'{0, 0}, '{0, 0}};
+
+    // start the tracked links at 3, 4, 0 and an odd offset, each corrected
+    links = staging;
+    for (int r = 0; r < RXS; r++) begin
+      links[tracked_link(r, 0)] = link_value(3, random_below(64), random_below(2), 1);
+      links[tracked_link(r, 1)] = link_value(4, random_below(64), random_below(2), 1);
+      links[tracked_link(r, 2)] = link_value(0, random_below(64), random_below(2), 1);
+      links[tracked_link(r, 3)] = link_value(2 * random_below(128) + 1, random_below(64), random_below(2), 1);
+    end
+    write_links(links);
+    commit(OKAY);
+    void'(send_block(DATA_RANDOM, 0, 0));
+    wait_idle(3000);
+    wait_pending_clear();
+    if (aw_latency < 0) fail("bench: no AXI write latency measured");
+
+    // COMMIT handshakes from a - 1 to a + 3 against the last beat a of a block, each one a step
+    for (int delta = -1; delta <= 3; delta++) begin
+      step_tracked();
+      align_cfg();
+      present_edge = cycle + 2 * 270;
+      planned = present_edge + 2 + aw_latency;
+      last_edge = planned - delta;
+      first = send_block(DATA_RANDOM, last_edge - BEATS + 1, 0);
+      second = send_block(DATA_RANDOM, 0, 0);
+      wait_edge(present_edge);
+      commit(OKAY);
+      if (aw_edge != planned) fail($sformatf("bench: COMMIT accepted at %0d, planned %0d", aw_edge, planned));
+      wait_idle(3000);
+      wait_pending_clear();
+      if (first.last_edge != last_edge) fail("bench: block did not end at its planned edge");
+      if (first.committed != (delta <= 1) || second.committed != (delta > 1)) fail("bench: commit rule not followed");
+      $display("edge %0d: COMMIT at %s applied to block %0d (index %0d), phase bits %08h", cycle,
+               edge_name(aw_edge, last_edge), first.committed ? first.number : second.number,
+               first.committed ? first.index : second.index, first.committed ? first.phase : second.phase);
+    end
+
+    // a withdraw accepted at S_m - 1 and one refused at S_m
+    phase_tracking = 1'b1;
+    withdraw_at_start(-1);
+    withdraw_at_start(0);
+    phase_tracking = 1'b0;
+
+    $display("edge %0d: steps 3 to 4 at %0d even and %0d odd blocks, 4 to 3 at %0d even and %0d odd, %0d blocks negated",
+             cycle, steps_seen[0][0], steps_seen[0][1], steps_seen[1][0], steps_seen[1][1], negated_blocks);
+    for (int direction = 0; direction < 2; direction++)
+      for (int parity = 0; parity < 2; parity++)
+        if (steps_seen[direction][parity] == 0)
+          fail($sformatf("bench: no step %s at an %s block", direction == 0 ? "3 to 4" : "4 to 3",
+                         parity == 0 ? "even" : "odd"));
+    if (blocks_checked - checked < 15) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
+  endtask
+
+  // give the late links of each receiver new odd offsets, and move one of the three between an even
+  // offset with no correction and an odd one with correction
+  task automatic step_late_links(int turn);
+    link_t value;
+    for (int r = 0; r < RXS; r++) begin
+      for (int s = 5; s < 8; s++) begin
+        value = staging[slot_link(r, s)];
+        value[7:0] = 8'(2 * random_below(128) + 1);
+        value[17] = 1'b1;
+        if (s == 5 + turn % 3 && turn % 2 == 1) begin
+          value[7:0] = value[7:0] - 8'd1;
+          value[17] = 1'b0;
+        end
+        write_link(slot_link(r, s), value);
+      end
+    end
+  endtask
+
+  task automatic run_phase_back_to_back();
+    fdc_block blocks [5];
+    link_set_t links;
+    int gaps [4] = '{0, 1, 2, 3};
+    int last [5];
+    int planned;
+    int base;
+    int checked;
+    phase_start();
+    checked = blocks_checked;
+
+    // correct the links met at slots 5 to 7, the last beats of a block, at odd offsets
+    links = random_links();
+    for (int r = 0; r < RXS; r++)
+      for (int s = 5; s < 8; s++)
+        links[slot_link(r, s)] = link_value(2 * random_below(128) + 1, random_below(64), random_below(2), 1);
+    write_links(links);
+    commit(OKAY);
+    void'(send_block(DATA_RANDOM, 0, 0));
+    wait_idle(3000);
+    wait_pending_clear();
+    rsp_mode = RSP_RANDOM;
+
+    for (int pass = 0; pass < 2; pass++) begin
+      // plan five blocks, the last four after gaps of 0 to 3 cycles
+      // A COMMIT handshake falls on a cfg_clk edge, so the last edge that still applies to block k is
+      // a + 1 where that is one and a otherwise. The passes take opposite cases at every gap.
+      align_cfg();
+      base = cycle;
+      last[0] = base + 700;
+      if ((last[0] + BEATS + 1 - 2 - aw_latency - base) % 2 != pass) last[0] = last[0] + 1;
+      for (int k = 1; k < 5; k++) last[k] = last[k - 1] + BEATS + gaps[k - 1];
+      blocks[0] = send_block(DATA_RANDOM, last[0] - BEATS + 1, 0);
+      for (int k = 1; k < 5; k++) blocks[k] = send_block(DATA_RANDOM, last[k - 1] + 1 + gaps[k - 1], 0);
+
+      for (int k = 1; k < 5; k++) begin
+        wait_pending_clear();
+        step_late_links(4 * pass + k);
+        planned = last[k] + 1;
+        if ((planned - 2 - aw_latency - base) % 2 != 0) planned = last[k];
+        if (cycle >= planned - 2 - aw_latency) fail($sformatf("bench: too late for the COMMIT of block %0d", k));
+        wait_edge(planned - 2 - aw_latency);
+        commit(OKAY);
+        if (aw_edge != planned) fail($sformatf("bench: COMMIT accepted at %0d, planned %0d", aw_edge, planned));
+        $display("edge %0d: COMMIT at %s for block %0d after a gap of %0d cycles", cycle, edge_name(aw_edge, last[k]),
+                 blocks[k].number, gaps[k - 1]);
+      end
+      wait_idle(4000);
+      wait_pending_clear();
+      for (int k = 0; k < 5; k++) begin
+        if (blocks[k].last_edge != last[k])
+          fail($sformatf("bench: block %0d ended at %0d, planned %0d", blocks[k].number, blocks[k].last_edge, last[k]));
+        if (blocks[k].committed != (k > 0)) fail($sformatf("bench: block %0d took the wrong set", blocks[k].number));
+      end
+    end
+    rsp_stop();
+    if (blocks_checked - checked < 11) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
+  endtask
+
+  function automatic phase_set_t corrected(link_set_t links);
+    phase_set_t bits;
+    for (int i = 0; i < LINKS; i++) bits[i] = links[i][17];
+    return bits;
+  endfunction
+
+  task automatic run_phase_resets();
+    fdc_block blocks [3];
+    fdc_block restarted [4];
+    fdc_block cut;
+    link_set_t links;
+    int first_low;
+    int first_high;
+    int last_edge;
+    int checked;
+    phase_start();
+    checked = blocks_checked;
+
+    // correct every link, most at odd offsets, and run three blocks
+    links = random_links();
+    for (int i = 0; i < LINKS; i++) begin
+      links[i][17] = 1'b1;
+      if (random_below(4) != 0) links[i][0] = 1'b1;
+    end
+    write_links(links);
+    commit(OKAY);
+    rsp_mode = RSP_RANDOM;
+    for (int m = 0; m < 3; m++) blocks[m] = send_block(DATA_RANDOM, 0, 0);
+    wait_pending_clear();
+
+    // commit a new set for block m, which ends at e0 - 1 and starts at S_m = e0 + 1 in the core reset
+    wait_block_in(blocks[2]);
+    wait_edge(blocks[2].last_edge + 4);
+    for (int i = 0; i < LINKS; i++) begin
+      links[i] = random_link();
+      links[i][17] = 1'b1;
+    end
+    write_links(links);
+    commit(OKAY);
+    last_edge = cycle + 600;
+    first_low = last_edge + 1;
+    first_high = first_low + 40;
+    cut = send_block(DATA_RANDOM, last_edge - BEATS + 1, 0);
+
+    // beat 0 of block 0 after the reset comes at e1, with noise on spec_ while rst_n is low
+    for (int m = 0; m < 4; m++) restarted[m] = send_block(DATA_RANDOM, m == 0 ? first_high : 0, 0);
+    wait_edge(first_low - 40);
+    rsp_mode = RSP_REFRESH;
+    rsp_flush = 1'b1;
+    spec_noise_from = first_low;
+    spec_noise_until = first_high - 1;
+    fork
+      core_reset(first_low, first_high);
+      begin
+        wait_edge(first_low + 4);
+        rsp_mode = RSP_RANDOM;
+        rsp_flush = 1'b1;
+
+        // Commit the kept staging set again for block 0, since the reset clears the set that block m took.
+        expect_read(ADDR_COMMIT, 32'h0, OKAY);
+        commit(OKAY);
+        if (aw_edge >= first_high) fail("bench: COMMIT after the end of the core reset");
+      end
+    join
+    expect_read(ADDR_COMMIT, 32'h1, OKAY);
+    check_links();
+    if (cut.last_edge != last_edge || !cut.committed) fail($sformatf("bench: block %0d did not take the COMMIT at S_m = e0 + 1", cut.number));
+    $display("edge %0d: block %0d started at e0 + 1 with the COMMIT, phase bits %08h at the reset", cycle, cut.number,
+             reset_phase);
+    if ((reset_phase & corrected(links)) == '0) fail("bench: no corrected link had its phase bit set at the reset");
+
+    // cfg reset alone while block 1 after the core reset is read, with a read from the first cfg_clk cycle after it
+    wait_block_in(restarted[1]);
+    wait_edge(restarted[1].last_edge + 100);
+    if ((phase_model & corrected(active_model)) == '0) fail("bench: no corrected link has its phase bit set");
+    $display("edge %0d: cfg reset with phase bits %08h, correction %08h", cycle, phase_model, corrected(active_model));
+    fork
+      cfg_reset(4);
+      begin
+        wait_edge(cfg_reset_end);
+        expect_read(ADDR_LINK + 12'(4 * random_below(LINKS)), 32'h0, OKAY);
+        if (ar_edge != cfg_reset_end + 2 * T_AXI_ON)
+          fail($sformatf("read accepted at %0d, expected f1 + T_AXI_ON = %0d", ar_edge, cfg_reset_end + 2 * T_AXI_ON));
+      end
+    join
+    check_links();
+
+    // the active set and the phase bits go on, and a new set is committed
+    for (int i = 0; i < LINKS; i++) links[i] = random_link();
+    write_links(links);
+    commit(OKAY);
+    wait_idle(4000);
+    wait_pending_clear();
+    rsp_stop();
+    if (restarted[0].index != 0 || restarted[0].phase != '0 || !restarted[0].committed)
+      fail("bench: block 0 after the core reset not on the committed set with cleared phase bits");
+    if (restarted[1].phase == '0) fail("bench: phase bits of block 1 after the core reset all 0");
+    if (blocks_checked - checked < 7) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
+  endtask
+
+  // Commit links whose offset parities take every phase bit to target after the next block, which
+  // reads them with the phase bits that the offsets before it give.
+  task automatic steer_phase(link_set_t links, phase_set_t target);
+    phase_set_t coming;
+    wait_idle(3000);
+    wait_pending_clear();
+    coming = next_phase(phase_model, active_model);
+    for (int i = 0; i < LINKS; i++) links[i][0] = coming[i] ^ target[i];
+    write_links(links);
+    commit(OKAY);
+  endtask
+
+  // commit links at even offsets, which keep the phase bits, with correction where the mask has a 1
+  task automatic commit_even(phase_set_t correction);
+    link_set_t links;
+    wait_idle(3000);
+    wait_pending_clear();
+    links = random_links();
+    for (int i = 0; i < LINKS; i++) begin
+      links[i][0] = 1'b0;
+      links[i][17] = correction[i];
+    end
+    write_links(links);
+    commit(OKAY);
+  endtask
+
+  task automatic expect_bins(fdc_block block, logic [127:0] expected, string what);
+    bit complete;
+    wait_idle(3000);
+    for (int k = 0; k < BINS; k += 37)
+      if (expected_beat(block, k, complete) !== expected)
+        fail($sformatf("bench: block %0d bin %0d reference %032h, %s is %032h", block.number, k,
+                       expected_beat(block, k, complete), what, expected));
+    $display("edge %0d: block %0d, %s: %032h", cycle, block.number, what, expected);
+  endtask
+
+  task automatic run_phase_full_scale();
+    fdc_block block;
+    link_set_t links;
+    phase_set_t correction;
+    int transmitter;
+    int picked [RXS];
+    int checked;
+    if (!watch_on) start_up();
+    wait_idle(3000);
+    wait_pending_clear();
+    random_correction = 1'b1;
+    checked = blocks_checked;
+    fill_words(DATA_FULL_SCALE);
+
+    // bring every phase bit to 1 with a block of full-scale samples and correction on every link
+    links = random_links();
+    for (int i = 0; i < LINKS; i++) links[i][17] = 1'b1;
+    steer_phase(links, '1);
+    void'(send_block(DATA_FULL_SCALE, 0, 0));
+    wait_idle(3000);
+    if (next_phase(phase_model, active_model) != '1) fail("bench: phase bits not all 1");
+
+    // every term negated gives acc.im = -2^26, which rounds to -32768 exactly
+    commit_even('1);
+    block = send_block(DATA_FULL_SCALE, 0, 0);
+    expect_bins(block, {4{32'h0000_8000}}, "every term negated");
+
+    // receiver 0 with every term negated, 1 with half, 2 with none, saturated, and 3 with one
+    correction = '0;
+    for (int t = 0; t < TXS; t++) begin
+      correction[t] = 1'b1;
+      correction[8 + t] = t % 2;
+    end
+    correction[24 + random_below(TXS)] = 1'b1;
+    commit_even(correction);
+    block = send_block(DATA_FULL_SCALE, 0, 0);
+    expect_bins(block, {32'h0000_6000, 32'h0000_7fff, 32'h0000_0000, 32'h0000_8000}, "negated terms 8, 4, 0 and 1");
+
+    // Seven terms at +2^23 and one negated term with the sample at (2047, 2047) give acc.im = 2^26 - 4096,
+    // or 32766, the most that a sum with a negated term reaches.
+    transmitter = random_below(TXS);
+    correction = '0;
+    for (int r = 0; r < RXS; r++) correction[8 * r + transmitter] = 1'b1;
+    commit_even(correction);
+    block = send_block(DATA_FULL_SCALE, 0, 0);
+    for (int b = 0; b < BINS; b++) block.x[transmitter][b] = sample(2047, 2047);
+    expect_bins(block, {4{32'h0000_7ffe}}, $sformatf("transmitter %0d negated at (2047, 2047)", transmitter));
+
+    // -2048 samples negated on one link a receiver, in a quarter of the components
+    correction = '0;
+    for (int r = 0; r < RXS; r++) begin
+      picked[r] = random_below(TXS);
+      correction[8 * r + picked[r]] = 1'b1;
+    end
+    commit_even(correction);
+    block = send_block(DATA_RANDOM, 0, 0);
+    for (int t = 0; t < TXS; t++) begin
+      for (int b = 0; b < BINS; b++) begin
+        if (random_below(4) == 0) block.x[t][b][23:12] = 12'h800;
+        if (random_below(4) == 0) block.x[t][b][11:0] = 12'h800;
+      end
+    end
+    wait_idle(3000);
+    $display("edge %0d: block %0d, -2048 samples negated on links %0d, %0d, %0d and %0d", cycle, block.number, picked[0],
+             8 + picked[1], 16 + picked[2], 24 + picked[3]);
+    wait_pending_clear();
+    if (blocks_checked - checked < 5) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
+  endtask
+
   // watchdog and run selection
 
   int watchdog_cycles = 60000;
@@ -2562,6 +3052,10 @@ module fdc_tb;
       "withdraw_core_reset": run_withdraw_core_reset();
       "withdraw_cfg_reset": run_withdraw_cfg_reset();
       "withdraw_cfg_clear": run_withdraw_cfg_clear();
+      "phase_steps": run_phase_steps();
+      "phase_back_to_back": run_phase_back_to_back();
+      "phase_resets": run_phase_resets();
+      "phase_full_scale": run_phase_full_scale();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
@@ -2574,6 +3068,10 @@ module fdc_tb;
         "withdraw_core_reset": run_withdraw_core_reset();
         "withdraw_cfg_reset": run_withdraw_cfg_reset();
         "withdraw_cfg_clear": run_withdraw_cfg_clear();
+        "phase_steps": run_phase_steps();
+        "phase_back_to_back": run_phase_back_to_back();
+        "phase_resets": run_phase_resets();
+        "phase_full_scale": run_phase_full_scale();
         default: fail($sformatf("unknown run %s", next_name));
       endcase
     end

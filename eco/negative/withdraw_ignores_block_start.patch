@@ -1,6 +1,6 @@
 --- a/rtl/fdc_cfg.sv
 +++ b/rtl/fdc_cfg.sv
-@@ -79,7 +79,7 @@
+@@ -100,7 +100,7 @@
    assign write_cancel = write_ready & write_allowed & write_withdraw;
  
    // A withdraw loses to a block start that takes the set at the same edge.

@@ -1,6 +1,6 @@
 --- a/rtl/fdc_cfg.sv
 +++ b/rtl/fdc_cfg.sv
-@@ -136,7 +136,7 @@
+@@ -159,7 +159,7 @@
      if (!cfg_rst_n) begin
        commit_pending <= 1'b0;
      end else begin

@@ -34,4 +34,23 @@ module fakeram_256x128 (
     end
   end
 
+  // Report a clock edge without chip enable
+  // In functional mode the wrapper's clock gate opens exactly at the edges
+  // that read or write, so an edge with ce_in 0 is a fault. Scan shift makes
+  // the gate transparent and turns the check off with +fakeram_idle_clock.
+  reg idle_clock_allowed;
+  integer idle_clocks;
+
+  initial begin
+    idle_clock_allowed = $test$plusargs("fakeram_idle_clock");
+    idle_clocks = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!idle_clock_allowed && ce_in === 1'b0) begin
+      idle_clocks = idle_clocks + 1;
+      if (idle_clocks <= 10) $error("fakeram_256x128 %m: clock rose with ce_in 0");
+    end
+  end
+
 endmodule
