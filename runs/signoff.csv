@@ -1,53 +1,53 @@
 name,figure,value
 fdc_rx,bench_block_cycles,512
-fdc_rx,cell_area_um2,2533.22
+fdc_rx,cell_area_um2,2551.19
 fdc_rx,core_area_um2,15079.2
 fdc_rx,die_area_um2,15126.3
 fdc_rx,excepted_endpoints,0
 fdc_rx,exceptions,1
-fdc_rx,hold_slack_ns,0.001869
+fdc_rx,hold_slack_ns,0.006377
 fdc_rx,period_ns,0.941
-fdc_rx,power_mw,29.2514
-fdc_rx,setup_slack_ns,0.13187
-fdc_rx,synth_cells,14767
-fdc_rx,timed_endpoints,11236
-fdc_rx,wire_length_um,91919.2
+fdc_rx,power_mw,29.2314
+fdc_rx,setup_slack_ns,0.133537
+fdc_rx,synth_cells,15119
+fdc_rx,timed_endpoints,11248
+fdc_rx,wire_length_um,90530.6
 fdc_rx_1200,bench_block_cycles,512
-fdc_rx_1200,cell_area_um2,2533.22
+fdc_rx_1200,cell_area_um2,2551.19
 fdc_rx_1200,core_area_um2,15079.2
 fdc_rx_1200,die_area_um2,15126.3
 fdc_rx_1200,excepted_endpoints,0
 fdc_rx_1200,exceptions,1
-fdc_rx_1200,hold_slack_ns,0.001869
+fdc_rx_1200,hold_slack_ns,0.006377
 fdc_rx_1200,period_ns,0.833
-fdc_rx_1200,power_mw,32.9793
-fdc_rx_1200,setup_slack_ns,0.02387
-fdc_rx_1200,synth_cells,14767
-fdc_rx_1200,timed_endpoints,11236
-fdc_rx_1200,wire_length_um,91919.2
+fdc_rx_1200,power_mw,32.957
+fdc_rx_1200,setup_slack_ns,0.025537
+fdc_rx_1200,synth_cells,15119
+fdc_rx_1200,timed_endpoints,11248
+fdc_rx_1200,wire_length_um,90530.6
 fdc_top,bench_block_cycles,512
-fdc_top,cell_area_um2,2323.48
+fdc_top,cell_area_um2,2447.11
 fdc_top,core_area_um2,10932.6
 fdc_top,die_area_um2,82801.7
 fdc_top,excepted_endpoints,20
 fdc_top,exceptions,2
-fdc_top,hold_slack_ns,0.008344
+fdc_top,hold_slack_ns,0.008168
 fdc_top,period_ns,0.941
-fdc_top,power_mw,196.649
-fdc_top,setup_slack_ns,0.128753
-fdc_top,synth_cells,10315
-fdc_top,timed_endpoints,17550
-fdc_top,wire_length_um,210302
+fdc_top,power_mw,197.032
+fdc_top,setup_slack_ns,0.155707
+fdc_top,synth_cells,10618
+fdc_top,timed_endpoints,17994
+fdc_top,wire_length_um,220967
 fdc_top_1200,bench_block_cycles,512
-fdc_top_1200,cell_area_um2,2323.48
+fdc_top_1200,cell_area_um2,2447.11
 fdc_top_1200,core_area_um2,10932.6
 fdc_top_1200,die_area_um2,82801.7
 fdc_top_1200,excepted_endpoints,20
 fdc_top_1200,exceptions,2
-fdc_top_1200,hold_slack_ns,0.008344
+fdc_top_1200,hold_slack_ns,0.008168
 fdc_top_1200,period_ns,0.833
-fdc_top_1200,power_mw,221.711
-fdc_top_1200,setup_slack_ns,0.020753
-fdc_top_1200,synth_cells,10315
-fdc_top_1200,timed_endpoints,17550
-fdc_top_1200,wire_length_um,210302
+fdc_top_1200,power_mw,222.144
+fdc_top_1200,setup_slack_ns,0.047707
+fdc_top_1200,synth_cells,10618
+fdc_top_1200,timed_endpoints,17994
+fdc_top_1200,wire_length_um,220967
