@@ -450,15 +450,16 @@ def revision_line(value):
 
 
 def test_revision_bit_on_the_wrong_cell_fails(tmp_path):
-    assert BUILT_REVISION & 1, "the test moves bit 0 from its tie-high cell"
+    assert BUILT_REVISION, "the test moves a bit from its tie-high cell"
+    bit = (BUILT_REVISION & -BUILT_REVISION).bit_length() - 1
     text = placed_def("fdc_top")
-    high = def_name("u_cfg.u_revision.g_bit[0].u_high")
-    low = def_name("u_cfg.u_revision.g_bit[0].u_low")
+    high = def_name(f"u_cfg.u_revision.g_bit[{bit}].u_high")
+    low = def_name(f"u_cfg.u_revision.g_bit[{bit}].u_low")
     match = re.search(rf"^    - ({low}) ", text, re.M)
     assert match, "the placed top has no revision cells"
     low_written = match.group(1)
 
-    # Free the tie-low cell's output, then move bit 0's net from the tie-high cell to it
+    # Free the tie-low cell's output, then move the bit's net from the tie-high cell to it
     text = edit_nets(text, lambda statement: re.sub(rf" \( {low} L \)", "", statement))
     moved = []
     text = edit_nets(text, lambda statement: re.sub(
@@ -468,10 +469,10 @@ def test_revision_bit_on_the_wrong_cell_fails(tmp_path):
     flow = flow_settings(tmp_path / "flow", "M6", "M7")
     code, items = run_check_figures("fdc_top", text, tmp_path, flow)
     assert code != 0
-    state, figure = items["revision bit 0"]
+    state, figure = items[f"revision bit {bit}"]
     assert state == "FAIL" and figure.startswith("on u_low,")
-    assert items["revision field"] == ("FAIL", f"8'h{BUILT_REVISION ^ 1:02x} (bound 8'h{BUILT_REVISION:02x})")
-    assert all(items[f"revision bit {bit}"][0] == "PASS" for bit in range(1, 8))
+    assert items["revision field"] == ("FAIL", f"8'h{BUILT_REVISION ^ (1 << bit):02x} (bound 8'h{BUILT_REVISION:02x})")
+    assert all(items[f"revision bit {other}"][0] == "PASS" for other in range(8) if other != bit)
 
 
 def move_pin(text, pin, source, target):
