@@ -367,10 +367,11 @@ endef
 $(foreach level,fdc_rx fdc_top,$(foreach grade,$(VIEW_GRADES),$(eval $(call sdc_view_rules,$(level),$(grade)))))
 
 # Pictures
-# OpenROAD draws them from the DEF, offscreen. The routed pictures are kept
-# small enough for the run records.
+# OpenROAD's viewer draws them from the DEF, offscreen. The routed pictures
+# are kept small enough for the run records, and the top's is fine enough
+# for each store SRAM to take its index.
 PICTURE_RESOLUTION_fdc_rx := 0.3
-PICTURE_RESOLUTION_fdc_top := 0.6
+PICTURE_RESOLUTION_fdc_top := 0.5
 pictures: $(RX)/5_place.png $(TOP)/5_place.png $(RX)/final/fdc_rx.png $(TOP)/final/fdc_top.png \
     $(RX)/final/fdc_rx_spares.png $(TOP)/final/fdc_top_spares.png
 
@@ -385,11 +386,11 @@ SPARE_PICTURE_WINDOW_fdc_top := --window 0 172 203.472 235
 
 $(BUILD)/%/5_place.png: $(BUILD)/%/5_place.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ PICTURE_RESOLUTION=0.2 MACRO_LEFS="$(MACRO_LEFS_$*)" QT_QPA_PLATFORM=offscreen \
-	openroad -no_init -exit flow/picture.tcl
+	openroad -no_init -gui -exit flow/picture.tcl
 
 $(BUILD)/%.png: $(BUILD)/$$(dir $$*)done flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$*.def PICTURE_PNG=$@ PICTURE_RESOLUTION=$(PICTURE_RESOLUTION_$(*F)) \
-	MACRO_LEFS="$(MACRO_LEFS_$(*F))" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl
+	MACRO_LEFS="$(MACRO_LEFS_$(*F))" QT_QPA_PLATFORM=offscreen openroad -no_init -gui -exit flow/picture.tcl
 
 # Sign-off
 # Both levels are rebuilt with all their views, and each layout is then
@@ -441,7 +442,7 @@ include eco/eco.mk
 include eco/metal.mk
 include eco/bench.mk
 include flow/revision.mk
-include flow/speed.mk
+include flow/path_classes.mk
 
 # Project checks and CI
 -include checks/checks.mk

@@ -33,7 +33,7 @@ eco_env = LEVEL=$(1) RESULTS=$(ECO)/$(1) MACRO_LEFS="$(ECO_MACRO_LEFS_$(1))" MAC
 ECO_LEVELS := fdc_rx fdc_top
 eco_views = $(ECO)/$(1)/final/$(1).gds $(ECO)/$(1)/views/$(1).lef \
     $(foreach corner,$(VIEW_CORNERS),$(ECO)/$(1)/views/$(1)_$(corner).lib) \
-    $(foreach mode,$(VIEW_MODES),$(ECO)/$(1)/views/$(1)_$(mode).sdc)
+    $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(ECO)/$(1)/views/$(1)_$(mode)_$(grade).sdc))
 
 .PHONY: eco eco-rx eco-top
 eco: eco-rx eco-top
@@ -103,17 +103,21 @@ $(ECO)/$(1)/views/$(1)_%.lib: $(ECO)/$(1)/abstract.sha
 
 $(ECO)/$(1)/sdc_view.sha: $(ECO)/$(1)/final/done flow/sdc_view.tcl flow/load.tcl constraints/$(1).sdc FORCE
 	$$(call stamp,$(PNR_THREADS) $(ROUTED_CORNERS))
+endef
 
-$(ECO)/$(1)/views/$(1)_%.sdc: $(ECO)/$(1)/sdc_view.sha
-	@echo "== $$* mode SDC of the ECO'd $(1)"
+# SDC views, one a mode and grade, as the build writes them
+define eco_sdc_rules
+$(ECO)/$(1)/views/$(1)_%_$(2).sdc: $(ECO)/$(1)/sdc_view.sha
+	@echo "== $$* mode SDC of the ECO'd $(1) at $(2) ps"
 	@mkdir -p $$(@D)
-	$$(call eco_env,$(1)) VIEW_MODE=$$* $$(call pnr,$$(@D)/sdc_$$*.log,flow/sdc_view.tcl)
+	$$(call eco_env,$(1)) VIEW_MODE=$$* VIEW_PERIOD=$(2) $$(call pnr,$$(@D)/sdc_$$*_$(2).log,flow/sdc_view.tcl)
 endef
 
 # The top's ECO waits for the ECO'd partition's views.
 ECO_PARTITION_fdc_top := $(ECO)/fdc_rx/views/fdc_rx.lef $(foreach corner,$(VIEW_CORNERS),$(ECO)/fdc_rx/views/fdc_rx_$(corner).lib)
 ECO_GDS_BLOCKS_fdc_top := $(ECO)/fdc_rx/final/fdc_rx.gds
 $(foreach level,$(ECO_LEVELS),$(eval $(call eco_rules,$(level))))
+$(foreach level,$(ECO_LEVELS),$(foreach grade,$(VIEW_GRADES),$(eval $(call eco_sdc_rules,$(level),$(grade)))))
 
 # Equivalence of the ECO'd partition's final netlist with the changed RTL
 .PHONY: equivalence-rx-eco

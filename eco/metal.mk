@@ -48,7 +48,7 @@ metal_env = LEVEL=$(METAL_LEVEL) RESULTS=$(METAL_OUT) MACRO_LEFS="$(call metal_s
 .PHONY: eco-metal
 eco-metal: $(METAL_OUT)/final/$(METAL_LEVEL).gds $(METAL_OUT)/views/$(METAL_LEVEL).lef \
     $(foreach corner,$(VIEW_CORNERS),$(METAL_OUT)/views/$(METAL_LEVEL)_$(corner).lib) \
-    $(foreach mode,$(VIEW_MODES),$(METAL_OUT)/views/$(METAL_LEVEL)_$(mode).sdc) \
+    $(foreach grade,$(VIEW_GRADES),$(foreach mode,$(VIEW_MODES),$(METAL_OUT)/views/$(METAL_LEVEL)_$(mode)_$(grade).sdc)) \
     $(METAL_OUT)/views/$(METAL_LEVEL)_spares.txt $(METAL_OUT)/eco.rpt
 
 # Patch
@@ -114,10 +114,14 @@ $(METAL_OUT)/views/$(METAL_LEVEL)_%.lib: $(METAL_OUT)/abstract.sha
 $(METAL_OUT)/sdc_view.sha: $(METAL_OUT)/final/done flow/sdc_view.tcl flow/load.tcl constraints/$(METAL_LEVEL).sdc FORCE
 	$(call stamp,$(PNR_THREADS) $(ROUTED_CORNERS))
 
-$(METAL_OUT)/views/$(METAL_LEVEL)_%.sdc: $(METAL_OUT)/sdc_view.sha
-	@echo "== $* mode SDC of the changed $(METAL_LEVEL)"
-	@mkdir -p $(@D)
-	$(metal_env) VIEW_MODE=$* $(call pnr,$(@D)/sdc_$*.log,flow/sdc_view.tcl)
+# One SDC a mode and grade, as the build writes them
+define metal_sdc_rule
+$(METAL_OUT)/views/$(METAL_LEVEL)_%_$(1).sdc: $(METAL_OUT)/sdc_view.sha
+	@echo "== $$* mode SDC of the changed $(METAL_LEVEL) at $(1) ps"
+	@mkdir -p $$(@D)
+	$$(metal_env) VIEW_MODE=$$* VIEW_PERIOD=$(1) $$(call pnr,$$(@D)/sdc_$$*_$(1).log,flow/sdc_view.tcl)
+endef
+$(foreach grade,$(VIEW_GRADES),$(eval $(call metal_sdc_rule,$(grade))))
 
 METAL_PARTITION_fdc_top := --partition-def $(METAL_BASE)/fdc_rx/final/fdc_rx.def --lefs $(CELL_LEFS) $(METAL_BASE)/fdc_rx/views/fdc_rx.lef
 $(METAL_OUT)/views/$(METAL_LEVEL)_spares.txt: $(METAL_OUT)/final/done $(METAL_OUT)/eco_uses.txt flow/spares_list.py

@@ -12,14 +12,10 @@ set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 
 # Set the grade's clk period
-# A view for one grade names its period, which overrides the layout's own.
-set view $results/views/${level}_$mode.sdc
-set title "# $level constraints, $mode mode"
-if {[info exists ::env(VIEW_PERIOD)]} {
-    set ::CLK_PERIOD $::env(VIEW_PERIOD)
-    set view $results/views/${level}_${mode}_$::CLK_PERIOD.sdc
-    append title ", $::CLK_PERIOD ps grade"
-}
+# Each view names its grade, whose period overrides the layout's own.
+set ::CLK_PERIOD $::env(VIEW_PERIOD)
+set view $results/views/${level}_${mode}_$::CLK_PERIOD.sdc
+set title "# $level constraints, $mode mode, $::CLK_PERIOD ps grade"
 
 read_sdc constraints/$level.sdc
 set_propagated_clock [all_clocks]
