@@ -84,6 +84,72 @@ xb_tx[0], which is now xb_negate (specification, section Release 1.6,
 Partition pin). The comparison was made against a build of the 1.5
 partition from commit ``e227565``.
 
+Path classes at 833 ps
+----------------------
+
+``make path-classes CLASS_LEVEL_DIR=build/fdc_rx CLASS_PERIOD=833`` and the
+same for ``build/fdc_top`` gave these tables on the release layouts, in
+functional mode at SS, with OpenSTA on OpenROAD's extraction. Their worst
+setup equals the sign-off's (+25.5 and +47.7 ps). The negate bit's paths
+fall in the partition's sample recoding class (+290.4 ps, worst from
+negate_d2) and in the top's crossbar classes.
+
+.. code-block:: text
+
+   ===============  ========================  =========  =========  =======  =====  =========  =======
+   Unit             Stage                     Endpoints  Setup      Failing  Depth  Hold       Failing
+   ===============  ========================  =========  =========  =======  =====  =========  =======
+   lane             selection and difference  200        +25.5 ps   0        16     +82.2 ps   0
+   lane             interpolation             96         +29.1 ps   0        22     +120.1 ps  0
+   lane             sample recoding           144        +290.4 ps  0        5      +62.4 ps   0
+   lane             multiply                  384        +26.1 ps   0        14     +77.5 ps   0
+   lane             accumulate                220        +31.2 ps   0        29     +51.0 ps   0
+   lane             weight and group start    32         +583.6 ps  0        1      +79.3 ps   0
+   response bank    queue from the ports      845        +113.6 ps  0        10     +24.7 ps   0
+   response bank    SRAM inputs               428        +148.7 ps  0        8      +70.6 ps   0
+   response bank    response register         192        +513.3 ps  0        0      +161.2 ps  0
+   response bank    queue                     516        +253.0 ps  0        8      +79.4 ps   0
+   lane feed        port registers            116        +245.2 ps  0        2      +27.4 ps   0
+   lane feed        delay stages              209        +564.7 ps  0        2      +30.0 ps   0
+   serializer       results                   132        +131.2 ps  0        11     +60.5 ps   0
+   serializer       output ports              33         +276.0 ps  0        2      +105.5 ps  0
+   response bank    ready                     2          +243.8 ps  0        2      +130.6 ps  0
+   clock and reset  reset pipe                1          +293.9 ps  0        2      +57.2 ps   0
+   scan             scan_out ports            4          +271.8 ps  0        1      +95.1 ps   0
+   scan             scan inputs of the flops  2579       +297.7 ps  0        2      +21.2 ps   0
+   ===============  ========================  =========  =========  =======  =====  =========  =======
+
+.. code-block:: text
+
+   ===============  ================================  =========  =========  =======  =====  =========  =======
+   Unit             Stage                             Endpoints  Setup      Failing  Depth  Hold       Failing
+   ===============  ================================  =========  =========  =======  =====  =========  =======
+   store            SRAM inputs                       1056       +149.2 ps  0        4      +78.5 ps   0
+   store            input and write address           323        +146.8 ps  0        2      +38.1 ps   0
+   crossbar         read address                      113        +47.7 ps   0        13     +85.4 ps   0
+   crossbar         store SRAM reads and half select  384        +187.5 ps  0        7      +113.7 ps  0
+   crossbar         rotation                          464        +75.3 ps   0        8      +40.3 ps   0
+   crossbar         sequencer and link set            711        +65.6 ps   0        12     +35.1 ps   0
+   crossbar         partition inputs                  464        +274.1 ps  0        1      +90.3 ps   0
+   AXI              read                              46         +335.6 ps  0        4      +57.5 ps   0
+   AXI              write to the staging set          512        +175.4 ps  0        8      +88.2 ps   0
+   AXI              write and commit                  49         +200.9 ps  0        10     +69.1 ps   0
+   AXI              ports                             41         +456.9 ps  0        2      +98.1 ps   0
+   response router  pointer                           25         +49.4 ps   0        8      +27.6 ps   0
+   response router  ready                             2          +71.4 ps   0        4      +74.9 ps   0
+   response router  words                             525        +108.7 ps  0        2      +37.9 ps   0
+   response router  partition inputs                  428        +272.5 ps  0        1      +89.7 ps   0
+   output merge     band registers                    129        +313.7 ps  0        3      +50.9 ps   0
+   output merge     output registers                  129        +245.7 ps  0        5      +40.3 ps   0
+   output merge     output ports                      129        +126.3 ps  0        5      +107.0 ps  0
+   clock and reset  root and reset pipes              13         +106.3 ps  0        4      +38.2 ps   0
+   clock and reset  partition resets                  4          +476.6 ps  0        1      +121.3 ps  0
+   clock and reset  cfg_phase port                    1          +170.0 ps  0        2      +130.0 ps  0
+   scan             scan_out ports                    20         +53.8 ps   0        3      +124.7 ps  0
+   scan             partition scan_in pins            16         -          0        -      +157.7 ps  0
+   scan             scan inputs of the flops          3423       +366.9 ps  0        2      +17.1 ps   0
+   ===============  ================================  =========  =========  =======  =====  =========  =======
+
 Not run
 -------
 

@@ -9,128 +9,128 @@ ASAP7 as a top level (`fdc_top`) with 16 two-port store SRAMs, the bin
 crossbar, the AXI4-Lite registers and the response router, and one receiver
 partition (`fdc_rx`, four lanes and four response SRAMs) placed four times.
 One layout serves two speed grades: 1.0625 GHz (941 ps), the specification's
-clock, and 1.2 GHz (833 ps).
+clock, and 1.2 GHz (833 ps). From release 1.6 each link can follow a
+continuous frequency shift by its phase correction bit.
 
 ![Routed fdc_top](runs/fdc_top_routed.png)
 
-## Release 1.5, the latest release
+## Release 1.6
 
-Release 1.5 adds the 1.2 GHz grade. At 833 ps a block of 128 samples takes
-427 ns, or 300 MS/s per stream, so the test bed's 245.76 MS/s streams leave
-about 18% of the cycles free for response writes, against 7.5% at 941 ps.
-Both levels are laid out once, with the constraints at 833 ps, and the same
-DEF and GDS are signed off at 941 ps and at 833 ps, in four sign-off
-configurations: `fdc_rx` and `fdc_top` at 941 ps, `fdc_rx_1200` and
-`fdc_top_1200` at 833 ps with the limits of the 1.2 GHz grade. The
-function, the reference model, the ID (32'h4644_4305) and every edge that a
-port shows are those of the next base, which the locked testbench fixes
-(specification, section Release 1.5; record
-[runs/grade-1200.rst](runs/grade-1200.rst)).
+Release 1.6 adds the phase correction of the link registers. With the
+128-sample hop of the overlap-save blocks, a bin offset *d* alone gives the
+negative of a continuous frequency shift in every block whose earlier
+offsets add up to an odd number, so an odd offset flips the sign of the
+output every 128 samples. Bit 17 of each LINK register (*e*, reset 0) makes
+that link's contribution follow a continuous shift: the core keeps a phase
+bit for each link, the parity of the link's offsets over the blocks before,
+and negates the link's terms in a block where *e* and the phase bit are both
+1. A Doppler track can step the offset at any block start and the phase
+stays continuous. With *e* = 0 on every link every output and every port
+edge is that of release 1.5. The ID reads 32'h4644_4306 (specification,
+sections Phase correction and Release 1.6; interface description, section
+Phase correction).
 
-Release 1.5 is commit `e227565`. A fresh clone of it, with `build/` an
-empty link to a cache folder, ran `make signoff SIGNOFF_OPTIONS=--release`
-in 36 min 1 s: both levels from RTL to GDS with every view, then
-**SIGNOFF PASS** with `--release` for `fdc_rx` and `fdc_rx_1200` (29 passed
-each) and for `fdc_top` and `fdc_top_1200` (30 passed each), each record
-check 15 of 15, and every check of `make checks` passed, the flat timing and
-clock budget checks at both grades (record
-[runs/release-1.5.rst](runs/release-1.5.rst)). CI on a clean clone of the
-same commit with an empty HOME gave 19 passed, 0 failed in 10 min 31 s. The
-figures in this README are those of that run; later commits change only
-documents, records and the layout picture.
+The release run of release 1.6 from a fresh clone has not been recorded
+yet. The figures in this README come from sign-off of the release layout
+in all four configurations (SIGNOFF PASS each, recorded in
+`runs/signoff.csv`) and from `make checks` on the same build (record
+[runs/base-4306.rst](runs/base-4306.rst)). Release 1.5 (`e227565`) stays
+the latest release until that run passes.
 
-What changed since 1.4:
+What changed since 1.5:
 
-- The lanes, the AXI register block and the response router are retimed
-  within their stages, and no stage is added. Each lane selects and
-  differences its snapshots in the response SRAM's read stage, recodes its
-  samples into radix-4 Booth digits a stage ahead of the multiply, and has
-  its own copies of the weight and the group start. The response register
-  keeps only the odd transmitter's half of the word, and the lane selects
-  the half by read_pending. The AXI request ports are registered at every
-  cfg_clk edge, and the response pointer selects a precomputed base + 1 by
-  the handshake. In the partition 376 flops are added and 306 removed.
-- The clk period is a variable of the constraints (`CLK_PERIOD`, 941 ps
-  without it), and cfg_clk follows at twice it. The layout is built at
-  833 ps. `make views` writes an SDC view for each mode at each grade.
-- The scan chains start and end at the flops nearest their scan pins, and
-  the top's functional mode leaves out the setup of the scan_in paths,
-  which the floorplan and scan check proves reach only scan inputs. The
-  two clk cycles from scan_en into the cfg_clk registers are a delay limit
-  in the layout flow.
-- The partition keeps the outline of RTL freeze, and its LEF is byte for
-  byte that of the next base and of 1.1. Its clock tree takes the port
-  buffer only where the tree needs it to reach its window.
-- The flow's final timing reads OpenROAD's extraction of the final DEF, the
-  one that sign-off makes, and matches sign-off within 0.6 ps of setup and
-  0.03 ps of hold on the partition.
-- The project's flat timing and clock budget checks run at both grades.
+- LINK bit 17 is staged, committed, withdrawn and read back with the other
+  fields. The crossbar holds the active correction bits and a phase bit for
+  each link, updated at every block start from the offsets of the block
+  before, and forms each beat's negate bit at the read address stage, so
+  that every beat takes its own block's sign. The partition takes the
+  negate bit on the pin that carried xb_tx[0], now named xb_negate, and the
+  lanes invert the sign of the sample's radix-4 digits, which gives exactly
+  -H X with no deeper stage.
+- Both levels are a new base (revision field 8'h06), built once at 833 ps
+  and signed off at both grades. The partition's LEF differs from that of
+  1.5 only in the name of that pin ([runs/base-4306.rst](runs/base-4306.rst)).
+- The testbenches check the phase rule in new runs, the workload sets the
+  correction on links of odd and even offset, and the response SRAM model
+  stops on any clock edge without a read or write, which catches the
+  clock-gate mutant that 1.5 left listed
+  ([runs/tb-1.6.rst](runs/tb-1.6.rst)). Seven wrong versions of the RTL
+  each fail the runs that show their fault (`make bench-negative`).
+- `make path-classes` writes the table of path classes of a routed level
+  (endpoints, worst setup and hold, depth, by unit and stage) at a chosen
+  period, corner and mode, with OpenSTA on OpenROAD's extraction, as the
+  flow's final timing and sign-off time it. It replaces `make
+  speed-timing`, which timed with the layout tool's engine on the router's
+  extraction. The flow's final timing at the layout's own period, the flat
+  timing and clock budget checks at both grades, and sign-off at both
+  grades cover what it measured.
+- The functional ECO (`make eco`) and the metal-only ECO (`make eco-metal`)
+  write one SDC view a mode and grade, under the grade's name, as `make
+  views` does.
+- The top's layout picture shows the 16 store SRAMs in the band, numbered,
+  apart from the logic around them.
 
 ## Targets against results
 
-The figures come from the release run of `e227565`, and both grade columns
-judge the same layout of each level. Paths through the
-SRAMs, and the power and IR drop, rest on the SRAMs' typical-only views
-(derated by 10%) and are estimates. The flat timing and clock budget
-figures come from `make checks`, which runs them at each grade.
+The figures come from sign-off of the release 1.6 layout (record
+[runs/base-4306.rst](runs/base-4306.rst)), and both grade columns judge the
+same layout of each level. Paths through the SRAMs, and
+the power and IR drop, rest on the SRAMs' typical-only views (derated by
+10%) and are estimates. The flat timing and clock budget figures come from
+`make checks`, which runs them at each grade.
 
 | Target (specification) | Limit | 1.0625 GHz (941 ps) | 1.2 GHz (833 ps) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | slack at least 0 | fdc_rx +131.9 ps, top +128.8 ps (its own paths, the partitions by their views), flat +127.5 ps | fdc_rx +23.9 ps, top +20.8 ps, flat +19.5 ps | sign-off slack; flat timing check |
-| Hold at FF (and SS) | slack at least 0 | fdc_rx +1.9 ps, top +8.3 ps, flat +5.2 ps (SS flat +13.5 ps) | as at 941 ps | sign-off slack, both modes; flat timing check |
+| Core clock, setup at SS (0.63 V, 100 C) | slack at least 0 | fdc_rx +133.5 ps, top +155.7 ps (its own paths, the partitions by their views), flat +130.7 ps | fdc_rx +25.5 ps, top +47.7 ps, flat +22.7 ps | sign-off slack; flat timing check |
+| Hold at FF (and SS) | slack at least 0 | fdc_rx +6.4 ps, top +8.2 ps, flat +6.5 ps (SS flat +15.5 ps) | as at 941 ps | sign-off slack, both modes; flat timing check |
 | AXI4-Lite clock | divided from clk | cfg_clk 1,882 ps from the root gate, timed with clk | cfg_clk 1,666 ps | sign-off sdc and slack |
 | Scan shift | 200 MHz | shift mode timed at both corners; all 20 chains shift | as at 941 ps | sign-off slack, shift mode; scan shift check |
 | Uncertainty | setup 28 ps, hold 8 ps | as limited | as limited | sign-off sdc |
 | I/O delays | top 380, 470 and 940 ps; partition ports 40% of the period | as limited, partition 376.4 ps | as limited, partition 333.2 ps | sign-off sdc |
-| Insertion delay | 595 ps (714 ps on cfg_clk) | 410.8 ps on clk, 406.0 ps on cfg_clk (SS) | as at 941 ps | clock budget check |
-| Skew in a partition | 80 ps | 8.0 ps (SS), 9.5 ps (FF) | as at 941 ps | clock budget check |
-| Skew flat | 100 ps | 35.9 ps (SS), 37.6 ps (FF) | as at 941 ps | flat timing and clock budget checks |
-| Partition clock pins | 200 +/- 10 ps | 197.0 to 197.8 ps (SS) | as at 941 ps | clock budget check |
-| Partition flops after its clk pin | 180 to 230 ps | 200.6 to 208.6 ps (SS) | as at 941 ps | clock budget check |
-| Partition SRAM clock pins | not before the partition's earliest flop | 4.5 ps (SS) and 4.3 ps (FF) after it | as at 941 ps | clock budget check |
-| Hold buffers | under 10% of cell area | fdc_rx 2.1%, top 3.6% | as at 941 ps | cell mix check |
-| SLVT cells | at most 32% | fdc_rx 8.4%, top 2.3%, whole design 7.2% | as at 941 ps | cell mix check |
+| Insertion delay | 595 ps (714 ps on cfg_clk) | 384.4 ps on clk, 380.0 ps on cfg_clk (SS) | as at 941 ps | clock budget check |
+| Skew in a partition | 80 ps | 11.2 ps (SS), 9.3 ps (FF) | as at 941 ps | clock budget check |
+| Skew flat | 100 ps | 28.2 ps (SS), 32.6 ps (FF) | as at 941 ps | flat timing and clock budget checks |
+| Partition clock pins | 200 +/- 10 ps | 197.9 to 200.5 ps (SS) | as at 941 ps | clock budget check |
+| Partition sinks after its clk pin | 180 to 230 ps | 187.6 to 198.8 ps (SS) | as at 941 ps | clock budget check |
+| Partition SRAM clock pins | not before the partition's earliest flop | 8.5 ps (SS) and 3.5 ps (FF) after it | as at 941 ps | clock budget check |
+| Hold buffers | under 10% of cell area | fdc_rx 2.2%, top 6.2% | as at 941 ps | cell mix check |
+| SLVT cells | at most 32% | fdc_rx 7.9%, top 3.2%, whole design 7.0% | as at 941 ps | cell mix check |
 | Top channels | at most 12 um | 9.504 and 9.936 um, 3.24 um north and south | as at 941 ps | floorplan check |
-| Partition utilization | 54% +/- 2% | 54.4% (cells, taps and SRAMs over the core) | as at 941 ps | floorplan check; sign-off |
-| Top outline | 2:1, long west edge on the transform block; goal at most 82,802 um2 | 203.472 x 406.944 um (82,801.7 um2), 475 pins on the west edge in order | as at 941 ps | floorplan check; sign-off goals |
-| Partition outline | wide ports on the crossbar edge, one abstract; goal at most 15,127 um2 | 87.264 x 173.34 um (15,126.3 um2), LEF byte for byte that of the next base and of 1.1 | as at 941 ps | floorplan check; sign-off goals |
+| Partition utilization | 54% +/- 2% | 54.5% (cells, taps and SRAMs over the core) | as at 941 ps | floorplan check; sign-off |
+| Top outline | 2:1, long west edge on the transform block; goal at most 82,802 um2 | 203.472 x 406.944 um (82,801.7 um2), every wide pin on the west edge in order | as at 941 ps | floorplan check; sign-off goals |
+| Partition outline | wide ports on the crossbar edge, one abstract; goal at most 15,127 um2 | 87.264 x 173.34 um (15,126.3 um2), LEF that of 1.5 but for the xb_negate pin's name | as at 941 ps | floorplan check; sign-off goals |
 | Layers | partition M1 to M6, top M1 to M7 | no wire above M6 or M7 | as at 941 ps | floorplan check; sign-off routing |
-| Static IR drop | 3% per rail (1.5% + 1.5%) | fdc_rx 0.54%, top 1.01% with the partitions' power | fdc_rx 0.61%, top 1.14% | sign-off ir |
-| Power (workload, TT) | 941 ps: fdc_rx 30.0 mW, top 200 mW; 833 ps: fdc_rx 33.8 mW, top 225.9 mW | fdc_rx 29.25 mW, top 196.6 mW with the partitions | fdc_rx 32.98 mW, top 221.7 mW | sign-off power and goals |
+| Static IR drop | 3% per rail (1.5% + 1.5%) | fdc_rx 0.43%, top 1.26% with the partitions' power | fdc_rx 0.49%, top 1.42% | sign-off ir |
+| Power (workload, TT) | 941 ps: fdc_rx 30.0 mW, top 200 mW; 833 ps: fdc_rx 33.8 mW, top 225.9 mW | fdc_rx 29.23 mW, top 197.0 mW with the partitions | fdc_rx 32.96 mW, top 222.1 mW | sign-off power and goals |
 | Throughput | 512 cycles a block | 512 (`FIGURE block_cycles`) | 512 | sign-off bench, workload run |
-| Spare cells | 1.5% to 3% of standard cells, every group complete | fdc_rx 2.27% (24 groups), top 2.07% (21 groups) | as at 941 ps | floorplan and scan check |
-| Register to a complete group | at most 30 um (Manhattan) | fdc_rx 22.5 um (mean 8.4), top 24.5 um (mean 8.9); top registers to a spare flop of their clock 25.7 um (clk), 24.8 um (cfg_clk) | as at 941 ps | floorplan and scan check |
-| Revision field | on tie pairs; every read arc timed | 8'h05; all 8 read arcs timed on tie-high and tie-low at SS and FF, worst hold +107.6 ps at FF | as at 941 ps | `make revision-timing` |
-| Function | the locked testbench of the next base | every run passes at both grades | every run passes | sign-off bench of all four configurations |
-| Size | planned 15,300 cells a partition, 10,200 top | 14,767 synthesized (partition), 10,315 (top) | same netlists | sign-off size |
+| Spare cells | 1.5% to 3% of standard cells, every group complete | fdc_rx 2.23% (24 groups), top 1.95% (21 groups) | as at 941 ps | floorplan and scan check |
+| Register to a complete group | at most 30 um (Manhattan) | fdc_rx 22.7 um (mean 7.9), top 27.8 um (mean 9.7); top registers to a spare flop of their clock 29.2 um (clk), 26.7 um (cfg_clk) | as at 941 ps | floorplan and scan check |
+| Revision field | on tie pairs; every read arc timed | 8'h06; all 8 read arcs timed on tie-high and tie-low at SS and FF, worst hold +125.2 ps at FF | as at 941 ps | `make revision-timing` |
+| Function | the testbench of release 1.6 | every run passes at both grades | every run passes | sign-off bench of all four configurations |
+| Size | planned 15,300 cells a partition, 10,200 top | 15,119 synthesized (partition), 10,618 (top) | same netlists | sign-off size |
 
 Open:
 
-- The partition's mutant run on the changed RTL keeps one survivor:
-  `rtl/fdc_sram_1p_256x128.sv` line 24, read_enable held at 1 in the
-  response SRAM clock gate's enable. The SRAM is then clocked at every
-  edge, which changes power and no output, so no testbench run can catch
-  it; its check, on the gate's enable, comes in the job after, since tb/
-  is locked. The control mutants stand at 90% by the partition's own
-  testbench alone (95% with the top's).
 - The queue mutant of `rtl/fdc_bank.sv` line 29 survives the top
   testbench. The bank property check proves that it cannot show under the
   top's traffic ([runs/bank_rule.rst](runs/bank_rule.rst)), and only the
   partition testbench (run `rule_edge`) catches it.
-- The partition's hold at FF is +1.9 ps in its own sign-off, on the rw_data
-  inputs into the queue under the 0 ps minimum port budget. Flat, the same
-  crossing keeps more, and the flat worst hold at FF is +5.2 ps.
+- A response SRAM's chip enable held at 1 between accesses, while its clock
+  is gated, shows at no pin, so the sign-off's mutant run sets such mutants
+  aside as equivalent. The clock-gate enable itself is checked by the SRAM
+  model ([runs/tb-1.6.rst](runs/tb-1.6.rst)).
+- The top's static IR drop rose from 1.14% to 1.42% at 833 ps (1.01% to
+  1.26% at 941 ps) on the new base, with nearly the same power. It is under
+  the level's 1.5% share, and its cause was not looked into.
 - The layout tool's own timer, on which the flow repairs, differs from
   sign-off's where a port budget has a reference pin: it reads the AXI
   input paths about 60 ps low (no clock reconvergence credit) and output
-  ports 14 to 25 ps low. Both err on the safe side. Apart from that the
-  flow's final timing is within 0.6 ps of sign-off
-  ([runs/grade-1200.rst](runs/grade-1200.rst)).
-- `make speed-timing` still times with the layout tool's engine on the
-  router's extraction, and was not run on the release layout.
-- The functional ECO and metal-only ECO rules write their SDC views at the
-  `CLK_PERIOD` of the run (833 ps by default), under names without the
-  grade. Neither was run in this release.
+  ports low (the top's scan_out[12] at +3.7 ps, which sign-off gives
+  +55.1 ps at 833 ps). Both err on the safe side
+  ([runs/base-4306.rst](runs/base-4306.rst)).
+- The functional ECO and metal-only ECO flows were not run on this base.
+  Their SDC view rules were changed to name the grade and were run only as
+  far as make's dry run.
 - The scan shift check shows that a capture changes the flops and that
   scan_en keeps its two-cycle rule, but it does not compare the captured
   values with a model.
@@ -192,10 +192,10 @@ every register.
 | `make signoff` | Every view, then the sign-off command on `fdc_rx`, `fdc_rx_1200`, `fdc_top` and `fdc_top_1200`, and the project's own checks; `SIGNOFF_OPTIONS=--release` for a release |
 | `make checks` | The project's own checks on both levels, with the flat timing and clock budget checks at 941 ps and at 833 ps; `TOP_DIR=build/metal/fdc_top` judges the top of a metal-only change with `METAL_RTL` |
 | `make eco-metal METAL_BASE=DIR METAL_RTL=DIR [METAL_LEVEL=fdc_top]` | The metal-only ECO of a level on the final database under `DIR` with the changed RTL, with every view, under `build/metal/` |
-| `make bench-negative` | The withdraw runs on the sources and on each wrong patch of `eco/negative/` applied to a copy of them |
+| `make bench-negative` | The withdraw, phase correction and workload runs of the top testbench and the partition's negate_slots run, on the sources and on each wrong patch of `eco/negative/` applied to a copy of them |
 | `make metal-paths`, `make metal-picture`, `make gds-layers` | After `make eco-metal` with the same variables: setup and hold to each register input that the change rewires, before and after; a picture of the used spares; the GDS layers that differ from the start |
 | `make revision-timing [REVISION_LEVEL_DIR=build/metal/fdc_top]` | Every revision bit's read arc timed on tie-high and tie-low, at SS and FF |
-| `make speed-timing [SPEED_PERIOD=833]` | Both routed levels and the flat design timed at SS in functional mode, with the constraints read at another clk period, under `build/speed/`, by the layout tool's timer on the router's extraction |
+| `make path-classes CLASS_LEVEL_DIR=build/LEVEL [CLASS_PERIOD=833] [CLASS_CORNER=SS] [CLASS_MODE=func]` | The classes of path of a routed level by unit and stage, with OpenSTA on OpenROAD's extraction, under `build/path_classes/` |
 | `make eco ECO_BASE=DIR ECO_RTL=DIR` | A functional ECO of both levels on the final databases under `DIR` with the changed RTL, with every view, under `build/eco/` |
 | `make eco-paths` | Setup and hold to each register input that the ECO moves, before and after |
 | `make revision-paths` | The distance from each revision pair to its read gate and the paths through that gate |
@@ -214,7 +214,7 @@ levels in all four configurations, the
 floorplan and scan targets with the spare and revision items, the
 four-state reset check, the bank property check and the negative tests of
 the project's own checks, and the sign-off command's lock, design and bench
-checks and the withdraw runs on the sources and the wrong patches. It ends with a line
+checks and the testbench runs on the sources and the wrong patches. It ends with a line
 `N passed, M failed`.
 
 The project needs the sign-off command `signoff`, the synthesis, placement
@@ -260,7 +260,7 @@ the same names.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | The make rules of a functional ECO and of the metal-only ECO, and the withdraw runs with their wrong patches |
+| `eco/` | The make rules of a functional ECO and of the metal-only ECO, and the wrong patches of the testbench runs |
 | `tb/` | The testbenches of the top and the partition, and the project's own SRAM models |
 | `model/` | The bit-exact Python reference model and its self-test |
 | `constraints/` | SDC of each level, both modes |
