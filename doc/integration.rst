@@ -13,11 +13,11 @@ receiver output. The behaviour at the ports is given in the interface
 description, and the function, floorplan and budgets in the specification.
 
 Every measured figure below names the run and the report that gave it. The
-clock-latency figures are those of release 1.3 (the build recorded in the
-run record ``spares-1.3`` and the release run ``release-1.3``); the other
-figures are those of the clean build at commit ``351b26e`` that was signed
-off for release 1.1, where they have not been measured again, and the
-reports named are those of the project's own checks and flow on that build.
+clock-latency, power and IR-drop figures are those of the release 1.6
+layout (run record ``base-4306``); the other figures are those of the clean
+build at commit ``351b26e`` that was signed off for release 1.1, where they
+have not been measured again, and the reports named are those of the
+project's own checks and flow on that build.
 Release 1.0 (commit ``778d2df``) differs in the partition's response SRAM
 clocks, and where a figure moved, the 1.0 figure is given beside it.
 
@@ -368,21 +368,21 @@ are judged at SS only. The budgets are the same at both grades.
 =======================================  ==========================  ===============  ===============
 Item                                     Budget                      SS               FF
 =======================================  ==========================  ===============  ===============
-Insertion to flops and macros on clk     at most 595 ps              410.8 ps         229.8 ps
-Insertion to flops on cfg_clk            at most 714 ps              406.0 ps         214.2 ps
-``fdc_rx`` clk pins                      200 +/- 10 ps               197.0 to         not judged
-                                                                     197.8 ps
-Sinks inside ``fdc_rx``, after its       180 to 230 ps               200.6 to         not judged
-clk pin                                                              208.6 ps
-Top clk flops, mean                      about 420 ps (plan)         388.4 ps         208.1 ps
-Store SRAM clock pins, earliest          at most 30 ps before the    13.5 ps before   8.4 ps before
+Insertion to flops and macros on clk     at most 595 ps              384.4 ps         213.7 ps
+Insertion to flops on cfg_clk            at most 714 ps              380.0 ps         197.4 ps
+``fdc_rx`` clk pins                      200 +/- 10 ps               197.9 to         not judged
+                                                                     200.5 ps
+Sinks inside ``fdc_rx``, after its       180 to 230 ps               187.6 to         not judged
+clk pin                                                              198.8 ps
+Top clk flops, mean                      about 420 ps (plan)         369.4 ps         193.9 ps
+Store SRAM clock pins, earliest          at most 30 ps before the    7.2 ps before    10.6 ps before
                                          top clk flops' mean
-Flops on cfg_clk, farthest               within 30 ps of the top     17.7 ps after    6.1 ps after
+Flops on cfg_clk, farthest               within 30 ps of the top     10.6 ps after    4.8 ps before
                                          clk flops' mean
-Partition SRAM clock pins, earliest      not before the partition's  4.5 ps after     4.3 ps after
+Partition SRAM clock pins, earliest      not before the partition's  8.5 ps after     3.5 ps after
                                          earliest flop
-Skew in each partition                   at most 80 ps               8.0 ps           9.5 ps
-Skew over the whole block                at most 100 ps              35.9 ps          37.6 ps
+Skew in each partition                   at most 80 ps               11.2 ps          9.3 ps
+Skew over the whole block                at most 100 ps              28.2 ps          32.6 ps
 =======================================  ==========================  ===============  ===============
 
 The partition's own insertion moved in release 1.1: its flops came 200.1 to
@@ -400,7 +400,9 @@ pin drives. Up to the next base that was the partition's port buffer
 (``u_rxN/clock_root/A``) alone. In release 1.5 the larger register tree of
 the retimed lanes brings the flops into the window without that buffer
 (200.6 to 208.6 ps after the pin at SS, run record ``grade-1200``), so the
-pin drives the tree's root buffer (``u_rxN/clkbuf_0_clk/A``).
+pin drives the tree's root buffer (``u_rxN/clkbuf_0_clk/A``). Release 1.6
+keeps that tree, and the partition's sinks, its SRAM clock pins among
+them, come 187.6 to 198.8 ps after the pin at SS.
 
 Power
 =====
@@ -424,7 +426,7 @@ The SRAM powers and the power goals scale with the clock frequency
 partition instance with that partition's full power at the same grade, its
 four SRAMs and its logic, because the top's straps feed them.
 
-Release 1.5 is judged at each grade with that grade's figures (sign-off,
+Release 1.6 is judged at each grade with that grade's figures (sign-off,
 TT):
 
 =========================================  =============  =============
@@ -434,10 +436,10 @@ SRAM power for IR, 256x128                 4 mW           4.52 mW
 SRAM power for IR, 128x64                  2.5 mW         2.83 mW
 Power goal, ``fdc_rx``                     30.0 mW        33.8 mW
 Power goal, ``fdc_top``                    200 mW         225.9 mW
-Power in the workload, ``fdc_rx``          29.25 mW       32.98 mW
-Power in the workload, ``fdc_top``         196.6 mW       221.7 mW
-Static IR drop, worst rail, ``fdc_rx``     0.54%          0.61%
-Static IR drop, worst rail, ``fdc_top``    1.01%          1.14%
+Power in the workload, ``fdc_rx``          29.23 mW       32.96 mW
+Power in the workload, ``fdc_top``         197.0 mW       222.1 mW
+Static IR drop, worst rail, ``fdc_rx``     0.43%          0.49%
+Static IR drop, worst rail, ``fdc_top``    1.26%          1.42%
 =========================================  =============  =============
 
 The figures of the release 1.1 run, at 941 ps, were these:
