@@ -1769,3 +1769,29 @@ pair, under their old names. The partition's abstract therefore differs
 from that of release 1.5 only in that pin's name, and its outline, its
 other pins and its die-area goal are unchanged.
 
+Figures
+-------
+
+The release run of release 1.6 (run record ``release-1.6``) signed off the
+one layout of each level at both grades.
+
+=================================  =============  =============
+Figure                             941 ps         833 ps
+=================================  =============  =============
+``fdc_rx`` setup at SS             +133.5 ps      +25.5 ps
+``fdc_rx`` hold at FF              +6.4 ps        +6.4 ps
+``fdc_top`` setup at SS            +155.7 ps      +47.7 ps
+``fdc_top`` hold at FF             +8.2 ps        +8.2 ps
+Flat setup at SS                   +130.7 ps      +22.7 ps
+Flat hold at FF                    +6.5 ps        +6.5 ps
+``fdc_rx`` power, workload         29.23 mW       32.96 mW
+``fdc_top`` power, workload        197.03 mW      222.14 mW
+``fdc_rx`` static IR drop          0.43%          0.49%
+``fdc_top`` static IR drop         1.26%          1.42%
+=================================  =============  =============
+
+The top's worst setup path is now the crossbar's read address at E-1,
+whose slot select also forms the negate bit, and the partition's is the
+snapshot difference after the response SRAM. The workload behind the power
+figures sets the phase correction on 15 of the 32 links.
+

@@ -78,6 +78,7 @@ Run                     Change                                     Stage      WN
 ``release-1.5``         clean rebuild, --release of all four       final      +128.8  0       +8.3   3         0     67415
 ``base-4306-rx``        phase correction, new base, partition      final      +25.5   0       +6.3   0         0     8226
 ``base-4306``           the same, top                              final      +3.7    0       +8.2   2         0     67538
+``release-1.6``         clean rebuild, --release of all four       final      +155.7  0       +8.2   2         0     67538
 ======================  =========================================  =========  ======  ======  =====  ========  ====  =====
 
 The ``speed-*`` and ``grade-1200`` rows are the layouts of release 1.5,
@@ -105,7 +106,9 @@ whose DEFs equal those of ``grade-1200``.
 833 ps from the sources with the phase correction (record ``base-4306``).
 The top's +3.7 ps is the flow's timer on the scan_out[12] output, whose
 budget has a reference pin, and sign-off gives the same layout +47.7 ps at
-833 ps.
+833 ps. ``release-1.6`` gives the top's sign-off slack at 941 ps from the
+release run (record ``release-1.6``), whose DEFs equal those of
+``base-4306``.
 
 ``base-4305`` is the top built again from the sources that hold the 1.4
 function, with the partition's files unchanged from 1.3 (record

@@ -14,7 +14,7 @@ continuous frequency shift by its phase correction bit.
 
 ![Routed fdc_top](runs/fdc_top_routed.png)
 
-## Release 1.6
+## Release 1.6, the latest release
 
 Release 1.6 adds the phase correction of the link registers. With the
 128-sample hop of the overlap-save blocks, a bin offset *d* alone gives the
@@ -30,12 +30,17 @@ edge is that of release 1.5. The ID reads 32'h4644_4306 (specification,
 sections Phase correction and Release 1.6; interface description, section
 Phase correction).
 
-The release run of release 1.6 from a fresh clone has not been recorded
-yet. The figures in this README come from sign-off of the release layout
-in all four configurations (SIGNOFF PASS each, recorded in
-`runs/signoff.csv`) and from `make checks` on the same build (record
-[runs/base-4306.rst](runs/base-4306.rst)). Release 1.5 (`e227565`) stays
-the latest release until that run passes.
+Release 1.6 is commit `750cf6b`. A fresh clone of it, with `build/` an
+empty link to a cache folder, ran `make signoff SIGNOFF_OPTIONS=--release`
+in 37 min 0 s: both levels from RTL to GDS with every view, then **SIGNOFF
+PASS** with `--release` for `fdc_rx` and `fdc_rx_1200` (29 passed each) and
+for `fdc_top` and `fdc_top_1200` (30 passed each), each record check 15 of
+15, and every check of `make checks` passed, the flat timing and clock
+budget checks at both grades (record
+[runs/release-1.6.rst](runs/release-1.6.rst)). CI on a clean clone of the
+same commit with an empty HOME gave 19 passed, 0 failed in 10 min 27 s.
+The figures in this README are those of that run; later commits change
+only documents and records.
 
 What changed since 1.5:
 
@@ -72,9 +77,8 @@ What changed since 1.5:
 
 ## Targets against results
 
-The figures come from sign-off of the release 1.6 layout (record
-[runs/base-4306.rst](runs/base-4306.rst)), and both grade columns judge the
-same layout of each level. Paths through the SRAMs, and
+The figures come from the release run of `750cf6b`, and both grade
+columns judge the same layout of each level. Paths through the SRAMs, and
 the power and IR drop, rest on the SRAMs' typical-only views (derated by
 10%) and are estimates. The flat timing and clock budget figures come from
 `make checks`, which runs them at each grade.
@@ -149,12 +153,18 @@ signoff` there (`SIGNOFF_OPTIONS=--release` repeats the release run).
 
 | Release | Commit | What `make signoff` builds there | Record |
 |---|---|---|---|
+| 1.6 | `750cf6b` | both levels, signed off at 941 ps and 833 ps (`fdc_rx`, `fdc_rx_1200`, `fdc_top`, `fdc_top_1200`) | [runs/release-1.6.rst](runs/release-1.6.rst) |
 | 1.5 | `e227565` | both levels, signed off at 941 ps and 833 ps (`fdc_rx`, `fdc_rx_1200`, `fdc_top`, `fdc_top_1200`) | [runs/release-1.5.rst](runs/release-1.5.rst) |
 | 1.4 | `2c18735` | the 1.3 base of both levels, then the 1.4 top by the metal-only ECO, and signs off `fdc_rx`, `fdc_top` and `fdc_top_eco` | [runs/release-1.4.rst](runs/release-1.4.rst) |
 | 1.3 | `78f5e12` | both levels | [runs/release-1.3.rst](runs/release-1.3.rst) |
 | 1.2 | `a8299bd` | the 1.1 base of both levels, then the functional ECO of both | [runs/release-1.2.rst](runs/release-1.2.rst) |
 | 1.1 | `351b26e` | both levels | [runs/release-1.1.rst](runs/release-1.1.rst) |
 | 1.0 | `778d2df` | both levels | [runs/release.rst](runs/release.rst) |
+
+Release 1.5 is commit `e227565`, which added the 1.2 GHz grade to the next
+base with the lanes, the AXI register block and the response router
+retimed within their stages (record
+[runs/release-1.5.rst](runs/release-1.5.rst)).
 
 Release 1.4 is commit `2c18735`, a metal-only change of the 1.3 top that
 lets software withdraw a pending COMMIT (ID 32'h4644_4304; record
@@ -187,7 +197,7 @@ every register.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: what CI runs (10 min 31 s, 19 passed, 0 failed, on a clean clone of `e227565` with an empty HOME, beside the release run) |
+| `make ci` | The test command: what CI runs (10 min 27 s, 19 passed, 0 failed, on a clean clone of `750cf6b` with an empty HOME, beside the release run) |
 | `make views` | Both levels from RTL to GDS, with every hand-off view, the final timing of each mode and corner (`build/LEVEL/final/timing.rpt`) and the spares lists, under `build/` |
 | `make signoff` | Every view, then the sign-off command on `fdc_rx`, `fdc_rx_1200`, `fdc_top` and `fdc_top_1200`, and the project's own checks; `SIGNOFF_OPTIONS=--release` for a release |
 | `make checks` | The project's own checks on both levels, with the flat timing and clock budget checks at 941 ps and at 833 ps; `TOP_DIR=build/metal/fdc_top` judges the top of a metal-only change with `METAL_RTL` |
@@ -229,7 +239,7 @@ where every result goes; nothing built is committed.
 
 `make views` writes them; [doc/integration.rst](doc/integration.rst) says
 what each holds and leaves out, and which SDC view serves which grade.
-These are the views of release 1.5, whose other views serve both grades. At
+These are the views of release 1.6, whose other views serve both grades. At
 commit `2c18735` the 1.4 top's views are under `build/metal/fdc_top/` with
 the same names.
 
