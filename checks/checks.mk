@@ -20,9 +20,12 @@ TOP_TAG := $(subst /,_,$(patsubst $(BUILD)/%,%,$(TOP_DIR)))
 
 # Time each grade in folders of its own
 # Only the flat timing and clock budget checks read the clk period, so they
-# run at every grade of the hand-off views. The floorplan, scan shift,
-# four-state, cell mix and equivalence checks do not depend on it and run
-# once. Each check runs two timing sessions of two threads each.
+# run at every grade of the hand-off views. The floorplan, cell mix and
+# equivalence checks do not depend on it and run once. So do the two
+# simulations: the scan shift check clocks at the 5 ns shift period of both
+# grades, and the four-state check runs the RTL and cell models with zero
+# delays, where its clock period changes no result. Each timing check runs
+# two timing sessions of two threads each.
 CHECK_GRADES := $(VIEW_GRADES)
 timing_options = --period $(1) --top-dir $(TOP_DIR) --jobs 2 --threads 2 --out $(BUILD)/checks2/$(TOP_TAG)/clk_$(1)
 

@@ -32,7 +32,8 @@ path-classes: flow/path_classes.tcl flow/path_classes.py
 	done
 	rm -rf $(class_out)
 	mkdir -p $(class_out)
-	CLASS_LEVEL=$(class_level) CLASS_CORNER=$(CLASS_CORNER) CLASS_MODE=$(CLASS_MODE) CLASS_PERIOD=$(CLASS_PERIOD) \
+	@echo "== timing session, log in $(class_out)/session.log"
+	@CLASS_LEVEL=$(class_level) CLASS_CORNER=$(CLASS_CORNER) CLASS_MODE=$(CLASS_MODE) CLASS_PERIOD=$(CLASS_PERIOD) \
 	CLASS_LIBS="$(class_cell_libs_$(CLASS_CORNER)) $(class_block_libs)" CLASS_NETLIST=$(class_dir)/final/$(class_level).v \
 	CLASS_SPEF=$(class_dir)/final/timing.spef CLASS_SDC=constraints/$(class_level).sdc \
 	CLASS_REPORT=$(class_out)/paths.rpt \

@@ -109,11 +109,11 @@ negate_d2) and in the top's crossbar classes.
    response bank    SRAM inputs               428        +148.7 ps  0        8      +70.6 ps   0
    response bank    response register         192        +513.3 ps  0        0      +161.2 ps  0
    response bank    queue                     516        +253.0 ps  0        8      +79.4 ps   0
+   response bank    ready                     2          +243.8 ps  0        2      +130.6 ps  0
    lane feed        port registers            116        +245.2 ps  0        2      +27.4 ps   0
    lane feed        delay stages              209        +564.7 ps  0        2      +30.0 ps   0
    serializer       results                   132        +131.2 ps  0        11     +60.5 ps   0
    serializer       output ports              33         +276.0 ps  0        2      +105.5 ps  0
-   response bank    ready                     2          +243.8 ps  0        2      +130.6 ps  0
    clock and reset  reset pipe                1          +293.9 ps  0        2      +57.2 ps   0
    scan             scan_out ports            4          +271.8 ps  0        1      +95.1 ps   0
    scan             scan inputs of the flops  2579       +297.7 ps  0        2      +21.2 ps   0

@@ -88,6 +88,91 @@ both timers::
 The AXI retiming stays, because the layout flow repairs on the layout
 tool's figures.
 
+Classes from ``make path-classes``
+----------------------------------
+
+The tables above were read off a scratch session. ``make path-classes``
+now writes such a table from a committed script (``flow/path_classes.tcl``
+and ``flow/path_classes.py``): an OpenSTA session of one level, one corner
+and one mode on the level's final netlist and OpenROAD's extraction of its
+final DEF, with the committed constraints at ``CLASS_PERIOD``, and the
+partition's timing view of the same corner at the top. Every endpoint
+counts once, at its worst path, in the first class whose endpoint pattern
+(and, for the partition's queue, startpoint pattern) it matches. The script
+fails when the session's report lacks a section or holds a line that it
+cannot read, when the clocks are not at the grade, when a loaded driver has
+no parasitics, or when its paths do not give the session's own worst slack
+and failing count.
+
+The tables below come from the run ``classes-1.5``: a clean build of
+commit ``4a70a91``, whose RTL, constraints, flow and tool scripts are those
+of the release commit ``e227565``, with ``make views`` and then ``make
+path-classes CLASS_LEVEL_DIR=build/LEVEL CLASS_PERIOD=833`` at SS in
+functional mode. The build's final timing read +23.8 ps of setup and +1.9 ps
+of hold in the partition and +16.5 ps and +8.3 ps at the top, as in the
+release layout. Hold is that of SS here. At FF the same script gave +2.0 ps
+in the partition (rw_data into the queue) and +8.3 ps at the top.
+
+===============  ========================  =========  =========  =======  =====  =========  =======
+Unit             Stage                     Endpoints  Setup      Failing  Depth  Hold       Failing
+===============  ========================  =========  =========  =======  =====  =========  =======
+lane             selection and difference  200        +29.7 ps   0        15     +86.3 ps   0
+lane             interpolation             96         +26.4 ps   0        23     +99.5 ps   0
+lane             sample recoding           144        +512.9 ps  0        2      +49.7 ps   0
+lane             multiply                  384        +23.9 ps   0        16     +62.6 ps   0
+lane             accumulate                220        +31.8 ps   0        25     +51.0 ps   0
+lane             weight and group start    32         +468.0 ps  0        3      +74.4 ps   0
+response bank    queue from the ports      845        +131.6 ps  0        5      +19.2 ps   0
+response bank    SRAM inputs               428        +164.3 ps  0        5      +65.4 ps   0
+response bank    response register         192        +513.2 ps  0        0      +161.3 ps  0
+response bank    queue                     429        +299.3 ps  0        8      +80.2 ps   0
+response bank    ready                     2          +288.9 ps  0        2      +118.1 ps  0
+lane feed        port registers            115        +247.5 ps  0        2      +34.4 ps   0
+lane feed        delay stages              207        +577.8 ps  0        2      +36.9 ps   0
+serializer       results                   132        +137.4 ps  0        11     +53.6 ps   0
+serializer       output ports              33         +298.1 ps  0        2      +114.0 ps  0
+clock and reset  reset pipe                1          +303.7 ps  0        2      +47.7 ps   0
+scan             scan_out ports            4          +291.9 ps  0        1      +93.8 ps   0
+scan             scan inputs of the flops  2576       +301.9 ps  0        2      +16.3 ps   0
+===============  ========================  =========  =========  =======  =====  =========  =======
+
+===============  ================================  =========  =========  =======  =====  =========  =======
+Unit             Stage                             Endpoints  Setup      Failing  Depth  Hold       Failing
+===============  ================================  =========  =========  =======  =====  =========  =======
+store            SRAM inputs                       1056       +196.7 ps  0        4      +72.0 ps   0
+store            input and write address           323        +169.5 ps  0        3      +34.4 ps   0
+crossbar         read address                      113        +99.6 ps   0        13     +95.5 ps   0
+crossbar         store SRAM reads and half select  384        +168.4 ps  0        9      +109.7 ps  0
+crossbar         rotation                          464        +110.8 ps  0        6      +46.8 ps   0
+crossbar         sequencer and link set            635        +143.7 ps  0        14     +38.1 ps   0
+crossbar         partition inputs                  460        +292.0 ps  0        3      +90.1 ps   0
+AXI              read                              46         +405.5 ps  0        3      +58.7 ps   0
+AXI              write to the staging set          480        +202.1 ps  0        11     +88.8 ps   0
+AXI              write and commit                  48         +265.6 ps  0        11     +46.2 ps   0
+AXI              ports                             41         +483.2 ps  0        2      +100.2 ps  0
+response router  pointer                           25         +22.0 ps   0        9      +48.1 ps   0
+response router  ready                             2          +31.9 ps   0        3      +104.0 ps  0
+response router  words                             525        +75.3 ps   0        2      +22.8 ps   0
+response router  partition inputs                  428        +305.4 ps  0        1      +77.9 ps   0
+output merge     band registers                    129        +330.3 ps  0        2      +49.2 ps   0
+output merge     output registers                  129        +306.0 ps  0        3      +39.7 ps   0
+output merge     output ports                      129        +148.4 ps  0        2      +100.8 ps  0
+clock and reset  root and reset pipes              13         +28.3 ps   0        4      +57.4 ps   0
+clock and reset  partition resets                  4          +493.1 ps  0        1      +121.7 ps  0
+clock and reset  cfg_phase port                    1          +150.6 ps  0        2      +151.0 ps  0
+scan             scan_out ports                    20         +68.9 ps   0        3      +93.9 ps   0
+scan             partition scan_in pins            16         -          0        -      +155.4 ps  0
+scan             scan inputs of the flops          3314       +361.8 ps  0        3      +13.5 ps   0
+===============  ================================  =========  =========  =======  =====  =========  =======
+
+The figures of the retimed classes, the partition's inputs, the AXI
+classes, the response pointer, the crossbar read address and the top's
+scan_out ports agree with the "After" column of the first table. The script
+classes an endpoint by its worst path, so the store SRAM reads have no class
+of their own. Their endpoints, the half select registers, take their worst
+path from the slot select (+168.4 ps, 9 cells), where the scratch session
+timed the paths from the SRAM outputs.
+
 Layouts that decided something
 ------------------------------
 
@@ -250,9 +335,11 @@ OpenSTA). The layout flow therefore closes on figures that are within
 Not run
 -------
 
-- The class tables come from a scratch OpenSTA session of each layout at SS
-  in functional mode, not from a make target. Hold and the FF corner were
-  judged by the sign-off runs and the flat timing check, not by class.
+- The first class tables come from a scratch OpenSTA session of each
+  layout at SS in functional mode, not from a make target. The tables of
+  ``make path-classes`` were made later, on the release sources only, so
+  the base's layout has no such table. Hold at FF was judged by the
+  sign-off runs and the flat timing check, not by class.
 - Only the release layout was signed off in full at both grades. Of the
   earlier layouts, the partition of ``speed-scanin`` was signed off at
   941 ps (it failed the die-area goal) and that of ``speed-half`` at 941 ps

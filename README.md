@@ -132,9 +132,14 @@ Open:
   ports low (the top's scan_out[12] at +3.7 ps, which sign-off gives
   +55.1 ps at 833 ps). Both err on the safe side
   ([runs/base-4306.rst](runs/base-4306.rst)).
-- The functional ECO and metal-only ECO flows were not run on this base.
-  Their SDC view rules were changed to name the grade and were run only as
-  far as make's dry run.
+- The functional ECO and metal-only ECO flows were not run on the release
+  1.6 base. Their rules, which now write one SDC view a mode and grade,
+  were run on a build of the release 1.5 sources with a wrong withdraw
+  patch as the changed RTL. The metal-only ECO rewired one register input
+  with five spares and wrote its four SDC views. The functional ECO wrote
+  its eight with an empty patch: its patch finder, which compares the two
+  netlists on 4,096 random input values, missed the change, so it can miss
+  a real one, and it was not changed.
 - The scan shift check shows that a capture changes the flops and that
   scan_en keeps its two-cycle rule, but it does not compare the captured
   values with a model.
