@@ -39,8 +39,9 @@ for `fdc_top` and `fdc_top_1200` (30 passed each), each record check 15 of
 budget checks at both grades (record
 [runs/release-1.6.rst](runs/release-1.6.rst)). CI on a clean clone of the
 same commit with an empty HOME gave 19 passed, 0 failed in 10 min 27 s.
-The figures in this README are those of that run; later commits change
-only documents and records.
+The figures in this README are those of that run. Later commits change
+documents and records, and the path class script (`make path-classes`),
+which builds nothing and which the release run does not call.
 
 What changed since 1.5:
 
