@@ -39,7 +39,7 @@ module fdc_cfg (
 
   // The ID's upper three bytes; its low byte is the revision field.
   localparam logic [23:0] IDENTITY = 24'h46_4443;
-  localparam logic [7:0] REVISION = 8'h06;
+  localparam logic [7:0] REVISION = 8'h07;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
   localparam logic [1:0] DECERR = 2'b11;

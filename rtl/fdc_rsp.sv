@@ -50,8 +50,10 @@ module fdc_rsp (
   end
 
   // Hold the acknowledge until the cfg side drops its request.
+  // A core reset leaves the acknowledge set, since the request survives it
+  // and a cleared acknowledge would load the pointer again after the reset.
   always_ff @(posedge clk) begin
-    load_done <= load_request & rst_q2;
+    load_done <= load_request & (load_done | load);
   end
 
   // port registers

@@ -30,6 +30,7 @@ module fdc_xbar (
   logic [31:0]       correct;
   logic [31:0]       phase;
   logic [31:0]       offset_parity;
+  logic              started;
   logic              reading;
   logic [8:0]        cycle;
   logic [7:0]        slot_select;
@@ -82,19 +83,23 @@ module fdc_xbar (
   end
 
   // Phase bits
-  // Each block start adds the parity of the offsets that the block before
-  // was read with, so the XOR takes the active set before the load.
+  // Every block start after block 0 adds the parity of the offset that it
+  // loads, since the kept half of block m starts with the factor (-1)^d(m).
+  // Block 0 keeps phase 0, so a started flag marks the first block start
+  // after the core reset.
   always_comb begin
     for (int link = 0; link < 32; link++) begin
-      offset_parity[link] = offset[link][0];
+      offset_parity[link] = commit_load ? staged_offset[link][0] : offset[link][0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      started <= 1'b0;
       phase <= '0;
     end else if (block_start) begin
-      phase <= phase ^ offset_parity;
+      started <= 1'b1;
+      phase <= phase ^ (offset_parity & {32{started}});
     end
   end
 
