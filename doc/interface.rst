@@ -303,30 +303,30 @@ in both sets.
 A block read with *e* = 1 on link (*r*, *t*) negates the link's contribution
 when the link's phase bit is 1 (the specification, section Phase
 correction). The phase bit of block *m* is the parity of the offsets that
-blocks 0 to *m* - 1 were read with, where block 0 is the first block after
-the last core reset (`Spectrum input`_). The core updates it at every block
-start *S_m* from the offsets of the active set just before *S_m*. Each block
-is therefore read with one value of *e*, one offset and one phase bit a
-link, and the edges of `COMMIT and the block start`_ decide which set a
-block reads.
+blocks 1 to *m* are read with, and that of block 0 is 0, where block 0 is
+the first block after the last core reset (`Spectrum input`_). The core
+updates it at every block start *S_m* after block 0, with bit 0 of the
+offset that *S_m* loads. Each block is therefore read with one value of
+*e*, one offset and one phase bit a link, and the edges of `COMMIT and the
+block start`_ decide which set a block reads.
 
 For a link whose offset changes from *d_a* to *d_b* by a COMMIT with handshake
-*h*, and with *e* = 1 in both sets:
+*h*, with *e* = 1 in both sets and *m* >= 1:
 
 =========================  ==============================  ======================
 COMMIT handshake *h*       Block *m* reads                 Phase bit of block
-                                                           *m* + 1
+                                                           *m*
 =========================  ==============================  ======================
-*h* <= *a_m* + 1           *d_b*, phase bit of block *m*   phase of *m* XOR *d_b*
-                           from the offsets before *m*     bit 0
-*h* >= *a_m* + 2           *d_a*, phase bit of block *m*   phase of *m* XOR *d_a*
-                           from the offsets before *m*     bit 0
+*h* <= *a_m* + 1           *d_b*                           phase of *m* - 1 XOR
+                                                           *d_b* bit 0
+*h* >= *a_m* + 2           *d_a*                           phase of *m* - 1 XOR
+                                                           *d_a* bit 0
 =========================  ==============================  ======================
 
-A block whose start finds a COMMIT pending thus reads the committed *d* and
-*e* with a phase bit that the earlier blocks' offsets alone give. A
-withdrawn COMMIT changes nothing, and a refused withdraw leaves the set that
-the block start took.
+A block whose start applies a COMMIT thus reads the committed *d* and *e*
+with a phase bit that includes the committed *d*. Block 0 reads phase 0
+whatever set it takes. A withdrawn COMMIT changes nothing, and a refused
+withdraw leaves the set that the block start took.
 
 The phase bits are cleared by the core reset together with the active set,
 so block 0 after the reset has every phase bit 0, and the cfg reset keeps

@@ -274,15 +274,20 @@ Phase correction
 Each link has a phase bit *phi*, kept by the core beside the active set.
 Block *m* is the *m*-th block that the fabric receives after the last core
 reset, counted from 0 as the double buffer counts it (section Double
-buffer). For block *m* the phase bit of link (*r*, *t*) is the parity of the
-link's offsets over the blocks before it:
+buffer). The output of block *m* is the last 128 samples of its inverse
+transform (section Offsets and the block hop), which are input samples
+128 (*m* + 1) to 128 (*m* + 1) + 127. A shift by *d* bins multiplies sample *n* of the block
+(0 to 255) by exp(j 2 pi *d* *n* / 256), so the kept half starts with the
+factor (-1)^*d(m)*. For the kept halves to join one continuous shift whose
+phase is 0 in block 0, the phase bit of link (*r*, *t*) in block *m* is the
+parity of the link's offsets over blocks 1 to *m*:
 
 .. math::
 
-   \varphi_{rt}(m) = \left( \sum_{j=0}^{m-1} d_{rt}(j) \right) \bmod 2
+   \varphi_{rt}(m) = \left( \sum_{j=1}^{m} d_{rt}(j) \right) \bmod 2
 
-where :math:`d_{rt}(j)` is the offset with which block *j* was read. Block
-*m* then uses
+where :math:`d_{rt}(j)` is the offset with which block *j* is read, and
+:math:`\varphi_{rt}(0) = 0`. Block *m* then uses
 
 .. math::
 
@@ -294,24 +299,27 @@ whole sum. The correction bit :math:`e_{rt}` and the offset are those of the
 active set that block *m* reads. With *e* = 0 on every link, every output is
 exactly that of the required formula.
 
-The core keeps the rule with one bit a link:
+The core keeps the rule with one bit a link and one started flag:
 
-* A core reset clears every phase bit, together with the active set, so
-  block 0 after the reset has *phi* = 0.
-* At every block start *S_m* each phase bit takes its XOR with bit 0 of the
-  link's offset in the active set as it stood just before *S_m*, which is
-  the offset that block *m* - 1 was read with. A COMMIT that the same block
-  start applies changes the offset only from block *m* on, so it enters the
-  phase bits at the next block start.
-* A cfg reset does not change the phase bits or the active set.
+* A core reset clears every phase bit and the started flag, together with
+  the active set, so block 0 after the reset has *phi* = 0.
+* The block start *S_0* of block 0 sets the started flag and changes no
+  phase bit.
+* At every later block start *S_m* each phase bit takes its XOR with bit 0
+  of the offset that *S_m* loads, which is the offset that block *m* is read
+  with: the staged offset where *S_m* applies a COMMIT, the active one
+  otherwise.
+* A cfg reset does not change the phase bits, the started flag or the
+  active set.
 
 With a constant odd offset and *e* = 1 the fabric negates every odd block,
 which gives exactly the continuous shift. When a Doppler track steps the
-offset from one block to the next, the phase bit carries the parity of
-every earlier offset, so the phase of the shifted signal stays continuous
-across the step. A link whose offsets are all even never negates a block.
-The phase is counted in blocks received: a gap between blocks does not
-advance it, and after a core reset it starts again from block 0.
+offset at a block start, the phase bit takes the new offset's parity at
+that block start, so the phase of the shifted signal stays continuous
+across the step. A link whose offsets from block 1 on are all even never
+negates a block. The phase is counted in blocks received: a gap between
+blocks does not advance it, and after a core reset it starts again from
+block 0.
 
 Negation is exact for every sample. The lane multiplies by the sample
 through its radix-4 digits (section Lane stages), and a negated beat
@@ -337,7 +345,7 @@ while keeping the current one. Old and new words give the same H while *w*
 stays 0, so a block never mixes snapshots under one weight.
 
 To follow a Doppler track, you commit each new offset with *e* = 1 on the
-link. The phase bits follow the offsets that the blocks were read with, so
+link. The phase bits follow the offsets that the blocks are read with, so
 a COMMIT can change *d* at any block start, and *e* can be set or cleared at
 any block start without a reset.
 
