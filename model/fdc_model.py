@@ -284,7 +284,11 @@ def zero_phase():
 
 
 def next_phase(phase, links):
-    """Return the phase bits after a block read with links: XOR with each offset's bit 0."""
+    """Return the phase bits of a block start after block 0 that loads links.
+
+    Each bit takes its XOR with bit 0 of the link's offset in links, so the
+    phase of block m is the parity of d(1) + ... + d(m).
+    """
     return [[phase[receiver][transmitter] ^ (links.offsets[receiver][transmitter] & 1)
              for transmitter in range(TRANSMITTERS)] for receiver in range(RECEIVERS)]
 
@@ -441,25 +445,31 @@ class Fabric:
         return dropped
 
     def core_reset(self):
-        """Clear the active set, the phase bits and the block count, keep staging, PENDING and SRAMs."""
+        """Clear the active set, the phase bits and the block count, keep staging, PENDING and SRAMs.
+
+        The next block is block 0 again, with phase 0.
+        """
         self.active = LinkSet()
         self.phase = zero_phase()
         self.block_count = 0
 
     def cfg_reset(self):
+        """Clear staging and PENDING, keep the active set and the phase bits."""
         self.staging = LinkSet()
         self.pending = False
 
     def block(self, beats):
         """Store one block of 512 beats and return its 256 out beats.
 
-        The block start takes the phase bits from the active set before the
-        COMMIT's load, then loads the staging set if a COMMIT is pending.
+        The block start loads the staging set if a COMMIT is pending. After
+        block 0 it then XORs each phase bit with bit 0 of the offset that the
+        block is read with.
         """
-        self.phase = next_phase(self.phase, self.active)
         if self.pending:
             self.active = self.staging.copy()
             self.pending = False
+        if self.block_count:
+            self.phase = next_phase(self.phase, self.active)
         buffer = self.block_count % 2
         self.store.write_block(beats, buffer)
         result = compute_scheduled(self.store, buffer, self.active, response_banks(self.table),

@@ -241,31 +241,48 @@ def test_odd_offset_sign():
         assert signs == ([1, -1] if odd else [1, 1])
 
 
+def read_block(fabric, beats):
+    """Store and read one block with the fabric's active set and phase bits as they stand."""
+    buffer = fabric.block_count % 2
+    fabric.store.write_block(beats, buffer)
+    result = fdc.compute_scheduled(fabric.store, buffer, fabric.active, fdc.response_banks(fabric.table),
+                                   phase=fabric.phase)
+    fabric.block_count += 1
+    return fdc.out_beats(result)
 
-class LoadedParityFabric(fdc.Fabric):
-    """A wrong fabric whose phase bits take the offsets that the block start loads."""
+
+class ActiveParityFabric(fdc.Fabric):
+    """A wrong fabric whose phase of block m is the parity of d(0) to d(m - 1)."""
 
     def block(self, beats):
+        # XOR with the active set before the COMMIT's load
+        self.phase = fdc.next_phase(self.phase, self.active)
+        if self.pending:
+            self.active = self.staging.copy()
+            self.pending = False
+        return read_block(self, beats)
+
+
+class BlockZeroParityFabric(fdc.Fabric):
+    """A wrong fabric whose phase of block m is the parity of d(0) to d(m)."""
+
+    def block(self, beats):
+        # XOR with the loaded offset at block 0 too
         if self.pending:
             self.active = self.staging.copy()
             self.pending = False
         self.phase = fdc.next_phase(self.phase, self.active)
-        self.pending = False
-        buffer = self.block_count % 2
-        self.store.write_block(beats, buffer)
-        result = fdc.compute_scheduled(self.store, buffer, self.active, fdc.response_banks(self.table),
-                                       phase=self.phase)
-        self.block_count += 1
-        return fdc.out_beats(result)
+        return read_block(self, beats)
 
 
-def continuous_signs(offsets, correct, fabric_class=fdc.Fabric):
-    """Run link (0, 0) through a Fabric over len(offsets) blocks, block m read with offsets[m].
+def kept_half_signs(offsets, correct, fabric_class=fdc.Fabric):
+    """Run link (0, 0) through a fabric over len(offsets) blocks, block m read with offsets[m].
 
-    The reference is a continuous shift whose frequency is offsets[m] over
-    block m's window and whose phase at the window's start carries on from
-    the block before, pi d over each 128-sample hop. Return the sign of each
-    block's output against that reference.
+    Overlap-save keeps samples 128 to 255 of each block's inverse transform,
+    which are input samples 128 (m + 1) to 128 (m + 1) + 127. The reference
+    shifts them by offsets[m] bins with its phase carried on from the kept
+    half before. Block 0 is read unnegated, so the reference has phase 0 at
+    sample 0. Return the sign of each kept half against the reference.
     """
     generator = numpy.random.default_rng(7)
     fabric = fabric_class()
@@ -276,9 +293,11 @@ def continuous_signs(offsets, correct, fabric_class=fdc.Fabric):
     snapshots[0][0] = [((-2048, 0), (0, 0))] * fdc.BINS
     for address, word in enumerate(fdc.response_table(snapshots)):
         fabric.write_response(address, word)
-    samples = generator.normal(size=128 * (len(offsets) + 1)) + 1j * generator.normal(size=128 * (len(offsets) + 1))
-    time = numpy.arange(fdc.BINS)
-    phase = 0.0
+
+    length = 128 * (len(offsets) + 1)
+    samples = generator.normal(size=length) + 1j * generator.normal(size=length)
+    time = numpy.arange(128)
+    phase = numpy.pi * offsets[0]
     signs = []
     for block, offset in enumerate(offsets):
         links = fdc.LinkSet()
@@ -286,20 +305,28 @@ def continuous_signs(offsets, correct, fabric_class=fdc.Fabric):
         links.correct[0][0] = correct
         fabric.staging = links
         fabric.commit()
-        window = samples[128 * block:128 * block + fdc.BINS]
-        spectrum = numpy.fft.fft(window)
-        reference = numpy.fft.fft(window * numpy.exp(2j * numpy.pi * offset * time / fdc.BINS)) * numpy.exp(1j * phase)
-        phase += numpy.pi * offset
+
+        # Send the block's transform and check the fabric against the formula
+        spectrum = numpy.fft.fft(samples[128 * block:128 * block + fdc.BINS])
         scale = 1500 / numpy.max(numpy.abs(numpy.concatenate([spectrum.real, spectrum.imag])))
         spectra = [[(0, 0)] * fdc.BINS for _ in range(fdc.TRANSMITTERS)]
         spectra[0] = quantize(spectrum, scale)
         beats = fabric.block(fdc.spec_beats(spectra))
         assert beats == fdc.out_beats(fdc.compute_direct(spectra, fabric.active, fabric.table, fabric.phase))
+
+        # Compare the kept half with the continuous shift
         output = numpy.array([complex(fdc.to_signed(beat >> 16, 16), fdc.to_signed(beat, 16)) for beat in beats])
-        expected = -numpy.array([complex(*value) for value in quantize(reference, scale)])
-        if numpy.max(numpy.abs(output - expected)) <= 2:
+        kept = numpy.fft.ifft(output)[128:]
+        reference = samples[128 * (block + 1):128 * (block + 2)] * numpy.exp(
+            1j * (phase + 2 * numpy.pi * offset * time / fdc.BINS))
+        expected = -scale * reference
+        phase += numpy.pi * offset
+
+        # Every bin is rounded by at most half an LSB a component, so a kept
+        # sample lies within 0.71 LSB of the exact shift.
+        if numpy.max(numpy.abs(kept - expected)) <= 1:
             signs.append(1)
-        elif numpy.max(numpy.abs(output + expected)) <= 2:
+        elif numpy.max(numpy.abs(kept + expected)) <= 1:
             signs.append(-1)
         else:
             raise AssertionError("block %d matches neither sign" % block)
@@ -307,62 +334,137 @@ def continuous_signs(offsets, correct, fabric_class=fdc.Fabric):
 
 
 def test_phase_correction_constant_offset():
-    for offset in (3, 4, 0):
-        report("offset %d over four blocks with the phase correction set" % offset)
-        assert continuous_signs([offset] * 4, 1) == [1, 1, 1, 1]
-    report("offset 3 over four blocks without it")
-    assert continuous_signs([3] * 4, 0) == [1, -1, 1, -1]
+    for offset in (3, 4, 0, 255):
+        report("constant offset %d over four blocks with the phase correction set" % offset)
+        assert kept_half_signs([offset] * 4, 1) == [1, 1, 1, 1]
+
+    report("constant offset 3 over four blocks without it")
+    assert kept_half_signs([3] * 4, 0) == [1, -1, 1, -1]
+    report("constant offset 4 over four blocks without it")
+    assert kept_half_signs([4] * 4, 0) == [1, 1, 1, 1]
+
+    report("constant offset 3 on a fabric whose phase takes d(0) too")
+    assert kept_half_signs([3] * 4, 1, BlockZeroParityFabric) == [-1, -1, -1, -1]
+
+
+def test_phase_correction_doppler_track():
+    track = [4, 4, 5, 5, 6, 7, 7, 8]
+    report("Doppler track %s with the phase correction set" % track)
+    signs = kept_half_signs(track, 1)
+    report("signs against the continuous shift %s" % signs)
+    assert signs == [1] * len(track)
+
+    report("Doppler track %s on a fabric whose phase takes the active offset before the load" % track)
+    signs = kept_half_signs(track, 1, ActiveParityFabric)
+    report("signs against the continuous shift %s" % signs)
+    assert signs == [1, 1, -1, -1, 1, -1, -1, 1]
+
+
+STEP_TRACKS = [
+    ("odd step 3 to 4 at block 1", [3, 4, 4, 4]),
+    ("odd step 3 to 4 at block 2", [3, 3, 4, 4]),
+    ("odd step 4 to 3 at block 1", [4, 3, 3, 3]),
+    ("odd step 4 to 3 at block 2", [4, 4, 3, 3]),
+    ("odd step 0 to 255 at block 3", [0, 0, 0, 255]),
+    ("even step 3 to 5 at block 1", [3, 5, 5, 5]),
+    ("even step 4 to 6 at block 2", [4, 4, 6, 6]),
+    ("even step 1 to 255 at block 3", [1, 1, 1, 255]),
+    ("a step at every block", [1, 2, 4, 7, 6]),
+]
 
 
 def test_phase_correction_steps():
-    cases = [
-        ("3 to 4 at an odd block", [3, 4, 4, 4]),
-        ("3 to 4 at an even block", [3, 3, 4, 4]),
-        ("4 to 3 at an odd block", [4, 3, 3, 3]),
-        ("4 to 3 at an even block", [4, 4, 3, 3]),
-    ]
-    for name, offsets in cases:
-        report("offset steps %s, with the phase correction set" % name)
-        assert continuous_signs(offsets, 1) == [1] * len(offsets), name
+    for name, track in STEP_TRACKS:
+        report("%s, with the phase correction set" % name)
+        assert kept_half_signs(track, 1) == [1] * len(track), name
 
-    # A phase taken from the offset that the block start loads fails them
-    for name, offsets in cases:
-        report("offset steps %s on a fabric whose phase takes the loaded offset" % name)
-        assert continuous_signs(offsets, 1, LoadedParityFabric) != [1] * len(offsets), name
+    # Expect a negated block wherever d(m) and d(0) differ in parity
+    failed = 0
+    for name, track in STEP_TRACKS:
+        signs = kept_half_signs(track, 1, ActiveParityFabric)
+        report("%s, on a fabric whose phase takes the active offset before the load: signs %s"
+               % (name, signs))
+        assert signs == [(-1) ** ((track[0] + offset) % 2) for offset in track], name
+        failed += signs != [1] * len(track)
+    report("that fabric fails %d of %d tracks" % (failed, len(STEP_TRACKS)))
+    assert failed == 6
+
+    # Expect every block negated where d(0) is odd
+    failed = 0
+    for name, track in STEP_TRACKS:
+        signs = kept_half_signs(track, 1, BlockZeroParityFabric)
+        report("%s, on a fabric whose phase takes d(0) too: signs %s" % (name, signs))
+        assert signs == [(-1) ** (track[0] % 2)] * len(track), name
+        failed += signs != [1] * len(track)
+    report("that fabric fails %d of %d tracks" % (failed, len(STEP_TRACKS)))
+    assert failed == 5
+
+
+def offset_parity(history):
+    """Return the parity of each link's offsets over history[1:], block 0 left out."""
+    return [[sum(offsets[receiver][transmitter] for offsets in history[1:]) % 2
+             for transmitter in range(fdc.TRANSMITTERS)] for receiver in range(fdc.RECEIVERS)]
 
 
 def test_phase_bits_and_resets():
-    report("phase bits follow the offsets of the blocks before, and the resets")
     generator = fdc.make_generator(8)
     fabric = fdc.Fabric()
     for address, word in enumerate(fdc.response_table(fdc.random_snapshots(generator))):
         fabric.write_response(address, word)
-    links = fdc.random_links(generator)
-    links.correct = [[generator.randrange(2) for _ in range(fdc.TRANSMITTERS)] for _ in range(fdc.RECEIVERS)]
-    fabric.staging = links
-    fabric.commit()
-    history = []
-    for block in range(3):
+
+    def random_set():
+        links = fdc.random_links(generator)
+        links.correct = [[generator.randrange(2) for _ in range(fdc.TRANSMITTERS)] for _ in range(fdc.RECEIVERS)]
+        return links
+
+    def check_block(history, label):
         spectra = fdc.random_spectra(generator)
         beats = fabric.block(fdc.spec_beats(spectra))
-        expected_phase = [[sum(offsets[receiver][transmitter] for offsets in history) % 2
-                           for transmitter in range(fdc.TRANSMITTERS)] for receiver in range(fdc.RECEIVERS)]
-        assert fabric.phase == expected_phase, "block %d" % block
-        assert beats == fdc.out_beats(fdc.compute_direct(spectra, fabric.active, fabric.table, expected_phase))
-        history.append(fabric.active.offsets)
+        expected = offset_parity(history)
+        assert fabric.phase == expected, label
+        assert beats == fdc.out_beats(fdc.compute_direct(spectra, fabric.active, fabric.table, expected)), label
 
-    # A cfg reset keeps the phase bits and the active correction bits
-    kept = fabric.phase
+    # Commit a new set at every block start
+    report("a block start that takes a COMMIT reads the new d and e, and its phase includes the new d")
+    history = []
+    for block in range(4):
+        links = random_set()
+        fabric.staging = links
+        fabric.commit()
+        history.append(links.offsets)
+        check_block(history, "block %d" % block)
+        assert fabric.active.offsets == links.offsets and fabric.active.correct == links.correct
+
+    report("a block start without a COMMIT takes the active offsets")
+    history.append(fabric.active.offsets)
+    check_block(history, "block 4")
+
+    # Drop a pending COMMIT by a cfg reset
+    report("a cfg reset keeps the phase bits and the active set")
+    active = fabric.active
+    fabric.staging = random_set()
+    fabric.commit()
     fabric.cfg_reset()
-    assert fabric.phase == kept and fabric.active.correct == links.correct
-    assert fabric.staging.correct == fdc.zero_phase()
+    assert fabric.phase == offset_parity(history) and fabric.active is active
+    assert fabric.staging.correct == fdc.zero_phase() and not fabric.pending
+    history.append(active.offsets)
+    check_block(history, "block after the cfg reset")
+    assert fabric.active.offsets == active.offsets
 
-    # A core reset restarts the phase from block 0
-    fabric.core_reset()
+    # Carry a pending COMMIT across a core reset
+    report("a core reset clears the phase bits and restarts block 0")
+    links = random_set()
     fabric.staging = links
     fabric.commit()
-    fabric.block(fdc.spec_beats(fdc.random_spectra(generator)))
-    assert fabric.phase == fdc.zero_phase()
+    fabric.core_reset()
+    assert fabric.phase == fdc.zero_phase() and fabric.active.offsets == fdc.LinkSet().offsets
+    assert fabric.block_count == 0 and fabric.pending
+    history = [links.offsets]
+    check_block(history, "block 0 after the core reset")
+    assert fabric.active.offsets == links.offsets
+    history.append(links.offsets)
+    check_block(history, "block 1 after the core reset")
+    assert fabric.phase != fdc.zero_phase()
     assert fdc.LinkSet(correct=[[1] * 8] * 4).register(0, 0) == 1 << 17
 
 
