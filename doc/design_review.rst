@@ -366,11 +366,16 @@ The rule held at the top in every case. The findings are these.
    * - E8
      - After a power-up reset of one edge, rsp_ready is unknown at *e1* + 3
        (1.1 and 1.2 alike). The four-state check holds the reset for eight
-       edges and does not see it.
-     - minor
-     - A power-up reset must last at least two edges, and the specification
-       says so.
-     - four-state check (eight edges)
+       edges and does not see it. With both resets low for only two edges
+       and cfg_rst_n released four cfg_clk cycles after rst_n, the response
+       router can leave its reset before the piped cfg reset has cleared
+       load_request, and load the power-up value of load_address into the
+       pointer, so the first response words go to that address.
+     - major
+     - Power-up follows the sequence of the integration notes, section
+       Resets and power-up, which holds both resets low for at least 8 clk
+       cycles, and the specification cites it.
+     - four-state check (eight edges). The pointer case has no test.
    * - E9
      - Found while writing the tests: the interface description said that a
        queue goes on writing until it is cleared, but it also writes its

@@ -302,12 +302,13 @@ cfg_clk is clk gated at the root by one integrated clock gate, which passes
 every second clk edge. Its period is 1,882 ps at the 1.0625 GHz grade and
 1,666 ps at the 1.2 GHz grade, and it never leaves the block. The AXI4-Lite
 ports are timed on cfg_clk, so your AXI master must run on the same phase.
-cfg_phase tells you that phase: it is driven by a register on clk and is high
-in the clk cycle before each cfg_clk rising edge. You can run the master on
-clk and enable its registers with cfg_phase, so that they sample and drive the
-AXI signals only at a clk edge that samples cfg_phase high. At the release of
-a core reset the divider restarts, and one cfg_clk period can last three clk
-cycles. A master that follows cfg_phase needs no other notice of this.
+cfg_phase tells you that phase. It is driven by a register on clk and, from
+the first release of the core reset, is high in the clk cycle before each
+cfg_clk rising edge. You can run the master on clk and enable its registers
+with cfg_phase, so that they sample and drive the AXI signals only at a clk
+edge that samples cfg_phase high. At the release of a core reset the divider
+restarts, and one cfg_clk period can last three clk cycles. A master that
+follows cfg_phase needs no other notice of this.
 
 Each port of the 16 store SRAMs has a clock gate of its own, enabled by that
 port's enable, so an SRAM port is clocked only in the cycles that use it.
@@ -523,9 +524,12 @@ At power-up, follow this order:
 2. Release rst_n.
 3. Release cfg_rst_n at least four cfg_clk cycles (eight clk cycles) later.
 
-The cfg_clk divider has no ordinary reset and leaves its unknown state only at
-the release of the core reset. Releasing cfg_rst_n later lets the
-configuration logic see its reset on a running cfg_clk.
+The cfg_clk divider has no ordinary reset. It runs from power-up at an
+unknown phase until the release of the core reset loads it. With both resets
+low for eight clk cycles, the configuration logic has cleared a pointer load
+request that power-up may have set by the time the response router leaves its
+reset, so the response pointer starts at 0. Releasing cfg_rst_n later gives
+the configuration logic its reset on a cfg_clk of known phase.
 
 
 Spare cells and revision field

@@ -57,7 +57,8 @@ rsp_data       in      96     clk       response word
 rsp_ready      out     1      clk       response word can be taken
 axi\_          in/out         cfg_clk   AXI4-Lite slave, see `Registers`_
 cfg_phase      out     1      clk       high in the clk cycle before each cfg_clk
-                                        rising edge
+                                        rising edge, from the first release of
+                                        the core reset
 scan_en        in      1      clk       shift enable, 0 in functional mode
 scan_in        in      20     clk       [4r+3:4r] chains of u_rxR, [19:16] top
 scan_out       out     20     clk       [4r+3:4r] chains of u_rxR, [19:16] top

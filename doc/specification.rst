@@ -412,8 +412,10 @@ to 1. This lengthens at most one cfg_clk period to three clk cycles and makes
 the divider known in four-state simulation.
 
 cfg_phase is driven by its own register on the ordinary clk tree, with the same
-next value as the toggle. It is high in the clk cycle before each cfg_clk
-rising edge, so the AXI master can follow the phase.
+next value as the toggle, and like the toggle it is loaded with 0 at the
+release edge. From the first release of the core reset it is high in the clk
+cycle before each cfg_clk rising edge, so the AXI master can follow the phase.
+Before that release the two registers can run in opposite phase.
 
 Each port of a store SRAM is clocked through a clock gate in its wrapper,
 enabled by that port's enable. The macro's view charges its clock energy at
@@ -444,10 +446,9 @@ piped through registers before its fanout:
 * cfg_rst_n goes through two cfg_clk registers before the AXI logic and the
   staging set.
 
-At power-up you hold rst_n low for at least two edges, release it first, and
-hold cfg_rst_n low for at least four more cfg_clk cycles. After a power-up
-reset of one edge, rsp_ready is unknown at *e1* + 3. Each reset can also be asserted alone while the other
-domain runs. The core keeps its active set and its response pointer through a
+At power-up you follow the sequence of the integration notes, section Resets
+and power-up. Each reset can also be asserted alone while the other domain
+runs. The core keeps its active set and its response pointer through a
 cfg reset, and the staging set and PENDING, which live in the cfg domain,
 survive a core reset. No port accepts a transfer while the logic behind it is
 in reset. The interface description lists what each reset keeps, clears and
