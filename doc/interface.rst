@@ -106,11 +106,12 @@ Response stream
 Pointer
 -------
 
-A response word is accepted by a handshake of rsp_valid and rsp_ready. It is
-written to the address held by the response pointer, and the pointer then
-increments, wrapping from 4095 to 0. The address is {*r*, *p*, *k*} as in the
-specification, section Response storage. Words to one address are written in
-the order they were accepted.
+A response word is accepted by a handshake of rsp_valid and rsp_ready.
+rsp_valid and rsp_data may change at any edge, and only a handshake takes a
+word. The word is written to the address held by the response pointer, and
+the pointer then increments, wrapping from 4095 to 0. The address is {*r*,
+*p*, *k*} as in the specification, section Response storage. Words to one
+address are written in the order they were accepted.
 
 rsp_ready depends on the core reset alone. Sampled at edge *h*, it is 1
 exactly when rst_n was sampled 1 at edges *h* - 1, *h* - 2, *h* - 3 and
@@ -165,9 +166,11 @@ Address     Name      Access  Fields
                               the staging set at the next block start, 2'b10
                               withdraws a pending request (see `Withdraw`_),
                               and 2'b00 has no effect. Read bit 0 is PENDING.
+                              Other bits read 0.
 0x008       RSP_ADDR  RW      [11:0] response pointer. A write loads it, and a
                               read returns the address of the next accepted
-                              word.
+                              word. [31:12] read 0 and are ignored when
+                              written.
 0x100+4i    LINK[i]   RW      [7:0] offset *d*, [13:8] weight *w*, [16] current
                               slot *c*, [17] phase correction *e* of the staging
                               set, for *i* = 8 *r* + *t* from 0 to 31. Other
@@ -192,14 +195,17 @@ Handshakes
 ----------
 
 * The slave waits until awvalid and wvalid are both 1, no write response is
-  outstanding and no pointer load is waiting. It then raises awready and
-  wready together for one cycle, so both handshakes happen at one edge, and
-  the write takes effect at that edge.
+  outstanding and no pointer load is waiting. It raises awready and wready
+  together for one cfg_clk cycle at the first cfg_clk edge that samples these
+  conditions, so both handshakes fall at the next cfg_clk edge, and the write
+  takes effect at that edge.
 * bvalid is driven 1 at the write handshake edge and stays 1 until bready,
-  except for RSP_ADDR (see `Response address load`_).
-* arready is raised for one cycle when arvalid is 1 and no read response is
-  outstanding. rvalid, rdata and rresp are driven at the read handshake edge
-  and stay until rready.
+  except for RSP_ADDR (see `Response address load`_). An RSP_ADDR write that
+  gets SLVERR loads nothing, and its bvalid is driven at the handshake.
+* arready is raised for one cfg_clk cycle at the first cfg_clk edge that
+  samples arvalid at 1 with no read response outstanding, so the read
+  handshake falls at the next cfg_clk edge. rvalid, rdata and rresp are
+  driven at the read handshake edge and stay until rready.
 * While awvalid, wvalid or arvalid is 1, you must hold the address, data and
   strobes that it qualifies (awaddr, wdata and wstrb, or araddr) stable
   until its handshake, as AXI requires. The slave copies them into registers
@@ -507,10 +513,12 @@ cfg reset
 ---------
 
 The AXI logic, the staging set and PENDING are cleared at cfg_clk edge *f0* +
-``T_CFG_CLEAR``. Until then the slave can still complete transfers, and their
-effect is then cleared. awready, wready, arready, bvalid and rvalid are 0 from
-that edge until the slave accepts again. A COMMIT that is pending is applied
-to block *m* if the clearing edge is at or after *S_m*, and dropped otherwise.
+``T_CFG_CLEAR``. The slave raises no ready from *f0* on, so the last handshake
+can fall at *f0*, and its effect on the staging set and PENDING is cleared at
+the clearing edge. awready, wready, arready, bvalid and rvalid are 0 from the
+clearing edge until the slave accepts again. A COMMIT that is pending is
+applied to block *m* if the clearing edge is at or after *S_m*, and dropped
+otherwise.
 
 A withdraw that is accepted before the clearing edge clears PENDING at once,
 as outside a reset. A block that starts after the withdraw and before the
@@ -582,14 +590,15 @@ For the partition's reset, *p0* is the first edge at which its rst_n port is
 sampled 0 and *p1* the first later edge at which it is sampled 1 (*p0* =
 *e0* + 2 and *p1* = *e1* + 2 at the top). rw_ready is sampled 0 at every edge
 from *p0* + 2 to *p1* + 1 and 1 at all others. The banks are read at no edge
-from *p0* + 2 to *p1* + 1. Each bank's queue is cleared at the edges at
-which rw_ready is sampled 0. Until then it goes on writing, and at the first
-of those edges it still writes its oldest word before it is cleared. A word
-taken at an edge up to *p0* - 1 is therefore written, for traffic that keeps
-to the rule below. A word taken at *p0* or *p0* + 1 is written only if its
-bank writes it by *p0* + 2, and the top sends none at those edges. Bins due
-at edges up to *p0* are driven as usual, and from *p0* + 1 bin_valid is 0
-until the first group after the reset.
+from *p0* + 2 to *p1* + 1. xb_valid must be 0 at every edge from *p0* + 1 to
+*p1*, and the top sends no beat there. Each bank's queue is cleared at the
+edges at which rw_ready is sampled 0. Until then it goes on writing, and at
+the first of those edges it still writes its oldest word before it is
+cleared. A word taken at an edge up to *p0* - 1 is therefore written, for
+traffic that keeps to the rule below. A word taken at *p0* or *p0* + 1 is
+written only if its bank writes it by *p0* + 2, and the top sends none at
+those edges. Bins due at edges up to *p0* are driven as usual, and from
+*p0* + 1 bin_valid is 0 until the first group after the reset.
 
 Each bank keeps the words that wait for it in a queue of two entries, and
 writes the oldest of them at every edge at which it is not read. A word that

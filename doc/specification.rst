@@ -254,13 +254,15 @@ saturation. The RTL implements the one saturation and no other.
 Offsets and the block hop
 -------------------------
 
-The required formula shifts bins only. With the 128-sample hop of the
-overlap-save blocks, a continuous frequency shift by *d* bins multiplies
-block *m* by exp(j pi *d* *m*), which is (-1)^(*d* *m*). For an odd offset
-the formula's output therefore matches a continuous shift in even blocks and
-is its negative in odd blocks. Seen as a signal, the output then flips its
-sign every 128 samples, and a shifted tone splits into lines an odd number
-of bins on either side of the intended offset, with none at it.
+The required formula shifts bins only. Of each 256-sample block, the last 128
+samples are the output, and the first 128 hold the circular wrap and are
+discarded. With the 128-sample hop of the overlap-save blocks, a continuous
+frequency shift by *d* bins multiplies block *m* by exp(j pi *d* *m*), which
+is (-1)^(*d* *m*). For an odd offset the formula's output therefore matches
+a continuous shift in even blocks and is its negative in odd blocks. Seen as
+a signal, the output then flips its sign every 128 samples, and a shifted
+tone splits into lines an odd number of bins on either side of the intended
+offset, with none at it.
 
 The formula is what every link computes by default. Software can correct
 each link on its own with the phase correction bit *e* of its LINK register
