@@ -157,8 +157,8 @@ aligned, and the low two address bits are ignored.
 ==========  ========  ======  ===================================================
 Address     Name      Access  Fields
 ==========  ========  ======  ===================================================
-0x000       ID        RO      32'h4644_4306. [31:8] 24'h46_4443, fixed. [7:0]
-                              revision field, 8'h06, which a metal-only change
+0x000       ID        RO      32'h4644_4307. [31:8] 24'h46_4443, fixed. [7:0]
+                              revision field, 8'h07, which a metal-only change
                               may set (see `Revision field`_). Parts of earlier
                               releases read other values, see `Earlier
                               releases`_.
@@ -462,18 +462,25 @@ metal-only change can rewire, so a part of a later release made by changing
 metal alone reads its own value there, while ID[31:8] stays 24'h46_4443.
 Software tells releases apart by the whole word (`Earlier releases`_). A
 new base on every layer starts with the field on its tie pairs as built, and
-the present sources give 8'h06. A write to ID is answered with SLVERR, as for
+the present sources give 8'h07. A write to ID is answered with SLVERR, as for
 every read-only register, and changes nothing.
 
 Earlier releases
 ----------------
 
 Parts of each release read the ID below. Every rule in this description
-holds for them except those listed.
+holds for them except those listed. Parts of every release listed also make
+an RSP_ADDR load at *L* again after a core reset, so that the pointer keeps
+the loaded value, where *L* is *e0* + 1 of a one-edge reset, *e0* + 1 of a
+reset that starts at *e1* + 1 of the reset before, or *e0* of a one-edge
+reset that starts at *e1* + 2 of the reset before. On those parts you write
+RSP_ADDR again after such a reset.
 
 =======  ==============  =====================================================
 Release  ID              Differences
 =======  ==============  =====================================================
+1.6      32'h4644_4306   the phase bit of block *m* is the parity of the
+                         offsets of blocks 0 to *m* - 1
 1.5      32'h4644_4305   no phase correction: LINK bit 17 reads 0 and is
                          ignored when written, and every link computes the
                          required formula
