@@ -935,10 +935,10 @@ cell, row, tap, macro and blockage by query:
 - The rest are centred by k-means on all placed cells, so that they follow
   the data flow's density. Where a register then lies more than 24 um from
   every group, the data-flow group whose move leaves the smallest worst
-  distance moves to that register, for up to eight rounds, and the
-  placement with the smallest worst distance is kept. At the top this moved
-  three groups in four moves, two groups ending at the band's west end
-  beside the first store SRAM; the partition needed none.
+  distance moves to that register, and the placement with the smallest
+  worst distance is kept. Each data-flow group moves once at most, since a
+  second move reopens the hole that its first one filled, and the rounds
+  end when every data-flow group has moved. The partition needs one move.
 - Each group takes the nearest free site of two abutting rows. It keeps
   4 um clear of every SRAM, which keeps it out of the pin channels between
   the store SRAM pairs and off every SRAM pin edge, stays out of every

@@ -53,10 +53,12 @@ SRAM_CLEARANCE_UM = 4.0
 # Clearance between two groups, and between a group and a revision pair
 GROUP_CLEARANCE_UM = 1.0
 # Coverage: where a register lies farther than this from every group, the
-# data-flow group whose move costs least moves to it, up to COVER_ROUNDS
-# times, and the placement with the smallest worst distance is kept. The floorplan check's bound is 30 um.
+# data-flow group whose move costs least moves to it, and the placement with
+# the smallest worst distance is kept. The floorplan check's bound is 30 um.
+# A group moves once at most, because a group moved again reopens the hole
+# that its first move filled, and the rounds end when every data-flow group
+# has moved.
 COVER_UM = 24.0
-COVER_ROUNDS = 8
 SITE_UM = 0.054
 
 
@@ -285,7 +287,8 @@ def main():
     register_points = sorted(p for p, _, _ in registers)
     placed = place(targets)
     best = None
-    for cover_round in range(COVER_ROUNDS + 1):
+    cover_round = 0
+    while True:
         centres = [g[2] for g in placed]
         # each register's nearest and second-nearest group
         ranked = [sorted((manhattan(p, c), i) for i, c in enumerate(centres))[:2] for p in register_points]
@@ -293,7 +296,8 @@ def main():
         worst_distance = ranked[worst][0][0]
         if best is None or worst_distance < best[0]:
             best = (worst_distance, list(targets), placed)
-        if worst_distance <= COVER_UM * units or cover_round == COVER_ROUNDS:
+        movable = [i for i in range(len(targets)) if targets[i][1] == "data flow"]
+        if worst_distance <= COVER_UM * units or not movable:
             break
 
         # Move the data-flow group whose move leaves the smallest worst
@@ -302,12 +306,12 @@ def main():
             return max(min(manhattan(p, register_points[worst]), r[1][0] if r[0][1] == victim else r[0][0])
                        for p, r in zip(register_points, ranked))
 
-        movable = [i for i in range(len(targets)) if targets[i][1].startswith("data flow")]
         victim = min(movable, key=lambda i: (worst_after(i), i))
         report.append(f"cover round {cover_round}: register at {worst_distance / units:.1f} um, "
                       f"data-flow group {victim:02d} moves to it")
         targets[victim] = (register_points[worst], "data flow, cover")
         placed = place(targets)
+        cover_round += 1
     _, targets, placed = best
     nearest = [min(manhattan(p, g[2]) for g in placed) for p in register_points]
     report.append(f"registers to the nearest group centre (Manhattan): max {max(nearest) / units:.1f} um, "
