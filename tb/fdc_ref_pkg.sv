@@ -20,7 +20,7 @@ package fdc_ref_pkg;
   localparam logic [11:0] ADDR_COMMIT = 12'h004;
   localparam logic [11:0] ADDR_RSP = 12'h008;
   localparam logic [11:0] ADDR_LINK = 12'h100;
-  localparam logic [31:0] ID_VALUE = 32'h4644_4306;
+  localparam logic [31:0] ID_VALUE = 32'h4644_4307;
   localparam logic [31:0] LINK_MASK = 32'h0003_3fff;
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -49,8 +49,10 @@ package fdc_ref_pkg;
     return value;
   endfunction
 
-  // phase bits of the next block, each XORed with the parity of the offset that the last block was read with
-  function automatic phase_set_t next_phase(phase_set_t phase, link_set_t links);
+  // phase bits of block `index`, each XORed with the parity of the offset that the block reads
+  // Block 0 after a core reset keeps its phase bits at 0, so its own offset is left out.
+  function automatic phase_set_t next_phase(phase_set_t phase, link_set_t links, int index);
+    if (index == 0) return phase;
     for (int i = 0; i < LINKS; i++) phase[i] = phase[i] ^ links[i][0];
     return phase;
   endfunction

@@ -680,9 +680,6 @@ module fdc_tb;
     while (start_queue.size() > 0 && cycle >= start_queue[0].last_edge + 2) begin
       block = start_queue.pop_front();
 
-      // update the phase bits from the set of the block before, ahead of any load
-      phase_model = next_phase(phase_model, active_model);
-
       // a COMMIT accepted at or before a + 1 loads the active set at a + 2
       if (commit_edges.size() > 0 && commit_edges[0] <= block.last_edge + 1) begin
         active_model = commit_sets[0];
@@ -690,6 +687,9 @@ module fdc_tb;
         void'(commit_sets.pop_front());
         block.committed = 1'b1;
       end
+
+      // update the phase bits from the set that the block start loads
+      phase_model = next_phase(phase_model, active_model, blocks_since_reset);
       block.links = active_model;
       block.phase = phase_model;
       block.index = blocks_since_reset;
@@ -2893,14 +2893,17 @@ module fdc_tb;
     if (blocks_checked - checked < 7) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
   endtask
 
-  // Commit links whose offset parities take every phase bit to target after the next block, which
-  // reads them with the phase bits that the offsets before it give.
+  // Commit links whose offset parities take every phase bit to target in the next block, which reads
+  // them. Block 0 after a core reset keeps its phase bits at 0, so a block is run first if none has
+  // started since.
   task automatic steer_phase(link_set_t links, phase_set_t target);
-    phase_set_t coming;
     wait_idle(3000);
     wait_pending_clear();
-    coming = next_phase(phase_model, active_model);
-    for (int i = 0; i < LINKS; i++) links[i][0] = coming[i] ^ target[i];
+    if (blocks_since_reset == 0) begin
+      void'(send_block(DATA_RANDOM, 0, 0));
+      wait_idle(3000);
+    end
+    for (int i = 0; i < LINKS; i++) links[i][0] = phase_model[i] ^ target[i];
     write_links(links);
     commit(OKAY);
   endtask
@@ -2949,7 +2952,7 @@ module fdc_tb;
     steer_phase(links, '1);
     void'(send_block(DATA_FULL_SCALE, 0, 0));
     wait_idle(3000);
-    if (next_phase(phase_model, active_model) != '1) fail("bench: phase bits not all 1");
+    if (phase_model != '1) fail("bench: phase bits not all 1");
 
     // every term negated gives acc.im = -2^26, which rounds to -32768 exactly
     commit_even('1);
