@@ -59,7 +59,7 @@
       "+test=rsp_timing +then=load_pair",
       "+test=snapshot +then=phase_back_to_back",
       "+test=axi_map",
-      "+test=rsp_load +then=reset_load_edge",
+      "+test=rsp_load +then=reset_load_edge,reset_load_start",
       "+test=reset_pulse +then=withdraw_cfg_clear"
     ]
   },

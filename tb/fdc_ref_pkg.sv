@@ -15,6 +15,12 @@ package fdc_ref_pkg;
   // the first AXI handshake after a cfg reset is at cfg_clk edge f1 + T_AXI_ON
   localparam int T_AXI_ON = 3;
 
+  // RSP_ADDR load at L = W + T_LOAD, or at e1 + T_LOAD_RESET for W from e0 + 1 to e1 + 1, and bvalid at the
+  // first cfg_clk edge at or after L + T_LOAD_B
+  localparam int T_LOAD = 1;
+  localparam int T_LOAD_RESET = 2;
+  localparam int T_LOAD_B = 1;
+
   // register map
   localparam logic [11:0] ADDR_ID = 12'h000;
   localparam logic [11:0] ADDR_COMMIT = 12'h004;

@@ -838,6 +838,28 @@ module fdc_tb;
   int ar_edge = 0;
   int aw_latency = -1;
 
+  // edge that last drove bvalid from 0 to 1, and the recent cfg_clk edges
+  int bvalid_rise = 0;
+  int recent_cfg_edges [$];
+  logic bvalid_before = 1'b0;
+
+  initial begin
+    forever begin
+      @(tick);
+      if (cfg_edge) begin
+        recent_cfg_edges.push_back(cycle);
+        if (recent_cfg_edges.size() > 64) void'(recent_cfg_edges.pop_front());
+      end
+      if (axi_bvalid === 1'b1 && bvalid_before !== 1'b1) bvalid_rise = cycle;
+      bvalid_before = axi_bvalid;
+    end
+  end
+
+  function automatic int cfg_edge_from(int edge_number);
+    foreach (recent_cfg_edges[i]) if (recent_cfg_edges[i] >= edge_number) return recent_cfg_edges[i];
+    return -1;
+  endfunction
+
   // start right after a cfg_clk edge
   task automatic align_cfg();
     if (!(cfg_edge && tick_time == $realtime)) wait_cfg_edge();
@@ -3001,6 +3023,190 @@ module fdc_tb;
     if (blocks_checked - checked < 5) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
   endtask
 
+  // RSP_ADDR load at the start of a core reset
+
+  // run a block on the staging set and check that the last word written to each address shows in its beat
+  task automatic read_back_words(int addresses [$]);
+    fdc_block check;
+    bit complete;
+    logic [127:0] beat;
+    logic [31:0] with_word [$];
+    logic [31:0] without_word [$];
+    int dues [$];
+    int last_due;
+    rsp_entry_t logged;
+    logic [31:0] seen;
+    commit(OKAY);
+    check = send_block(DATA_RANDOM, 0, 0);
+    wait_block_in(check);
+    wait_edge(check.last_edge + 3);
+
+    // what each beat is with the word and without it
+    last_due = 0;
+    foreach (addresses[i]) begin
+      int k;
+      int r;
+      r = addresses[i] / 1024;
+      k = addresses[i] % BINS;
+      beat = expected_beat(check, k, complete);
+      with_word.push_back(beat[32*r +: 32]);
+      logged = rsp_log[addresses[i]].pop_back();
+      beat = expected_beat(check, k, complete);
+      rsp_log[addresses[i]].push_back(logged);
+      without_word.push_back(beat[32*r +: 32]);
+      if (with_word[i] === without_word[i])
+        fail($sformatf("bench: block %0d bin %0d receiver %0d does not depend on the word at %03h", check.number, k, r,
+                       addresses[i]));
+      dues.push_back(check.last_edge + out_latency + 8 * (k / 4) + k % 4);
+      if (dues[i] > last_due) last_due = dues[i];
+    end
+
+    // compare the beats as they come
+    while (cycle < last_due) begin
+      @(tick);
+      foreach (addresses[i]) begin
+        if (dues[i] == cycle) begin
+          logged = rsp_log[addresses[i]][rsp_log[addresses[i]].size() - 1];
+          seen = out_data[32 * (addresses[i] / 1024) +: 32];
+          if (out_valid !== 1'b1 || seen !== with_word[i])
+            fail($sformatf("word accepted at edge %0d not at %03h: block %0d bin %0d receiver %0d reads %08h, expected %08h",
+                           logged.edge_number, addresses[i], check.number, addresses[i] % BINS, addresses[i] / 1024,
+                           seen, with_word[i]));
+          else
+            $display("edge %0d: word accepted at edge %0d read back from %03h in block %0d", cycle, logged.edge_number,
+                     addresses[i], check.number);
+        end
+      end
+    end
+    wait_pending_clear();
+    wait_idle(3000);
+  endtask
+
+  function automatic string reset_edge_name(int edge_number, int reference, string name);
+    if (edge_number == reference) return name;
+    return $sformatf("%s %s %0d", name, edge_number < reference ? "-" : "+",
+                     edge_number < reference ? reference - edge_number : edge_number - reference);
+  endfunction
+
+  // RSP_ADDR write of value at W = e0 + write_offset against a core reset of first_edges edges, and a
+  // second reset from e1 + second_gap of second_edges edges when second_edges > 0. Checks the edge of
+  // bvalid and the pointer after the resets, and with read_back the first two words after them.
+  task automatic reset_load_start_case(int write_offset, int first_edges, int second_gap, int second_edges,
+                                       logic [11:0] value, bit read_back);
+    int present_edge;
+    int write_edge;
+    int first_low;
+    int first_high;
+    int last_low;
+    int load_edge;
+    int bvalid_edge;
+    int expected_pointer;
+    string second;
+    logic [31:0] data;
+    logic [1:0] response;
+
+    // plan the write on a cfg_clk edge, then the resets around it
+    // A W after e1 stays on the cfg_clk edges before the reset only at an even distance from e1.
+    wait_idle(3000);
+    align_cfg();
+    present_edge = cycle + 2 * 20;
+    write_edge = present_edge + 2 + aw_latency;
+    first_low = write_edge - write_offset;
+    first_high = first_low + first_edges;
+    if (write_offset > first_edges && (write_offset - first_edges) % 2 != 0)
+      fail($sformatf("bench: W = e1 + %0d is not a cfg_clk edge", write_offset - first_edges));
+    last_low = second_edges > 0 ? first_high + second_gap : first_low;
+
+    // documented load edge and pointer after the resets
+    if (write_offset >= 1 && write_offset <= first_edges + 1) load_edge = first_high + T_LOAD_RESET;
+    else load_edge = write_edge + T_LOAD;
+    expected_pointer = load_edge <= last_low + 1 ? 0 : int'(value);
+
+    bvalid_rise = 0;
+    fork
+      begin
+        core_reset(first_low, first_high);
+        if (second_edges > 0) core_reset(first_high + second_gap, first_high + second_gap + second_edges);
+      end
+      begin
+        wait_edge(present_edge);
+        expect_write(ADDR_RSP, 32'(value), 4'hf, OKAY);
+      end
+    join
+    if (aw_edge != write_edge) fail($sformatf("bench: RSP_ADDR write accepted at %0d, planned %0d", aw_edge, write_edge));
+
+    // bvalid at the first cfg_clk edge at or after L + T_LOAD_B
+    bvalid_edge = cfg_edge_from(load_edge + T_LOAD_B);
+    second = second_edges > 0 ? $sformatf(", second reset of %0d from e1 + %0d", second_edges, second_gap) : "";
+    if (bvalid_edge < 0) fail("bench: no cfg_clk edge seen after the load");
+    if (bvalid_rise != bvalid_edge)
+      fail($sformatf("RSP_ADDR = %03h at W = %s, reset of %0d%s: bvalid at edge %0d, expected %0d (L = %s)", value,
+                     reset_edge_name(write_edge, first_low, "e0"), first_edges, second, bvalid_rise, bvalid_edge,
+                     reset_edge_name(load_edge, first_low, "e0")));
+
+    // the pointer after the resets
+    axi_read(ADDR_RSP, data, response);
+    if (response !== OKAY || data !== 32'(expected_pointer))
+      fail($sformatf("RSP_ADDR = %03h at W = %s, reset of %0d%s: RSP_ADDR reads %08h response %b after the reset, expected %03h",
+                     value, reset_edge_name(write_edge, first_low, "e0"), first_edges, second, data, response,
+                     expected_pointer));
+    rsp_pointer = expected_pointer;
+    $display("edge %0d: RSP_ADDR = %03h at W = %s, reset of %0d%s, L = %s, bvalid at %s, pointer %03h after the reset",
+             cycle, value, reset_edge_name(write_edge, first_low, "e0"), first_edges, second,
+             reset_edge_name(load_edge, first_low, "e0"), reset_edge_name(bvalid_rise, load_edge, "L"), data[11:0]);
+    if (read_back) send_and_read_back(2);
+  endtask
+
+  // send words from the pointer and find them through the outputs
+  task automatic send_and_read_back(int count);
+    int addresses [$];
+    for (int i = 0; i < count; i++) addresses.push_back((rsp_pointer + i) % WORDS);
+    rsp_mode = RSP_LIST;
+    for (int i = 0; i < count; i++) queue_word(random96(), 0);
+    wait_words_sent();
+    rsp_mode = RSP_IDLE;
+    check_pointer();
+    read_back_words(addresses);
+  endtask
+
+  task automatic run_reset_load_start();
+    int checked;
+    if (!watch_on) begin
+      start_up();
+      write_links(random_links());
+      commit(OKAY);
+      fill_words(DATA_RANDOM);
+      void'(send_block(DATA_RANDOM, 0, 0));
+      wait_pending_clear();
+    end
+    wait_idle(3000);
+    checked = blocks_checked;
+
+    // W = e0 of a reset of one edge
+    $display("edge %0d: RSP_ADDR write at e0 of a reset of one edge", cycle);
+    reset_load_start_case(0, 1, 0, 0, 12'he0e, 1'b1);
+
+    // W = e0 + 1, deferred to e1 + 2, which a second reset clears
+    $display("edge %0d: RSP_ADDR write at e0 + 1, and a second reset from e1 + 1 or e1 + 2", cycle);
+    for (int first_edges = 1; first_edges <= 3; first_edges++) begin
+      for (int second_edges = 1; second_edges <= 3; second_edges++)
+        reset_load_start_case(1, first_edges, 1, second_edges, 12'h00f, 1'b1);
+      reset_load_start_case(1, first_edges, 2, 1, 12'h00f, 1'b1);
+    end
+
+    // every cfg_clk edge from e0 - 4 to e1 + 3 as W, with one reset
+    // W = e1 + 1 and e1 + 3 are never cfg_clk edges, since the divider restarts at e1.
+    $display("edge %0d: RSP_ADDR write at every cfg_clk edge from e0 - 4 to e1 + 3", cycle);
+    for (int first_edges = 1; first_edges <= 3; first_edges++)
+      for (int write_offset = -4; write_offset <= first_edges + 3; write_offset++)
+        if (write_offset <= first_edges || (write_offset - first_edges) % 2 == 0)
+          reset_load_start_case(write_offset, first_edges, 0, 0, 12'(1 + random_below(WORDS - 1)), 1'b0);
+
+    // words go on from the last loaded value
+    send_and_read_back(2);
+    if (blocks_checked - checked < 14) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
+  endtask
+
   // watchdog and run selection
 
   int watchdog_cycles = 60000;
@@ -3015,6 +3221,23 @@ module fdc_tb;
       end
     end
   end
+
+  task automatic run_next(string name);
+    case (name)
+      "reset_load_edge": run_reset_load_edge();
+      "load_pair": run_load_pair();
+      "withdraw_edge": run_withdraw_edge();
+      "withdraw_core_reset": run_withdraw_core_reset();
+      "withdraw_cfg_reset": run_withdraw_cfg_reset();
+      "withdraw_cfg_clear": run_withdraw_cfg_clear();
+      "phase_steps": run_phase_steps();
+      "phase_back_to_back": run_phase_back_to_back();
+      "phase_resets": run_phase_resets();
+      "phase_full_scale": run_phase_full_scale();
+      "reset_load_start": run_reset_load_start();
+      default: fail($sformatf("unknown run %s", name));
+    endcase
+  endtask
 
   initial begin
     int seed;
@@ -3059,24 +3282,20 @@ module fdc_tb;
       "phase_back_to_back": run_phase_back_to_back();
       "phase_resets": run_phase_resets();
       "phase_full_scale": run_phase_full_scale();
+      "reset_load_start": run_reset_load_start();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
-    // The run list has no room left, so some runs follow another one.
+    // The run list has no room left, so some runs follow another one, several in a comma list.
     if ($value$plusargs("then=%s", next_name)) begin
-      case (next_name)
-        "reset_load_edge": run_reset_load_edge();
-        "load_pair": run_load_pair();
-        "withdraw_edge": run_withdraw_edge();
-        "withdraw_core_reset": run_withdraw_core_reset();
-        "withdraw_cfg_reset": run_withdraw_cfg_reset();
-        "withdraw_cfg_clear": run_withdraw_cfg_clear();
-        "phase_steps": run_phase_steps();
-        "phase_back_to_back": run_phase_back_to_back();
-        "phase_resets": run_phase_resets();
-        "phase_full_scale": run_phase_full_scale();
-        default: fail($sformatf("unknown run %s", next_name));
-      endcase
+      int from;
+      from = 0;
+      for (int i = 0; i <= next_name.len(); i++) begin
+        if (i == next_name.len() || next_name[i] == ",") begin
+          run_next(next_name.substr(from, i - 1));
+          from = i + 1;
+        end
+      end
     end
 
     repeat (20) @(tick);
