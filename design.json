@@ -58,7 +58,7 @@
       "+test=commit_edge +then=withdraw_edge",
       "+test=rsp_timing +then=load_pair",
       "+test=snapshot +then=phase_back_to_back",
-      "+test=axi_map",
+      "+test=axi_map +then=phase_track",
       "+test=rsp_load +then=reset_load_edge,reset_load_start",
       "+test=reset_pulse +then=withdraw_cfg_clear"
     ]

@@ -116,9 +116,10 @@ module fdc_tb;
   string test_name = "workload";
   logic [31:0] id_value = ID_VALUE;
 
-  function automatic void fail(string message);
+  // A verdict that sums up a run is printed even past the limit.
+  function automatic void fail(string message, bit always_shown = 1'b0);
     errors = errors + 1;
-    if (errors <= 40) $display("ERROR edge %0d (%0t): %s", cycle, $realtime, message);
+    if (errors <= 40 || always_shown) $display("ERROR edge %0d (%0t): %s", cycle, $realtime, message);
     if (errors == 40) $display("ERROR further errors are counted, not printed");
   endfunction
 
@@ -579,6 +580,11 @@ module fdc_tb;
   int previous_first_edge = -1;
   bit previous_back_to_back = 1'b0;
 
+  // receiver 0 beats of the blocks of a phase track, from block number track_first on
+  localparam int TRACK_BLOCKS = 8;
+  logic [31:0] track_beats [TRACK_BLOCKS][BINS];
+  int track_first = -1;
+
   function automatic logic [127:0] expected_beat(fdc_block block, int k, output bit complete);
     logic [127:0] beat;
     complete = 1'b1;
@@ -743,6 +749,8 @@ module fdc_tb;
                        expected[32*r +: 32], out_data[32*r +: 32]));
     end
     judge_lost(block, k, expected);
+    if (track_first >= 0 && block.number >= track_first && block.number < track_first + TRACK_BLOCKS)
+      track_beats[block.number - track_first][k] = out_data[31:0];
     beats_checked = beats_checked + 1;
     if (k == 0) begin
       block.first_out_edge = cycle;
@@ -3207,6 +3215,180 @@ module fdc_tb;
     if (blocks_checked - checked < 14) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
   endtask
 
+  // phase track of one signal through link (0, 0)
+
+  real twiddle_re [BINS];
+  real twiddle_im [BINS];
+  real signal_re [128 * TRACK_BLOCKS + 128];
+  real signal_im [128 * TRACK_BLOCKS + 128];
+  logic [23:0] track_bins [TRACK_BLOCKS][BINS];
+
+  // make the signal and the transform of each 256-sample window, rounded to the input bins
+  function automatic void make_track_signal();
+    real acc_re;
+    real acc_im;
+    int peak;
+    int value_re;
+    int value_im;
+    for (int n = 0; n < BINS; n++) begin
+      twiddle_re[n] = $cos(2.0 * 3.14159265358979323846 * n / BINS);
+      twiddle_im[n] = $sin(2.0 * 3.14159265358979323846 * n / BINS);
+    end
+    foreach (signal_re[n]) begin
+      signal_re[n] = real'(random_below(65) - 32);
+      signal_im[n] = real'(random_below(65) - 32);
+    end
+    peak = 0;
+    for (int m = 0; m < TRACK_BLOCKS; m++) begin
+      for (int b = 0; b < BINS; b++) begin
+        acc_re = 0.0;
+        acc_im = 0.0;
+        for (int n = 0; n < BINS; n++) begin
+          int index;
+          index = (b * n) % BINS;
+          acc_re = acc_re + signal_re[128 * m + n] * twiddle_re[index] + signal_im[128 * m + n] * twiddle_im[index];
+          acc_im = acc_im + signal_im[128 * m + n] * twiddle_re[index] - signal_re[128 * m + n] * twiddle_im[index];
+        end
+        value_re = $rtoi(acc_re + (acc_re < 0.0 ? -0.5 : 0.5));
+        value_im = $rtoi(acc_im + (acc_im < 0.0 ? -0.5 : 0.5));
+        if (value_re > peak) peak = value_re;
+        if (-value_re > peak) peak = -value_re;
+        if (value_im > peak) peak = value_im;
+        if (-value_im > peak) peak = -value_im;
+        track_bins[m][b] = sample(value_re, value_im);
+      end
+    end
+    $display("edge %0d: track signal made, largest bin component %0d", cycle, peak);
+    if (peak > 2047) fail($sformatf("bench: track bin component %0d out of the input range", peak));
+  endfunction
+
+  function automatic string complex_text(real re, real im);
+    return $sformatf("%.4f%s%.4fj", re, im < 0.0 ? "-" : "+", im < 0.0 ? -im : im);
+  endfunction
+
+  // Judge block m over the kept half (samples 128 to 255) against the input samples shifted continuously.
+  // The shift starts at block 0 with phase 0, and block m runs at d(m) bins from where block m - 1 ended.
+  // Each out bin is within 0.75 of half the exact shifted bin in each component (input rounding halved,
+  // and the fabric's rounding), so by Parseval the kept half is within 0.75 * sqrt(2) of half the shifted
+  // samples in the 2-norm, and the ratio within 0.75 * sqrt(2) / |z| of 0.5.
+  task automatic judge_track(int track, int offsets [TRACK_BLOCKS]);
+    real ratio_re [TRACK_BLOCKS];
+    real ratio_im [TRACK_BLOCKS];
+    real tolerance [TRACK_BLOCKS];
+    int half_turns;
+    half_turns = offsets[0];
+    for (int m = 0; m < TRACK_BLOCKS; m++) begin
+      real numerator_re;
+      real numerator_im;
+      real energy;
+      numerator_re = 0.0;
+      numerator_im = 0.0;
+      energy = 0.0;
+      for (int n = 128; n < BINS; n++) begin
+        real y_re;
+        real y_im;
+        real z_re;
+        real z_im;
+        int index;
+
+        // inverse transform of the out beats at sample n
+        y_re = 0.0;
+        y_im = 0.0;
+        for (int k = 0; k < BINS; k++) begin
+          real out_re;
+          real out_im;
+          out_re = real'($signed(track_beats[m][k][31:16]));
+          out_im = real'($signed(track_beats[m][k][15:0]));
+          index = (k * n) % BINS;
+          y_re = y_re + out_re * twiddle_re[index] - out_im * twiddle_im[index];
+          y_im = y_im + out_re * twiddle_im[index] + out_im * twiddle_re[index];
+        end
+        y_re = y_re / BINS;
+        y_im = y_im / BINS;
+
+        // the input sample turned by the continuous phase
+        index = (128 * half_turns + offsets[m] * (n - 128)) % BINS;
+        z_re = signal_re[128 * m + n] * twiddle_re[index] - signal_im[128 * m + n] * twiddle_im[index];
+        z_im = signal_re[128 * m + n] * twiddle_im[index] + signal_im[128 * m + n] * twiddle_re[index];
+        numerator_re = numerator_re + y_re * z_re + y_im * z_im;
+        numerator_im = numerator_im + y_im * z_re - y_re * z_im;
+        energy = energy + z_re * z_re + z_im * z_im;
+      end
+      half_turns = half_turns + offsets[m];
+      ratio_re[m] = numerator_re / energy;
+      ratio_im[m] = numerator_im / energy;
+      tolerance[m] = 0.75 * $sqrt(2.0) / $sqrt(energy);
+      $display("edge %0d: track %0d block %0d at offset %0d, kept half %s of the continuous shift (tolerance %.4f)",
+               cycle, track, m, offsets[m], complex_text(ratio_re[m], ratio_im[m]), tolerance[m]);
+    end
+
+    // one ratio in every block, and 0.5 in block 0, whose phase is 0
+    if ((ratio_re[0] - 0.5) ** 2 + ratio_im[0] ** 2 > tolerance[0] ** 2)
+      fail($sformatf("track %0d block 0: kept half %s of the continuous shift, expected 0.5", track,
+                     complex_text(ratio_re[0], ratio_im[0])), 1'b1);
+    for (int m = 1; m < TRACK_BLOCKS; m++)
+      if ((ratio_re[m] - ratio_re[0]) ** 2 + (ratio_im[m] - ratio_im[0]) ** 2 > (tolerance[m] + tolerance[0]) ** 2)
+        fail($sformatf("track %0d block %0d, offset %0d after %0d: kept half %s of the continuous shift, block 0 %s", track,
+                       m, offsets[m], offsets[m - 1], complex_text(ratio_re[m], ratio_im[m]),
+                       complex_text(ratio_re[0], ratio_im[0])), 1'b1);
+  endtask
+
+  // core reset, then blocks 0 to 7 of the signal with a COMMIT of the offset of link (0, 0) before each
+  task automatic run_track(int track, int offsets [TRACK_BLOCKS]);
+    fdc_block block;
+    link_set_t links;
+    int first_low;
+    wait_idle(3000);
+    wait_pending_clear();
+    first_low = cycle + 20;
+    core_reset(first_low, first_low + 8);
+    track_first = blocks_made;
+
+    // link (0, 0) corrected at weight 0 and slot 0, the others at random on zero responses
+    links = random_links();
+    links[0] = link_value(offsets[0], 0, 0, 1);
+    write_links(links);
+    for (int m = 0; m < TRACK_BLOCKS; m++) begin
+      if (m > 0) write_link(0, link_value(offsets[m], 0, 0, 1));
+      commit(OKAY);
+      block = make_block(DATA_RANDOM);
+      for (int t = 0; t < TXS; t++)
+        for (int b = 0; b < BINS; b++) block.x[t][b] = t == 0 ? track_bins[m][b] : '0;
+      spec_queue.push_back(block);
+      wait_pending_clear();
+      if (!block.committed || block.index != m) fail($sformatf("bench: track block %0d not on its own COMMIT", m));
+    end
+    wait_idle(3000);
+    track_first = -1;
+    judge_track(track, offsets);
+  endtask
+
+  task automatic run_phase_track();
+    int checked;
+    int first [TRACK_BLOCKS] = '{4, 4, 5, 5, 6, 7, 7, 8};
+    int second [TRACK_BLOCKS] = '{3, 5, 4, 7, 9, 10, 255, 1};
+    if (!watch_on) start_up();
+    wait_idle(3000);
+    wait_pending_clear();
+    checked = blocks_checked;
+    make_track_signal();
+
+    // S0 = (1024, 0) on link (0, 0) at every bin, every other response 0
+    load_pointer(0);
+    rsp_mode = RSP_LIST;
+    for (int address = 0; address < WORDS; address++)
+      queue_word(address < BINS ? {72'd0, sample(1024, 0)} : 96'd0, 0);
+    wait_words_sent();
+    rsp_mode = RSP_IDLE;
+    $display("edge %0d: response memory written, S0 = (1024, 0) on link (0, 0)", cycle);
+
+    // steps of odd parity only, then steps of both parities at odd and even blocks from an odd offset
+    run_track(1, first);
+    run_track(2, second);
+    if (blocks_checked - checked < 2 * TRACK_BLOCKS)
+      fail($sformatf("only %0d blocks checked", blocks_checked - checked));
+  endtask
+
   // watchdog and run selection
 
   int watchdog_cycles = 60000;
@@ -3235,6 +3417,7 @@ module fdc_tb;
       "phase_resets": run_phase_resets();
       "phase_full_scale": run_phase_full_scale();
       "reset_load_start": run_reset_load_start();
+      "phase_track": run_phase_track();
       default: fail($sformatf("unknown run %s", name));
     endcase
   endtask
@@ -3283,6 +3466,7 @@ module fdc_tb;
       "phase_resets": run_phase_resets();
       "phase_full_scale": run_phase_full_scale();
       "reset_load_start": run_reset_load_start();
+      "phase_track": run_phase_track();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
 
