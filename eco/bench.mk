@@ -4,7 +4,7 @@ NEGATIVE := $(BUILD)/negative
 WITHDRAW_TESTS := withdraw_edge withdraw_core_reset withdraw_cfg_reset withdraw_cfg_clear
 PHASE_TESTS := workload phase_steps phase_back_to_back phase_resets phase_full_scale
 # Runs named rx.NAME are those of the partition testbench.
-NEGATIVE_TESTS := $(WITHDRAW_TESTS) $(PHASE_TESTS) rx.negate_slots
+NEGATIVE_TESTS := $(WITHDRAW_TESTS) $(PHASE_TESTS) phase_track reset_load_start rx.negate_slots
 NEGATIVE_PATCHES ?= $(sort $(wildcard eco/negative/*.patch))
 NEGATIVE_RTLS := sources $(notdir $(NEGATIVE_PATCHES:.patch=))
 BENCH_SIM ?= tools/hooks/partition_sim.sh
@@ -17,16 +17,25 @@ NEGATIVE_FAILS_withdraw_held_by_cfg_reset := withdraw_cfg_clear
 NEGATIVE_FAILS_withdraw_ignores_block_start := $(WITHDRAW_TESTS) phase_steps
 NEGATIVE_FAILS_withdraw_ignores_copy := $(WITHDRAW_TESTS)
 NEGATIVE_FAILS_withdraw_keeps_pending := $(WITHDRAW_TESTS) phase_steps
+# The phase rule of release 1.6, from the active offset before the load,
+# differs only where a corrected link's offset changes parity, which the
+# workload and phase_back_to_back never do. An XOR at block 0 as well shows
+# after a core reset whose first set has corrected links at odd offsets,
+# which phase_full_scale never has, since it starts on the cleared set.
+NEGATIVE_FAILS_phase_from_active_offset := phase_steps phase_resets phase_full_scale phase_track
+NEGATIVE_FAILS_phase_xor_at_block_zero := workload phase_steps phase_back_to_back phase_resets phase_track
 # A wrong sign shows in every run with corrected links, and a sign taken
 # after E-1 in every run with back-to-back blocks. The workload and the
 # phase runs with random samples meet -2048 on negated links too.
-NEGATIVE_FAILS_phase_from_loaded_offset := $(PHASE_TESTS)
 NEGATIVE_FAILS_sign_after_block := workload phase_steps phase_back_to_back phase_resets
 NEGATIVE_FAILS_negate_even_slots := $(PHASE_TESTS) rx.negate_slots
 NEGATIVE_FAILS_negation_wraps := $(PHASE_TESTS) rx.negate_slots
 # The phase bits must restart after a core reset and survive a cfg reset.
 NEGATIVE_FAILS_phase_kept_by_core_reset := phase_resets
 NEGATIVE_FAILS_phase_cleared_by_cfg_reset := phase_resets
+# A load acknowledge that the core reset clears shows only where the reset
+# falls between the load and the cfg_clk edge that samples the acknowledge.
+NEGATIVE_FAILS_load_done_cleared_by_core_reset := reset_load_start
 # sram_clock_always_on fails every run on the macro model's clock check.
 negative_fails = $(or $(NEGATIVE_FAILS_$(1)),$(NEGATIVE_TESTS))
 negative_expected = $(if $(filter sources,$(1)),pass,$(if $(filter $(2),$(call negative_fails,$(1))),fail,pass))
@@ -39,7 +48,7 @@ negative_expected = $(if $(filter sources,$(1)),pass,$(if $(filter $(2),$(call n
 # stops early or plans wrong fails the target on every RTL.
 .PHONY: bench-negative
 bench-negative: $(foreach rtl,$(NEGATIVE_RTLS),$(NEGATIVE)/$(rtl)/files.f)
-	@echo "== withdraw and phase correction tests on $(NEGATIVE_RTLS)"
+	@echo "== withdraw, phase correction and pointer load tests on $(NEGATIVE_RTLS)"
 	@status=0; \
 	for run in $(foreach rtl,$(NEGATIVE_RTLS),$(foreach test,$(NEGATIVE_TESTS),$(rtl):$(test):$(call negative_expected,$(rtl),$(test)))); do \
 	    IFS=: read -r rtl test expected <<< "$$run"; \

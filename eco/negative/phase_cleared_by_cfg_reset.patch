@@ -18,12 +18,12 @@
    input  logic              block_start,
    input  logic              read_buffer,
    input  logic              commit_pending,
-@@ -91,7 +92,7 @@
+@@ -94,7 +95,7 @@
    end
  
    always_ff @(posedge clk) begin
 -    if (!rst_n) begin
 +    if (!rst_n || !cfg_rst_n) begin
+       started <= 1'b0;
        phase <= '0;
      end else if (block_start) begin
-       phase <= phase ^ offset_parity;

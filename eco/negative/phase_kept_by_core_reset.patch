@@ -7,16 +7,13 @@
 -  logic [31:0]       phase;
 +  logic [31:0]       phase = '0;
    logic [31:0]       offset_parity;
+   logic              started;
    logic              reading;
-   logic [8:0]        cycle;
-@@ -91,9 +91,7 @@
-   end
- 
+@@ -96,7 +96,6 @@
    always_ff @(posedge clk) begin
--    if (!rst_n) begin
+     if (!rst_n) begin
+       started <= 1'b0;
 -      phase <= '0;
--    end else if (block_start) begin
-+    if (block_start) begin
-       phase <= phase ^ offset_parity;
-     end
-   end
+     end else if (block_start) begin
+       started <= 1'b1;
+       phase <= phase ^ (offset_parity & {32{started}});

@@ -1,6 +1,6 @@
 --- a/rtl/fdc_xbar.sv
 +++ b/rtl/fdc_xbar.sv
-@@ -135,7 +135,7 @@
+@@ -140,7 +140,7 @@
          receiver_shift[index] |= slot_select[slot] ? offset[8 * index + 2 * ((index + slot / 2) & 3) + slot % 2][1:0] : '0;
          receiver_weight[index] |= slot_select[slot] ? weight[8 * index + 2 * ((index + slot / 2) & 3) + slot % 2] : '0;
          receiver_current[index] |= slot_select[slot] & current[8 * index + 2 * ((index + slot / 2) & 3) + slot % 2];
@@ -9,7 +9,7 @@
        end
      end
    end
-@@ -209,7 +209,9 @@
+@@ -214,7 +214,9 @@
      shift_c <= shift_b;
      weight_c <= weight_b;
      current_c <= current_b;

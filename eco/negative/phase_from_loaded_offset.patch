@@ -1,11 +1,0 @@
---- a/rtl/fdc_xbar.sv
-+++ b/rtl/fdc_xbar.sv
-@@ -86,7 +86,7 @@
-   // was read with, so the XOR takes the active set before the load.
-   always_comb begin
-     for (int link = 0; link < 32; link++) begin
--      offset_parity[link] = offset[link][0];
-+      offset_parity[link] = commit_load ? staged_offset[link][0] : offset[link][0];
-     end
-   end
- 
