@@ -1221,3 +1221,60 @@ the RTL's logic. Their fixes are in the testbenches, the SRAM model, the
 sign-off configurations, one RTL comment and two paragraphs of the
 specification. Each new run was seen to fail on a wrong patch of the RTL
 (run record ``tb-1.6``).
+
+Release 1.6.1 review
+====================
+
+Two faults of release 1.6 were found at the top's ports after its release.
+Both rules were read again against the requirements' overlap-save spectra
+and the interface description's response address load, and every
+acknowledge on clk of a request on cfg_clk was read for the same cause as
+Q1: the pointer load (load_done) and the COMMIT (commit_done). commit_done
+already holds through a core reset until PENDING clears, so only the
+pointer load needed the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - Q1
+     - An RSP_ADDR write (0xe0e) with its handshake at *e0* of a one-edge
+       core reset is loaded at *e0* + 1. The piped reset then clears the
+       router's acknowledge at *e0* + 2, before a cfg_clk edge has sampled
+       it, so the request, which the core reset does not touch, loads the
+       pointer again at *e0* + 3. bvalid comes a cfg_clk cycle late, and
+       RSP_ADDR reads 0xe0e after the reset where 0 is due, so the channel
+       model's table is stored from 0xe0e with bresp OKAY. A load that a
+       second reset starting at *e1* + 1 or *e1* + 2 of the first meets at
+       its *e0'* or *e0'* + 1 behaves the same.
+     - serious
+     - Fixed in the RTL. The acknowledge holds until the request falls,
+       whatever the core reset does, as the COMMIT's does.
+     - reset_load_start (forms (a) and (b), and the write edge swept from
+       *e0* - 4 to *e1* + 3 for resets of one to three edges); wrong patch
+       ``load_done_cleared_by_core_reset``
+   * - Q2
+     - The phase bit of block *m* was the parity of *d(0)* to *d(m* - 1*)*.
+       The kept half of block *m* starts with the factor (-1)^*d(m)*, so a
+       continuous shift needs the parity of *d(1)* to *d(m)*, and every
+       block whose offset differs in parity from block 0's came out negated.
+       With link (0, 0) at *e* = 1 and offsets 4, 4, 5, 5, 6, 7, 7, 8 over
+       blocks 0 to 7, the kept halves match the continuous shift at +0.5 in
+       blocks 0, 1, 4 and 7 and at -0.5 in blocks 2, 3, 5 and 6. The model's
+       self-test had judged the first half of each block, which overlap-save
+       discards, and so passed the wrong rule.
+     - serious
+     - Fixed in the plan, the model, the testbench's reference and the RTL.
+       Every block start after block 0 XORs each phase bit with bit 0 of the
+       offset that it loads, and a started flag, cleared by the core reset,
+       leaves block 0 at phase 0 (specification, section Phase correction).
+       The model's self-test judges samples 128 to 255 of each block.
+     - phase_track (two tracks, steps of both parities at odd and even
+       blocks, the kept half of every block fitted to a continuous shift);
+       model self-test of the track and of nine stepped tracks; wrong patches
+       ``phase_from_active_offset`` and ``phase_xor_at_block_zero``
