@@ -226,6 +226,20 @@ changes for you:
   name xb_negate.
 - Every other view is new, as for any new base, with the same names.
 
+Release 1.6.1 corrects two faults of 1.6 at the top's ports, and is a new
+layout of the top on the partition of 1.6. What changes for you:
+
+- The ID reads 32'h4644_4307. The phase bit of a link with *e* = 1 follows
+  the offsets of blocks 1 to *m* (interface description, section Phase
+  correction), and an RSP_ADDR load at the first edges of a core reset is
+  cleared by it and not made again. Software written for 1.6 needs no
+  change, and on 1.6 parts the interface description's section Earlier
+  releases applies.
+- The partition's netlist, DEF, LEF and Liberty views are byte for byte
+  those of 1.6, built again from the same sources. The top keeps the ports,
+  pin places and outline of 1.6, and its netlist, DEF, GDS, SPEF, Liberty
+  and SDC views are new.
+
 Timing through an SRAM rests on the PDK's typical-only Liberty views of both
 macros, which the constraints derate by 10% at every corner. Every such path
 in the Liberty views and in your timing is therefore an estimate. The
