@@ -731,6 +731,10 @@ partition and 70 ps flat. The top flops at about 420 ps and the store SRAM pins
 at least 390 ps stay inside that window, below the 100 ps flat limit and the
 595 ps insertion limit.
 
+The budget of a partition's clock pin is read where the pin drives the
+partition's root buffer, one input wire (4.3 ps at SS) inside the pin, so
+the top's tree aims the pins at 195.7 ps.
+
 Each store SRAM hangs, with the clock gates of its two ports, on a buffer of
 its own. The buffer is fed from the level of the register tree that brings
 the SRAM clock pins closest to 15 ps before the top flops. The gate that the

@@ -101,10 +101,13 @@ for {set index 0} {$index < [llength $flops]} {incr index 8} {
 }
 
 # Set the targets
-# The partitions' clk pins are reached at 200 ps. Their own flops sit one
-# partition tree later, and the top's registers are lined up with them.
-# The SRAMs clock up to 30 ps before the registers, and aim at the middle.
-set partition_target 200.0
+# The partitions' clock budget of 200 ps holds at each partition's root
+# buffer, which sits one input wire inside its clk pin (4.3 ps at SS in the
+# extracted partition), so the pins aim that much earlier. Their own flops
+# sit one partition tree later, and the top's registers are lined up with
+# them. The SRAMs clock up to 30 ps before the registers, and aim at the
+# middle.
+set partition_target [expr {200.0 - 4.3}]
 set report [open $::env(PARTITION_CLOCKS)]
 regexp {SS clk: \d+ flops, arrival \S+ to \S+, mean ([0-9.]+)} [read $report] -> partition_tree
 close $report
