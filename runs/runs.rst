@@ -79,6 +79,9 @@ Run                     Change                                     Stage      WN
 ``base-4306-rx``        phase correction, new base, partition      final      +25.5   0       +6.3   0         0     8226
 ``base-4306``           the same, top                              final      +3.7    0       +8.2   2         0     67538
 ``release-1.6``         clean rebuild, --release of all four       final      +155.7  0       +8.2   2         0     67538
+``base-4307-spares``    phase and load fixes, top, first layout    final      +4.4    0       +8.1   n/a       0     n/a
+``base-4307-clock``     spare cover moves each group once          final      +8.7    0       +8.7   3         0     67537
+``base-4307``           partition pins aimed at the root buffer    final      -4.9    -4.9    +8.6   1         0     67523
 ======================  =========================================  =========  ======  ======  =====  ========  ====  =====
 
 The ``speed-*`` and ``grade-1200`` rows are the layouts of release 1.5,
@@ -109,6 +112,15 @@ budget has a reference pin, and sign-off gives the same layout +47.7 ps at
 833 ps. ``release-1.6`` gives the top's sign-off slack at 941 ps from the
 release run (record ``release-1.6``), whose DEFs equal those of
 ``base-4306``.
+
+``base-4307-spares``, ``base-4307-clock`` and ``base-4307`` are the top
+layouts of release 1.6.1, built at 833 ps on the partition of 1.6 (record
+``base-4307``). The first failed the floorplan check's 30 um from a
+register to a spare group (30.1 um), and the second the clock budget
+check's partition pins (210.0 to 212.0 ps against 200 +/- 10 ps). The last
+one's -4.9 ps is the flow's timer on the scan_out[12] output, whose budget
+has a reference pin, and sign-off gives the same layout +49.8 ps at
+833 ps.
 
 ``base-4305`` is the top built again from the sources that hold the 1.4
 function, with the partition's files unchanged from 1.3 (record
