@@ -13,8 +13,8 @@ receiver output. The behaviour at the ports is given in the interface
 description, and the function, floorplan and budgets in the specification.
 
 Every measured figure below names the run and the report that gave it. The
-clock-latency, power and IR-drop figures are those of the release 1.6
-layout (run record ``base-4306``); the other figures are those of the clean
+clock-latency, power and IR-drop figures are those of the release 1.6.1
+layout (run record ``base-4307``); the other figures are those of the clean
 build at commit ``351b26e`` that was signed off for release 1.1, where they
 have not been measured again, and the reports named are those of the
 project's own checks and flow on that build.
@@ -376,28 +376,29 @@ Clock latency
 -------------
 
 Arrivals are counted from the clk pin, midway between early and late. The
-measured figures are those of the clock budget check on the release run, flat
+measured figures are those of the clock budget check on the build of release
+1.6.1 (commit ``da8caec``), flat
 across both levels with extracted parasitics. The windows of absolute arrival
 are judged at SS only. The budgets are the same at both grades.
 
 =======================================  ==========================  ===============  ===============
 Item                                     Budget                      SS               FF
 =======================================  ==========================  ===============  ===============
-Insertion to flops and macros on clk     at most 595 ps              384.4 ps         213.7 ps
-Insertion to flops on cfg_clk            at most 714 ps              380.0 ps         197.4 ps
-``fdc_rx`` clk pins                      200 +/- 10 ps               197.9 to         not judged
-                                                                     200.5 ps
+Insertion to flops and macros on clk     at most 595 ps              392.0 ps         214.9 ps
+Insertion to flops on cfg_clk            at most 714 ps              398.4 ps         205.1 ps
+``fdc_rx`` clk pins                      200 +/- 10 ps               204.3 to         not judged
+                                                                     207.9 ps
 Sinks inside ``fdc_rx``, after its       180 to 230 ps               187.6 to         not judged
 clk pin                                                              198.8 ps
-Top clk flops, mean                      about 420 ps (plan)         369.4 ps         193.9 ps
-Store SRAM clock pins, earliest          at most 30 ps before the    7.2 ps before    10.6 ps before
+Top clk flops, mean                      about 420 ps (plan)         377.9 ps         197.9 ps
+Store SRAM clock pins, earliest          at most 30 ps before the    8.9 ps before    13.2 ps before
                                          top clk flops' mean
-Flops on cfg_clk, farthest               within 30 ps of the top     10.6 ps after    4.8 ps before
+Flops on cfg_clk, farthest               within 30 ps of the top     20.6 ps after    7.2 ps after
                                          clk flops' mean
 Partition SRAM clock pins, earliest      not before the partition's  8.5 ps after     3.5 ps after
                                          earliest flop
 Skew in each partition                   at most 80 ps               11.2 ps          9.3 ps
-Skew over the whole block                at most 100 ps              28.2 ps          32.6 ps
+Skew over the whole block                at most 100 ps              30.5 ps          30.1 ps
 =======================================  ==========================  ===============  ===============
 
 The partition's own insertion moved in release 1.1: its flops came 200.1 to
@@ -441,7 +442,7 @@ The SRAM powers and the power goals scale with the clock frequency
 partition instance with that partition's full power at the same grade, its
 four SRAMs and its logic, because the top's straps feed them.
 
-Release 1.6 is judged at each grade with that grade's figures (sign-off,
+Release 1.6.1 is judged at each grade with that grade's figures (sign-off,
 TT):
 
 =========================================  =============  =============
@@ -454,7 +455,7 @@ Power goal, ``fdc_top``                    200 mW         225.9 mW
 Power in the workload, ``fdc_rx``          29.23 mW       32.96 mW
 Power in the workload, ``fdc_top``         197.0 mW       222.1 mW
 Static IR drop, worst rail, ``fdc_rx``     0.43%          0.49%
-Static IR drop, worst rail, ``fdc_top``    1.26%          1.42%
+Static IR drop, worst rail, ``fdc_top``    0.96%          1.08%
 =========================================  =============  =============
 
 The figures of the release 1.1 run, at 941 ps, were these:

@@ -1810,3 +1810,29 @@ whose slot select also forms the negate bit, and the partition's is the
 snapshot difference after the response SRAM. The workload behind the power
 figures sets the phase correction on 15 of the 32 links.
 
+
+
+Release 1.6.1
+=============
+
+Release 1.6.1 corrects the phase rule (section Phase correction) and the
+response pointer's load at the first edges of a core reset (interface
+description, section Response address load). The ID reads 32'h4644_4307,
+with the revision field 8'h07 on its tie pairs as built. With constant
+offsets, or *e* = 0 on every link, every output and every port edge is that
+of release 1.6.
+
+=========  ===========================================================
+Module     Change
+=========  ===========================================================
+fdc_xbar   a started flag, cleared by the core reset and set by the
+           first block start; every later block start XORs each phase
+           bit with bit 0 of the offset that it loads
+fdc_rsp    the load acknowledge holds until the cfg side drops its
+           request, through a core reset
+fdc_cfg    ID 32'h4644_4307
+=========  ===========================================================
+
+The partition's sources, netlist and layout are those of release 1.6. The
+top is laid out again at 833 ps with the targets of section Release 1.5,
+Targets, and signed off at both grades (run record ``base-4307``).
