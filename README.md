@@ -14,105 +14,96 @@ continuous frequency shift by its phase correction bit.
 
 ![Routed fdc_top](runs/fdc_top_routed.png)
 
-## Release 1.6, the latest release
+## Release 1.6.1, the latest release
 
-Release 1.6 adds the phase correction of the link registers. With the
-128-sample hop of the overlap-save blocks, a bin offset *d* alone gives the
-negative of a continuous frequency shift in every block whose earlier
-offsets add up to an odd number, so an odd offset flips the sign of the
-output every 128 samples. Bit 17 of each LINK register (*e*, reset 0) makes
-that link's contribution follow a continuous shift: the core keeps a phase
-bit for each link, the parity of the link's offsets over the blocks before,
-and negates the link's terms in a block where *e* and the phase bit are both
-1. A Doppler track can step the offset at any block start and the phase
-stays continuous. With *e* = 0 on every link every output and every port
-edge is that of release 1.5. The ID reads 32'h4644_4306 (specification,
-sections Phase correction and Release 1.6; interface description, section
-Phase correction).
+Release 1.6.1 corrects two faults of release 1.6 that show at the top's
+ports, and the ID reads 32'h4644_4307:
 
-Release 1.6 is commit `750cf6b`. A fresh clone of it, with `build/` an
-empty link to a cache folder, ran `make signoff SIGNOFF_OPTIONS=--release`
-in 37 min 0 s: both levels from RTL to GDS with every view, then **SIGNOFF
-PASS** with `--release` for `fdc_rx` and `fdc_rx_1200` (29 passed each) and
-for `fdc_top` and `fdc_top_1200` (30 passed each), each record check 15 of
-15, and every check of `make checks` passed, the flat timing and clock
-budget checks at both grades (record
-[runs/release-1.6.rst](runs/release-1.6.rst)). CI on a clean clone of the
-same commit with an empty HOME gave 19 passed, 0 failed in 10 min 27 s.
-The figures in this README are those of that run. Later commits change
-documents and records, and the path class script (`make path-classes`),
-which builds nothing and which the release run does not call.
+- Phase correction. Overlap-save keeps the last 128 samples of each
+  block, and a shift by *d* bins makes that half start with the factor
+  (-1)^*d(m)*, so the phase bit of block *m* is now the parity of the
+  offsets of blocks 1 to *m*. Release 1.6 used blocks 0 to *m* - 1, which
+  negated a link with *e* = 1 in every block whose offset differed in
+  parity from its first block's, a step of pi at each such change of a
+  Doppler track. Every block start after block 0 now XORs each phase bit
+  with bit 0 of the offset that it loads (specification, section Phase
+  correction; interface description, section Phase correction).
+- RSP_ADDR load at a core reset. A load made at the first edges of a core
+  reset lost its acknowledge to the reset and was made again after it, so
+  the pointer kept the written value where the interface description
+  (section Response address load) gives 0. The router's acknowledge now
+  holds until the cfg side drops its request, as the COMMIT's does.
 
-What changed since 1.5:
+With constant offsets, or *e* = 0 on every link, every output and every
+port edge is that of release 1.6. The documents also state the power-up
+sequence as the rule, cfg_phase from the first release of the core reset,
+the AXI ready edges, the register bits outside the fields, a refused
+RSP_ADDR write, the response source, the partition's beat rule at its
+reset and the overlap-save output.
 
-- LINK bit 17 is staged, committed, withdrawn and read back with the other
-  fields. The crossbar holds the active correction bits and a phase bit for
-  each link, updated at every block start from the offsets of the block
-  before, and forms each beat's negate bit at the read address stage, so
-  that every beat takes its own block's sign. The partition takes the
-  negate bit on the pin that carried xb_tx[0], now named xb_negate, and the
-  lanes invert the sign of the sample's radix-4 digits, which gives exactly
-  -H X with no deeper stage.
-- Both levels are a new base (revision field 8'h06), built once at 833 ps
-  and signed off at both grades. The partition's LEF differs from that of
-  1.5 only in the name of that pin ([runs/base-4306.rst](runs/base-4306.rst)).
-- The testbenches check the phase rule in new runs, the workload sets the
-  correction on links of odd and even offset, and the response SRAM model
-  stops on any clock edge without a read or write, which catches the
-  clock-gate mutant that 1.5 left listed
-  ([runs/tb-1.6.rst](runs/tb-1.6.rst)). Seven wrong versions of the RTL
-  each fail the runs that show their fault (`make bench-negative`).
-- `make path-classes` writes the table of path classes of a routed level
-  (endpoints, worst setup and hold, depth, by unit and stage) at a chosen
-  period, corner and mode, with OpenSTA on OpenROAD's extraction, as the
-  flow's final timing and sign-off time it. It replaces `make
-  speed-timing`, which timed with the layout tool's engine on the router's
-  extraction. The flow's final timing at the layout's own period, the flat
-  timing and clock budget checks at both grades, and sign-off at both
-  grades cover what it measured.
-- The functional ECO (`make eco`) and the metal-only ECO (`make eco-metal`)
-  write one SDC view a mode and grade, under the grade's name, as `make
-  views` does.
-- The top's layout picture shows the 16 store SRAMs in the band, numbered,
-  apart from the logic around them.
+Release 1.6.1 is the sources of commit `da8caec`. Its layouts were built
+by `make views` and judged there with `--record`: **SIGNOFF PASS** for
+`fdc_rx` and `fdc_rx_1200` (28 passed each) and for `fdc_top` and
+`fdc_top_1200` (29 passed each), and every check of `make checks` passed,
+the flat timing and clock budget checks at both grades (record
+[runs/base-4307.rst](runs/base-4307.rst)). No release run from a fresh
+clone was made for 1.6.1. The figures in this README are those of that
+build. Later commits change documents and records only.
+
+What changed since 1.6:
+
+- RTL: the crossbar's phase bits and a started flag (`fdc_xbar`), the
+  router's load acknowledge (`fdc_rsp`), and the revision field 8'h07
+  (`fdc_cfg`). No stage is deeper, and no port changes.
+- The model takes the new rule, and its self-test judges the kept half of
+  each block against a continuous shift (18 tests). The top testbench has
+  the runs `reset_load_start` and `phase_track`, each seen to fail on the
+  1.6 RTL, and `make bench-negative` runs three new wrong versions of the
+  RTL (168 runs as expected; [runs/tb-4307.rst](runs/tb-4307.rst)).
+- The partition's netlist, DEF, LEF and Liberty views are byte for byte
+  those of 1.6, built again from the same sources. The top is a new
+  layout at 833 ps. Two flow changes came from its first two layouts: the
+  spare groups' cover rounds move each group once at most, and the top's
+  tree aims the partition pins where the clock budget is read
+  ([runs/base-4307.rst](runs/base-4307.rst)).
 
 ## Targets against results
 
-The figures come from the release run of `750cf6b`, and both grade
-columns judge the same layout of each level. Paths through the SRAMs, and
+The figures come from sign-off and `make checks` of the build of
+`da8caec`, and both grade columns judge the same layout of each level. Paths through the SRAMs, and
 the power and IR drop, rest on the SRAMs' typical-only views (derated by
 10%) and are estimates. The flat timing and clock budget figures come from
 `make checks`, which runs them at each grade.
 
 | Target (specification) | Limit | 1.0625 GHz (941 ps) | 1.2 GHz (833 ps) | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS (0.63 V, 100 C) | slack at least 0 | fdc_rx +133.5 ps, top +155.7 ps (its own paths, the partitions by their views), flat +130.7 ps | fdc_rx +25.5 ps, top +47.7 ps, flat +22.7 ps | sign-off slack; flat timing check |
-| Hold at FF (and SS) | slack at least 0 | fdc_rx +6.4 ps, top +8.2 ps, flat +6.5 ps (SS flat +15.5 ps) | as at 941 ps | sign-off slack, both modes; flat timing check |
+| Core clock, setup at SS (0.63 V, 100 C) | slack at least 0 | fdc_rx +133.5 ps, top +129.9 ps (its own paths, the partitions by their views), flat +130.7 ps | fdc_rx +25.5 ps, top +21.9 ps, flat +22.7 ps | sign-off slack; flat timing check |
+| Hold at FF (and SS) | slack at least 0 | fdc_rx +6.4 ps, top +8.6 ps, flat +6.5 ps (SS flat +19.0 ps) | as at 941 ps | sign-off slack, both modes; flat timing check |
 | AXI4-Lite clock | divided from clk | cfg_clk 1,882 ps from the root gate, timed with clk | cfg_clk 1,666 ps | sign-off sdc and slack |
 | Scan shift | 200 MHz | shift mode timed at both corners; all 20 chains shift | as at 941 ps | sign-off slack, shift mode; scan shift check |
 | Uncertainty | setup 28 ps, hold 8 ps | as limited | as limited | sign-off sdc |
 | I/O delays | top 380, 470 and 940 ps; partition ports 40% of the period | as limited, partition 376.4 ps | as limited, partition 333.2 ps | sign-off sdc |
-| Insertion delay | 595 ps (714 ps on cfg_clk) | 384.4 ps on clk, 380.0 ps on cfg_clk (SS) | as at 941 ps | clock budget check |
+| Insertion delay | 595 ps (714 ps on cfg_clk) | 392.0 ps on clk, 398.4 ps on cfg_clk (SS) | as at 941 ps | clock budget check |
 | Skew in a partition | 80 ps | 11.2 ps (SS), 9.3 ps (FF) | as at 941 ps | clock budget check |
-| Skew flat | 100 ps | 28.2 ps (SS), 32.6 ps (FF) | as at 941 ps | flat timing and clock budget checks |
-| Partition clock pins | 200 +/- 10 ps | 197.9 to 200.5 ps (SS) | as at 941 ps | clock budget check |
+| Skew flat | 100 ps | 30.5 ps (SS), 30.1 ps (FF) | as at 941 ps | flat timing and clock budget checks |
+| Partition clock pins | 200 +/- 10 ps | 204.3 to 207.9 ps at each partition's root buffer (SS) | as at 941 ps | clock budget check |
 | Partition sinks after its clk pin | 180 to 230 ps | 187.6 to 198.8 ps (SS) | as at 941 ps | clock budget check |
 | Partition SRAM clock pins | not before the partition's earliest flop | 8.5 ps (SS) and 3.5 ps (FF) after it | as at 941 ps | clock budget check |
-| Hold buffers | under 10% of cell area | fdc_rx 2.2%, top 6.2% | as at 941 ps | cell mix check |
-| SLVT cells | at most 32% | fdc_rx 7.9%, top 3.2%, whole design 7.0% | as at 941 ps | cell mix check |
+| Hold buffers | under 10% of cell area | fdc_rx 2.2%, top 5.4% | as at 941 ps | cell mix check |
+| SLVT cells | at most 32% | fdc_rx 7.9%, top 2.3%, whole design 6.8% | as at 941 ps | cell mix check |
 | Top channels | at most 12 um | 9.504 and 9.936 um, 3.24 um north and south | as at 941 ps | floorplan check |
 | Partition utilization | 54% +/- 2% | 54.5% (cells, taps and SRAMs over the core) | as at 941 ps | floorplan check; sign-off |
 | Top outline | 2:1, long west edge on the transform block; goal at most 82,802 um2 | 203.472 x 406.944 um (82,801.7 um2), every wide pin on the west edge in order | as at 941 ps | floorplan check; sign-off goals |
 | Partition outline | wide ports on the crossbar edge, one abstract; goal at most 15,127 um2 | 87.264 x 173.34 um (15,126.3 um2), LEF that of 1.5 but for the xb_negate pin's name | as at 941 ps | floorplan check; sign-off goals |
 | Layers | partition M1 to M6, top M1 to M7 | no wire above M6 or M7 | as at 941 ps | floorplan check; sign-off routing |
-| Static IR drop | 3% per rail (1.5% + 1.5%) | fdc_rx 0.43%, top 1.26% with the partitions' power | fdc_rx 0.49%, top 1.42% | sign-off ir |
+| Static IR drop | 3% per rail (1.5% + 1.5%) | fdc_rx 0.43%, top 0.96% with the partitions' power | fdc_rx 0.49%, top 1.08% | sign-off ir |
 | Power (workload, TT) | 941 ps: fdc_rx 30.0 mW, top 200 mW; 833 ps: fdc_rx 33.8 mW, top 225.9 mW | fdc_rx 29.23 mW, top 197.0 mW with the partitions | fdc_rx 32.96 mW, top 222.1 mW | sign-off power and goals |
 | Throughput | 512 cycles a block | 512 (`FIGURE block_cycles`) | 512 | sign-off bench, workload run |
-| Spare cells | 1.5% to 3% of standard cells, every group complete | fdc_rx 2.23% (24 groups), top 1.95% (21 groups) | as at 941 ps | floorplan and scan check |
-| Register to a complete group | at most 30 um (Manhattan) | fdc_rx 22.7 um (mean 7.9), top 27.8 um (mean 9.7); top registers to a spare flop of their clock 29.2 um (clk), 26.7 um (cfg_clk) | as at 941 ps | floorplan and scan check |
-| Revision field | on tie pairs; every read arc timed | 8'h06; all 8 read arcs timed on tie-high and tie-low at SS and FF, worst hold +125.2 ps at FF | as at 941 ps | `make revision-timing` |
-| Function | the testbench of release 1.6 | every run passes at both grades | every run passes | sign-off bench of all four configurations |
-| Size | planned 15,300 cells a partition, 10,200 top | 15,119 synthesized (partition), 10,618 (top) | same netlists | sign-off size |
+| Spare cells | 1.5% to 3% of standard cells, every group complete | fdc_rx 2.23% (24 groups), top 1.96% (21 groups) | as at 941 ps | floorplan and scan check |
+| Register to a complete group | at most 30 um (Manhattan) | fdc_rx 22.7 um (mean 7.9), top 26.7 um (mean 9.2); top registers to a spare flop of their clock 27.6 um (clk), 25.1 um (cfg_clk) | as at 941 ps | floorplan and scan check |
+| Revision field | on tie pairs; every read arc timed | 8'h07; all 8 read arcs timed on tie-high and tie-low at SS and FF, worst hold +155.0 ps at FF | as at 941 ps | `make revision-timing` |
+| Function | the testbench of release 1.6.1 | every run passes at both grades | every run passes | sign-off bench of all four configurations |
+| Size | planned 15,300 cells a partition, 10,200 top | 15,119 synthesized (partition), 10,717 (top) | same netlists | sign-off size |
 
 Open:
 
@@ -124,23 +115,29 @@ Open:
   is gated, shows at no pin, so the sign-off's mutant run sets such mutants
   aside as equivalent. The clock-gate enable itself is checked by the SRAM
   model ([runs/tb-1.6.rst](runs/tb-1.6.rst)).
-- The top's static IR drop rose from 1.14% to 1.42% at 833 ps (1.01% to
-  1.26% at 941 ps) on the new base, with nearly the same power. It is under
-  the level's 1.5% share, and its cause was not looked into.
 - The layout tool's own timer, on which the flow repairs, differs from
   sign-off's where a port budget has a reference pin: it reads the AXI
   input paths about 60 ps low (no clock reconvergence credit) and output
-  ports low (the top's scan_out[12] at +3.7 ps, which sign-off gives
-  +55.1 ps at 833 ps). Both err on the safe side
-  ([runs/base-4306.rst](runs/base-4306.rst)).
-- The functional ECO and metal-only ECO flows were not run on the release
-  1.6 base. Their rules, which now write one SDC view a mode and grade,
-  were run on a build of the release 1.5 sources with a wrong withdraw
-  patch as the changed RTL. The metal-only ECO rewired one register input
-  with five spares and wrote its four SDC views. The functional ECO wrote
-  its eight with an empty patch: its patch finder, which compares the two
+  ports low (the top's scan_out[12] at -4.9 ps, which sign-off gives
+  +49.8 ps at 833 ps). Both err on the safe side
+  ([runs/base-4307.rst](runs/base-4307.rst)).
+- The top's clock tree aims the partition pins on placement estimates,
+  and the extracted trunk to the partitions has come out 6 ps faster (1.6)
+  and 7 ps slower (this layout) than that estimate, so the pins' budget
+  rests on that spread (204.3 to 207.9 ps against 200 +/- 10 ps).
+- The functional ECO and metal-only ECO flows were not run on the 1.6 or
+  1.6.1 base. They stay in the tree, outside the build and CI. Their
+  rules, which write one SDC view a mode and grade, came in at commit
+  `fa987f8` and are unchanged since. They were run with those rules on a
+  build of the release 1.5 sources with a wrong withdraw patch as the
+  changed RTL. The metal-only ECO rewired one register input with
+  five spares and wrote its four SDC views. The functional ECO wrote its
+  eight with an empty patch: its patch finder, which compares the two
   netlists on 4,096 random input values, missed the change, so it can miss
   a real one, and it was not changed.
+- No test starts the design from random register values and checks the
+  response pointer after the power-up sequence. The four-state check and
+  the testbench follow the sequence from unknown values only.
 - The scan shift check shows that a capture changes the flops and that
   scan_en keeps its two-cycle rule, but it does not compare the captured
   values with a model.
@@ -159,6 +156,7 @@ signoff` there (`SIGNOFF_OPTIONS=--release` repeats the release run).
 
 | Release | Commit | What `make signoff` builds there | Record |
 |---|---|---|---|
+| 1.6.1 | `da8caec` | the partition of 1.6 and the new top, signed off at 941 ps and 833 ps (`fdc_rx`, `fdc_rx_1200`, `fdc_top`, `fdc_top_1200`) | [runs/base-4307.rst](runs/base-4307.rst) |
 | 1.6 | `750cf6b` | both levels, signed off at 941 ps and 833 ps (`fdc_rx`, `fdc_rx_1200`, `fdc_top`, `fdc_top_1200`) | [runs/release-1.6.rst](runs/release-1.6.rst) |
 | 1.5 | `e227565` | both levels, signed off at 941 ps and 833 ps (`fdc_rx`, `fdc_rx_1200`, `fdc_top`, `fdc_top_1200`) | [runs/release-1.5.rst](runs/release-1.5.rst) |
 | 1.4 | `2c18735` | the 1.3 base of both levels, then the 1.4 top by the metal-only ECO, and signs off `fdc_rx`, `fdc_top` and `fdc_top_eco` | [runs/release-1.4.rst](runs/release-1.4.rst) |
@@ -166,6 +164,12 @@ signoff` there (`SIGNOFF_OPTIONS=--release` repeats the release run).
 | 1.2 | `a8299bd` | the 1.1 base of both levels, then the functional ECO of both | [runs/release-1.2.rst](runs/release-1.2.rst) |
 | 1.1 | `351b26e` | both levels | [runs/release-1.1.rst](runs/release-1.1.rst) |
 | 1.0 | `778d2df` | both levels | [runs/release.rst](runs/release.rst) |
+
+Release 1.6 is commit `750cf6b`, which added the phase correction of the
+link registers on a new base of both levels (ID 32'h4644_4306), with the
+phase rule and the RSP_ADDR load that 1.6.1 corrects (interface
+description, section Earlier releases; record
+[runs/release-1.6.rst](runs/release-1.6.rst)).
 
 Release 1.5 is commit `e227565`, which added the 1.2 GHz grade to the next
 base with the lanes, the AXI register block and the response router
@@ -245,7 +249,7 @@ where every result goes; nothing built is committed.
 
 `make views` writes them; [doc/integration.rst](doc/integration.rst) says
 what each holds and leaves out, and which SDC view serves which grade.
-These are the views of release 1.6, whose other views serve both grades. At
+These are the views of release 1.6.1, whose other views serve both grades. At
 commit `2c18735` the 1.4 top's views are under `build/metal/fdc_top/` with
 the same names.
 
