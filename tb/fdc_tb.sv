@@ -297,6 +297,7 @@ module fdc_tb;
     int half;
     bin = arrival_bin(beat / 2);
     half = beat % 2;
+    /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) data[24*i +: 24] = block.x[4*half + i][bin];
     return data;
   endfunction
@@ -362,7 +363,9 @@ module fdc_tb;
     int im;
     block = new(blocks_made);
     blocks_made = blocks_made + 1;
+    /* verilator unroll_disable */
     for (int t = 0; t < TXS; t++) begin
+      /* verilator unroll_disable */
       for (int b = 0; b < BINS; b++) begin
         case (kind)
           DATA_FULL_SCALE: begin
@@ -551,6 +554,7 @@ module fdc_tb;
     limit = read_edge - 4;
     found = 1'b0;
     data = 'x;
+    /* verilator unroll_disable */
     for (int i = 0; i < rsp_log[address].size(); i++) begin
       if (int'(rsp_log[address][i].edge_number) <= limit) begin
         data = rsp_log[address][i].data;
@@ -588,11 +592,13 @@ module fdc_tb;
   function automatic logic [127:0] expected_beat(fdc_block block, int k, output bit complete);
     logic [127:0] beat;
     complete = 1'b1;
+    /* verilator unroll_disable */
     for (int r = 0; r < RXS; r++) begin
       int acc_re;
       int acc_im;
       acc_re = 0;
       acc_im = 0;
+      /* verilator unroll_disable */
       for (int p = 0; p < 4; p++) begin
         logic [95:0] word;
         bit found;
@@ -600,6 +606,7 @@ module fdc_tb;
         read_edge = block.last_edge + 8 + read_cycle(r, p, k);
         word = word_for_read(word_address(r, p, k), read_edge, found);
         if (!found) complete = 1'b0;
+        /* verilator unroll_disable */
         for (int half = 0; half < 2; half++) begin
           int t;
           link_t link;
@@ -635,6 +642,7 @@ module fdc_tb;
 
   // judge each open word of e0 at the first beat that reads its address
   function automatic void judge_lost(fdc_block block, int k, logic [127:0] expected);
+    /* verilator unroll_disable */
     foreach (lost_words[i]) begin
       int address;
       int r;
@@ -648,6 +656,7 @@ module fdc_tb;
       limit = block.last_edge + 8 + read_cycle(r, (address / BINS) % 4, k) - 4;
       if (int'(lost_words[i].edge_number) > limit) continue;
       newer = 1'b0;
+      /* verilator unroll_disable */
       for (int j = 0; j < rsp_log[address].size(); j++) begin
         if (int'(rsp_log[address][j].edge_number) > int'(lost_words[i].edge_number) &&
             int'(rsp_log[address][j].edge_number) <= limit)
@@ -743,6 +752,7 @@ module fdc_tb;
       fail("bench: out beat before its group's response reads");
     expected = expected_beat(block, k, complete);
     if (!complete) fail($sformatf("bench: block %0d bin %0d needs a response word never written", block.number, k));
+    /* verilator unroll_disable */
     for (int r = 0; r < RXS; r++) begin
       if (out_data[32*r +: 32] !== expected[32*r +: 32])
         fail($sformatf("block %0d bin %0d receiver %0d: expected %08h seen %08h", block.number, k, r,
@@ -781,12 +791,14 @@ module fdc_tb;
   function automatic int negated_links(fdc_block block);
     int count;
     count = 0;
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) if (negated(block.links[i], block.phase[i])) count = count + 1;
     return count;
   endfunction
 
   // note each offset step between 3 and 4 on a link corrected in both blocks
   function automatic void count_steps(fdc_block block);
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) begin
       if (block.index > 0 && block.links[i][17] && previous_links[i][17]) begin
         if (previous_links[i][7:0] == 8'd3 && block.links[i][7:0] == 8'd4) steps_seen[0][block.index % 2]++;
@@ -864,6 +876,7 @@ module fdc_tb;
   end
 
   function automatic int cfg_edge_from(int edge_number);
+    /* verilator unroll_disable */
     foreach (recent_cfg_edges[i]) if (recent_cfg_edges[i] >= edge_number) return recent_cfg_edges[i];
     return -1;
   endfunction
@@ -991,10 +1004,12 @@ module fdc_tb;
   endtask
 
   task automatic write_links(link_set_t links);
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) write_link(i, links[i]);
   endtask
 
   task automatic check_links();
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) expect_read(ADDR_LINK + 12'(4 * i), 32'(staging[i]), OKAY);
   endtask
 
@@ -1092,6 +1107,7 @@ module fdc_tb;
 
   function automatic link_set_t random_links();
     link_set_t links;
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) links[i] = random_link();
     return links;
   endfunction
@@ -1117,6 +1133,7 @@ module fdc_tb;
 
   function automatic logic [95:0] extreme_word();
     logic [95:0] word;
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) word[12*i +: 12] = (random_below(2) == 1) ? 12'h7ff : 12'h800;
     return word;
   endfunction
@@ -1125,6 +1142,7 @@ module fdc_tb;
   task automatic fill_words(data_kind_t kind);
     int address;
     rsp_mode = RSP_LIST;
+    /* verilator unroll_disable */
     for (int i = 0; i < WORDS; i++) begin
       address = (rsp_pointer + i) % WORDS;
       case (kind)
@@ -1205,6 +1223,7 @@ module fdc_tb;
     // correct about half of the links, of odd and of even offset
     links = random_links();
     corrected = '{0, 0};
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) begin
       links[i][17] = 1'(random32());
       if (links[i][17]) corrected[links[i][0]]++;
@@ -1217,16 +1236,19 @@ module fdc_tb;
 
     // send ten blocks back to back with the stream running
     rsp_mode = RSP_RANDOM;
+    /* verilator unroll_disable */
     for (int m = 0; m < 10; m++) void'(send_block(DATA_RANDOM, 0, 0));
 
     // advance the snapshot by weight 63, then the other slot at weight 0
     wait_pending_clear();
     links = staging;
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) links[i][13:8] = 6'd63;
     write_links(links);
     commit(OKAY);
     wait_pending_clear();
     $display("edge %0d: weight 63 active", cycle);
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) begin
       links[i][13:8] = 6'd0;
       links[i][16] = ~links[i][16];
@@ -1250,16 +1272,19 @@ module fdc_tb;
 
     // offset 252 on one link, the corner offsets on the next five, random on the rest
     links = random_links();
+    /* verilator unroll_disable */
     for (int i = 0; i < 6; i++) links[i][7:0] = 8'(offsets[i]);
     write_links(links);
     commit(OKAY);
     fill_words(DATA_RANDOM);
     rsp_mode = RSP_RANDOM;
+    /* verilator unroll_disable */
     for (int m = 0; m < 6; m++) void'(send_block(DATA_RANDOM, 0, 0));
 
     // move the corner offsets to other receivers while blocks run
     wait_pending_clear();
     links = random_links();
+    /* verilator unroll_disable */
     for (int i = 0; i < 6; i++) links[(9 * i + 13) % LINKS][7:0] = 8'(offsets[i]);
     links[31][7:0] = 8'd252;
     write_links(links);
@@ -1278,6 +1303,7 @@ module fdc_tb;
 
     // every sample and response at (-2048, -2048), weight 0
     links = random_links();
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) links[i][13:8] = 6'd0;
     write_links(links);
     commit(OKAY);
@@ -1317,7 +1343,9 @@ module fdc_tb;
     $display("edge %0d: AXI write accepted %0d edges after it is first sampled", cycle, aw_latency);
 
     // COMMIT handshake at a - 1, a, a + 1, a + 2 against the last beat a of a block
+    /* verilator unroll_disable */
     for (int delta = -1; delta <= 2; delta++) begin
+      /* verilator unroll_disable */
       for (int j = 0; j < 8; j++) write_link(random_below(LINKS), random_link());
       align_cfg();
       present_edge = cycle + 2 * 270;
@@ -1384,6 +1412,7 @@ module fdc_tb;
     last = start + BEATS - 1;
     load_pointer(word_address(1, 2, 0));
     rsp_mode = RSP_LIST;
+    /* verilator unroll_disable */
     for (int k = 0; k < BINS; k++) begin
       read_edge = last + 8 + read_cycle(1, 2, k);
       if ((k / 4) % 2 == 0) edge_number = read_edge - 7 + k % 4;
@@ -1391,6 +1420,7 @@ module fdc_tb;
       queue_word(random96(), edge_number);
     end
     blocks[0] = send_block(DATA_RANDOM, start, 0);
+    /* verilator unroll_disable */
     for (int m = 1; m < 4; m++) blocks[m] = send_block(DATA_RANDOM, 0, 0);
     $display("edge %0d: words at R-7..R-4 and R-3..R for receiver 1, pair 2", cycle);
     wait_words_sent();
@@ -1443,18 +1473,22 @@ module fdc_tb;
 
     // start with snapshot 0 in S0, snapshot 1 in S1 and slot 0 current
     links = random_links();
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) links[i][16] = 1'b0;
     write_links(links);
     commit(OKAY);
     fill_words(DATA_SNAPSHOT);
+    /* verilator unroll_disable */
     for (int m = 0; m < 16; m++) void'(send_block(DATA_RANDOM, 0, 0));
     wait_pending_clear();
 
     // raise the weight to 63, then flip the slot at weight 0
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) links[i][13:8] = 6'd63;
     write_links(links);
     commit(OKAY);
     wait_pending_clear();
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) begin
       links[i][13:8] = 6'd0;
       links[i][16] = 1'b1;
@@ -1466,11 +1500,13 @@ module fdc_tb;
 
     // rewrite S0 with snapshot 2 while blocks run
     rsp_mode = RSP_LIST;
+    /* verilator unroll_disable */
     for (int i = 0; i < WORDS; i++) queue_word(snapshot_word((rsp_pointer + i) % WORDS, 2, 1), 0);
     wait_words_sent();
     rsp_mode = RSP_IDLE;
 
     // interpolate towards the new snapshot
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) links[i][13:8] = 6'(random_below(64));
     write_links(links);
     commit(OKAY);
@@ -1507,6 +1543,7 @@ module fdc_tb;
     staging[7] = LINK_MASK[17:0] & 18'h1_ffff;
     expect_read(ADDR_LINK + 12'd28, LINK_MASK & 32'hfffd_ffff, OKAY);
     expect_read(ADDR_LINK + 12'd24, 32'h0002_0000, OKAY);
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) write_link(i, random_link());
     check_links();
     expect_write(ADDR_COMMIT, 32'hffff_fffc, 4'hf, OKAY);
@@ -1519,6 +1556,7 @@ module fdc_tb;
     $display("edge %0d: register fields checked", cycle);
 
     // partial strobes
+    /* verilator unroll_disable */
     for (int strobe = 0; strobe < 15; strobe++) begin
       expect_write(ADDR_LINK + 12'd20, random32(), 4'(strobe), SLVERR);
       expect_write(ADDR_COMMIT, 32'h1, 4'(strobe), SLVERR);
@@ -1529,6 +1567,7 @@ module fdc_tb;
     check_pointer();
 
     // unmapped addresses
+    /* verilator unroll_disable */
     for (int i = 0; i < 7; i++) begin
       expect_write(unmapped[i], random32(), 4'hf, DECERR);
       expect_write(unmapped[i], random32(), 4'h3, DECERR);
@@ -1545,6 +1584,7 @@ module fdc_tb;
     // read and write of one address at one edge
     read_delay = 0;
     write_delay = 0;
+    /* verilator unroll_disable */
     for (int i = 0; i < 3; i++) begin
       old = 32'(staging[9]);
       data = 32'(random_link());
@@ -1571,10 +1611,14 @@ module fdc_tb;
 
     // back-to-back writes and reads, also side by side
     write_edge = cycle;
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) write_link(i, random_link());
+    /* verilator unroll_disable */
     for (int i = 0; i < 8; i++) expect_read(ADDR_LINK + 12'(4 * i), 32'(staging[i]), OKAY);
     fork
+      /* verilator unroll_disable */
       for (int i = 8; i < 16; i++) write_link(i, random_link());
+      /* verilator unroll_disable */
       for (int i = 16; i < 24; i++) expect_read(ADDR_LINK + 12'(4 * i), 32'(staging[i]), OKAY);
     join
     $display("edge %0d: back-to-back transfers took %0d edges", cycle, cycle - write_edge);
@@ -1583,6 +1627,7 @@ module fdc_tb;
     // pointer wraps from 4095 to 0
     load_pointer('hffe);
     rsp_mode = RSP_LIST;
+    /* verilator unroll_disable */
     for (int i = 0; i < 3; i++) queue_word(random96(), 0);
     wait_words_sent();
     rsp_mode = RSP_IDLE;
@@ -1593,6 +1638,7 @@ module fdc_tb;
     fill_words(DATA_RANDOM);
     commit(OKAY);
     rsp_mode = RSP_RANDOM;
+    /* verilator unroll_disable */
     for (int m = 0; m < 4; m++) gapped[m] = send_block(DATA_RANDOM, 0, 74);
     wait_idle(6000);
     rsp_stop();
@@ -1673,6 +1719,7 @@ module fdc_tb;
     commit(OKAY);
     fill_words(DATA_RANDOM);
     rsp_mode = RSP_RANDOM;
+    /* verilator unroll_disable */
     for (int m = 0; m < 3; m++) blocks[m] = send_block(DATA_RANDOM, 0, 0);
     wait_pending_clear();
     write_links(random_links());
@@ -1703,6 +1750,7 @@ module fdc_tb;
     rsp_flush = 1'b1;
     spec_noise_from = first_low;
     spec_noise_until = first_high - 1;
+    /* verilator unroll_disable */
     for (int m = 0; m < 3; m++) restarted[m] = send_block(DATA_RANDOM, m == 0 ? first_beat : 0, 0);
     fork
       core_reset(first_low, first_high);
@@ -1758,6 +1806,7 @@ module fdc_tb;
     commit(OKAY);
     fill_words(DATA_RANDOM);
     rsp_mode = RSP_RANDOM;
+    /* verilator unroll_disable */
     for (int m = 0; m < 5; m++) blocks[m] = send_block(DATA_RANDOM, 0, 0);
     wait_pending_clear();
 
@@ -1810,6 +1859,7 @@ module fdc_tb;
     fill_words(DATA_RANDOM);
 
     // load the pointer while words stream in
+    /* verilator unroll_disable */
     for (int trial = 0; trial < 6; trial++) begin
       start_pointer = rsp_pointer;
       rsp_deferred.delete();
@@ -1830,6 +1880,7 @@ module fdc_tb;
                        rsp_deferred.size()));
         words_before = 0;
       end
+      /* verilator unroll_disable */
       for (int i = 0; i < rsp_deferred.size(); i++) begin
         if (i < words_before)
           log_word((start_pointer + i) % WORDS, int'(rsp_deferred[i].edge_number), rsp_deferred[i].data);
@@ -1842,6 +1893,7 @@ module fdc_tb;
 
     // check every word through the outputs
     rsp_mode = RSP_RANDOM;
+    /* verilator unroll_disable */
     for (int m = 0; m < 3; m++) void'(send_block(DATA_RANDOM, 0, 0));
     wait_idle(4000);
     rsp_stop();
@@ -1850,8 +1902,10 @@ module fdc_tb;
     // write one address of every bank twice, then reset the core
     // Each bank is first padded to an odd word count since the last core reset, so the two copies
     // sit in opposite entries of its two-word queue, the newer one in the entry the reset points at.
+    /* verilator unroll_disable */
     for (int r = 0; r < RXS; r++) begin
       base_address = word_address(r, random_below(4), 4 * random_below(63));
+      /* verilator unroll_disable */
       for (int lane = 0; lane < 4; lane++)
         if (bank_words(r, lane) % 2 == 0) send_words_at(base_address + 4 + lane, 1);
       send_words_at(base_address, 4);
@@ -1864,6 +1918,7 @@ module fdc_tb;
     // the newer copies must be the ones read after the reset
     write_links(random_links());
     commit(OKAY);
+    /* verilator unroll_disable */
     for (int m = 0; m < 2; m++) void'(send_block(DATA_RANDOM, 0, 0));
     wait_idle(4000);
     wait_pending_clear();
@@ -1876,8 +1931,10 @@ module fdc_tb;
     int address;
     int count;
     count = 0;
+    /* verilator unroll_disable */
     for (int j = 0; j < BINS; j++) begin
       address = r * 1024 + 4 * j + lane;
+      /* verilator unroll_disable */
       for (int i = 0; i < rsp_log[address].size(); i++)
         if (int'(rsp_log[address][i].edge_number) > reset_start + 1) count = count + 1;
     end
@@ -1888,6 +1945,7 @@ module fdc_tb;
   task automatic send_words_at(int address, int count);
     load_pointer(address);
     rsp_mode = RSP_LIST;
+    /* verilator unroll_disable */
     for (int i = 0; i < count; i++) queue_word(random96(), 0);
     wait_words_sent();
     rsp_mode = RSP_IDLE;
@@ -1901,6 +1959,7 @@ module fdc_tb;
     commit(OKAY);
     fill_words(DATA_RANDOM);
     rsp_mode = RSP_RANDOM;
+    /* verilator unroll_disable */
     for (int m = 0; m < 3; m++) blocks[m] = send_block(DATA_RANDOM, 0, 0);
     wait_pending_clear();
 
@@ -1915,6 +1974,7 @@ module fdc_tb;
     rsp_flush = 1'b1;
     spec_noise_from = first_low;
     spec_noise_until = first_low;
+    /* verilator unroll_disable */
     for (int m = 0; m < 2; m++) void'(send_block(DATA_RANDOM, m == 0 ? first_low + 1 : 0, 0));
     fork
       core_reset(first_low, first_low + 1);
@@ -2024,6 +2084,7 @@ module fdc_tb;
     rsp_deferred.delete();
     rsp_defer = 1'b1;
     rsp_mode = RSP_LIST;
+    /* verilator unroll_disable */
     for (int offset = first_word; offset <= 0; offset++) begin
       words.push_back(random96());
       queue_word(words[$], first_low + offset);
@@ -2050,6 +2111,7 @@ module fdc_tb;
     if (rsp_deferred.size() != words.size() - 1)
       fail($sformatf("bench: %0d words accepted before e0, %0d planned", rsp_deferred.size(), words.size() - 1));
     accepts = "";
+    /* verilator unroll_disable */
     for (int i = 0; i < rsp_deferred.size() && i < words.size(); i++) begin
       int address;
       address = i < words_before ? (start_pointer + i) % WORDS : (load_address + i - words_before) % WORDS;
@@ -2069,6 +2131,7 @@ module fdc_tb;
       accepts = {accepts, $sformatf(" %0d (%03h, lost)", first_low, lost_address[lost_index])};
     end
     reads = "";
+    /* verilator unroll_disable */
     for (int edge_number = first_low - 3; edge_number <= first_low + 3; edge_number++)
       if (block_reads_at(cut, edge_number)) reads = {reads, $sformatf(" %0d", edge_number)};
     $display("edge %0d: e0 %0d, e1 %0d, L %0d, words accepted at%s, bank reads at%s (block %0d), first of the pair in queue entry %0d",
@@ -2080,6 +2143,7 @@ module fdc_tb;
     wait_block_in(check);
     wait_edge(check.last_edge + 3);
     last_due = 0;
+    /* verilator unroll_disable */
     foreach (addresses[i]) begin
       int k;
       int r;
@@ -2099,6 +2163,7 @@ module fdc_tb;
     end
     while (cycle < last_due) begin
       @(tick);
+      /* verilator unroll_disable */
       foreach (addresses[i]) begin
         if (dues[i] == cycle) begin
           seen = out_data[32 * (addresses[i] / 1024) +: 32];
@@ -2187,9 +2252,12 @@ module fdc_tb;
     wait_idle(3000);
     checked = blocks_checked;
 
+    /* verilator unroll_disable */
     for (int receiver = 0; receiver < RXS; receiver++) begin
+      /* verilator unroll_disable */
       for (int entry = 1; entry >= 0; entry--) begin
         // pad each bank of the receiver so that the first word of the pair goes into this entry
+        /* verilator unroll_disable */
         for (int lane = 0; lane < 4; lane++)
           if (bank_words(receiver, lane) % 2 != entry)
             send_words_at(word_address(receiver, random_below(4), 4 * random_below(BINS / 4) + lane), 1);
@@ -2200,6 +2268,7 @@ module fdc_tb;
         block = send_block(DATA_RANDOM, last_edge - BEATS + 1, 0);
         void'(send_block(DATA_RANDOM, 0, 0));
 
+        /* verilator unroll_disable */
         for (int lane = 0; lane < 4; lane++) begin
           planned = last_edge + 8 + 64 + 112 * lane - 3;
 
@@ -2219,6 +2288,7 @@ module fdc_tb;
           rsp_missed_edges = 0;
           rsp_defer = 1'b1;
           rsp_mode = RSP_LIST;
+          /* verilator unroll_disable */
           for (int i = 0; i < 2; i++) begin
             words[i] = random96();
             queue_word(words[i], planned + i);
@@ -2251,6 +2321,7 @@ module fdc_tb;
     int index;
     link_t value;
     first_index = random_below(LINKS);
+    /* verilator unroll_disable */
     for (int j = 0; j < count; j++) begin
       index = j == 0 ? first_index : random_below(LINKS);
       if (j > 0 && index == first_index) index = (index + 1) % LINKS;
@@ -2343,6 +2414,7 @@ module fdc_tb;
     expect_read(ADDR_COMMIT, 32'h1, OKAY);
     write_commit_bits(2'b11, SLVERR);
     write_commit_bits(2'b00, SLVERR);
+    /* verilator unroll_disable */
     for (int i = 0; i < 4; i++) begin
       data = random32();
       data[1:0] = 2'b10;
@@ -2373,6 +2445,7 @@ module fdc_tb;
     if (!block.committed || block.links != staging) fail("bench: block after the withdraw not on the corrected set");
 
     // withdraw at every cfg_clk edge from S_m - 5 to S_m + 4
+    /* verilator unroll_disable */
     for (int offset = -5; offset <= 4; offset++) withdraw_at_start(offset);
     if (blocks_checked - checked < 21) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
   endtask
@@ -2498,12 +2571,14 @@ module fdc_tb;
     if (!block.committed || block.links != staging) fail("bench: block after the reset not on the corrected set");
 
     // withdraw just before the end of the reset and in the first cfg_clk cycle after it
+    /* verilator unroll_disable */
     for (int after = 0; after < 2; after++) begin
       withdraw_at_release(after != 0, 1'b0);
       withdraw_at_release(after != 0, 1'b1);
     end
 
     // withdraw around a block start that falls in the reset
+    /* verilator unroll_disable */
     for (int offset = -1; offset <= 2; offset++) withdraw_in_reset(offset);
     if (blocks_checked - checked < 9) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
   endtask
@@ -2613,6 +2688,7 @@ module fdc_tb;
     checked = blocks_checked;
 
     // block start from S_m = f0 - 2 to the clearing edge f0 + 4
+    /* verilator unroll_disable */
     for (int offset = -2; offset <= 4; offset++) withdraw_before_clear(offset);
     if (blocks_checked - checked < 14) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
   endtask
@@ -2637,7 +2713,9 @@ module fdc_tb;
   task automatic step_tracked();
     link_t value;
     int r;
+    /* verilator unroll_disable */
     for (r = 0; r < RXS; r++) begin
+      /* verilator unroll_disable */
       for (int kind = 0; kind < 4; kind++) begin
         value = staging[tracked_link(r, kind)];
         case (kind)
@@ -2657,6 +2735,7 @@ module fdc_tb;
         write_link(tracked_link(r, kind), value);
       end
     end
+    /* verilator unroll_disable */
     for (int j = 0; j < 2; j++) begin
       r = random_below(RXS);
       write_link(8 * r + 2 * random_below(4) + 1 - r % 2, random_link());
@@ -2671,6 +2750,7 @@ module fdc_tb;
     wait_idle(3000);
     wait_pending_clear();
     missing = 1'b0;
+    /* verilator unroll_disable */
     for (int address = 0; address < WORDS; address++) if (rsp_log[address].size() == 0) missing = 1'b1;
     if (missing) fill_words(DATA_RANDOM);
     random_correction = 1'b1;
@@ -2696,6 +2776,7 @@ module fdc_tb;
 
     // start the tracked links at 3, 4, 0 and an odd offset, each corrected
     links = staging;
+    /* verilator unroll_disable */
     for (int r = 0; r < RXS; r++) begin
       links[tracked_link(r, 0)] = link_value(3, random_below(64), random_below(2), 1);
       links[tracked_link(r, 1)] = link_value(4, random_below(64), random_below(2), 1);
@@ -2710,6 +2791,7 @@ module fdc_tb;
     if (aw_latency < 0) fail("bench: no AXI write latency measured");
 
     // COMMIT handshakes from a - 1 to a + 3 against the last beat a of a block, each one a step
+    /* verilator unroll_disable */
     for (int delta = -1; delta <= 3; delta++) begin
       step_tracked();
       align_cfg();
@@ -2738,6 +2820,7 @@ module fdc_tb;
 
     $display("edge %0d: steps 3 to 4 at %0d even and %0d odd blocks, 4 to 3 at %0d even and %0d odd, %0d blocks negated",
              cycle, steps_seen[0][0], steps_seen[0][1], steps_seen[1][0], steps_seen[1][1], negated_blocks);
+    /* verilator unroll_disable */
     for (int direction = 0; direction < 2; direction++)
       for (int parity = 0; parity < 2; parity++)
         if (steps_seen[direction][parity] == 0)
@@ -2750,7 +2833,9 @@ module fdc_tb;
   // offset with no correction and an odd one with correction
   task automatic step_late_links(int turn);
     link_t value;
+    /* verilator unroll_disable */
     for (int r = 0; r < RXS; r++) begin
+      /* verilator unroll_disable */
       for (int s = 5; s < 8; s++) begin
         value = staging[slot_link(r, s)];
         value[7:0] = 8'(2 * random_below(128) + 1);
@@ -2777,6 +2862,7 @@ module fdc_tb;
 
     // correct the links met at slots 5 to 7, the last beats of a block, at odd offsets
     links = random_links();
+    /* verilator unroll_disable */
     for (int r = 0; r < RXS; r++)
       for (int s = 5; s < 8; s++)
         links[slot_link(r, s)] = link_value(2 * random_below(128) + 1, random_below(64), random_below(2), 1);
@@ -2787,6 +2873,7 @@ module fdc_tb;
     wait_pending_clear();
     rsp_mode = RSP_RANDOM;
 
+    /* verilator unroll_disable */
     for (int pass = 0; pass < 2; pass++) begin
       // plan five blocks, the last four after gaps of 0 to 3 cycles
       // A COMMIT handshake falls on a cfg_clk edge, so the last edge that still applies to block k is
@@ -2795,10 +2882,13 @@ module fdc_tb;
       base = cycle;
       last[0] = base + 700;
       if ((last[0] + BEATS + 1 - 2 - aw_latency - base) % 2 != pass) last[0] = last[0] + 1;
+      /* verilator unroll_disable */
       for (int k = 1; k < 5; k++) last[k] = last[k - 1] + BEATS + gaps[k - 1];
       blocks[0] = send_block(DATA_RANDOM, last[0] - BEATS + 1, 0);
+      /* verilator unroll_disable */
       for (int k = 1; k < 5; k++) blocks[k] = send_block(DATA_RANDOM, last[k - 1] + 1 + gaps[k - 1], 0);
 
+      /* verilator unroll_disable */
       for (int k = 1; k < 5; k++) begin
         wait_pending_clear();
         step_late_links(4 * pass + k);
@@ -2813,6 +2903,7 @@ module fdc_tb;
       end
       wait_idle(4000);
       wait_pending_clear();
+      /* verilator unroll_disable */
       for (int k = 0; k < 5; k++) begin
         if (blocks[k].last_edge != last[k])
           fail($sformatf("bench: block %0d ended at %0d, planned %0d", blocks[k].number, blocks[k].last_edge, last[k]));
@@ -2825,6 +2916,7 @@ module fdc_tb;
 
   function automatic phase_set_t corrected(link_set_t links);
     phase_set_t bits;
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) bits[i] = links[i][17];
     return bits;
   endfunction
@@ -2843,6 +2935,7 @@ module fdc_tb;
 
     // correct every link, most at odd offsets, and run three blocks
     links = random_links();
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) begin
       links[i][17] = 1'b1;
       if (random_below(4) != 0) links[i][0] = 1'b1;
@@ -2850,12 +2943,14 @@ module fdc_tb;
     write_links(links);
     commit(OKAY);
     rsp_mode = RSP_RANDOM;
+    /* verilator unroll_disable */
     for (int m = 0; m < 3; m++) blocks[m] = send_block(DATA_RANDOM, 0, 0);
     wait_pending_clear();
 
     // commit a new set for block m, which ends at e0 - 1 and starts at S_m = e0 + 1 in the core reset
     wait_block_in(blocks[2]);
     wait_edge(blocks[2].last_edge + 4);
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) begin
       links[i] = random_link();
       links[i][17] = 1'b1;
@@ -2868,6 +2963,7 @@ module fdc_tb;
     cut = send_block(DATA_RANDOM, last_edge - BEATS + 1, 0);
 
     // beat 0 of block 0 after the reset comes at e1, with noise on spec_ while rst_n is low
+    /* verilator unroll_disable */
     for (int m = 0; m < 4; m++) restarted[m] = send_block(DATA_RANDOM, m == 0 ? first_high : 0, 0);
     wait_edge(first_low - 40);
     rsp_mode = RSP_REFRESH;
@@ -2911,6 +3007,7 @@ module fdc_tb;
     check_links();
 
     // the active set and the phase bits go on, and a new set is committed
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) links[i] = random_link();
     write_links(links);
     commit(OKAY);
@@ -2933,6 +3030,7 @@ module fdc_tb;
       void'(send_block(DATA_RANDOM, 0, 0));
       wait_idle(3000);
     end
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) links[i][0] = phase_model[i] ^ target[i];
     write_links(links);
     commit(OKAY);
@@ -2944,6 +3042,7 @@ module fdc_tb;
     wait_idle(3000);
     wait_pending_clear();
     links = random_links();
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) begin
       links[i][0] = 1'b0;
       links[i][17] = correction[i];
@@ -2955,6 +3054,7 @@ module fdc_tb;
   task automatic expect_bins(fdc_block block, logic [127:0] expected, string what);
     bit complete;
     wait_idle(3000);
+    /* verilator unroll_disable */
     for (int k = 0; k < BINS; k += 37)
       if (expected_beat(block, k, complete) !== expected)
         fail($sformatf("bench: block %0d bin %0d reference %032h, %s is %032h", block.number, k,
@@ -2978,6 +3078,7 @@ module fdc_tb;
 
     // bring every phase bit to 1 with a block of full-scale samples and correction on every link
     links = random_links();
+    /* verilator unroll_disable */
     for (int i = 0; i < LINKS; i++) links[i][17] = 1'b1;
     steer_phase(links, '1);
     void'(send_block(DATA_FULL_SCALE, 0, 0));
@@ -2991,6 +3092,7 @@ module fdc_tb;
 
     // receiver 0 with every term negated, 1 with half, 2 with none, saturated, and 3 with one
     correction = '0;
+    /* verilator unroll_disable */
     for (int t = 0; t < TXS; t++) begin
       correction[t] = 1'b1;
       correction[8 + t] = t % 2;
@@ -3004,21 +3106,26 @@ module fdc_tb;
     // or 32766, the most that a sum with a negated term reaches.
     transmitter = random_below(TXS);
     correction = '0;
+    /* verilator unroll_disable */
     for (int r = 0; r < RXS; r++) correction[8 * r + transmitter] = 1'b1;
     commit_even(correction);
     block = send_block(DATA_FULL_SCALE, 0, 0);
+    /* verilator unroll_disable */
     for (int b = 0; b < BINS; b++) block.x[transmitter][b] = sample(2047, 2047);
     expect_bins(block, {4{32'h0000_7ffe}}, $sformatf("transmitter %0d negated at (2047, 2047)", transmitter));
 
     // -2048 samples negated on one link a receiver, in a quarter of the components
     correction = '0;
+    /* verilator unroll_disable */
     for (int r = 0; r < RXS; r++) begin
       picked[r] = random_below(TXS);
       correction[8 * r + picked[r]] = 1'b1;
     end
     commit_even(correction);
     block = send_block(DATA_RANDOM, 0, 0);
+    /* verilator unroll_disable */
     for (int t = 0; t < TXS; t++) begin
+      /* verilator unroll_disable */
       for (int b = 0; b < BINS; b++) begin
         if (random_below(4) == 0) block.x[t][b][23:12] = 12'h800;
         if (random_below(4) == 0) block.x[t][b][11:0] = 12'h800;
@@ -3051,6 +3158,7 @@ module fdc_tb;
 
     // what each beat is with the word and without it
     last_due = 0;
+    /* verilator unroll_disable */
     foreach (addresses[i]) begin
       int k;
       int r;
@@ -3072,6 +3180,7 @@ module fdc_tb;
     // compare the beats as they come
     while (cycle < last_due) begin
       @(tick);
+      /* verilator unroll_disable */
       foreach (addresses[i]) begin
         if (dues[i] == cycle) begin
           logged = rsp_log[addresses[i]][rsp_log[addresses[i]].size() - 1];
@@ -3168,8 +3277,10 @@ module fdc_tb;
   // send words from the pointer and find them through the outputs
   task automatic send_and_read_back(int count);
     int addresses [$];
+    /* verilator unroll_disable */
     for (int i = 0; i < count; i++) addresses.push_back((rsp_pointer + i) % WORDS);
     rsp_mode = RSP_LIST;
+    /* verilator unroll_disable */
     for (int i = 0; i < count; i++) queue_word(random96(), 0);
     wait_words_sent();
     rsp_mode = RSP_IDLE;
@@ -3196,7 +3307,9 @@ module fdc_tb;
 
     // W = e0 + 1, deferred to e1 + 2, which a second reset clears
     $display("edge %0d: RSP_ADDR write at e0 + 1, and a second reset from e1 + 1 or e1 + 2", cycle);
+    /* verilator unroll_disable */
     for (int first_edges = 1; first_edges <= 3; first_edges++) begin
+      /* verilator unroll_disable */
       for (int second_edges = 1; second_edges <= 3; second_edges++)
         reset_load_start_case(1, first_edges, 1, second_edges, 12'h00f, 1'b1);
       reset_load_start_case(1, first_edges, 2, 1, 12'h00f, 1'b1);
@@ -3205,6 +3318,7 @@ module fdc_tb;
     // every cfg_clk edge from e0 - 4 to e1 + 3 as W, with one reset
     // W = e1 + 1 and e1 + 3 are never cfg_clk edges, since the divider restarts at e1.
     $display("edge %0d: RSP_ADDR write at every cfg_clk edge from e0 - 4 to e1 + 3", cycle);
+    /* verilator unroll_disable */
     for (int first_edges = 1; first_edges <= 3; first_edges++)
       for (int write_offset = -4; write_offset <= first_edges + 3; write_offset++)
         if (write_offset <= first_edges || (write_offset - first_edges) % 2 == 0)
@@ -3230,19 +3344,24 @@ module fdc_tb;
     int peak;
     int value_re;
     int value_im;
+    /* verilator unroll_disable */
     for (int n = 0; n < BINS; n++) begin
       twiddle_re[n] = $cos(2.0 * 3.14159265358979323846 * n / BINS);
       twiddle_im[n] = $sin(2.0 * 3.14159265358979323846 * n / BINS);
     end
+    /* verilator unroll_disable */
     foreach (signal_re[n]) begin
       signal_re[n] = real'(random_below(65) - 32);
       signal_im[n] = real'(random_below(65) - 32);
     end
     peak = 0;
+    /* verilator unroll_disable */
     for (int m = 0; m < TRACK_BLOCKS; m++) begin
+      /* verilator unroll_disable */
       for (int b = 0; b < BINS; b++) begin
         acc_re = 0.0;
         acc_im = 0.0;
+        /* verilator unroll_disable */
         for (int n = 0; n < BINS; n++) begin
           int index;
           index = (b * n) % BINS;
@@ -3277,6 +3396,7 @@ module fdc_tb;
     real tolerance [TRACK_BLOCKS];
     int half_turns;
     half_turns = offsets[0];
+    /* verilator unroll_disable */
     for (int m = 0; m < TRACK_BLOCKS; m++) begin
       real numerator_re;
       real numerator_im;
@@ -3284,6 +3404,7 @@ module fdc_tb;
       numerator_re = 0.0;
       numerator_im = 0.0;
       energy = 0.0;
+      /* verilator unroll_disable */
       for (int n = 128; n < BINS; n++) begin
         real y_re;
         real y_im;
@@ -3294,6 +3415,7 @@ module fdc_tb;
         // inverse transform of the out beats at sample n
         y_re = 0.0;
         y_im = 0.0;
+        /* verilator unroll_disable */
         for (int k = 0; k < BINS; k++) begin
           real out_re;
           real out_im;
@@ -3326,6 +3448,7 @@ module fdc_tb;
     if ((ratio_re[0] - 0.5) ** 2 + ratio_im[0] ** 2 > tolerance[0] ** 2)
       fail($sformatf("track %0d block 0: kept half %s of the continuous shift, expected 0.5", track,
                      complex_text(ratio_re[0], ratio_im[0])), 1'b1);
+    /* verilator unroll_disable */
     for (int m = 1; m < TRACK_BLOCKS; m++)
       if ((ratio_re[m] - ratio_re[0]) ** 2 + (ratio_im[m] - ratio_im[0]) ** 2 > (tolerance[m] + tolerance[0]) ** 2)
         fail($sformatf("track %0d block %0d, offset %0d after %0d: kept half %s of the continuous shift, block 0 %s", track,
@@ -3348,10 +3471,12 @@ module fdc_tb;
     links = random_links();
     links[0] = link_value(offsets[0], 0, 0, 1);
     write_links(links);
+    /* verilator unroll_disable */
     for (int m = 0; m < TRACK_BLOCKS; m++) begin
       if (m > 0) write_link(0, link_value(offsets[m], 0, 0, 1));
       commit(OKAY);
       block = make_block(DATA_RANDOM);
+      /* verilator unroll_disable */
       for (int t = 0; t < TXS; t++)
         for (int b = 0; b < BINS; b++) block.x[t][b] = t == 0 ? track_bins[m][b] : '0;
       spec_queue.push_back(block);
@@ -3376,6 +3501,7 @@ module fdc_tb;
     // S0 = (1024, 0) on link (0, 0) at every bin, every other response 0
     load_pointer(0);
     rsp_mode = RSP_LIST;
+    /* verilator unroll_disable */
     for (int address = 0; address < WORDS; address++)
       queue_word(address < BINS ? {72'd0, sample(1024, 0)} : 96'd0, 0);
     wait_words_sent();
@@ -3404,27 +3530,169 @@ module fdc_tb;
     end
   end
 
-  task automatic run_next(string name);
+  // Each run is a process of its own, which run_named starts by number and waits for, so that the
+  // simulator's build compiles each run apart rather than all of them in one function.
+  int run_now = 0;
+  bit run_late = 1'b0;
+
+  function automatic int run_number(string name);
     case (name)
-      "reset_load_edge": run_reset_load_edge();
-      "load_pair": run_load_pair();
-      "withdraw_edge": run_withdraw_edge();
-      "withdraw_core_reset": run_withdraw_core_reset();
-      "withdraw_cfg_reset": run_withdraw_cfg_reset();
-      "withdraw_cfg_clear": run_withdraw_cfg_clear();
-      "phase_steps": run_phase_steps();
-      "phase_back_to_back": run_phase_back_to_back();
-      "phase_resets": run_phase_resets();
-      "phase_full_scale": run_phase_full_scale();
-      "reset_load_start": run_reset_load_start();
-      "phase_track": run_phase_track();
-      default: fail($sformatf("unknown run %s", name));
+      "workload": return 1;
+      "core_reset", "core_reset_late": return 2;
+      "cfg_reset": return 3;
+      "offsets": return 4;
+      "full_scale": return 5;
+      "commit_edge": return 6;
+      "rsp_timing": return 7;
+      "snapshot": return 8;
+      "axi_map": return 9;
+      "rsp_load": return 10;
+      "reset_pulse": return 11;
+      "reset_load_edge": return 12;
+      "load_pair": return 13;
+      "withdraw_edge": return 14;
+      "withdraw_core_reset": return 15;
+      "withdraw_cfg_reset": return 16;
+      "withdraw_cfg_clear": return 17;
+      "phase_steps": return 18;
+      "phase_back_to_back": return 19;
+      "phase_resets": return 20;
+      "phase_full_scale": return 21;
+      "reset_load_start": return 22;
+      "phase_track": return 23;
+      default: return 0;
     endcase
+  endfunction
+
+  initial forever begin
+    wait (run_now == 1);
+    run_workload();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 2);
+    run_core_reset(run_late);
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 3);
+    run_cfg_reset();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 4);
+    run_offsets();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 5);
+    run_full_scale();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 6);
+    run_commit_edge();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 7);
+    run_rsp_timing();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 8);
+    run_snapshot();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 9);
+    run_axi_map();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 10);
+    run_rsp_load();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 11);
+    run_reset_pulse();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 12);
+    run_reset_load_edge();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 13);
+    run_load_pair();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 14);
+    run_withdraw_edge();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 15);
+    run_withdraw_core_reset();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 16);
+    run_withdraw_cfg_reset();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 17);
+    run_withdraw_cfg_clear();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 18);
+    run_phase_steps();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 19);
+    run_phase_back_to_back();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 20);
+    run_phase_resets();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 21);
+    run_phase_full_scale();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 22);
+    run_reset_load_start();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 23);
+    run_phase_track();
+    run_now = 0;
+  end
+
+  task automatic run_named(string name);
+    if (run_number(name) == 0) fail($sformatf("unknown run %s", name));
+    else begin
+      run_late = name == "core_reset_late";
+      run_now = run_number(name);
+      wait (run_now == 0);
+    end
   endtask
 
   initial begin
     int seed;
     string next_name;
+    string names[$];
     logic [63:0] mixed;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
@@ -3433,6 +3701,7 @@ module fdc_tb;
 
     // seed the generator from the run name and seed
     mixed = 64'h9e37_79b9_7f4a_7c15 ^ 64'(seed);
+    /* verilator unroll_disable */
     for (int i = 0; i < test_name.len(); i++) mixed = (mixed ^ 64'(test_name[i])) * 64'h0000_0100_0000_01b3;
     rng_state = (mixed == 0) ? 64'h1 : mixed;
     snapshot_salt = random32();
@@ -3442,50 +3711,28 @@ module fdc_tb;
     blocks_checked = 0;
     $display("fdc_tb: run %s, seed %0d, clock %0d ps", test_name, seed, high_ps + low_ps);
 
-    case (test_name)
-      "workload": run_workload();
-      "core_reset": run_core_reset(1'b0);
-      "core_reset_late": run_core_reset(1'b1);
-      "cfg_reset": run_cfg_reset();
-      "offsets": run_offsets();
-      "full_scale": run_full_scale();
-      "commit_edge": run_commit_edge();
-      "rsp_timing": run_rsp_timing();
-      "snapshot": run_snapshot();
-      "axi_map": run_axi_map();
-      "rsp_load": run_rsp_load();
-      "reset_pulse": run_reset_pulse();
-      "reset_load_edge": run_reset_load_edge();
-      "load_pair": run_load_pair();
-      "withdraw_edge": run_withdraw_edge();
-      "withdraw_core_reset": run_withdraw_core_reset();
-      "withdraw_cfg_reset": run_withdraw_cfg_reset();
-      "withdraw_cfg_clear": run_withdraw_cfg_clear();
-      "phase_steps": run_phase_steps();
-      "phase_back_to_back": run_phase_back_to_back();
-      "phase_resets": run_phase_resets();
-      "phase_full_scale": run_phase_full_scale();
-      "reset_load_start": run_reset_load_start();
-      "phase_track": run_phase_track();
-      default: fail($sformatf("unknown run %s", test_name));
-    endcase
-
     // The run list has no room left, so some runs follow another one, several in a comma list.
+    names.push_back(test_name);
     if ($value$plusargs("then=%s", next_name)) begin
       int from;
       from = 0;
+      /* verilator unroll_disable */
       for (int i = 0; i <= next_name.len(); i++) begin
         if (i == next_name.len() || next_name[i] == ",") begin
-          run_next(next_name.substr(from, i - 1));
+          names.push_back(next_name.substr(from, i - 1));
           from = i + 1;
         end
       end
     end
+    // one call site, so that the simulator's build holds each run once
+    /* verilator unroll_disable */
+    foreach (names[n]) run_named(names[n]);
 
     repeat (20) @(tick);
     if (lost_words.size() > 0) begin
       int shown;
       shown = 0;
+      /* verilator unroll_disable */
       foreach (lost_state[i]) if (lost_state[i] == 1) shown = shown + 1;
       $display("fdc_tb: %0d words accepted at e0, %0d of them read back as lost", lost_words.size(), shown);
     end
