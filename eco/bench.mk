@@ -49,7 +49,7 @@ negative_expected = $(if $(filter sources,$(1)),pass,$(if $(filter $(2),$(call n
 .PHONY: bench-negative
 bench-negative: $(foreach rtl,$(NEGATIVE_RTLS),$(NEGATIVE)/$(rtl)/files.f)
 	@echo "== withdraw, phase correction and pointer load tests on $(NEGATIVE_RTLS)"
-	@status=0; \
+	@status=0; wrong=""; \
 	for run in $(foreach rtl,$(NEGATIVE_RTLS),$(foreach test,$(NEGATIVE_TESTS),$(rtl):$(test):$(call negative_expected,$(rtl),$(test)))); do \
 	    IFS=: read -r rtl test expected <<< "$$run"; \
 	    log=$(NEGATIVE)/$$rtl/$$test.log; \
@@ -65,9 +65,14 @@ bench-negative: $(foreach rtl,$(NEGATIVE_RTLS),$(NEGATIVE)/$(rtl)/files.f)
 	    else \
 	      result=broken; \
 	    fi; \
-	    if [ $$result = $$expected ]; then verdict=as-expected; else verdict=WRONG; status=1; fi; \
+	    if [ $$result = $$expected ]; then verdict=as-expected; else verdict=WRONG; status=1; wrong="$$wrong $$test:$$rtl:$$result:$$exit_status"; fi; \
 	    printf "%-21s %-33s %-7s %s\n" $$test $$rtl $$result $$verdict; \
 	    if [ $$result != pass ]; then grep -m 1 "^ERROR" $$log | sed 's/^/    /'; fi; \
+	done; \
+	for item in $$wrong; do \
+	    IFS=: read -r test rtl result code <<< "$$item"; \
+	    echo "WRONG: $$test on $$rtl gave $$result (simulator exit status $$code), last lines of $(NEGATIVE)/$$rtl/$$test.log:"; \
+	    tail -n 5 $(NEGATIVE)/$$rtl/$$test.log | sed 's/^/    /'; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "bench-negative: PASS"; else echo "bench-negative: FAIL"; fi; \
 	exit $$status
