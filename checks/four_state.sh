@@ -62,7 +62,7 @@ files=$work/files.f
 : > "$files"
 cells=$(grep -hoE '^[[:space:]]*[A-Za-z0-9]+_ASAP7_75t_[RLS]\b' $(grep -F "$rtl/" "$sources") 2>/dev/null | sort -u)
 for cell in $cells; do
-    model=$(grep -lE "^module $cell\b" "$platform"/verilog/stdcell/*.v 2>/dev/null | head -n 1)
+    model=$(grep -lE "^module $cell\b" "$platform"/verilog/stdcell/*.v 2>/dev/null | sed -n 1p)
     if [ -z "$model" ]; then
         fail "cell model: $cell not found under $platform/verilog/stdcell"
         continue

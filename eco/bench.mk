@@ -60,7 +60,7 @@ bench-negative: $(foreach rtl,$(NEGATIVE_RTLS),$(NEGATIVE)/$(rtl)/files.f)
 	    exit_status=$$?; \
 	    if [ $$exit_status -eq 0 ] && grep -qx "BENCH PASS" $$log && ! grep -q "BENCH FAIL" $$log; then \
 	      result=pass; \
-	    elif { grep -qx "BENCH FAIL" $$log || [ $$exit_status -ne 0 ]; } && grep "^ERROR" $$log | grep -qv "bench:"; then \
+	    elif { grep -qx "BENCH FAIL" $$log || [ $$exit_status -ne 0 ]; } && grep "^ERROR" $$log | grep -v "bench:" > /dev/null; then \
 	      result=fail; \
 	    else \
 	      result=broken; \
@@ -100,7 +100,7 @@ $(NEGATIVE)/%/files.f: $(NEGATIVE)/%/rtl.done design.json designs/fdc_rx.json si
 	cells=$$(grep -hoE '^[[:space:]]*[A-Za-z0-9]+_ASAP7_75t_[RLS]\b' $(NEGATIVE)/$*/rtl/*.sv | sort -u); \
 	: > $@.tmp; \
 	for cell in $$cells; do \
-	  model=$$(grep -lE "^module $$cell\b" $(PLATFORM_DIR)/verilog/stdcell/*.v | head -n 1); \
+	  model=$$(grep -lE "^module $$cell\b" $(PLATFORM_DIR)/verilog/stdcell/*.v | sed -n 1p); \
 	  if [ -z "$$model" ]; then echo "no model of $$cell under $(PLATFORM_DIR)/verilog/stdcell"; exit 1; fi; \
 	  grep -qxF $$model $@.tmp || echo $$model >> $@.tmp; \
 	done
