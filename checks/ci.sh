@@ -62,12 +62,16 @@ step flow make ci-flow place-rx
 step equivalence make equivalence-rx
 step place-top make place-top abstract-rx
 
-# Start the scan shift tests, the longest of the negative tests, beside the
-# steps that follow; they read only the placed levels and work in folders
-# of their own.
-echo "== scan shift tests start in the background"
-/usr/bin/python3 -m pytest -q tests/checks/test_scan_shift.py >"$out/check-tests-scan.log" 2>&1 &
-scan_tests_pid=$!
+# Start the scan shift and floorplan tests, the longest of the negative
+# tests, beside the steps that follow; they read only the placed levels and
+# the routed partition, and work in folders of their own.
+background_tests=(scan:tests/checks/test_scan_shift.py floorplan:tests/checks/test_floorplan.py)
+background_pids=()
+for entry in "${background_tests[@]}"; do
+  echo "== ${entry#*:} starts in the background"
+  /usr/bin/python3 -m pytest -q "${entry#*:}" >"$out/check-tests-${entry%%:*}.log" 2>&1 &
+  background_pids+=($!)
+done
 step early-rx signoff run signoff/fdc_rx.toml --early build/fdc_rx/5_place.def --out "$out/fdc_rx.early"
 step early-rx-1200 signoff run signoff/fdc_rx_1200.toml --early build/fdc_rx/5_place.def --out "$out/fdc_rx_1200.early"
 step early-top signoff run signoff/fdc_top.toml --early build/fdc_top/5_place.def --out "$out/fdc_top.early"
@@ -77,19 +81,24 @@ step floorplan-top python3 checks/floorplan.py fdc_top
 step four-state bash checks/four_state.sh
 step property make property-bank
 step bench-negative make bench-negative
-step check-tests /usr/bin/python3 -m pytest -q tests/checks --ignore=tests/checks/test_scan_shift.py
+step check-tests /usr/bin/python3 -m pytest -q tests/checks --ignore=tests/checks/test_scan_shift.py \
+  --ignore=tests/checks/test_floorplan.py
 
-# Collect the scan shift tests
-echo "== check-tests-scan: /usr/bin/python3 -m pytest -q tests/checks/test_scan_shift.py"
-if wait "$scan_tests_pid"; then
-  passed=$((passed + 1))
-  echo "   pass"
-else
-  failed=$((failed + 1))
-  failures+=("check-tests-scan")
-  echo "   FAIL, last lines of $out/check-tests-scan.log:"
-  tail -n 25 "$out/check-tests-scan.log" | sed 's/^/   | /'
-fi
+# Collect the tests that ran in the background
+for index in "${!background_tests[@]}"; do
+  entry=${background_tests[$index]}
+  name=check-tests-${entry%%:*}
+  echo "== $name: /usr/bin/python3 -m pytest -q ${entry#*:}"
+  if wait "${background_pids[$index]}"; then
+    passed=$((passed + 1))
+    echo "   pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "   FAIL, last lines of $out/$name.log:"
+    tail -n 25 "$out/$name.log" | sed 's/^/   | /'
+  fi
+done
 
 # Collect the function checks
 wait "${function_pids[@]}"
