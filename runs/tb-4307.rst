@@ -213,3 +213,65 @@ has 22,581.
 Coverage, mutants, gate simulations and the partition's sign-off were not
 run. The RTL change adds the started flag and a new load_done term, so the
 mutant draw of fdc_top can change.
+
+The first CI of release 1.6.1
+-----------------------------
+
+CI on a clean checkout of the 1.6.1 sources failed after 2,038 s in ``make
+bench-negative``, and passed on two later clean checkouts of the same
+commit. Its last 25 lines held only as-expected rows, so the run that failed
+was not shown. Two changes followed, and neither touches the RTL, the
+layouts or what a run checks.
+
+**The judge of a run.** A run is judged ``fail`` when its log has an
+``ERROR`` line that is not the bench's own. The judge was ``grep "^ERROR"
+LOG | grep -qv "bench:"`` in a shell with ``pipefail``. The second grep
+stops at its first match, so the first can die of SIGPIPE while it still
+writes, and the pipeline then fails. Only the runs of
+``sram_clock_always_on`` have enough errors for that: their logs hold 160
+model errors. On one of those logs the old pipeline failed 4 of 300 tries.
+With the second grep reading all of its input (``grep -v "bench:" >
+/dev/null``) it failed none.
+
+A loop of the target on a clean checkout beside a CI run showed the same
+failure. ``phase_back_to_back`` and ``reset_load_start`` on
+``sram_clock_always_on`` were judged ``broken``, with exit status 1 and the
+model's errors in the log. After the change, two runs of the target in that
+checkout gave 168 of 168 as expected. The target now also lists each
+unexpected run after the table, with its exit status and the last lines of
+its log, and the four-state check no longer ends a pipeline early.
+
+**The testbench's build in Verilator.** That CI also took 34 min, against
+about 10.5 min at release 1.6, and most of it went to the sign-off
+command's C++ builds of the top testbench (bench, coverage and mutants of
+both levels). Verilator inlines every task and function into its caller and
+unrolls loops of constant bounds. Every run was called from two places,
+the first run's case and the ``+then`` case, and all of them sat in the one
+initial process. The build came to 167.5 MB of C++, nearly all of it in two
+functions of 86 and 82 MB. Two changes cut it:
+
+- Each run is now a process of its own. ``run_named`` starts it by number
+  from one call site and waits for it to end.
+- A ``/* verilator unroll_disable */`` comment stands before each of the
+  testbench's 130 loops that start a line.
+
+============================================  ==========  ==========
+Top testbench, sign-off's Verilator options    before      after
+============================================  ==========  ==========
+C++ written                                   167.5 MB    22.9 MB
+Largest file                                  86 MB       3.7 MB
+Verilation                                    102 s       12 s
+C++ build, 4 jobs, idle machine               --          121 s
+Sign-off bench of fdc_top in CI               1,642 s     247 s
+Sign-off mutants of fdc_top in CI             --          643 s
+============================================  ==========  ==========
+
+The "before" build and bench times come from the CI run on a clean checkout
+of ``02203a4``. The "after" build and bench times come from ``4cee4cf``. A
+build of the 86 MB file alone ran more than 11 min before it was stopped.
+
+The 12 entries of the sign-off bench print the same lines in Verilator as
+before the change, with only the simulator's own report lines dropped from
+the comparison. The same holds in the simulator of ``make
+bench-negative`` for all 24 runs, for a ``+then`` chain and for an unknown
+run name.
