@@ -41,14 +41,17 @@ the AXI ready edges, the register bits outside the fields, a refused
 RSP_ADDR write, the response source, the partition's beat rule at its
 reset and the overlap-save output.
 
-Release 1.6.1 is the sources of commit `da8caec`. Its layouts were built
-by `make views` and judged there with `--record`: **SIGNOFF PASS** for
-`fdc_rx` and `fdc_rx_1200` (28 passed each) and for `fdc_top` and
-`fdc_top_1200` (29 passed each), and every check of `make checks` passed,
-the flat timing and clock budget checks at both grades (record
-[runs/base-4307.rst](runs/base-4307.rst)). No release run from a fresh
-clone was made for 1.6.1. The figures in this README are those of that
-build. Later commits change documents and records only.
+Release 1.6.1 is commit `006c951`: the RTL, flow and layouts of commit
+`da8caec`, whose layouts were signed off with `--record`, and a testbench
+that the sign-off's simulator builds in far less time, with every run
+printing the same lines. A fresh clone of `006c951` ran `make signoff
+SIGNOFF_OPTIONS=--release`: **SIGNOFF PASS** for `fdc_rx` and
+`fdc_rx_1200` (29 passed each) and for `fdc_top` and `fdc_top_1200` (30
+passed each), every record check 15 of 15, and every check of `make
+checks` passed, in 95 min 20 s (record [runs/release-1.6.1.rst](runs/release-1.6.1.rst)). The figures in
+this README are those of that run and of the recorded build of `da8caec`,
+which are the same. Later commits change the CI script, documents and
+records only.
 
 What changed since 1.6:
 
@@ -66,11 +69,19 @@ What changed since 1.6:
   spare groups' cover rounds move each group once at most, and the top's
   tree aims the partition pins where the clock budget is read
   ([runs/base-4307.rst](runs/base-4307.rst)).
+- The top testbench runs each run as a process of its own, started from
+  one call site, and keeps its loops. Its C++ in the sign-off's Verilator
+  fell from 167.5 MB, nearly all of it in two functions, to 22.9 MB, and
+  the sign-off bench of `fdc_top` in CI from 1,642 s to 247 s. `make
+  bench-negative` no longer judges a run broken at random: its test for a
+  model error ended a pipeline early under `pipefail`, which failed the
+  first CI of the 1.6.1 sources ([runs/tb-4307.rst](runs/tb-4307.rst),
+  section The first CI of release 1.6.1).
 
 ## Targets against results
 
 The figures come from sign-off and `make checks` of the build of
-`da8caec`, and both grade columns judge the same layout of each level. Paths through the SRAMs, and
+`da8caec` and equal those of the release run of `006c951`, and both grade columns judge the same layout of each level. Paths through the SRAMs, and
 the power and IR drop, rest on the SRAMs' typical-only views (derated by
 10%) and are estimates. The flat timing and clock budget figures come from
 `make checks`, which runs them at each grade.
@@ -147,9 +158,8 @@ Open:
   net as an added cell.
 - The cell mix check counts every used spare buffer as a hold buffer, since
   the layout cannot tell one used for delay from one used as a driver.
-- CI took 36 min 17 s on a clean clone of `da8caec`, over its 20-minute
-  aim. The negative tests of the project's checks took 918 s of it, and
-  the cause was not looked into.
+- CI took 28 min 26 s on a clean clone of `4028e61` with an empty HOME,
+  run beside the release run, which is over its 20-minute aim.
 
 ## Earlier releases
 
@@ -159,7 +169,7 @@ signoff` there (`SIGNOFF_OPTIONS=--release` repeats the release run).
 
 | Release | Commit | What `make signoff` builds there | Record |
 |---|---|---|---|
-| 1.6.1 | `da8caec` | the partition of 1.6 and the new top, signed off at 941 ps and 833 ps (`fdc_rx`, `fdc_rx_1200`, `fdc_top`, `fdc_top_1200`) | [runs/base-4307.rst](runs/base-4307.rst) |
+| 1.6.1 | `006c951` | the partition of 1.6 and the new top, signed off at 941 ps and 833 ps (`fdc_rx`, `fdc_rx_1200`, `fdc_top`, `fdc_top_1200`) | [runs/release-1.6.1.rst](runs/release-1.6.1.rst) |
 | 1.6 | `750cf6b` | both levels, signed off at 941 ps and 833 ps (`fdc_rx`, `fdc_rx_1200`, `fdc_top`, `fdc_top_1200`) | [runs/release-1.6.rst](runs/release-1.6.rst) |
 | 1.5 | `e227565` | both levels, signed off at 941 ps and 833 ps (`fdc_rx`, `fdc_rx_1200`, `fdc_top`, `fdc_top_1200`) | [runs/release-1.5.rst](runs/release-1.5.rst) |
 | 1.4 | `2c18735` | the 1.3 base of both levels, then the 1.4 top by the metal-only ECO, and signs off `fdc_rx`, `fdc_top` and `fdc_top_eco` | [runs/release-1.4.rst](runs/release-1.4.rst) |
@@ -210,7 +220,7 @@ every register.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: what CI runs (36 min 17 s, 19 passed, 0 failed, on a clean clone of `da8caec` with an empty HOME; the negative tests of the project's checks took 15 min of it) |
+| `make ci` | The test command: what CI runs (20 passed, 0 failed, 28 min 26 s on a clean clone of `4028e61` with an empty HOME, beside the release run) |
 | `make views` | Both levels from RTL to GDS, with every hand-off view, the final timing of each mode and corner (`build/LEVEL/final/timing.rpt`) and the spares lists, under `build/` |
 | `make signoff` | Every view, then the sign-off command on `fdc_rx`, `fdc_rx_1200`, `fdc_top` and `fdc_top_1200`, and the project's own checks; `SIGNOFF_OPTIONS=--release` for a release |
 | `make checks` | The project's own checks on both levels, with the flat timing and clock budget checks at 941 ps and at 833 ps; `TOP_DIR=build/metal/fdc_top` judges the top of a metal-only change with `METAL_RTL` |
