@@ -275,3 +275,7 @@ before the change, with only the simulator's own report lines dropped from
 the comparison. The same holds in the simulator of ``make
 bench-negative`` for all 24 runs, for a ``+then`` chain and for an unknown
 run name.
+
+CI on a clean clone of ``4db0017`` with an empty HOME, alone on the
+machine: 20 passed, 0 failed in 16 min 11 s (971 s). The sign-off bench of
+fdc_top ended 219 s and its mutants 544 s after the start of its function checks, beside the flow.

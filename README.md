@@ -158,8 +158,6 @@ Open:
   net as an added cell.
 - The cell mix check counts every used spare buffer as a hold buffer, since
   the layout cannot tell one used for delay from one used as a driver.
-- CI took 28 min 26 s on a clean clone of `4028e61` with an empty HOME,
-  run beside the release run, which is over its 20-minute aim.
 
 ## Earlier releases
 
@@ -220,7 +218,7 @@ every register.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: what CI runs (20 passed, 0 failed, 28 min 26 s on a clean clone of `4028e61` with an empty HOME, beside the release run) |
+| `make ci` | The test command: what CI runs (20 passed, 0 failed, 16 min 11 s on a clean clone of `4db0017` with an empty HOME) |
 | `make views` | Both levels from RTL to GDS, with every hand-off view, the final timing of each mode and corner (`build/LEVEL/final/timing.rpt`) and the spares lists, under `build/` |
 | `make signoff` | Every view, then the sign-off command on `fdc_rx`, `fdc_rx_1200`, `fdc_top` and `fdc_top_1200`, and the project's own checks; `SIGNOFF_OPTIONS=--release` for a release |
 | `make checks` | The project's own checks on both levels, with the flat timing and clock budget checks at 941 ps and at 833 ps; `TOP_DIR=build/metal/fdc_top` judges the top of a metal-only change with `METAL_RTL` |
