@@ -52,7 +52,7 @@
       "+test=workload",
       "+test=core_reset +then=withdraw_core_reset",
       "+test=core_reset_late +then=phase_resets",
-      "+test=cfg_reset +then=withdraw_cfg_reset",
+      "+test=cfg_reset +then=withdraw_cfg_reset,last_beat_gaps",
       "+test=offsets +then=phase_steps",
       "+test=full_scale +then=phase_full_scale",
       "+test=commit_edge +then=withdraw_edge",

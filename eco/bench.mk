@@ -4,7 +4,7 @@ NEGATIVE := $(BUILD)/negative
 WITHDRAW_TESTS := withdraw_edge withdraw_core_reset withdraw_cfg_reset withdraw_cfg_clear
 PHASE_TESTS := workload phase_steps phase_back_to_back phase_resets phase_full_scale
 # Runs named rx.NAME are those of the partition testbench.
-NEGATIVE_TESTS := $(WITHDRAW_TESTS) $(PHASE_TESTS) phase_track reset_load_start rx.negate_slots
+NEGATIVE_TESTS := $(WITHDRAW_TESTS) $(PHASE_TESTS) phase_track reset_load_start last_beat_gaps rx.negate_slots
 NEGATIVE_PATCHES ?= $(sort $(wildcard eco/negative/*.patch))
 NEGATIVE_RTLS := sources $(notdir $(NEGATIVE_PATCHES:.patch=))
 BENCH_SIM ?= tools/hooks/partition_sim.sh
@@ -23,19 +23,25 @@ NEGATIVE_FAILS_withdraw_keeps_pending := $(WITHDRAW_TESTS) phase_steps
 # after a core reset whose first set has corrected links at odd offsets,
 # which phase_full_scale never has, since it starts on the cleared set.
 NEGATIVE_FAILS_phase_from_active_offset := phase_steps phase_resets phase_full_scale phase_track
-NEGATIVE_FAILS_phase_xor_at_block_zero := workload phase_steps phase_back_to_back phase_resets phase_track
+NEGATIVE_FAILS_phase_xor_at_block_zero := workload phase_steps phase_back_to_back phase_resets phase_track last_beat_gaps
 # A wrong sign shows in every run with corrected links, and a sign taken
 # after E-1 in every run with back-to-back blocks. The workload and the
 # phase runs with random samples meet -2048 on negated links too.
-NEGATIVE_FAILS_sign_after_block := workload phase_steps phase_back_to_back phase_resets
-NEGATIVE_FAILS_negate_even_slots := $(PHASE_TESTS) rx.negate_slots
-NEGATIVE_FAILS_negation_wraps := $(PHASE_TESTS) rx.negate_slots
+# last_beat_gaps corrects random links, runs blocks back to back and takes a
+# set at block 0 after a core reset, so it meets all of these, but never
+# changes a corrected link's offset parity between blocks.
+NEGATIVE_FAILS_sign_after_block := workload phase_steps phase_back_to_back phase_resets last_beat_gaps
+NEGATIVE_FAILS_negate_even_slots := $(PHASE_TESTS) last_beat_gaps rx.negate_slots
+NEGATIVE_FAILS_negation_wraps := $(PHASE_TESTS) last_beat_gaps rx.negate_slots
 # The phase bits must restart after a core reset and survive a cfg reset.
 NEGATIVE_FAILS_phase_kept_by_core_reset := phase_resets
 NEGATIVE_FAILS_phase_cleared_by_cfg_reset := phase_resets
 # A load acknowledge that the core reset clears shows only where the reset
 # falls between the load and the cfg_clk edge that samples the acknowledge.
 NEGATIVE_FAILS_load_done_cleared_by_core_reset := reset_load_start
+# A beat counted in every idle cycle outside the core reset starts a block at
+# each idle edge before the last beat, which only last_beat_gaps has.
+NEGATIVE_FAILS_beat_accepted_without_valid := last_beat_gaps
 # sram_clock_always_on fails every run on the macro model's clock check.
 negative_fails = $(or $(NEGATIVE_FAILS_$(1)),$(NEGATIVE_TESTS))
 negative_expected = $(if $(filter sources,$(1)),pass,$(if $(filter $(2),$(call negative_fails,$(1))),fail,pass))

@@ -286,6 +286,8 @@ module fdc_tb;
   int spec_noise_from = -1000;
   int spec_noise_until = -1000;
   int spec_abort_edge = -1000;
+  // 1 to drive the beat sampled at the abort edge too, which the core reset drops
+  bit spec_cut_late = 1'b0;
   int blocks_made = 0;
 
   // blocks whose last beat is in, waiting for their block start
@@ -321,7 +323,7 @@ module fdc_tb;
       spec_driving = 1'b0;
 
       // drop a block cut by a core reset
-      if (spec_current != null && cycle + 1 >= spec_abort_edge && spec_first_edge < spec_abort_edge &&
+      if (spec_current != null && cycle + 1 >= spec_abort_edge + spec_cut_late && spec_first_edge < spec_abort_edge &&
           spec_beat > 0) begin
         $display("edge %0d: block %0d input cut after %0d beats", cycle, spec_current.number, spec_beat);
         spec_current = null;
@@ -342,7 +344,12 @@ module fdc_tb;
             spec_beat = 0;
           end
         end
-        if (spec_current != null &&
+        if (spec_current != null && spec_beat == spec_current.hold_beat &&
+            spec_current.held < spec_current.hold_cycles) begin
+          spec_current.held = spec_current.held + 1;
+          spec_valid = 1'b0;
+          spec_data = random96();
+        end else if (spec_current != null &&
             !(spec_current.gap_permille > 0 && random_below(1000) < spec_current.gap_permille)) begin
           spec_valid = 1'b1;
           spec_data = beat_data(spec_current, spec_beat);
@@ -3515,6 +3522,71 @@ module fdc_tb;
       fail($sformatf("only %0d blocks checked", blocks_checked - checked));
   endtask
 
+  // Idle cycles inside a block, most of them before its last beat: 1 to 4 cycles, and 600, longer than the
+  // block before takes to leave. Each block must start at its last beat, with its out beats due from that
+  // edge, and no out beat may come in the gap. The blocks follow each other without a gap between them.
+  task automatic run_last_beat_gaps();
+    fdc_block blocks [9];
+    int hold_beats [9] = '{-1, BEATS - 1, BEATS - 1, BEATS - 1, BEATS - 1, BEATS - 2, 1, BINS, BEATS - 1};
+    int hold_lengths [9] = '{0, 1, 2, 3, 4, 1, 3, 2, 600};
+    int last [9];
+    int checked;
+    fdc_block cut;
+    fdc_block restarted;
+    int cut_last;
+    phase_start();
+    checked = blocks_checked;
+    write_links(random_links());
+    commit(OKAY);
+    rsp_mode = RSP_RANDOM;
+
+    last[0] = cycle + 20 + BEATS - 1;
+    /* verilator unroll_disable */
+    for (int k = 1; k < 9; k++) last[k] = last[k - 1] + BEATS + hold_lengths[k];
+    /* verilator unroll_disable */
+    for (int k = 0; k < 9; k++) begin
+      blocks[k] = send_block(DATA_RANDOM, last[k] - BEATS + 1 - hold_lengths[k], 0);
+      blocks[k].hold_beat = hold_beats[k];
+      blocks[k].hold_cycles = hold_lengths[k];
+    end
+    wait_idle(9000);
+    rsp_stop();
+    /* verilator unroll_disable */
+    for (int k = 0; k < 9; k++) begin
+      if (blocks[k].last_edge != last[k])
+        fail($sformatf("bench: block %0d ended at %0d, planned %0d", blocks[k].number, blocks[k].last_edge, last[k]));
+      if (blocks[k].held != hold_lengths[k])
+        fail($sformatf("bench: block %0d held %0d cycles, planned %0d", blocks[k].number, blocks[k].held,
+                       hold_lengths[k]));
+      if (k > 0)
+        $display("edge %0d: block %0d had %0d idle cycles before beat %0d, last beat at %0d, first out beat at %0d",
+                 cycle, blocks[k].number, hold_lengths[k], hold_beats[k], blocks[k].last_edge,
+                 blocks[k].first_out_edge);
+    end
+    if (blocks_checked - checked < 9) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
+
+    // A core reset whose first edge e0 samples the last beat of a block drops that beat, so the block never
+    // starts, and a COMMIT pending across the reset is taken by the first block after it.
+    write_links(random_links());
+    cut_last = cycle + 40 + BEATS - 1;
+    cut = send_block(DATA_RANDOM, cut_last - BEATS + 1, 0);
+    restarted = send_block(DATA_RANDOM, cut_last + 12, 0);
+    wait_edge(cut_last - 200);
+    commit(OKAY);
+    spec_cut_late = 1'b1;
+    core_reset(cut_last, cut_last + 12);
+    spec_cut_late = 1'b0;
+    expect_read(ADDR_COMMIT, 32'h1, OKAY);
+    check_links();
+    wait_idle(3000);
+    if (cut.last_edge != cut_last || !cut.broken)
+      fail($sformatf("bench: block %0d ended at %0d, planned %0d at e0", cut.number, cut.last_edge, cut_last));
+    if (!restarted.committed) fail($sformatf("bench: block %0d took no COMMIT", restarted.number));
+    $display("edge %0d: block %0d's last beat at e0 = %0d dropped, block %0d took the pending COMMIT", cycle,
+             cut.number, cut_last, restarted.number);
+    if (blocks_checked - checked < 10) fail($sformatf("only %0d blocks checked", blocks_checked - checked));
+  endtask
+
   // watchdog and run selection
 
   int watchdog_cycles = 60000;
@@ -3560,6 +3632,7 @@ module fdc_tb;
       "phase_full_scale": return 21;
       "reset_load_start": return 22;
       "phase_track": return 23;
+      "last_beat_gaps": return 24;
       default: return 0;
     endcase
   endfunction
@@ -3677,6 +3750,11 @@ module fdc_tb;
   initial forever begin
     wait (run_now == 23);
     run_phase_track();
+    run_now = 0;
+  end
+  initial forever begin
+    wait (run_now == 24);
+    run_last_beat_gaps();
     run_now = 0;
   end
 
