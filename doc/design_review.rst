@@ -11,8 +11,9 @@ end), and writing its tests found E9 and E10. The spare cells and revision
 field of release 1.3 were reviewed in the same way, with the placed layouts
 (T1 to T15), and the withdraw rule and metal-only ECO of release 1.4 with the
 routed ECO database (W1 to W6). The 1.2 GHz grade of release 1.5 was reviewed
-with the first layouts built at 833 ps (G1 to G9), and the phase correction
-of release 1.6 with its first RTL (P1 to P7, at the end). Every fix below
+with the first layouts built at 833 ps (G1 to G9), the phase correction
+of release 1.6 with its first RTL (P1 to P7), and two faults of release 1.6
+and a gap in the 1.6.1 testbench (Q1 to Q3, at the end). Every fix below
 is in the specification and the interface description, or, where a row says
 so, in the testbench patch, the flow, the checks or the make rules; the rows
 of 1.3, 1.5 and 1.6 that stay open say so.
@@ -1278,3 +1279,27 @@ pointer load needed the fix.
        blocks, the kept half of every block fitted to a continuous shift);
        model self-test of the track and of nine stepped tracks; wrong patches
        ``phase_from_active_offset`` and ``phase_xor_at_block_zero``
+   * - Q3
+     - The spectrum input's rule (interface description, section Spectrum
+       input: a beat is accepted exactly when rst_n is sampled 1 at the
+       same edge) had no run with an idle cycle right before a block's last
+       beat, nor a core reset whose first edge *e0* samples a block's last
+       beat. A store that counts a beat at every edge outside the core
+       reset and at every spec_valid edge in it (``beat_accepted =
+       valid_q2 | rst_n``) passed every run. At the ports it shows in two
+       ways. Each idle edge after beat 510 starts a block, so the crossbar
+       reads the buffer of the block before and the out beats come early.
+       A last beat sampled at *e0* starts a block inside the core reset,
+       where the crossbar stays reset but the COMMIT acknowledge is set, so
+       PENDING clears and the staged set is never loaded. Its writes of
+       idle-cycle data go to the address of the next beat, which that beat
+       overwrites before the buffer is read; this was worked out and not
+       run. axi_map draws idle cycles at random (74 in 1,000 edges) in four
+       blocks, and with its seed none fell before a last beat.
+     - test gap
+     - None in the RTL, which follows the rule. The testbench drives both
+       cases.
+     - last_beat_gaps (1, 2, 3, 4 and 600 idle cycles before beat 511, and
+       1 to 3 before beats 510, 1 and 256, blocks back to back; then a core
+       reset whose *e0* samples a block's last beat with a COMMIT pending);
+       wrong patch ``beat_accepted_without_valid``

@@ -50,8 +50,8 @@ SIGNOFF_OPTIONS=--release`: **SIGNOFF PASS** for `fdc_rx` and
 passed each), every record check 15 of 15, and every check of `make
 checks` passed, in 95 min 20 s (record [runs/release-1.6.1.rst](runs/release-1.6.1.rst)). The figures in
 this README are those of that run and of the recorded build of `da8caec`,
-which are the same. Later commits change the CI script, documents and
-records only.
+which are the same. Later commits change the CI script, the testbench,
+documents and records only (section Since release 1.6.1).
 
 What changed since 1.6:
 
@@ -78,10 +78,32 @@ What changed since 1.6:
   first CI of the 1.6.1 sources ([runs/tb-4307.rst](runs/tb-4307.rst),
   section The first CI of release 1.6.1).
 
+### Since release 1.6.1
+
+The top testbench has the run `last_beat_gaps`, and `make bench-negative`
+the wrong store `beat_accepted_without_valid`, which counts a beat at every
+edge outside the core reset. That store passed every earlier run. The run
+drives idle cycles right before a block's last beat (1 to 4 and 600) and
+inside the block, and a core reset whose first edge samples a block's last
+beat with a COMMIT pending; it fails on that store and passes on the RTL,
+which is unchanged ([runs/tb-beat-rule.rst](runs/tb-beat-rule.rst); design
+review row Q3). It follows `cfg_reset` and `withdraw_cfg_reset` in the
+sign-off bench.
+
+A fresh clone of that commit, `03287b5`, ran `make signoff` in 42 min 17 s
+and exited 0: **SIGNOFF PASS** for `fdc_rx` and `fdc_rx_1200` (29 passed
+each) and for `fdc_top` and `fdc_top_1200` (30 passed each), bench 15 of
+15, gate simulations 24 of 24 and record 15 of 15 in each, and every check
+of `make checks` passed. The slack, power and IR drop of the sign-off
+reports, and the skew, insertion delay and spare distances of `make
+checks`, equal those in the table below. This run was not made with `--release`, and
+release 1.6.1 stays commit `006c951`.
+
 ## Targets against results
 
 The figures come from sign-off and `make checks` of the build of
-`da8caec` and equal those of the release run of `006c951`, and both grade columns judge the same layout of each level. Paths through the SRAMs, and
+`da8caec` and equal those of the release run of `006c951` and of the
+sign-off of `03287b5`, and both grade columns judge the same layout of each level. Paths through the SRAMs, and
 the power and IR drop, rest on the SRAMs' typical-only views (derated by
 10%) and are estimates. The flat timing and clock budget figures come from
 `make checks`, which runs them at each grade.
@@ -113,7 +135,7 @@ the power and IR drop, rest on the SRAMs' typical-only views (derated by
 | Spare cells | 1.5% to 3% of standard cells, every group complete | fdc_rx 2.23% (24 groups), top 1.96% (21 groups) | as at 941 ps | floorplan and scan check |
 | Register to a complete group | at most 30 um (Manhattan) | fdc_rx 22.7 um (mean 7.9), top 26.7 um (mean 9.2); top registers to a spare flop of their clock 27.6 um (clk), 25.1 um (cfg_clk) | as at 941 ps | floorplan and scan check |
 | Revision field | on tie pairs; every read arc timed | 8'h07; all 8 read arcs timed on tie-high and tie-low at SS and FF, worst hold +155.0 ps at FF | as at 941 ps | `make revision-timing` |
-| Function | the testbench of release 1.6.1 | every run passes at both grades | every run passes | sign-off bench of all four configurations |
+| Function | the testbench | every run passes at both grades, with the testbench of release 1.6.1 and with that of `03287b5` (`last_beat_gaps` added) | every run passes | sign-off bench and gate simulations of all four configurations |
 | Size | planned 15,300 cells a partition, 10,200 top | 15,119 synthesized (partition), 10,717 (top) | same netlists | sign-off size |
 
 Open:
@@ -218,12 +240,12 @@ every register.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: what CI runs (20 passed, 0 failed, 16 min 11 s on a clean clone of `4db0017` with an empty HOME) |
+| `make ci` | The test command: what CI runs (20 passed, 0 failed, 10 min 36 s on a clean clone of `03287b5` with an empty HOME, beside a sign-off run) |
 | `make views` | Both levels from RTL to GDS, with every hand-off view, the final timing of each mode and corner (`build/LEVEL/final/timing.rpt`) and the spares lists, under `build/` |
 | `make signoff` | Every view, then the sign-off command on `fdc_rx`, `fdc_rx_1200`, `fdc_top` and `fdc_top_1200`, and the project's own checks; `SIGNOFF_OPTIONS=--release` for a release |
 | `make checks` | The project's own checks on both levels, with the flat timing and clock budget checks at 941 ps and at 833 ps; `TOP_DIR=build/metal/fdc_top` judges the top of a metal-only change with `METAL_RTL` |
 | `make eco-metal METAL_BASE=DIR METAL_RTL=DIR [METAL_LEVEL=fdc_top]` | The metal-only ECO of a level on the final database under `DIR` with the changed RTL, with every view, under `build/metal/` |
-| `make bench-negative` | The withdraw, phase correction and workload runs of the top testbench and the partition's negate_slots run, on the sources and on each wrong patch of `eco/negative/` applied to a copy of them |
+| `make bench-negative` | The withdraw, phase correction, pointer load, beat rule and workload runs of the top testbench and the partition's negate_slots run, on the sources and on each wrong patch of `eco/negative/` applied to a copy of them |
 | `make metal-paths`, `make metal-picture`, `make gds-layers` | After `make eco-metal` with the same variables: setup and hold to each register input that the change rewires, before and after; a picture of the used spares; the GDS layers that differ from the start |
 | `make revision-timing [REVISION_LEVEL_DIR=build/metal/fdc_top]` | Every revision bit's read arc timed on tie-high and tie-low, at SS and FF |
 | `make path-classes CLASS_LEVEL_DIR=build/LEVEL [CLASS_PERIOD=833] [CLASS_CORNER=SS] [CLASS_MODE=func]` | The classes of path of a routed level by unit and stage, with OpenSTA on OpenROAD's extraction, under `build/path_classes/` |
